@@ -100,6 +100,17 @@ scheme = "qualified"
 from = ["u_regs.access_read_data", "u_regs.access_status"]
 reason = "The register file holds the answer steady while the acknowledge is high. The ring node takes it only on the synchronized acknowledge."
 
+# coverage
+[[coverage.exclude]]
+module = "vqm_evict"
+text = ["default: begin"]
+reason = "mode is reset to SCAN and only ever loaded with one of its five enumerated codes, so no input gives it codes 5 to 7 and the default item cannot be reached."
+
+[[coverage.exclude]]
+module = "vqm_ring_node"
+text = ["default: begin"]
+reason = "state is reset to IDLE and only ever loaded with one of its five enumerated codes, so no input gives it codes 5 to 7 and the default item cannot be reached."
+
 # own checks
 [[fault]]
 name = "pin_off_its_edge"

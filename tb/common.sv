@@ -207,7 +207,7 @@
       last_cell_since_mark[q] = -1;
       write_index_next[q] = -1;
       continue_since[q] = -1;
-      staged_bundles[q] = 0;
+      staged_list[q].delete();
       emptied_at[q] = -WAIT_MARGIN;
       stream_key[q] = 0;
       stream_next[q] = 0;

@@ -78,7 +78,7 @@
   } early_fetch_t;
   longint command_shown = -1;
   int bundle_queue[logic [31:0]];
-  int staged_bundles[MAX_VOQ];
+  logic [31:0] staged_list[MAX_VOQ][$];
   logic [31:0] unfetched[MAX_VOQ][$];
   longint emptied_at[MAX_VOQ];
   int continues_due = 0;
@@ -145,7 +145,7 @@
     for (int q = 0; q < MAX_VOQ; q++) begin
       continue_since[q] = -1;
       emptied_at[q] = -WAIT_MARGIN;
-      staged_bundles[q] = 0;
+      staged_list[q].delete();
       unfetched[q].delete();
       write_index_next[q] = -1;
       stream_open[q] = 1'b0;
@@ -317,15 +317,16 @@
         fetch_queues.push_back(q);
       if (bundle_read.exists(bundle)) begin
         refetches_since_mark[q]++;
+        released_from(q, bundle);
       end else if (bundle_queue.exists(bundle)) begin
         foreach (unfetched[q][i])
           if (unfetched[q][i] == bundle) begin
             unfetched[q].delete(i);
             break;
           end
-        if (bundle_pending[bundle] > 0)
-          staged_bundles[q]++;
       end
+      if (bundle_queue.exists(bundle) && bundle_pending[bundle] > 0)
+        staged_list[q].push_back(bundle);
       bundle_read[bundle] = 1'b1;
       if (tag_busy[tag])
         hbm_error($sformatf("read with tag %0d while that tag's previous read is still returning", tag));
@@ -457,16 +458,28 @@
     end
   endfunction
 
-  function automatic bit queue_staged(int queue, logic [31:0] except);
-    bit counted = bundle_read.exists(except) && bundle_pending.exists(except) && bundle_pending[except] > 0;
-    return staged_bundles[queue] > int'(counted);
+  // A refetch shows that the bundle was released. A release takes the
+  // queue's newest staged bundle, so every bundle staged behind it was
+  // released before it.
+  function automatic void released_from(int queue, logic [31:0] bundle);
+    for (int i = staged_list[queue].size() - 1; i >= 0; i--)
+      if (bundle_written_at[staged_list[queue][i]] >= bundle_written_at[bundle])
+        staged_list[queue].delete(i);
+  endfunction
+
+  // a bundle of the queue staged ahead of this one
+  function automatic bit queue_staged(int queue, logic [31:0] bundle);
+    foreach (staged_list[queue][i])
+      if (bundle_written_at[staged_list[queue][i]] < bundle_written_at[bundle])
+        return 1'b1;
+    return 1'b0;
   endfunction
 
   // a queue other than this one whose written bundle has never been fetched
   // and which has had none staged for a while, or -1
   function automatic int queue_waiting(int except);
     for (int r = 0; r < MAX_VOQ; r++)
-      if (r != except && staged_bundles[r] == 0 && unfetched[r].size() > 0 && emptied_at[r] <= cycle - WAIT_MARGIN &&
+      if (r != except && staged_list[r].size() == 0 && unfetched[r].size() > 0 && emptied_at[r] <= cycle - WAIT_MARGIN &&
           bundle_written_at[unfetched[r][0]] <= cycle - WAIT_MARGIN)
         return r;
     return -1;
@@ -513,13 +526,21 @@
     early_fetches.push_back('{q, bundle, cycle, waiting});
   endfunction
 
+  // The lane announces a leaving packet with its first cell read, and the
+  // packets ahead of it in the older bundle may show on out_data later, so
+  // only a packet that reaches the fetched bundle decides.
   function automatic void early_fetch_resolve(int key);
     int q = queue_of(key);
+    longint first = longint'(key) * 512;
     for (int i = early_fetches.size() - 1; i >= 0; i--)
       if (early_fetches[i].queue == q) begin
-        if (!packet_runs_into(key, 0, early_fetches[i].bundle))
+        logic [31:0] bundle = early_fetches[i].bundle;
+        if (!packet_runs_into(key, 0, bundle)) begin
+          if (cell_bundle.exists(first) && bundle_written_at[cell_bundle[first]] < bundle_written_at[bundle])
+            continue;
           hbm_error($sformatf("queue %0d bundle %0d was fetched at cycle %0d as a second staged bundle while queue %0d waited for a slot, and no packet leaving into it",
-                              q, early_fetches[i].bundle[15:11], early_fetches[i].at, early_fetches[i].waiting));
+                              q, bundle[15:11], early_fetches[i].at, early_fetches[i].waiting));
+        end
         early_fetches.delete(i);
       end
   endfunction
@@ -554,8 +575,11 @@
       bundle_pending[bundle]--;
       if (bundle_pending[bundle] == 0 && bundle_queue.exists(bundle)) begin
         emptied_at[bundle_queue[bundle]] = cycle;
-        if (bundle_read.exists(bundle))
-          staged_bundles[bundle_queue[bundle]]--;
+        foreach (staged_list[bundle_queue[bundle]][i])
+          if (staged_list[bundle_queue[bundle]][i] == bundle) begin
+            staged_list[bundle_queue[bundle]].delete(i);
+            break;
+          end
       end
       if (bundle_pending[bundle] == 0 && short_live.exists(bundle)) begin
         short_live.delete(bundle);

@@ -24,6 +24,7 @@
   longint ingress_accepted = 0;
   longint ingress_last_first_cycle = 0;
   bit ingress_hold = 1'b0;
+  bit ingress_framed = 1'b0;
   longint ingress_stalls = 0;
 
   function automatic bit flawed(int flaw, int cells, int index);
@@ -121,6 +122,14 @@
       ingress_stalls++;
     if (reset_acted && in_ready === 1'b1) begin
       ingress_accepted++;
+      // the enqueue discards cells after a reset until the first first mark,
+      // and counts none of them in FRAME_ERRORS
+      if (ingress_cell == 0 && !ingress_framed && side[7] !== 1'b1) begin
+        packet_state[key] = P_LOST;
+        packet_flaw[key] = 0;
+      end
+      if (side[7] === 1'b1)
+        ingress_framed = 1'b1;
       if (ingress_cell == 0) begin
         if (packet_state[key] == P_QUEUED)
           packet_state[key] = P_STARTED;
@@ -138,6 +147,7 @@
 
   // a packet cut by the reset is resumed mid-packet or given up
   function automatic void ingress_release();
+    ingress_framed = 1'b0;
     if (ingress_active && ingress_cell > 0 && !ingress_resume)
       ingress_active = 1'b0;
   endfunction

@@ -258,6 +258,7 @@
       "registers": test_registers();
       "directed_1": begin
         bundle_boundaries();
+        wait_without_slot();
         cases = '{"dr01_mixed_lengths", "dr02_stranded_packet", "dr11_small_backlog", "dr13_evict_and_grant"};
       end
       "directed_2": begin
@@ -269,11 +270,14 @@
         dr8_reset_phases();
         shortest_resets();
         test_mode_ports();
+        crowded_buffer();
       end
       "directed_4": begin
         dr9_ring_reset_steps();
         dr12_div_sync_phases();
         bad_cells_stretched();
+        access_while_stretched();
+        eviction_toggled();
       end
       "directed_5": begin
         fetch_round_robin();
@@ -1071,6 +1075,114 @@
   endtask
 
 
+  // Paused queues fill the buffer to its last few cells, so the packets of
+  // the open port get their cells from one or two banks. Their link writes
+  // then crowd one link macro, and last-cell words and descriptor links go
+  // through the link store's hold. The buffer is then filled to its last
+  // cell and emptied by the eviction engine, whose frees land in banks with
+  // no free cell.
+  task automatic crowded_buffer();
+    note("case link writes crowded into one macro by a nearly full buffer, then a full buffer evicted");
+    wait_quiet("crowded buffer");
+    reg_write(R_CONTROL, 0);
+    reg_write(R_EVICT_PKTS, 0);
+    reg_write(R_EVICT_BYTES, 0);
+    pause_mask = 16'hFFFE;
+    for (int i = 0, offered = 0; offered < free_at_reset() - 300; i++) begin
+      int length = 4096 + 512 * (i % 9);
+      void'(send_packet(8 + i % (num_voq - 8), length, 0, O_ANY));
+      offered += cells_of(length);
+    end
+    fill_to(18);
+
+    // packets of two, three and four cells to one or two queues
+    for (int round = 0; round < 6; round++) begin
+      for (int i = 0; i < 300; i++)
+        void'(send_packet(i % (1 + round % 2), 64 + 32 * (round / 2), 0, O_ANY));
+      wait_ingress_done();
+      wait_cycles(300);
+    end
+
+    pause_mask = 16'hFFFF;
+    fill_to(1);
+    reg_write(R_EVICT_PKTS, 1);
+    reg_write(R_CONTROL, 1);
+    wait_cycles(600);
+
+    // the rest leaves on-chip
+    reg_write(R_CONTROL, 0);
+    drain("crowded buffer");
+    reg_write(R_CONTROL, 1);
+    eviction_defaults();
+  endtask
+
+  // 64-byte packets to paused queues until FREE_CELLS is at most the target
+  task automatic fill_to(int target);
+    logic [31:0] value;
+    wait_ingress_done();
+    wait_cycles(100);
+    reg_read(R_FREE_CELLS, value);
+    for (int round = 0; value > target; round++) begin
+      if (round == 20) begin
+        fail($sformatf("FREE_CELLS stays at %0d while 64-byte packets are offered", value));
+        break;
+      end
+      for (int k = 0; k < (value - target + 1) / 2; k++)
+        void'(send_packet(8 + (7 * round + k) % (num_voq - 8), 64, 0, O_ANY));
+      wait_ingress_done();
+      wait_cycles(60);
+      reg_read(R_FREE_CELLS, value);
+    end
+  endtask
+
+  // CONTROL falls and rises while the eviction engine keeps asking for
+  // heads, so some requests are answered after eviction was turned off
+  task automatic eviction_toggled();
+    note("case eviction turned off and on while queues are being evicted");
+    reg_write(R_EVICT_PKTS, 1);
+    reg_write(R_EVICT_BYTES, 0);
+    traffic_queues.delete();
+    for (int q = 0; q < 32; q++)
+      traffic_queues.push_back(2 * q + 1);
+    traffic_gap_percent = 100;
+    traffic_gap_max = 12;
+    traffic_on = 1'b1;
+    wait_cycles(400);
+    for (int i = 0; i < 16; i++) begin
+      reg_write(R_CONTROL, 0);
+      reg_write(R_CONTROL, 1);
+      wait_cycles(7 * i);
+    end
+    traffic_on = 1'b0;
+    drain("eviction toggled");
+    eviction_defaults();
+  endtask
+
+  // div_sync stops clk_half just after the register file has acknowledged a
+  // read, so the acknowledge is still high when the next request arrives
+  task automatic access_while_stretched();
+    note("case register requests while div_sync holds the register file's clock");
+    wait_quiet("access while stretched");
+    for (int k = 0; k < 8; k++) begin
+      int starts = ring_own_starts;
+      fork
+        begin
+          reg_expect(R_ID, 32'h5651_4D01);
+          reg_expect(R_CONFIG, num_voq);
+        end
+        begin
+          while (ring_own_starts == starts)
+            @(posedge clk_ring);
+          repeat (7) @(posedge clk_ring);
+          wait_cycles(12 + 4 * k);
+          div_sync_request = 1'b1;
+          wait_cycles(300);
+          div_sync_request = 1'b0;
+        end
+      join
+    end
+  endtask
+
   task automatic eviction_defaults();
     reg_write(R_EVICT_PKTS, 0);
     reg_write(R_EVICT_BYTES, 32'h4000);
@@ -1241,6 +1353,58 @@
       wait_for($sformatf("the packet of queue %0d", long_queue), 30000, 3, long_queue, 1);
       out_ready_mode = 0;
       drain("release race");
+    end
+    eviction_defaults();
+  endtask
+
+  // DRAM grants whose bundles were released while the lane was stuck in an
+  // earlier packet find every slot busy. No packet spans a bundle, so no
+  // spare slot is kept. The long queue's second packet keeps its slot busy,
+  // full or still filling, when the lane moves on to the short queue.
+  task automatic wait_without_slot();
+    int paused[12] = '{8, 9, 10, 11, 12, 13, 40, 41, 42, 43, 44, 45};
+    int stall_queue = 17;
+    int long_queue = 20;
+    int short_queue = 28;
+    int granted[3] = '{stall_queue, long_queue, short_queue};
+    note("case DRAM grants waiting for a bundle while every returning slot is busy");
+    reg_write(R_EVICT_BYTES, 0);
+    for (int round = 0; round < 3; round++) begin
+      reg_write(R_RELEASE_TIME, 32'hFFFF);
+      reg_write(R_EVICT_PKTS, 0);
+      pause_mask = port_bit(paused[0]) | port_bit(paused[6]);
+      foreach (granted[i]) begin
+        hold_onchip[granted[i]] = 1'b1;
+        hold_dram[granted[i]] = 1'b1;
+      end
+      set_mark();
+
+      // the long queue's two packets share one bundle
+      void'(send_packet(stall_queue, 1984, 0, O_DELIVER));
+      void'(send_packet(long_queue, 960, 0, O_DELIVER));
+      void'(send_packet(long_queue, 960, 0, O_DELIVER));
+      void'(send_packet(short_queue, 64, 0, O_DELIVER));
+      wait_for($sformatf("queue %0d on-chip", long_queue), 5000, 1, long_queue, 2);
+      reg_write(R_EVICT_PKTS, 1);
+
+      // the lane stops inside the first packet, with one grant of each other queue behind it
+      out_ready_mode = 4;
+      foreach (granted[i]) begin
+        wait_for($sformatf("a DRAM-tier packet of queue %0d", granted[i]), 20000, 5, granted[i], 0);
+        grant_once(granted[i], 1);
+      end
+
+      // paused queues take the slots in turn
+      foreach (paused[i])
+        void'(send_packet(paused[i], 64 * (1 + i % 4), 0, O_DELIVER));
+      reg_write(R_RELEASE_TIME, 8);
+      wait_cycles(600 + 150 * round);
+      out_ready_mode = 0;
+      wait_for($sformatf("the packet of queue %0d", short_queue), 30000, 3, short_queue, 1);
+      clear_holds();
+      pause_mask = '0;
+      wait_for($sformatf("the packets of queue %0d", long_queue), 30000, 3, long_queue, 2);
+      drain("wait without a slot");
     end
     eviction_defaults();
   endtask
