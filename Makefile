@@ -64,6 +64,51 @@ global-place: floorplan
 place: global-place
 	$(call stage,3_place,$(BUILD)/3_gpl.stamp $(SDC) flow/setup.tcl flow/place.tcl flow/fanout.tcl,$(OPENROAD) flow/place.tcl)
 
+# clock tree and repair
+.PHONY: cts global-route route final gds views
+
+cts: place
+	$(call stage,4_tree,$(BUILD)/3_place.stamp $(SDC) flow/setup.tcl flow/cts.tcl,$(OPENROAD) flow/cts.tcl)
+	$(call stage,4_cts,$(BUILD)/4_tree.stamp $(SDC) flow/setup.tcl flow/cts_repair.tcl,$(OPENROAD) flow/cts_repair.tcl)
+
+# routing
+global-route: cts
+	$(call stage,5_grt,$(BUILD)/4_cts.stamp $(SDC) flow/setup.tcl flow/global_route.tcl,$(OPENROAD) flow/global_route.tcl)
+
+route: global-route
+	$(call stage,5_route,$(BUILD)/5_grt.stamp flow/setup.tcl flow/detail_route.tcl,$(OPENROAD) flow/detail_route.tcl)
+
+# final database, netlist, abstract and parasitics
+final: route
+	$(call stage,6_final,$(BUILD)/5_route.stamp flow/setup.tcl flow/finish.tcl,$(OPENROAD) flow/finish.tcl)
+
+# The cells' layouts and the macros' come from the kit. The macros have no
+# layout there and stay empty cells, which the merge allows by name.
+gds_files := $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
+	$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds
+gds_run = mkdir -p $(BUILD)/klayout && \
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+		--template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+		--output $(BUILD)/klayout/vqm.lyt \
+		--lef-files $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+			$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+			$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+			$(foreach m,$(MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(m).lef) \
+		--reference-dir $(BUILD) && \
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=vqm -rd in_def=$(BUILD)/6_final.def \
+		-rd in_files="$(gds_files)" -rd seal_file="" \
+		-rd out_file=$(BUILD)/6_final.gds -rd tech_file=$(BUILD)/klayout/vqm.lyt \
+		-rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py
+
+gds: final
+	$(call stage,6_gds,$(BUILD)/6_final.stamp,$(gds_run))
+
+# timing views, one session a corner
+views: final
+	$(call stage,6_view_slow,$(BUILD)/6_final.stamp $(SDC) flow/setup.tcl flow/timing_view.tcl,VIEW_CORNER=slow $(OPENROAD) flow/timing_view.tcl)
+	$(call stage,6_view_fast,$(BUILD)/6_final.stamp $(SDC) flow/setup.tcl flow/timing_view.tcl,VIEW_CORNER=fast $(OPENROAD) flow/timing_view.tcl)
+
 # the checks run every time, whatever the stamps say
 ci-place: global-place
 	$(OPENROAD) flow/checks.tcl 2>&1 | tee $(BUILD)/logs/ci_checks.log
@@ -87,9 +132,9 @@ model:
 
 # continuous integration
 SIGNOFF_CORES ?= 8
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci check-files ci-signoff ci-early check-floorplan check-floorplan-faults
+.PHONY: ci ci-layout check-files ci-signoff ci-early check-floorplan check-floorplan-faults
 
 check-files:
 	python3 scripts/check_files.py
@@ -107,6 +152,12 @@ check-floorplan:
 check-floorplan-faults:
 	tests/check_floorplan_faults.sh
 
-ci: ci-signoff ci-place ci-early check-floorplan
+# The sign-off checks and the layout half run side by side, and the
+# layout half runs its steps in order.
+ci: ci-signoff ci-layout
+
+ci-layout: ci-place
+	$(MAKE) --no-print-directory ci-early
+	$(MAKE) --no-print-directory check-floorplan
 
 # sign-off

@@ -618,6 +618,29 @@ enables of the dividing gates.
 clk_ring crossings use vqm_sync two-flop synchronizers and a four-phase
 request and acknowledge handshake, with set_max_delay bounds.
 
+Clock trees
+~~~~~~~~~~~
+
+The clk_core pin sits in the south channel between banks 3 and 4. Four cells
+hang on the pin's net right at the pin: the two dividing gates, the ring clock
+mux and one buffer that drives the whole clk_core tree. The divided trees
+therefore start at the same point as the core tree, one gate delay later, and
+no divided clock passes through a core tree buffer.
+
+Each tree is built on its own (flow/cts.tcl) with SLVT buffers on M5 to M7.
+Macro clock pins and the bank and staging clock gates are taken off their
+nets before the tree is built, because the tree builder would otherwise give
+them a shallow tree of their own and clock them well ahead of the registers.
+After the tree, a macro pin joins the nearest tree net that arrives with the
+registers, and a clock gate joins one that arrives one gate delay earlier, so
+the macro behind it is clocked with the registers.
+
+The three domains are then balanced on the mean arrival at their registers.
+Delay buffers go in at the root of each earlier tree, so that every
+cross-ratio register pair sees both clocks at nearly the same time. Hold is
+repaired at FF afterwards, with the HB delay cells allowed, and the
+register-driven macro inputs take most of these cells.
+
 Resets
 ------
 

@@ -2,19 +2,31 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(BUILD)
 set macro_masters $::env(MACROS)
 
-# slow corner libraries, LVT and SLVT
-suppress_message STA 1212
-foreach vt {LVT SLVT} {
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+# Liberty, LVT and SLVT
+# Stages before the tree read the slow corner alone. A stage that repairs
+# hold sets corners to {slow fast} before it sources this file.
+if {![info exists corners]} {
+  set corners slow
 }
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+suppress_message STA 1212
+foreach corner $corners {
+  set tag [dict get {slow SS fast FF} $corner]
+  set which [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  foreach vt {LVT SLVT} {
+    read_liberty {*}$which $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty {*}$which $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+    read_liberty {*}$which $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty {*}$which $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty {*}$which $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  }
 
-# the macros have a typical view only
-foreach master $macro_masters {
-  read_liberty $platform/lib/NLDM/$master.lib
+  # the macros have a typical view only
+  foreach master $macro_masters {
+    read_liberty {*}$which $platform/lib/NLDM/$master.lib
+  }
 }
 
 proc open_database {name} {

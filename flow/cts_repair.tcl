@@ -1,0 +1,46 @@
+set corners {slow fast}
+source [file join [file dirname [info script]] setup.tcl]
+open_database 4_tree
+
+# The SDC counts port budgets from the propagated clock arrivals once the
+# tree exists.
+set ::clock_tree_built 1
+read_constraints
+set_routing_layers -signal M2-M7 -clock M5-M7
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# setup, bounded as in placement
+repair_timing -setup -repair_tns 0 -max_iterations 500 -verbose
+detailed_placement
+
+# hold at the fast corner
+# The platform bars every xp cell, the HB delay cells among them. Hold
+# repair needs them in front of the macro inputs, whose hold times are
+# long, so they are released for this step alone.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -verbose
+set_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+write_db $build/4_cts.odb
+
+# report
+estimate_parasitics -placement
+tee -quiet -file $build/reports/cts.txt {report_worst_slack -max -digits 1}
+tee -quiet -append -file $build/reports/cts.txt {report_tns -max -digits 1}
+tee -quiet -append -file $build/reports/cts.txt {report_worst_slack -min -digits 1}
+tee -quiet -append -file $build/reports/cts.txt {report_tns -min -digits 1}
+tee -quiet -append -file $build/reports/cts.txt {report_clock_latency -digits 1}
+
+report_checks -path_delay max -group_path_count 1 -format end -scenes slow
+report_checks -path_delay min -group_path_count 1 -format end -scenes fast
+report_checks -path_delay max -fields {fanout cap slew} -digits 1 -scenes slow
+report_checks -path_delay min -fields {fanout cap slew} -digits 1 -scenes fast

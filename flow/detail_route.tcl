@@ -1,0 +1,14 @@
+source [file join [file dirname [info script]] setup.tcl]
+open_database 5_grt
+
+set_routing_layers -signal M2-M7 -clock M5-M7
+detailed_route \
+  -bottom_routing_layer M2 \
+  -top_routing_layer M7 \
+  -output_drc $build/reports/route_drc.rpt \
+  -drc_report_iter_step 5 \
+  -droute_end_iter 64 \
+  -verbose 1
+
+check_antennas -report_file $build/reports/antenna.txt
+write_db $build/5_route.odb
