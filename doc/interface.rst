@@ -163,7 +163,7 @@ Bits     Field         Meaning
 6:0      queue         queue whose status follows
 7        evicted       queue is EVICTED
 18:8     onchip        complete on-chip packets minus outstanding on-chip grants, zero while the queue is EVICTED
-24:19    dram          staged minus granted DRAM-tier packets, zero when that count is not positive, when an on-chip grant is outstanding or when the on-chip lane owns the head
+24:19    dram          staged minus granted DRAM-tier packets, zero when that count is not positive, when an on-chip grant is outstanding or when the on-chip lane owns the head, and 63 when it is larger
 28:25    credits0      on-chip lane grant credits returned with this record (0 to 8)
 32:29    credits1      DRAM lane grant credits returned with this record (0 to 8)
 33       refused       a grant for this queue was refused since its last record

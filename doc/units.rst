@@ -11,16 +11,20 @@ for every NUM_VOQ, cell fields 11 bits, times 14 bits.
 Channel timing
 --------------
 
-vqm_clocks gives four single-cycle tick signals in clk_core. They are
-registers, so they reach the units early in the cycle.
+Four single-cycle tick signals in clk_core mark the divider phase. vqm_clocks
+gives half_tick and quarter_tick, which are also the enables of the dividing
+gates. Each unit that needs half_first or quarter_first registers its own copy
+from the tick, so that no single register fans out to every unit and the
+synthesis, which keeps the units, cannot merge the copies again. All four are
+registers, so they reach the logic early in the cycle.
 
 ===============  ==============================================================
 Signal           High in the clk_core cycle
 ===============  ==============================================================
 half_tick        that ends with a clk_half edge (the clk_half gate's enable)
-half_first       that follows a clk_half edge (half_tick registered)
+half_first       that follows a clk_half edge (half_tick registered in the unit)
 quarter_tick     that ends with a clk_quarter edge
-quarter_first    that follows a clk_quarter edge
+quarter_first    that follows a clk_quarter edge (quarter_tick registered in the unit)
 ===============  ==============================================================
 
 Three kinds of channel cross between clk_core and a divided clock. None needs
@@ -55,15 +59,15 @@ Channel            From        To          Kind  Fields and meaning
 bank_write         enqueue     bank[b]     CORE  valid[7:0] (bit b to bank b), index[7:0], data[255:0]; registers in the enqueue, applied to the macro in the cycle they are valid; the bank has no write register of its own
 bank_read          xbar        bank[b]     CORE  valid[7:0], index[7:0][7:0]; combinational from the registered lane and eviction reads; registered in the bank (its read register)
 bank_read_data     bank[b]     xbar        CORE  [7:0][255:0], no valid; macro output, two cycles after bank_read
-bank_busy          xbar        enqueue     CORE  mask[7:0] (bank_busy_mask), no valid; equal to bank_read_valid, so it names the banks read in the cycle the enqueue's registered write is applied
+bank_busy          xbar        enqueue     CORE  mask[7:0] (bank_busy_mask), no valid; decoded from the registers of the lane's read and of the eviction engine's request, without the grant, which gives bank_read_valid because a refused request names the lane's bank, so it names the banks read in the cycle the enqueue's registered write is applied
 lane_bank_read     dequeue     xbar        CORE  cell; registered in the dequeue; data returns on lane_cell exactly 4 cycles later
-evict_bank_read    evict       xbar        CORE  cell; granted (evict_bank_read_grant, combinational) unless the lane reads the same bank; data returns on evict_cell exactly 4 cycles after a granted read
+evict_bank_read    evict       xbar        CORE  valid and cell are registers in the eviction engine; granted (evict_bank_read_grant, combinational) unless the lane reads the same bank; data returns on evict_cell exactly 4 cycles after a granted read
 lane_cell          xbar        dequeue     CORE  data[255:0]
 evict_cell         xbar        evict       CORE  data[255:0]
-link_write_enq_a   enqueue     link store  CORE  cell, word[31:0]; the previous cell's word, combinational from the allocation of the next cell of the packet; never valid with port b, and never while link_full is high
-link_write_enq_b   enqueue     link store  CORE  cell, word[31:0]; the last cell's own word (next zero, linked clear), from a register one cycle after the last cell; never refused, and placed in the hold instead of its macro's queue when the hold is not empty, the queue holds 4 entries or a descriptor retry writes the same macro in that cycle
+link_write_enq_a   enqueue     link store  CORE  cell, word[31:0]; the previous cell's word, combinational from the allocation of the next cell of the packet; registered in the link store, so it enters its macro's queue one cycle later; never valid with port b, and never while link_full is high
+link_write_enq_b   enqueue     link store  CORE  cell, word[31:0]; the last cell's own word (next zero, linked clear), from a register one cycle after the last cell; registered again in the link store like port a; never refused, and placed in the hold instead of its macro's queue when the hold is not empty, the queue holds 4 entries or a descriptor retry writes the same macro in that cycle
 link_write_desc    descriptor  link store  H2C   cell, word[31:0]; the inter-packet link; tried in the half_first cycle behind an enqueue write to the same macro, tried again in the half_tick cycle ahead of the enqueue, and placed in the hold if its queue is still full; goes straight to the hold while the hold is not empty; never dropped
-link_full          link store  enqueue     CORE  level (link_full_valid); stops port a only; high while a write queue holds three or more entries, while the hold holds a write, and in the half_tick cycle in which a descriptor retry writes the macro of port a's cell
+link_full          link store  enqueue     CORE  level (link_full_valid); stops port a only; high while a write queue holds three or more entries, while the hold holds a write, and in a half_first cycle whose descriptor write is retried in the next cycle on the macro of port a's cell, so that the registered port a write never meets the retry
 lane_link_read     dequeue     link store  CORE  cell; combinational from the chase; the word returns on lane_link_word[31:0] (no valid) in the next cycle, bypass applied
 evict_link_read    evict       link store  CORE  cell; granted (evict_link_read_grant, combinational) unless the lane reads the same macro or that macro's write queue holds 4 entries; the word returns on evict_link_word[31:0] (no valid) in the next cycle
 free_lane          dequeue     enqueue     CORE  cell; a freed cell
@@ -129,7 +133,7 @@ out_beat_read      hbm port    evict       Q2C   slot (1 bit), beat[4:0]; raised
 out_beat           evict       hbm port    C2Q   data[511:0] (out_beat_data), no valid; straight from the two outgoing macros, registered into hbm_wr_data at the clk_quarter edge
 fetch              dram read   hbm port    C2Q   slot[1:0], addr[31:11], beats[4:0] (beat count minus one, 31 for a short bundle missing from the short-bundle table)
 ret_beat           hbm port    dram read   Q2C   slot[1:0], beat[4:0], data[511:0], last; taken in the quarter_first cycle and written in the phase 3 cycle of the same clk_quarter period; the header beat is decoded into registers, not written
-slot_query         dequeue     dram read   CORE  valid, queue -> staged, slot[1:0], start_cell[5:0], length[13:0] (of the packet at start_cell), count[5:0] (cells in the bundle), ready_cells[5:0] (cells written); combinational; valid is high while the DRAM lane holds a grant or is reading a packet, and only then are the queue's staged bundles kept from release
+slot_query         dequeue     dram read   CORE  valid, queue -> staged, slot[1:0], start_cell[5:0], length[13:0] (of the packet at start_cell), count[5:0] (cells in the bundle), ready_cells[5:0] (cells written); valid and queue are registers in the dequeue, loaded with the grant or packet the lane holds in the next cycle, and the answer is combinational; valid is high while the DRAM lane holds a grant or is reading a packet, and only then are the queue's staged bundles kept from release
 slot_cell_read     dequeue     dram read   CORE  slot[1:0], cell[5:0]; never in a phase 3 cycle; the first read of a segment is registered in the cycle the lane finds its slot; data returns on slot_cell exactly 2 cycles later
 slot_cell          dram read   dequeue     CORE  data[255:0]
 slot_done          dequeue     dram read   CORE  slot[1:0], next_cell[5:0], started; the lane stops using the slot because the bundle emptied or the packet ended; started when the segment began with the packet's first cell

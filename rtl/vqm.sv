@@ -56,9 +56,7 @@ module vqm #(
   logic clk_quarter;
   logic ring_clk;
   logic half_tick;
-  logic half_first;
   logic quarter_tick;
-  logic quarter_first;
   logic core_reset;
   logic core_ports_open;
   logic half_reset;
@@ -294,9 +292,7 @@ module vqm #(
     .clk_quarter   (clk_quarter),
     .ring_clk      (ring_clk),
     .half_tick     (half_tick),
-    .half_first    (half_first),
     .quarter_tick  (quarter_tick),
-    .quarter_first (quarter_first),
     .div_phase     (div_phase)
   );
 
@@ -308,9 +304,8 @@ module vqm #(
     .rst_n              (rst_n),
     .ring_rst_n         (ring_rst_n),
     .test_mode          (test_mode),
-    .half_first         (half_first),
+    .half_tick          (half_tick),
     .quarter_tick       (quarter_tick),
-    .quarter_first      (quarter_first),
     .core_reset         (core_reset),
     .core_ports_open    (core_ports_open),
     .half_reset         (half_reset),
@@ -328,7 +323,6 @@ module vqm #(
     .reset                     (core_reset),
     .ports_open                (core_ports_open),
     .half_tick                 (half_tick),
-    .half_first                (half_first),
     .in_valid                  (in_valid),
     .in_ready                  (in_ready),
     .in_data                   (in_data),
@@ -383,7 +377,7 @@ module vqm #(
   vqm_link_store u_link_store (
     .clk                    (clk_core),
     .reset                  (core_reset),
-    .half_first             (half_first),
+    .half_tick              (half_tick),
     .link_write_enq_a_valid (link_write_enq_a_valid),
     .link_write_enq_a_cell  (link_write_enq_a_cell),
     .link_write_enq_a_word  (link_write_enq_a_word),
@@ -547,8 +541,7 @@ module vqm #(
     .reset                    (core_reset),
     .ports_open               (core_ports_open),
     .half_tick                (half_tick),
-    .half_first               (half_first),
-    .quarter_first            (quarter_first),
+    .quarter_tick             (quarter_tick),
     .out_valid                (out_valid),
     .out_ready                (out_ready),
     .out_data                 (out_data),
@@ -618,9 +611,7 @@ module vqm #(
     .clk                       (clk_core),
     .reset                     (core_reset),
     .half_tick                 (half_tick),
-    .half_first                (half_first),
     .quarter_tick              (quarter_tick),
-    .quarter_first             (quarter_first),
     .scan_enable               (scan_en),
     .evict_rate                (evict_rate),
     .evict_burst               (evict_burst),
@@ -680,7 +671,6 @@ module vqm #(
     .reset                     (core_reset),
     .half_tick                 (half_tick),
     .quarter_tick              (quarter_tick),
-    .quarter_first             (quarter_first),
     .scan_enable               (scan_en),
     .release_time              (release_time),
     .dram_base                 (dram_base),

@@ -7,9 +7,7 @@ module vqm_clocks (
   output logic       clk_quarter,
   output logic       ring_clk,
   output logic       half_tick,
-  output logic       half_first,
   output logic       quarter_tick,
-  output logic       quarter_first,
   output logic [1:0] div_phase
 );
 
@@ -35,8 +33,6 @@ module vqm_clocks (
   always_ff @(posedge clk_core) begin
     half_tick <= phase_next[0] & ~div_sync;
     quarter_tick <= (phase_next == 2'd3) & ~div_sync;
-    half_first <= half_tick;
-    quarter_first <= quarter_tick;
   end
 
   assign div_phase = phase;

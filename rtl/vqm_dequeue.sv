@@ -3,8 +3,7 @@ module vqm_dequeue (
   input  logic         reset,
   input  logic         ports_open,
   input  logic         half_tick,
-  input  logic         half_first,
-  input  logic         quarter_first,
+  input  logic         quarter_tick,
 
   output logic         out_valid,
   input  logic         out_ready,
@@ -72,6 +71,15 @@ module vqm_dequeue (
   output logic         slot_wait_valid,
   output logic [6:0]   slot_wait_queue
 );
+
+  // divider phase
+  logic half_first;
+  logic quarter_first;
+
+  always_ff @(posedge clk) begin
+    half_first <= half_tick;
+    quarter_first <= quarter_tick;
+  end
 
   logic        onchip_side_valid;
   logic [27:0] onchip_side;

@@ -74,9 +74,6 @@ module vqm_dequeue_dram #(
   logic        started_here;
   logic [CREDIT_BITS-1:0] credits;
 
-  assign slot_query_valid = active || grant_valid;
-  assign slot_query_queue = active ? queue : grant_queue;
-
   logic [8:0] query_cells;
   logic       blocked;
   logic       start;
@@ -123,6 +120,27 @@ module vqm_dequeue_dram #(
     end
     if (take) begin
       grant_queue <= effective_queue;
+    end
+  end
+
+  // The query names the queue held in the next cycle, so that the DRAM read
+  // engine sees it straight from registers.
+  logic active_next;
+  logic grant_valid_next;
+
+  assign active_next = start || (active && !read_last);
+  assign grant_valid_next = take || (grant_valid && !start);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slot_query_valid <= 1'b0;
+    end else begin
+      slot_query_valid <= active_next || grant_valid_next;
+    end
+    if (active_next) begin
+      slot_query_queue <= start ? grant_queue : queue;
+    end else begin
+      slot_query_queue <= take ? effective_queue : grant_queue;
     end
   end
 
@@ -266,6 +284,8 @@ module vqm_dequeue_dram #(
   always_ff @(posedge clk) begin
     if (!reset) begin
       cell_misaligned: assert (slot_cell_valid == side_stage_valid[3]);
+      query_stale: assert (slot_query_valid == (active || grant_valid)
+                           && (!slot_query_valid || slot_query_queue == (active ? queue : grant_queue)));
       continuation_not_at_start: assert (!(resume && slot_query_start_cell != 6'd0));
       depart_record_lost: assert (!(read_last && depart_pending && !half_tick));
     end

@@ -68,7 +68,7 @@ module vqm_dequeue_onchip #(
   logic        hold_kind;
   logic        hold_first;
   logic [10:0] hold_cell;
-  logic [8:0]  packet_left;
+  logic [13:0] packet_covered;
   logic [13:0] packet_length;
   logic [CREDIT_BITS-1:0] credits;
 
@@ -89,7 +89,6 @@ module vqm_dequeue_onchip #(
   logic word_retained;
   logic word_cell;
   logic cell_last;
-  logic [8:0] first_cells;
 
   assign idle = !link_valid && !hold_valid;
   assign grant_owned = grant_valid[0] && own_valid && grant_queue[0] == own_queue;
@@ -98,8 +97,7 @@ module vqm_dequeue_onchip #(
   assign response_now = half_first && head_rsp_valid && grant_asked[0];
   assign word_retained = link_valid && link_kind == RETAINED;
   assign word_cell = link_valid && link_kind == CELL;
-  assign cell_last = word_cell && !link_first && packet_left == 9'd1;
-  assign first_cells = 9'((15'(word_top) + 15'd31) >> 5);
+  assign cell_last = word_cell && !link_first && packet_covered >= packet_length;
 
   // next read of the chase
   logic        want_valid;
@@ -222,13 +220,14 @@ module vqm_dequeue_onchip #(
     end
   end
 
-  // packet progress
+  // packet progress, as the bytes covered once the next cell is read, so the
+  // length goes from the link word into a register without arithmetic
   always_ff @(posedge clk) begin
     if (word_cell && link_first) begin
-      packet_left <= first_cells - 9'd1;
+      packet_covered <= 14'd64;
       packet_length <= word_top;
     end else if (word_cell) begin
-      packet_left <= packet_left - 9'd1;
+      packet_covered <= packet_covered + 14'd32;
     end
   end
 

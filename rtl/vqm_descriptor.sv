@@ -114,6 +114,13 @@ module vqm_descriptor #(
   // packets still leaving), so its departed total is kept modulo 2^18 and the backlog stays exact
   localparam int DEPARTED_BITS = 18;
 
+  // one queue can hold nearly every cell on-chip while its own jumbo packet still counts, up to
+  // about 72.7 KB
+  localparam int BYTE_BITS = 17;
+
+  // staged minus granted packets, signed: four staged bundles of 31 two-cell packets make 124
+  localparam int READY_BITS = 8;
+
   function automatic logic [NUM_VOQ-1:0] row_select(input logic valid, input logic [6:0] queue);
     logic [ROW_GROUPS-1:0] high;
     logic [15:0]           low;
@@ -132,12 +139,12 @@ module vqm_descriptor #(
 
   function automatic logic count_reached(
     input logic [PACKET_BITS-1:0] packets,
-    input logic [15:0] bytes,
+    input logic [BYTE_BITS-1:0] bytes,
     input logic [11:0] packet_limit,
     input logic [16:0] byte_limit
   );
     return (packet_limit != 12'd0 && 12'(packets) >= packet_limit)
-        || (byte_limit != 17'd0 && {1'b0, bytes} >= byte_limit);
+        || (byte_limit != 17'd0 && bytes >= byte_limit);
   endfunction
 
   function automatic logic age_reached(
@@ -158,10 +165,10 @@ module vqm_descriptor #(
   logic [NUM_VOQ-1:0] owner_lane;
   logic [NUM_VOQ-1:0] owner_evict;
   logic [PACKET_BITS-1:0] packets [NUM_VOQ];
-  logic [15:0]        bytes      [NUM_VOQ];
+  logic [BYTE_BITS-1:0] bytes  [NUM_VOQ];
   logic [13:0]        head_time  [NUM_VOQ];
   logic [3:0]         grants     [NUM_VOQ];
-  logic [6:0]         dram_ready [NUM_VOQ];
+  logic [READY_BITS-1:0] dram_ready [NUM_VOQ];
   logic [DEPARTED_BITS-1:0] departed [NUM_VOQ];
   logic [5:0]         bundles    [NUM_VOQ];
 
@@ -619,36 +626,50 @@ module vqm_descriptor #(
     wb_entry <= wb_entry_next;
   end
 
-  // a read takes the newest write-back not yet in the regfile
-  logic        head_forward;
-  logic [10:0] head_forward_cell;
-  logic        head_from_rf;
-  logic [10:0] head_other_cell;
+  // A read takes the newest write-back not yet in the regfile. The lane's
+  // request arrives from clk_core late in the cycle, so the forward and the
+  // valid bit are looked up for both requesters and the request selects.
+  logic [1:0][6:0]  head_candidate;
+  logic [1:0]       head_forward;
+  logic [1:0][10:0] head_forward_cell;
+  logic [1:0]       head_known;
+  logic             head_from_rf;
+  logic [10:0]      head_other_cell;
+
+  assign head_candidate = {evict_pend_queue, head_req_queue};
 
   always_comb begin
-    head_forward = 1'b0;
-    head_forward_cell = 11'd0;
-    for (int k = 0; k < WB_DEPTH; k++) begin
-      logic [17:0] entry;
-      entry = wb_entry[k];
-      if (wb_used[k] && entry[17:11] == head_read_queue) begin
-        head_forward = 1'b1;
-        head_forward_cell = entry[10:0];
+    for (int c = 0; c < 2; c++) begin
+      head_forward[c] = 1'b0;
+      head_forward_cell[c] = 11'd0;
+      for (int k = 0; k < WB_DEPTH; k++) begin
+        logic [17:0] entry;
+        entry = wb_entry[k];
+        if (wb_used[k] && entry[17:11] == head_candidate[c]) begin
+          head_forward[c] = 1'b1;
+          head_forward_cell[c] = entry[10:0];
+        end
       end
-    end
-    if (head_wb_valid && head_wb_queue == head_read_queue) begin
-      head_forward = 1'b1;
-      head_forward_cell = head_wb_cell;
-    end
-    if (head_wb_evict_valid && head_wb_evict_queue == head_read_queue) begin
-      head_forward = 1'b1;
-      head_forward_cell = head_wb_evict_cell;
+      if (head_wb_valid && head_wb_queue == head_candidate[c]) begin
+        head_forward[c] = 1'b1;
+        head_forward_cell[c] = head_wb_cell;
+      end
+      if (head_wb_evict_valid && head_wb_evict_queue == head_candidate[c]) begin
+        head_forward[c] = 1'b1;
+        head_forward_cell[c] = head_wb_evict_cell;
+      end
+      head_known[c] = |(head_valid & row_select(1'b1, head_candidate[c]));
     end
   end
 
   always_ff @(posedge clk) begin
-    head_from_rf <= !head_forward && |(head_valid & row_select(1'b1, head_read_queue));
-    head_other_cell <= head_forward ? head_forward_cell : {4'd0, head_read_queue};
+    if (head_req_valid) begin
+      head_from_rf <= !head_forward[0] && head_known[0];
+      head_other_cell <= head_forward[0] ? head_forward_cell[0] : {4'd0, head_candidate[0]};
+    end else begin
+      head_from_rf <= !head_forward[1] && head_known[1];
+      head_other_cell <= head_forward[1] ? head_forward_cell[1] : {4'd0, head_candidate[1]};
+    end
   end
 
   // the lane's answer leaves straight from the regfile output to save a cycle of grant latency
@@ -699,7 +720,8 @@ module vqm_descriptor #(
   assign status_row = row_select(1'b1, status_query_queue);
   assign voq_row = row_select(1'b1, voq_status_query_queue);
   assign check_row = row_select(1'b1, check_queue);
-  assign tail_write_row = row_select(tail_write, tail_write_queue);
+  // the verdict arrives last, so it gates the decoded row rather than the decoder
+  assign tail_write_row = row_select(1'b1, tail_write_queue) & {NUM_VOQ{tail_write}};
   assign head_write_row = row_select(wb_used[0], wb_entry[0][17:11]);
   assign lane_req_row = row_select(lane_req_valid, lane_req_queue);
   assign lane_wb_row = row_select(lane_wb_valid, lane_wb_queue);
@@ -716,7 +738,7 @@ module vqm_descriptor #(
   logic [NUM_VOQ-1:0] bundle_row_next;
   logic [6:0]         sweep_queue_next;
 
-  assign step_row_next = row_select(!reset && tail_write, complete_queue);
+  assign step_row_next = row_select(!reset, complete_queue) & {NUM_VOQ{tail_write}};
   assign leave_row_next = row_select(!reset && depart_onchip_valid, depart_onchip_queue);
   assign take_row_next = row_select(!reset && evict_take_valid, evict_take_queue);
   assign settle_row_next = row_select(!reset && (depart_onchip_valid || settle_used_next[0]),
@@ -762,13 +784,13 @@ module vqm_descriptor #(
   logic               count_valid      [3];
   logic [6:0]         count_queue      [3];
   logic [PACKET_BITS-1:0] count_packets_in [3];
-  logic [15:0]        count_bytes_in   [3];
+  logic [BYTE_BITS-1:0] count_bytes_in [3];
   logic               count_over_in    [3];
   logic [2:0]         count_hit        [3];
   logic [PACKET_BITS-1:0] count_left    [3];
   logic [PACKET_BITS-1:0] count_packets [3];
-  logic [15:0]        count_bytes      [3];
-  logic [15:0]        count_delta      [3];
+  logic [BYTE_BITS-1:0] count_bytes  [3];
+  logic [BYTE_BITS-1:0] count_delta  [3];
   logic               count_aged       [3];
   logic               count_time_write [3];
   logic [13:0]        count_time       [3];
@@ -802,11 +824,11 @@ module vqm_descriptor #(
   always_comb begin
     for (int p = 0; p < 3; p++) begin
       count_packets_in[p] = '0;
-      count_bytes_in[p] = 16'd0;
+      count_bytes_in[p] = '0;
       count_over_in[p] = 1'b0;
       for (int i = 0; i < NUM_VOQ; i++) begin
         count_packets_in[p] |= count_read_row[p][i] ? packets[i] : '0;
-        count_bytes_in[p] |= count_read_row[p][i] ? bytes[i] : 16'd0;
+        count_bytes_in[p] |= count_read_row[p][i] ? bytes[i] : '0;
         count_over_in[p] |= count_read_row[p][i] && over[i];
       end
     end
@@ -820,9 +842,9 @@ module vqm_descriptor #(
       end
       count_left[p] = count_packets_in[p] - PACKET_BITS'(count_hit[p][LEAVE]) - PACKET_BITS'(count_hit[p][TAKE]);
       count_packets[p] = count_left[p] + PACKET_BITS'(count_hit[p][STEP]);
-      count_delta[p] = (count_hit[p][STEP] ? 16'(step_length) : 16'd0)
-        - (count_hit[p][LEAVE] ? 16'(leave_bytes) : 16'd0)
-        - (count_hit[p][TAKE] ? 16'(take_bytes) : 16'd0);
+      count_delta[p] = (count_hit[p][STEP] ? BYTE_BITS'(step_length) : '0)
+        - (count_hit[p][LEAVE] ? BYTE_BITS'(leave_bytes) : '0)
+        - (count_hit[p][TAKE] ? BYTE_BITS'(take_bytes) : '0);
       count_bytes[p] = count_bytes_in[p] + count_delta[p];
       first_arrival = count_hit[p][STEP] && count_left[p] == '0;
       count_time_write[p] = first_arrival || count_hit[p][LEAVE] || count_hit[p][TAKE];
@@ -880,16 +902,24 @@ module vqm_descriptor #(
   assign step_time_row = count_time_write[STEP] ? step_row : '0;
   assign time_keep = ~(step_time_row | leave_row | take_row);
 
-  always_ff @(posedge clk) begin
+  logic [PACKET_BITS-1:0] packets_next [NUM_VOQ];
+
+  always_comb begin
     for (int i = 0; i < NUM_VOQ; i++) begin
-      packets[i] <= ({PACKET_BITS{count_keep[i]}} & packets[i])
+      packets_next[i] = ({PACKET_BITS{count_keep[i]}} & packets[i])
         | ({PACKET_BITS{step_row[i]}} & count_packets[STEP])
         | ({PACKET_BITS{leave_row[i]}} & count_packets[LEAVE])
         | ({PACKET_BITS{take_row[i]}} & count_packets[TAKE]);
-      bytes[i] <= ({16{count_keep[i]}} & bytes[i])
-        | ({16{step_row[i]}} & count_bytes[STEP])
-        | ({16{leave_row[i]}} & count_bytes[LEAVE])
-        | ({16{take_row[i]}} & count_bytes[TAKE]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < NUM_VOQ; i++) begin
+      packets[i] <= packets_next[i];
+      bytes[i] <= ({BYTE_BITS{count_keep[i]}} & bytes[i])
+        | ({BYTE_BITS{step_row[i]}} & count_bytes[STEP])
+        | ({BYTE_BITS{leave_row[i]}} & count_bytes[LEAVE])
+        | ({BYTE_BITS{take_row[i]}} & count_bytes[TAKE]);
       over[i] <= !reset
         && ((count_keep[i] && (sweep_row[i] ? sweep_over : over[i]))
             || (step_row[i] && count_over[STEP])
@@ -903,36 +933,29 @@ module vqm_descriptor #(
   end
 
   // grant check
-  logic [PACKET_BITS-1:0] grant_packets;
+  // Whether each queue can take a grant of either lane is kept in flags,
+  // which are registered from the next state of the counts and owners, so
+  // the check itself is a one-bit select of the granted queue.
+  logic [NUM_VOQ-1:0] onchip_grantable;
+  logic [NUM_VOQ-1:0] dram_grantable;
   logic [3:0]  grant_grants;
-  logic [6:0]  grant_ready;
-  logic        grant_evicted;
-  logic        grant_owner_lane;
-  logic        grant_owner_evict;
+  logic [READY_BITS-1:0] grant_ready;
   logic        grant_queue_ok;
   logic        onchip_ok;
   logic        dram_ok;
 
   always_comb begin
-    grant_packets = '0;
     grant_grants = 4'd0;
-    grant_ready = 7'd0;
-    grant_evicted = 1'b0;
-    grant_owner_lane = 1'b0;
-    grant_owner_evict = 1'b0;
+    grant_ready = '0;
     for (int i = 0; i < NUM_VOQ; i++) begin
-      grant_packets |= grant_row[i] && !reset_before ? packets[i] : '0;
       grant_grants |= grant_row[i] ? grants[i] : 4'd0;
-      grant_ready |= grant_row[i] ? dram_ready[i] : 7'd0;
-      grant_evicted |= grant_row[i] && evicted[i];
-      grant_owner_lane |= grant_row[i] && owner_lane[i];
-      grant_owner_evict |= grant_row[i] && owner_evict[i];
+      grant_ready |= grant_row[i] ? dram_ready[i] : '0;
     end
   end
 
   assign grant_queue_ok = {1'b0, grant_in_queue} < 8'(NUM_VOQ);
-  assign onchip_ok = !grant_evicted && !grant_owner_evict && grant_packets > PACKET_BITS'(grant_grants);
-  assign dram_ok = !grant_ready[6] && grant_ready != 7'd0 && grant_grants == 4'd0 && !grant_owner_lane;
+  assign onchip_ok = |(onchip_grantable & grant_row);
+  assign dram_ok = |(dram_grantable & grant_row);
 
   assign grant_accept_valid = grant_in_valid;
   assign grant_accept_accepted = grant_in_valid && grant_queue_ok && (grant_in_lane ? dram_ok : onchip_ok);
@@ -943,6 +966,7 @@ module vqm_descriptor #(
   logic [3:0] leave_grants;
   logic [3:0] grants_at_grant;
   logic [3:0] grants_at_leave;
+  logic [3:0] grants_next [NUM_VOQ];
 
   always_comb begin
     leave_grants = 4'd0;
@@ -954,36 +978,49 @@ module vqm_descriptor #(
   assign grants_at_grant = grant_grants + 4'd1 - 4'(leave_valid && leave_queue == grant_in_queue);
   assign grants_at_leave = leave_grants - 4'd1 + 4'(grant_onchip && grant_in_queue == leave_queue);
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int i = 0; i < NUM_VOQ; i++) begin
-      grants[i] <= (!reset && !grant_onchip_row[i] && !leave_mark_row[i] ? grants[i] : 4'd0)
+      grants_next[i] = (!reset && !grant_onchip_row[i] && !leave_mark_row[i] ? grants[i] : 4'd0)
         | (grant_onchip_row[i] ? grants_at_grant : 4'd0)
         | (leave_mark_row[i] ? grants_at_leave : 4'd0);
     end
   end
 
-  // DRAM-tier packets staged and not granted, negative while a released bundle holds grants
-  logic [6:0] eligible_ready;
-  logic [6:0] eligible_delta;
-  logic [6:0] ready_at_eligible;
-  logic [6:0] ready_at_grant;
-
-  always_comb begin
-    eligible_ready = 7'd0;
+  always_ff @(posedge clk) begin
     for (int i = 0; i < NUM_VOQ; i++) begin
-      eligible_ready |= eligible_row[i] ? dram_ready[i] : 7'd0;
+      grants[i] <= grants_next[i];
     end
   end
 
-  assign eligible_delta = {1'b0, eligible_add} - {1'b0, eligible_remove};
-  assign ready_at_eligible = eligible_ready + eligible_delta - 7'(grant_dram && grant_in_queue == eligible_queue);
-  assign ready_at_grant = grant_ready - 7'd1 + (eligible_valid && eligible_queue == grant_in_queue ? eligible_delta : 7'd0);
+  // DRAM-tier packets staged and not granted, negative while a released bundle holds grants
+  logic [READY_BITS-1:0] eligible_ready;
+  logic [READY_BITS-1:0] eligible_delta;
+  logic [READY_BITS-1:0] ready_at_eligible;
+  logic [READY_BITS-1:0] ready_at_grant;
+  logic [READY_BITS-1:0] ready_next [NUM_VOQ];
+
+  always_comb begin
+    eligible_ready = '0;
+    for (int i = 0; i < NUM_VOQ; i++) begin
+      eligible_ready |= eligible_row[i] ? dram_ready[i] : '0;
+    end
+  end
+
+  assign eligible_delta = READY_BITS'(eligible_add) - READY_BITS'(eligible_remove);
+  assign ready_at_eligible = eligible_ready + eligible_delta - READY_BITS'(grant_dram && grant_in_queue == eligible_queue);
+  assign ready_at_grant = grant_ready - READY_BITS'(1) + (eligible_valid && eligible_queue == grant_in_queue ? eligible_delta : '0);
+
+  always_comb begin
+    for (int i = 0; i < NUM_VOQ; i++) begin
+      ready_next[i] = (!reset && !eligible_row[i] && !grant_dram_row[i] ? dram_ready[i] : '0)
+        | (eligible_row[i] ? ready_at_eligible : '0)
+        | (grant_dram_row[i] ? ready_at_grant : '0);
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < NUM_VOQ; i++) begin
-      dram_ready[i] <= (!reset && !eligible_row[i] && !grant_dram_row[i] ? dram_ready[i] : 7'd0)
-        | (eligible_row[i] ? ready_at_eligible : 7'd0)
-        | (grant_dram_row[i] ? ready_at_grant : 7'd0);
+      dram_ready[i] <= ready_next[i];
     end
   end
 
@@ -1045,6 +1082,14 @@ module vqm_descriptor #(
   assign evict_end = evicted & dram_idle_mask & ~owner_evict & ~(over & {NUM_VOQ{evict_enable}})
     & ~(check_valid ? check_row : '0);
 
+  logic [NUM_VOQ-1:0] evicted_next;
+  logic [NUM_VOQ-1:0] owner_lane_next;
+  logic [NUM_VOQ-1:0] owner_evict_next;
+
+  assign evicted_next = (evicted | evict_start) & ~evict_end;
+  assign owner_lane_next = (owner_lane & ~lane_wb_row) | lane_req_row;
+  assign owner_evict_next = (owner_evict & ~evict_wb_row) | (check_accept ? check_row : '0);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       evicted <= '0;
@@ -1054,20 +1099,31 @@ module vqm_descriptor #(
       head_valid <= '0;
       evict_ready_mask <= '0;
     end else begin
-      evicted <= (evicted | evict_start) & ~evict_end;
-      owner_lane <= (owner_lane & ~lane_wb_row) | lane_req_row;
-      owner_evict <= (owner_evict & ~evict_wb_row) | (check_accept ? check_row : '0);
+      evicted <= evicted_next;
+      owner_lane <= owner_lane_next;
+      owner_evict <= owner_evict_next;
       tail_valid <= tail_valid | tail_write_row;
       head_valid <= head_valid | head_write_row;
       evict_ready_mask <= evicted & packets_held & grants_clear & ~owner_lane & over & {NUM_VOQ{evict_enable}};
     end
   end
 
+  // grant flags
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < NUM_VOQ; i++) begin
+      onchip_grantable[i] <= !reset && !evicted_next[i] && !owner_evict_next[i]
+        && packets_next[i] > PACKET_BITS'(grants_next[i]);
+      dram_grantable[i] <= !reset && !ready_next[i][READY_BITS-1] && ready_next[i] != '0
+        && grants_next[i] == 4'd0 && !owner_lane_next[i];
+    end
+  end
+
   // status
   logic [PACKET_BITS-1:0] status_packets;
   logic [3:0]  status_grants;
-  logic [6:0]  status_ready;
+  logic [READY_BITS-1:0] status_ready;
   logic        status_owner_lane;
+  logic [5:0]  status_dram;
 
   assign status_mark_mask = evict_start | evict_end | (step_mark_row & ~evicted) | leave_mark_row | eligible_row
     | (grant_accept_accepted ? grant_row : '0) | lane_wb_row;
@@ -1075,7 +1131,7 @@ module vqm_descriptor #(
   always_comb begin
     status_packets = '0;
     status_grants = 4'd0;
-    status_ready = 7'd0;
+    status_ready = '0;
     status_query_evicted = 1'b0;
     status_owner_lane = 1'b0;
     voq_status_query_evicted = 1'b0;
@@ -1084,7 +1140,7 @@ module vqm_descriptor #(
     for (int i = 0; i < NUM_VOQ; i++) begin
       status_packets |= status_row[i] && !reset_before ? packets[i] : '0;
       status_grants |= status_row[i] ? grants[i] : 4'd0;
-      status_ready |= status_row[i] ? dram_ready[i] : 7'd0;
+      status_ready |= status_row[i] ? dram_ready[i] : '0;
       status_query_evicted |= status_row[i] && evicted[i];
       status_owner_lane |= status_row[i] && owner_lane[i];
       voq_status_query_evicted |= voq_row[i] && evicted[i];
@@ -1094,7 +1150,9 @@ module vqm_descriptor #(
   end
 
   assign status_query_onchip = status_query_evicted ? 11'd0 : 11'(status_packets) - 11'(status_grants);
-  assign status_query_dram = !status_ready[6] && status_grants == 4'd0 && !status_owner_lane ? status_ready[5:0] : 6'd0;
+  // the record's field saturates at 63 packets
+  assign status_dram = status_ready[READY_BITS-2:6] != '0 ? 6'd63 : status_ready[5:0];
+  assign status_query_dram = !status_ready[READY_BITS-1] && status_grants == 4'd0 && !status_owner_lane ? status_dram : 6'd0;
 
   // invariants
   always_ff @(posedge clk) begin

@@ -5,7 +5,6 @@ module vqm_dram_read #(
   input  logic               reset,
   input  logic               half_tick,
   input  logic               quarter_tick,
-  input  logic               quarter_first,
   input  logic               scan_enable,
 
   input  logic [15:0]        release_time,
@@ -263,6 +262,12 @@ module vqm_dram_read #(
   logic [5:0]  even_cell;
   logic [5:0]  odd_cell;
   logic [1:0]  beat_add;
+  logic        quarter_first;
+
+  // divider phase
+  always_ff @(posedge clk) begin
+    quarter_first <= quarter_tick;
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -309,9 +314,13 @@ module vqm_dram_read #(
 
   // Packets before the first unsent cell of a refetched bundle are counted
   // from the registered mask in two stages, and the slot answers queries once
-  // its current length is loaded, still ahead of the first data beat.
+  // its current length is loaded, still ahead of the first data beat. The mask
+  // and the start cell are registered from the header beat itself, so the
+  // count selects no slot.
   logic             count_valid;
   logic [1:0]       count_slot;
+  logic [61:0]      count_mask;
+  logic [5:0]       count_base;
   logic [7:0][3:0]  count_groups;
   logic             index_valid;
   logic [1:0]       index_slot;
@@ -329,13 +338,14 @@ module vqm_dram_read #(
       length_valid <= index_valid;
     end
     count_slot <= beat_slot;
+    count_mask <= ret_beat_data[61:0];
+    count_base <= base_cell[beat_slot];
     index_slot <= count_slot;
     length_slot <= index_slot;
     for (int g = 0; g < 8; g++) begin
       logic [7:0] below;
       for (int k = 0; k < 8; k++) begin
-        below[k] = g * 8 + k < 62 && first_mask[count_slot][(g * 8 + k) % 62]
-          && 6'(g * 8 + k) < base_cell[count_slot];
+        below[k] = g * 8 + k < 62 && count_mask[(g * 8 + k) % 62] && 6'(g * 8 + k) < count_base;
       end
       count_groups[g] <= popcount_8(below);
     end

@@ -5,7 +5,6 @@ module vqm_enqueue #(
   input  logic         reset,
   input  logic         ports_open,
   input  logic         half_tick,
-  input  logic         half_first,
 
   input  logic         in_valid,
   output logic         in_ready,
@@ -118,9 +117,12 @@ module vqm_enqueue #(
     end
   end
 
+  // An arriving cell is always written at the tail, also when it passes
+  // straight to the cell register, so the skid enables do not wait for the
+  // stall. The tail is free then, or it is the head being taken.
   logic [1:0] skid_write;
 
-  assign skid_write = skid_push ? 2'd1 << skid_tail : 2'd0;
+  assign skid_write = ingress_valid ? 2'd1 << skid_tail : 2'd0;
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 2; k++) begin
@@ -212,12 +214,12 @@ module vqm_enqueue #(
 
   assign cell_ready = ~cell_valid | advance;
 
-  // cell data source, one-hot
-  logic [2:0] cell_from;
+  // The cell fields load whenever the register can take a cell, so their
+  // enable is the stall alone. Without a cell, cell_valid stays low and
+  // the fields are not used.
+  logic [255:0] source_data;
 
-  assign cell_from[0] = load_cell & (skid_count != 2'd0) & ~skid_head;
-  assign cell_from[1] = load_cell & (skid_count != 2'd0) & skid_head;
-  assign cell_from[2] = load_cell & (skid_count == 2'd0);
+  assign source_data = (skid_count == 2'd0) ? ingress_data : skid_data[skid_head];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -228,12 +230,8 @@ module vqm_enqueue #(
   end
 
   always_ff @(posedge clk) begin
-    cell_data <= ({256{cell_from[0]}} & skid_data[0]) | ({256{cell_from[1]}} & skid_data[1])
-      | ({256{cell_from[2]}} & ingress_data) | ({256{!load_cell}} & cell_data);
-  end
-
-  always_ff @(posedge clk) begin
-    if (load_cell) begin
+    if (cell_ready) begin
+      cell_data <= source_data;
       cell_first <= is_first;
       cell_last <= is_last;
       cell_bytes <= own_bytes;
@@ -262,6 +260,13 @@ module vqm_enqueue #(
   assign discard_first = cell_bad | no_buffer;
   assign write = cell_first ? ~discard_first : (mode != MODE_DISCARD);
   assign need_push = cell_first | (mode == MODE_TRACK);
+
+  // divider phase
+  logic half_first;
+
+  always_ff @(posedge clk) begin
+    half_first <= half_tick;
+  end
 
   assign verdict_event = verdict_valid & half_first;
   assign verdict_for_open = verdict_event & mid_packet & (mode == MODE_TRACK) & (open_tag == verdict_seq);

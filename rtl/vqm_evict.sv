@@ -4,9 +4,7 @@ module vqm_evict #(
   input  logic               clk,
   input  logic               reset,
   input  logic               half_tick,
-  input  logic               half_first,
   input  logic               quarter_tick,
-  input  logic               quarter_first,
   input  logic               scan_enable,
 
   input  logic [8:0]         evict_rate,
@@ -76,9 +74,19 @@ module vqm_evict #(
   localparam logic RETAINED = 1'b0;
   localparam logic CELL = 1'b1;
 
+  // divider phase
+  logic half_first;
+  logic quarter_first;
   logic phase_two;
+  logic phase_two_next;
 
-  assign phase_two = half_first && !quarter_first;
+  assign phase_two_next = half_tick && !quarter_tick;
+
+  always_ff @(posedge clk) begin
+    half_first <= half_tick;
+    quarter_first <= quarter_tick;
+    phase_two <= phase_two_next;
+  end
 
   // queue choice
   mode_t      mode;
@@ -122,7 +130,7 @@ module vqm_evict #(
   logic        hold_committed;
   logic [10:0] hold_cell;
   logic [31:0] hold_word;
-  logic [8:0]  hold_cells;
+  logic [13:0] hold_length;
 
   logic        src_valid;
   logic [31:0] src_word;
@@ -151,7 +159,7 @@ module vqm_evict #(
   logic [5:0]  own_free;
   logic [10:0] capacity;
   logic        ready_queue;
-  logic [8:0]  packet_left;
+  logic [13:0] packet_covered;
   logic [13:0] packet_length;
   logic [10:0] retained;
   logic        retained_free;
@@ -164,17 +172,23 @@ module vqm_evict #(
   logic [1:0][5:0]  bank_position;
   logic [1:0]       bank_free;
 
-  // The first cell of a packet is decided from the held word. Its cell count
-  // is worked out as the word is held, and the region budget is kept in cells
-  // (room in the open bundle plus 62 for each free bundle), so the decision is
-  // two compares.
+  // The first cell of a packet is decided from the held word. The region
+  // budget is kept in cells (room in the open bundle plus 62 for each free
+  // bundle), and the packet's length in bytes is compared with 32 bytes for
+  // each of them, so that no cell count is worked out on the way. While the
+  // queue is over a threshold and the region has room for the longest
+  // packet, the first cell is taken as its word arrives, without the hold.
   logic       decide_take;
+  logic       take_any;
 
-  assign decide_take = 11'(hold_cells) <= capacity
-                    && (ready_queue || (open_valid && hold_cells <= 9'(open_room)));
+  assign hold_length = hold_word[31:18];
+  assign decide_take = 16'(hold_length) <= {capacity, 5'd0}
+                    && (ready_queue || (open_valid && hold_length <= 14'({open_room, 5'd0})));
+  assign take_any = ready_queue && capacity >= 11'd288;
 
   logic is_retained;
   logic is_decide;
+  logic is_arriving_first;
   logic is_cell;
   logic commit_now;
   logic decline;
@@ -189,13 +203,14 @@ module vqm_evict #(
 
   assign is_retained = src_valid && src_kind == RETAINED;
   assign is_decide = hold_valid && hold_kind == CELL && hold_first && !hold_committed;
+  assign is_arriving_first = link_valid && !hold_valid && link_kind == CELL && link_first;
   assign is_cell = src_valid && src_kind == CELL && (!src_first || (hold_valid && hold_committed));
-  assign commit_now = is_decide && decide_take && !retained_free;
+  assign commit_now = ((is_decide && decide_take) || (is_arriving_first && take_any)) && !retained_free;
   assign decline = is_decide && !decide_take;
   assign cell_ready = is_cell || commit_now;
   assign push_ok = open_valid && open_cells != 6'd62 && (open_cells[0] || token_ok) && bank_count != 2'd2;
   assign push_now = cell_ready && push_ok;
-  assign push_last = push_now && !commit_now && !src_first && packet_left == 9'd1;
+  assign push_last = push_now && !commit_now && !src_first && packet_covered >= packet_length;
   assign retained_next = is_retained && src_linked;
   assign cell_next = push_now && (!push_last || src_linked);
   assign finish_now = (is_retained && !src_linked) || decline || (push_last && !src_linked);
@@ -244,8 +259,7 @@ module vqm_evict #(
     hold_first <= src_first;
     hold_cell <= src_cell;
     hold_word <= src_word;
-    hold_cells <= src_length[13:5] + 9'(src_length[4:0] != 5'd0);
-    hold_committed <= hold_valid && (hold_committed || commit_now);
+    hold_committed <= (hold_valid && hold_committed) || commit_now;
   end
 
   // bundle open and close
@@ -256,7 +270,7 @@ module vqm_evict #(
   logic       do_close;
   logic       do_open;
 
-  assign cell_wants = is_cell || (is_decide && decide_take && !retained_free);
+  assign cell_wants = is_cell || commit_now;
   assign do_close = open_valid && ((cell_wants && open_cells == 6'd62) || finish_now);
   assign do_open = cell_wants && !open_valid && !header_pending && !slot_busy[next_slot] && token_ok;
 
@@ -309,13 +323,14 @@ module vqm_evict #(
     end
   end
 
-  // packet progress and the retained cell
+  // packet progress, as the bytes covered once the next cell is pushed, and
+  // the retained cell
   always_ff @(posedge clk) begin
     if (commit_now) begin
-      packet_left <= hold_cells - 9'(push_now);
-      packet_length <= hold_word[31:18];
+      packet_covered <= push_now ? 14'd64 : 14'd32;
+      packet_length <= src_length;
     end else if (push_now) begin
-      packet_left <= packet_left - 9'd1;
+      packet_covered <= packet_covered + 14'd32;
     end
     if (start_own) begin
       retained <= head_rsp_evict_cell;
@@ -377,7 +392,6 @@ module vqm_evict #(
   logic       bank_pop_free;
   logic [1:0] retained_queued;
 
-  assign evict_bank_read_valid = bank_count != 2'd0 && !phase_two;
   assign evict_bank_read_cell = bank_cell[0];
   assign bank_pop = evict_bank_read_valid && evict_bank_read_grant;
   assign bank_pop_free = bank_pop && bank_free[0];
@@ -391,11 +405,19 @@ module vqm_evict #(
     end
   end
 
+  // The read request is a register, because the enqueue reads it in the
+  // same cycle to keep its write off the banks being read.
+  logic [1:0] bank_count_next;
+
+  assign bank_count_next = bank_count + 2'(push_now) - 2'(bank_pop);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       bank_count <= 2'd0;
+      evict_bank_read_valid <= 1'b0;
     end else begin
-      bank_count <= bank_count + 2'(push_now) - 2'(bank_pop);
+      bank_count <= bank_count_next;
+      evict_bank_read_valid <= bank_count_next != 2'd0 && !phase_two_next;
     end
     for (int k = 0; k < 2; k++) begin
       logic [1:0] place;
@@ -475,9 +497,10 @@ module vqm_evict #(
     end
   end
 
-  // A new owner reads its region through the query, so the scan waits until
-  // the last bundle_close has reached the DRAM read engine.
-  assign hold_scan = header_pending || settle != 2'd0;
+  // A new owner reads its region through the query, so a queue whose last
+  // bundle_close has not yet reached the DRAM read engine is not taken.
+  // Other queues are, so that the next owner is ready when a slot frees.
+  assign hold_scan = (header_pending || settle != 2'd0) && pick_queue == header_queue;
 
   // outgoing slots
   logic [1:0]      write_waiting;

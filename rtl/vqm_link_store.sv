@@ -1,7 +1,7 @@
 module vqm_link_store (
   input  logic        clk,
   input  logic        reset,
-  input  logic        half_first,
+  input  logic        half_tick,
 
   input  logic        link_write_enq_a_valid,
   input  logic [10:0] link_write_enq_a_cell,
@@ -33,7 +33,7 @@ module vqm_link_store (
   logic [7:0]       queue_full;
   logic [7:0]       queue_room;
   logic [7:0]       lane_read;
-  logic [7:0]       evict_read;
+  logic [7:0]       evict_want;
 
   assign lane_macro = lane_link_read_cell[10:8];
   assign evict_macro = evict_link_read_cell[10:8];
@@ -44,8 +44,10 @@ module vqm_link_store (
                                & ~(lane_link_read_valid & (lane_macro == evict_macro))
                                & ~queue_full[evict_macro];
 
+  // Each macro decodes both ports itself, so the lane's address reaches
+  // the macro without going through the eviction engine's grant.
   assign lane_read = lane_link_read_valid ? (8'd1 << lane_macro) : 8'd0;
-  assign evict_read = evict_link_read_grant ? (8'd1 << evict_macro) : 8'd0;
+  assign evict_want = evict_link_read_valid ? (8'd1 << evict_macro) & ~queue_full : 8'd0;
 
   // Writes that cannot enter their macro's queue wait in the hold, oldest
   // first, and are never refused. While the hold is not empty, new
@@ -59,10 +61,36 @@ module vqm_link_store (
   assign held = hold_valid[0];
   assign held_macro = hold_cell[0][10:8];
 
+  // The enqueue's writes are registered here and enter their queues one
+  // cycle after the enqueue presents them, so the allocation that makes them
+  // ends at these registers. No reader asks for such a word that early,
+  // because a packet's links are read only after it is complete.
+  logic        a_valid;
+  logic [10:0] a_cell;
+  logic [31:0] a_word;
+  logic        b_valid;
+  logic [10:0] b_cell;
+  logic [31:0] b_word;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      a_valid <= 1'b0;
+      b_valid <= 1'b0;
+    end else begin
+      a_valid <= link_write_enq_a_valid;
+      b_valid <= link_write_enq_b_valid;
+    end
+    a_cell <= link_write_enq_a_cell;
+    a_word <= link_write_enq_a_word;
+    b_cell <= link_write_enq_b_cell;
+    b_word <= link_write_enq_b_word;
+  end
+
   // write sources
   logic       desc_arrive;
   logic       desc_retry;
   logic       desc_try;
+  logic       desc_retry_next;
   logic [2:0] desc_macro;
   logic [2:0] a_macro;
   logic [2:0] b_macro;
@@ -73,31 +101,39 @@ module vqm_link_store (
   logic       b_wait;
   logic       desc_wait;
 
+  // divider phase
+  logic half_first;
+
+  always_ff @(posedge clk) begin
+    half_first <= half_tick;
+  end
+
   // The descriptor's word stays on its channel for the whole clk_half cycle.
   // It gives way to the enqueue in the first core cycle and goes first in the
   // second, where only a full queue sends it to the hold.
   assign desc_arrive = link_write_desc_valid & half_first;
   assign desc_try = (desc_arrive | desc_retry) & ~held;
   assign desc_macro = link_write_desc_cell[10:8];
-  assign a_macro = link_write_enq_a_cell[10:8];
-  assign b_macro = link_write_enq_b_cell[10:8];
+  assign a_macro = a_cell[10:8];
+  assign b_macro = b_cell[10:8];
 
   // port a always has room, since link_full stops it otherwise
-  assign a_push = link_write_enq_a_valid;
-  assign b_push = link_write_enq_b_valid & ~held & queue_room[b_macro]
+  assign a_push = a_valid;
+  assign b_push = b_valid & ~held & queue_room[b_macro]
                 & ~(desc_retry & (b_macro == desc_macro));
   assign desc_push = desc_try & queue_room[desc_macro]
                    & ~(desc_arrive & a_push & (a_macro == desc_macro))
                    & ~(desc_arrive & b_push & (b_macro == desc_macro));
-  assign hold_pop = held & queue_room[held_macro];
-  assign b_wait = link_write_enq_b_valid & ~b_push;
+  assign hold_pop = held & queue_room[held_macro] & ~(a_push & (a_macro == held_macro));
+  assign b_wait = b_valid & ~b_push;
   assign desc_wait = ((desc_arrive & held) | desc_retry) & ~desc_push;
+  assign desc_retry_next = desc_arrive & ~held & ~desc_push;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       desc_retry <= 1'b0;
     end else begin
-      desc_retry <= desc_arrive & ~held & ~desc_push;
+      desc_retry <= desc_retry_next;
     end
   end
 
@@ -106,8 +142,8 @@ module vqm_link_store (
   logic [7:0]  desc_index;
   logic [31:0] desc_word;
 
-  assign enq_index = link_write_enq_a_valid ? link_write_enq_a_cell[7:0] : link_write_enq_b_cell[7:0];
-  assign enq_word = link_write_enq_a_valid ? link_write_enq_a_word : link_write_enq_b_word;
+  assign enq_index = a_valid ? a_cell[7:0] : b_cell[7:0];
+  assign enq_word = a_valid ? a_word : b_word;
   assign desc_index = held ? hold_cell[0][7:0] : link_write_desc_cell[7:0];
   assign desc_word = held ? hold_word[0] : link_write_desc_word;
 
@@ -130,8 +166,8 @@ module vqm_link_store (
     for (int k = 0; k < HOLD_DEPTH; k++) begin
       if (!kept_valid[k] && !b_placed) begin
         kept_valid[k] = 1'b1;
-        kept_cell[k] = link_write_enq_b_cell;
-        kept_word[k] = link_write_enq_b_word;
+        kept_cell[k] = b_cell;
+        kept_word[k] = b_word;
         b_placed = 1'b1;
       end else if (!kept_valid[k] && !desc_placed) begin
         kept_valid[k] = 1'b1;
@@ -150,7 +186,8 @@ module vqm_link_store (
   end
 
   // Port a waits while a queue is nearly full, while anything is held, and
-  // when a descriptor retry writes its macro. A held write stops port a
+  // when a descriptor retry is due to write its macro in the next cycle,
+  // where the registered port a write lands. A held write stops port a
   // for every macro, so that the enqueue stops completing packets and the
   // hold takes at most the descriptor writes already on their way.
   assign link_full_valid = (queue_count[0] >= 3'd3) | (queue_count[1] >= 3'd3)
@@ -158,7 +195,7 @@ module vqm_link_store (
                          | (queue_count[4] >= 3'd3) | (queue_count[5] >= 3'd3)
                          | (queue_count[6] >= 3'd3) | (queue_count[7] >= 3'd3)
                          | held
-                         | (desc_retry & (a_macro == desc_macro));
+                         | (desc_retry_next & (link_write_enq_a_cell[10:8] == desc_macro));
 
   // queues and macros
   logic [2:0]       lane_read_macro;
@@ -182,7 +219,7 @@ module vqm_link_store (
 
     assign enq_here = (a_push & (a_macro == 3'(m))) | (b_push & (b_macro == 3'(m)));
     assign desc_here = (desc_push & (desc_macro == 3'(m))) | (hold_pop & (held_macro == 3'(m)));
-    assign retire = ~lane_read[m] & ~evict_read[m] & (queue_count[m] != 3'd0);
+    assign retire = ~lane_read[m] & ~evict_want[m] & (queue_count[m] != 3'd0);
     assign queue_full[m] = queue_count[m] == 3'd4;
     assign queue_room[m] = queue_count[m] <= 3'd3;
 
@@ -209,7 +246,7 @@ module vqm_link_store (
     always_comb begin
       if (lane_read[m]) begin
         address = lane_link_read_cell[7:0];
-      end else if (evict_read[m]) begin
+      end else if (evict_want[m]) begin
         address = evict_link_read_cell[7:0];
       end else begin
         address = head_index;
@@ -218,7 +255,7 @@ module vqm_link_store (
 
     vqm_sram_256x32 link_macro (
       .clk   (clk),
-      .ce    (lane_read[m] | evict_read[m] | retire),
+      .ce    (lane_read[m] | evict_want[m] | (queue_count[m] != 3'd0)),
       .we    (retire),
       .addr  (address),
       .wdata (head_word),
@@ -267,8 +304,9 @@ module vqm_link_store (
   // checks
   always_ff @(posedge clk) begin
     if (!reset) begin
-      port_a_past_full: assert (!link_write_enq_a_valid || queue_count[a_macro] <= 3'd2);
-      ports_together: assert (!(link_write_enq_a_valid && link_write_enq_b_valid));
+      port_a_past_full: assert (!link_write_enq_a_valid || queue_count[link_write_enq_a_cell[10:8]] <= 3'd2);
+      port_a_without_room: assert (!a_valid || queue_count[a_macro] <= 3'd3);
+      ports_together: assert (!(a_valid && b_valid));
       port_a_while_held: assert (!(link_write_enq_a_valid && held));
       hold_overflow: assert (!(hold_valid[HOLD_DEPTH - 1] && !hold_pop && (b_wait || desc_wait)));
       hold_overflow_two: assert (!(hold_valid[HOLD_DEPTH - 2] && !hold_pop && b_wait && desc_wait));

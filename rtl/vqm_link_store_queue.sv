@@ -17,7 +17,6 @@ module vqm_link_store_queue (
   logic [3:0][31:0] entry_word;
   logic [1:0]       head;
   logic [1:0]       tail;
-  logic [3:0]       slot_valid;
 
   assign head_index = entry_index[head];
   assign head_word = entry_word[head];
@@ -41,35 +40,35 @@ module vqm_link_store_queue (
     end
   end
 
-  // bypass, youngest match wins
-  always_comb begin
+  // An entry is live while it is queued and no younger entry has its index.
+  // A push takes the mark from an older entry of the same index, so a lookup
+  // needs no age order.
+  logic [3:0] live;
+
+  always_ff @(posedge clk) begin
     for (int slot = 0; slot < 4; slot++) begin
-      slot_valid[slot] = {1'b0, 2'(slot) - head} < count;
+      if (reset) begin
+        live[slot] <= 1'b0;
+      end else if (push && tail == 2'(slot)) begin
+        live[slot] <= 1'b1;
+      end else if ((retire && head == 2'(slot)) || (push && entry_index[slot] == push_index)) begin
+        live[slot] <= 1'b0;
+      end
     end
   end
 
   for (genvar p = 0; p < 2; p++) begin : lookups
-    logic [3:0] slot_match;
-    logic [3:0] age_match;
-    logic [1:0] youngest;
+    logic [3:0] slot_hit;
 
     always_comb begin
+      lookup_word[p] = '0;
       for (int slot = 0; slot < 4; slot++) begin
-        slot_match[slot] = slot_valid[slot] & (entry_index[slot] == lookup_index[p]);
-      end
-      for (int age = 0; age < 4; age++) begin
-        age_match[age] = slot_match[2'(age) + head];
-      end
-      youngest = 2'd0;
-      for (int age = 0; age < 4; age++) begin
-        if (age_match[age]) begin
-          youngest = 2'(age);
-        end
+        slot_hit[slot] = live[slot] && entry_index[slot] == lookup_index[p];
+        lookup_word[p] |= slot_hit[slot] ? entry_word[slot] : '0;
       end
     end
 
-    assign lookup_hit[p] = slot_match != 4'd0;
-    assign lookup_word[p] = entry_word[head + youngest];
+    assign lookup_hit[p] = slot_hit != 4'd0;
   end
 
   // checks
@@ -77,6 +76,7 @@ module vqm_link_store_queue (
     if (!reset) begin
       retire_from_empty: assert (!retire || count != 3'd0);
       queue_overflow: assert (!push || retire || count != 3'd4);
+      live_hits_twice: assert ($onehot0(lookups[0].slot_hit) && $onehot0(lookups[1].slot_hit));
     end
   end
 

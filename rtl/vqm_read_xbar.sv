@@ -32,7 +32,10 @@ module vqm_read_xbar (
   assign evict_onehot = evict_bank_read_grant ? (8'd1 << evict_bank) : 8'd0;
 
   assign bank_read_valid = lane_onehot | evict_onehot;
-  assign bank_busy_mask = bank_read_valid;
+
+  // A refused eviction read wants the lane's bank, so the mask is the same
+  // without the grant. It comes straight from both readers' registers.
+  assign bank_busy_mask = lane_onehot | (evict_bank_read_valid ? (8'd1 << evict_bank) : 8'd0);
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin

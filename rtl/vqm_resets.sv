@@ -6,9 +6,8 @@ module vqm_resets (
   input  logic rst_n,
   input  logic ring_rst_n,
   input  logic test_mode,
-  input  logic half_first,
+  input  logic half_tick,
   input  logic quarter_tick,
-  input  logic quarter_first,
   output logic core_reset,
   output logic core_ports_open,
   output logic half_reset,
@@ -60,7 +59,9 @@ module vqm_resets (
     .busy          (half_busy)
   );
 
-  assign phase_two = half_first & ~quarter_first;
+  always_ff @(posedge clk_core) begin
+    phase_two <= half_tick & ~quarter_tick;
+  end
 
   vqm_reset_sync u_core_sync (
     .clk           (clk_core),
