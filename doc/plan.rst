@@ -250,6 +250,10 @@ checks every grant in the clk_half cycle it would enter the FIFO:
   DRAM-tier packets is above zero, no on-chip grant is outstanding, and the
   on-chip lane does not own its head.
 
+Both conditions are kept for every queue as flags, registered from the next
+state of the counts, the tier and the owners, so the check reads one flag of
+the granted queue. The flags are cleared by reset.
+
 A refused grant returns its credit and the queue's status is sent again. An
 accepted grant keeps its packet, because the eviction engine takes no packet
 from a queue with an outstanding on-chip grant and the descriptor engine
@@ -389,12 +393,18 @@ Link store
 Each link macro has a write queue of four entries. A queued write retires in a
 cycle in which its macro is not read. A read compares its address with the
 queued writes of its macro in the cycle after the read and takes the youngest
-match (bypass), so a write queued in the read cycle is also seen. Two read
+match (bypass), so a write queued in the read cycle is also seen. Each queued
+entry carries a live bit, which a younger write to the same cell clears, so the
+bypass compares addresses and needs no age order. Two read
 ports (on-chip lane first, eviction engine second) reach the eight macros. The
 eviction engine's read is denied when the lane reads the same macro, and also
 while that macro's write queue holds 4 entries, so that the queue can retire.
 
-The link store takes at most one enqueue write per cycle. The descriptor's
+The link store takes at most one enqueue write per cycle. Both enqueue ports
+are registered on entry and reach their queues one cycle after the enqueue
+presents them, which ends the allocation path at these registers. A packet's
+links are read only after it is complete, so no read asks for such a word
+earlier. The descriptor's
 link write stays on its channel for the whole clk_half cycle. It is tried in
 the half_first cycle, where an enqueue write to the same macro goes first,
 and if it finds no room it is tried again in the half_tick cycle, where it
@@ -404,8 +414,12 @@ into its queue as soon as that queue has room. While the hold is not empty, a
 new descriptor write goes straight to it.
 
 link_full stops port a only. It is high while any write queue holds three or
-more entries, while the hold holds a write, and in the half_tick cycle in
-which a descriptor retry writes the macro of port a's cell. Stopping port a
+more entries, while the hold holds a write, and in a half_first cycle whose
+descriptor write is retried in the next cycle on the macro of port a's cell,
+because that is where the registered port a write lands. A queue at two
+entries still has room for the registered write, since a macro's queue takes
+one write per cycle. The hold does not move a write into the queue that the
+registered port a write enters in the same cycle. Stopping port a
 for every macro while a write is held stops the enqueue from completing
 packets, so the hold takes at most the descriptor writes already on their
 way. Port b is never refused. Its word goes to the hold when the hold is not
@@ -427,10 +441,13 @@ byte count minus one (5) and enqueued byte total (20). The head-side regfile
 holds the retained cell (11 bits). Flip-flops hold, for each queue: tail and
 head valid bits, tier state, threshold verdict, head owner (2), on-chip
 complete packets (10 bits, since packets of two cells or more among the free
-cells stay below 1024), on-chip bytes (16), on-chip grants outstanding (4),
-staged minus granted DRAM-tier packets (7, signed), departed byte total (18),
-DRAM bundle count (6, 0 to 32) and head arrival time (14). With the scheduler
-port's dirty and refused bits this is about 83 bits for each queue.
+cells stay below 1024), on-chip bytes (17, since one queue can hold nearly
+every cell while its own jumbo packet still counts, about 72.7 KB), on-chip
+grants outstanding (4), staged minus granted DRAM-tier packets (8, signed,
+since four staged bundles of 31 two-cell packets make 124), departed byte
+total (18), DRAM bundle count (6, 0 to 32), head arrival time (14) and one
+grant flag for each lane. With the scheduler port's dirty and refused bits
+this is about 87 bits for each queue.
 Packet totals are not kept, because nothing reads them. The ring indices of
 the DRAM tier are kept by the DRAM read engine, and the bundle count is
 stepped by its region_step events.
@@ -536,7 +553,14 @@ and chases its packets as the on-chip lane does, writing cells into an
 outgoing slot (low half macro for even cells, high half macro for odd cells)
 and building the header in registers. It chooses among the queues of
 evict_ready_mask, and snapshots the queue's free bundles and next bundle index
-from region_query when its head request is granted. A closed bundle is handed
+from region_query when its head request is granted. Because that snapshot
+must include the last bundle_close of the queue, the engine does not choose a
+queue whose closed bundle has not yet reached the DRAM read engine. It may
+choose any other queue meanwhile, so the next owner is usually ready when an
+outgoing slot frees. The first cell of a packet is taken in the cycle its link
+word arrives while the queue is at or above a threshold and the region has
+room for a packet of 288 cells. Otherwise the word is held and the decision
+is made in the next cycle. A closed bundle is handed
 to the HBM port with its address and beat count. The token bucket adds
 EVICT_RATE / 256 tokens each clk_quarter cycle, up to EVICT_BURST, and each
 beat spends one token. The header beat's token is spent when a bundle opens,
@@ -613,7 +637,9 @@ register that reads a divided-clock register takes an event from it only in
 the first core cycle after the divided-clock edge. The tick signals half_tick
 (phase odd) and quarter_tick (phase 3) are registers in vqm_clocks, loaded
 from the counter's next phase and cleared by div_sync, and they are also the
-enables of the dividing gates.
+enables of the dividing gates. The first core cycle after a divided-clock edge
+(half_first, quarter_first) is marked by a register of each unit that needs
+it, loaded from the tick, so that no one register reaches every unit.
 
 clk_ring crossings use vqm_sync two-flop synchronizers and a four-phase
 request and acknowledge handshake, with set_max_delay bounds.
@@ -621,11 +647,12 @@ request and acknowledge handshake, with set_max_delay bounds.
 Clock trees
 ~~~~~~~~~~~
 
-The clk_core pin sits in the south channel between banks 3 and 4. Four cells
-hang on the pin's net right at the pin: the two dividing gates, the ring clock
-mux and one buffer that drives the whole clk_core tree. The divided trees
-therefore start at the same point as the core tree, one gate delay later, and
-no divided clock passes through a core tree buffer.
+The clk_core pin sits in the south gap between banks 3 and 4. Four cells hang
+on the pin's net in the first rows above the bank band, north of the pin: the
+two dividing gates, the ring clock mux and one buffer that drives the whole
+clk_core tree. The divided trees therefore start at the same point as the core
+tree, one gate delay later, and no divided clock passes through a core tree
+buffer.
 
 Each tree is built on its own (flow/cts.tcl) with SLVT buffers on M5 to M7.
 Macro clock pins and the bank and staging clock gates are taken off their
@@ -764,10 +791,15 @@ the core is 453.6 x 226.8 um.
   hbm_wr_data, the west returning pair under hbm_rd_data[255:0] and the east
   returning pair under hbm_rd_data[511:256].
 * South edge: the eight data banks in four facing pairs (0 and 1, 2 and 3, 4
-  and 5, 6 and 7), flush with the core edge. Each channel holds its pair's
-  read registers and the first crossbar stage. The write index and data come
-  from the enqueue's one bank_write register and must reach all eight banks
-  in one cycle. South pins lie at the channels.
+  and 5, 6 and 7), flush with the core edge. The channels carry only wires.
+  Over a bank M6 is the only horizontal layer, and with the read registers
+  and the crossbar in the channels the read buses crossing the inner banks
+  overflowed it about tenfold (run p64-3). The bank read and write buses now
+  rise over the banks on M5 and M7 to the read registers and the crossbar in
+  the band above, where M2, M4 and M6 are all free. The write index and data
+  come from the enqueue's one bank_write register and must reach all eight
+  banks in one cycle. South pins lie at the channels. Their buffers and
+  the clock root sit in the first rows above the bank band.
 * Centre: the link macro cluster with the chase logic and free lists, and the
   two descriptor regfiles with the descriptor engine toward the south pins.
 * West band: ingress registers and enqueue. East band: dequeue merge and

@@ -38,12 +38,18 @@ proc new_buffer {name master input output x y} {
 }
 
 # root of the core clock
-# The two dividing gates and the ring clock mux hang on the pin's net at
-# the pin, and every other core sink moves behind one buffer there. The
-# half and quarter trees then start from the same point as the core tree.
+# The two dividing gates and the ring clock mux hang on the pin's net in
+# the first rows above the bank band, straight north of the pin, and every
+# other core sink moves behind one buffer there. The half and quarter trees
+# then start from the same point as the core tree.
 set root_net [[$block findBTerm clk_core] getNet]
 lassign [location_of [lindex [[$block findBTerm clk_core] getBPins] 0]] pin_x pin_y
-set root_y [expr {[[$block getCoreArea] yMin] + round(2 * $dbu)}]
+set root_y 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_256x256"} {
+    set root_y [expr {max($root_y, [[$inst getBBox] yMax] + round(4.32 * $dbu))}]
+  }
+}
 set at_root {}
 foreach pattern {*u_half_gate*u_icg *u_quarter_gate*u_icg *u_ring_mux*u_mux} {
   set inst [find_inst $pattern]

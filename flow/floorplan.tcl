@@ -152,7 +152,7 @@ set core_uy [expr {$margin + $core_height}]
 
 # data banks, four pairs flush with the south edge
 # The width left over by the macros goes 70% to the pair channels, which
-# hold the write and read registers, and 30% to the gaps between pairs.
+# carry the bank pins' wires, and 30% to the gaps between pairs.
 set bank_width [macro_width [lindex $banks 0]]
 set bank_free [expr {$core_width - 8 * $bank_width}]
 set bank_channel [expr {0.7 * $bank_free / 4}]
@@ -249,9 +249,15 @@ proc place_row {edge from to names} {
       left   {set location [list 0 $along]}
       right  {set location [list $::die_width $along]}
     }
+    # the pin is the layer's width across its track and 0.5 um into the die
     set width [expr {[[[$::db getTech] findLayer $layer] getWidth] / double($::dbu)}]
+    if {$edge in {left right}} {
+      set size [list 0.5 $width]
+    } else {
+      set size [list $width 0.5]
+    }
     place_pin -pin_name $name -layer $layer -location $location \
-      -pin_size [list $width 0.5] -force_to_die_boundary -placed_status
+      -pin_size $size -force_to_die_boundary -placed_status
     incr index
   }
 }
@@ -323,6 +329,15 @@ foreach inst [$block getInsts] {
       [expr {min([$box yMax] + $reach, [[$block getCoreArea] yMax])}]
   }
 }
+# bank band
+# Over a bank the only horizontal layer is M6, so buses that cross the
+# band over the banks overflow it. No standard cell goes between the banks:
+# their read and write buses rise on M5 and M7 and cross the block in the
+# logic band above, where the south port buffers and the clock root sit too.
+odb::dbBlockage_create $block \
+  [expr {round($core_lx * $dbu)}] [expr {round($core_ly * $dbu)}] \
+  [expr {round(($core_lx + $core_width) * $dbu)}] [expr {round(($band_ly + $halo) * $dbu)}]
+
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_L \
   -endcap_master TAPCELL_ASAP7_75t_L \

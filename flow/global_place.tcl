@@ -19,10 +19,10 @@ global_placement -routability_driven -density 0.60
 set dbu [$block getDbUnitsPerMicron]
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
-# The global placer lets cells spill a little into blockages. Legalizing
-# here moves them out of the macro halos, so the checks on this database
-# see the keep-outs as they will stay.
-detailed_placement
+# The global placer lets cells spill into blockages. Legalizing here moves
+# them out of the macro halos and the bank band, up to 108 um (400 rows),
+# so the checks on this database see the keep-outs as they will stay.
+detailed_placement -max_displacement {1000 400}
 global_connect
 
 estimate_parasitics -placement

@@ -71,7 +71,18 @@ measured before the clock tree and routing.
      - not run
      - 24,659 cells, 58.0%
      - `p64_2.rst`_
+   * - p64-3
+     - NUM_VOQ 64, 1468de2
+     - clock tree, hold repair, global route stopped
+     - -538.5 after the tree
+     - -2,074.6
+     - +5.7 at FF, 6,222 hold buffers
+     - 101,753 (M2, M4, M6), 2 iterations
+     - not run
+     - 24,659 cells before the tree
+     - `p64_3.rst`_
 
 .. _synth_size.rst: synth_size.rst
 .. _p64.rst: p64.rst
 .. _p64_2.rst: p64_2.rst
+.. _p64_3.rst: p64_3.rst
