@@ -161,3 +161,30 @@ ci-layout: ci-place
 	$(MAKE) --no-print-directory check-floorplan
 
 # sign-off
+
+# own sign-off scripts
+# The targets have no prerequisites, so that the sign-off faults can run
+# them on a planted copy. own-checks runs every script and fails if one does.
+FINAL_DB ?= build/flow/6_final.odb
+NETLIST ?= build/flow/6_final.v
+
+.PHONY: own-checks scan-shift-sim four-state-sim slvt-share clock-report
+
+scan-shift-sim:
+	NETLIST=$(NETLIST) scripts/scan_shift_sim
+
+four-state-sim:
+	FILES_F=$(FILES_F) scripts/four_state_sim
+
+slvt-share:
+	FINAL_DB=$(FINAL_DB) openroad -no_init -exit -threads 4 scripts/slvt_share.tcl
+
+clock-report:
+	FINAL_DB=$(FINAL_DB) openroad -no_init -exit -threads 4 scripts/clock_report.tcl
+
+own-checks:
+	@failed=""; \
+	for target in scan-shift-sim four-state-sim slvt-share clock-report; do \
+		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi

@@ -125,3 +125,30 @@ build = "sed -i 's/-signal M2-M7/-signal M2-M8/' flow/global_place.tcl"
 command = "make check-floorplan"
 says = "FAIL routing_layers"
 needs = ["build/flow/3_gpl.odb"]
+
+[[fault]]
+name = "broken_scan_chain"
+build = "openroad -no_init -exit -threads 4 tests/faults/broken_chain.tcl"
+command = "make scan-shift-sim"
+says = "FAIL chain 5"
+needs = ["build/flow/6_final.odb"]
+
+[[fault]]
+name = "lost_output_reset"
+patch = "tests/faults/lost_reset.patch"
+command = "make four-state-sim"
+says = "FAIL out_valid"
+
+[[fault]]
+name = "cells_swapped_to_slvt"
+build = "openroad -no_init -exit -threads 4 tests/faults/slvt_swap.tcl"
+command = "make slvt-share"
+says = "FAIL slvt_share"
+needs = ["build/flow/6_final.odb"]
+
+[[fault]]
+name = "late_macro_clock"
+build = "openroad -no_init -exit -threads 4 tests/faults/late_macro_clock.tcl"
+command = "make clock-report"
+says = "FAIL cross_ratio_skew"
+needs = ["build/flow/6_final.odb"]
