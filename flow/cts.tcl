@@ -195,23 +195,37 @@ proc register_arrival {net} {
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 
-# Each detached pin joins the tree net whose driver is nearest among those
-# that arrive in time: a macro at the register leaves, a clock gate one
-# gate delay ahead of them.
-set gate_delay 60.0
-foreach pair $detached {
-  lassign $pair iterm net
-  set target [register_arrival $net]
-  if {[[$iterm getMTerm] getName] eq "CLK"} {
-    set target [expr {$target - $gate_delay}]
+# the pin whose arrival a detached pin sets: the macro pin itself, or the
+# macro pin behind a clock gate
+proc clocked_pin {iterm} {
+  if {[[$iterm getMTerm] getName] ne "CLK"} {
+    return $iterm
   }
+  foreach load [[[[$iterm getInst] findITerm GCLK] getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      return $load
+    }
+  }
+  error "clock gate [[$iterm getInst] getName] drives nothing"
+}
+
+# the tree net below a root whose driver is nearest to a pin, among those
+# that arrive within 15 ps of a wanted time, or the one closest in time
+proc net_in_time {iterm root wanted} {
   lassign [location_of $iterm] x y
   set best ""
   set best_distance inf
-  foreach candidate [tree_nets $net] {
-    lassign $candidate tree_net registers
+  set closest ""
+  set closest_error inf
+  foreach candidate [tree_nets $root] {
+    set tree_net [lindex $candidate 0]
     set driver [driver_of $tree_net]
-    if {abs([arrival_at $driver] + 3.0 - $target) > 15.0} continue
+    set error [expr {abs([arrival_at $driver] + 3.0 - $wanted)}]
+    if {$error < $closest_error} {
+      set closest $tree_net
+      set closest_error $error
+    }
+    if {$error > 15.0} continue
     lassign [location_of $driver] driver_x driver_y
     set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
     if {$distance < $best_distance} {
@@ -219,46 +233,92 @@ foreach pair $detached {
       set best_distance $distance
     }
   }
-  if {$best eq ""} {
-    error "no tree net below [$net getName] arrives near $target ps"
+  return [expr {$best ne "" ? $best : $closest}]
+}
+
+# Each detached pin joins a tree net that arrives in time: a macro with
+# the registers, a clock gate one gate delay ahead of them. A second pass
+# moves each pin by the error measured at its macro.
+set targets [dict create]
+foreach pair $detached {
+  lassign $pair iterm root
+  set target [register_arrival $root]
+  dict set targets $iterm $target
+  if {[[$iterm getMTerm] getName] eq "CLK"} {
+    set target [expr {$target - 60.0}]
   }
-  $iterm connect $best
-  puts [format "%s/%s on %s, driver %.1f um away, registers at %.1f ps" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double($dbu)}] $target]
+  $iterm connect [net_in_time $iterm $root $target]
 }
 estimate_parasitics -placement
 
+foreach pair $detached {
+  lassign $pair iterm root
+  set error [expr {[arrival_at [clocked_pin $iterm]] - [dict get $targets $iterm]}]
+  if {abs($error) > 15.0} {
+    set wanted [expr {[arrival_at $iterm] - $error}]
+    $iterm disconnect
+    $iterm connect [net_in_time $iterm $root $wanted]
+  }
+}
+estimate_parasitics -placement
+
+foreach pair $detached {
+  lassign $pair iterm root
+  puts [format "%s/%s on %s: macro clock at %.1f ps, registers at %.1f ps" \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName] \
+    [arrival_at [clocked_pin $iterm]] [dict get $targets $iterm]]
+}
+
 # balance of the three domains
 # Each domain's registers should see the clock at the same mean time, so
-# the earlier trees get delay buffers at their roots.
+# the earlier trees get delay buffers at their roots, a few at a time, with
+# the delay of one buffer measured after each round.
 set roots [dict create \
   clk_core [[$block findInst clk_core_tree_root] findITerm Y] \
   clk_half [[find_inst *u_half_gate*u_icg] findITerm GCLK] \
   clk_quarter [[find_inst *u_quarter_gate*u_icg] findITerm GCLK]]
-set arrivals [dict map {clock root} $roots {register_arrival [$root getNet]}]
-puts "mean register arrival before balance: $arrivals"
-set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-set step 21.0
-dict for {clock root} $roots {
-  set count [expr {round(($latest - [dict get $arrivals $clock]) / $step)}]
-  lassign [location_of $root] x y
-  for {set index 0} {$index < $count} {incr index} {
-    set net [$root getNet]
-    set next [odb::dbNet_create $block ${clock}_delay_$index]
-    $next setSigType CLOCK
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm connect $next
+set ends $roots
+set step 14.0
+set added 0
+for {set round 0} {$round < 4} {incr round} {
+  set arrivals [dict map {clock root} $roots {register_arrival [$root getNet]}]
+  puts "mean register arrival, round $round: $arrivals"
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set inserted [dict create]
+  dict for {clock end} $ends {
+    set count [expr {int(($latest - [dict get $arrivals $clock]) / $step)}]
+    lassign [location_of $end] x y
+    for {set index 0} {$index < $count} {incr index} {
+      set net [$end getNet]
+      set next [odb::dbNet_create $block ${clock}_delay_net_$added]
+      $next setSigType CLOCK
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm connect $next
+        }
       }
+      set inst [new_buffer ${clock}_delay_$added BUFx12f_ASAP7_75t_SL $net $next $x $y]
+      set end [$inst findITerm Y]
+      incr added
     }
-    set inst [new_buffer ${clock}_delay_$index BUFx12f_ASAP7_75t_SL $net $next $x $y]
-    set root [$inst findITerm Y]
+    dict set ends $clock $end
+    if {$count} {
+      dict set inserted $clock $count
+    }
   }
-  puts "$clock: $count delay buffers"
+  if {[dict size $inserted] == 0} {
+    break
+  }
+  estimate_parasitics -placement
+  set gain 0.0
+  set buffers 0
+  dict for {clock count} $inserted {
+    set gain [expr {$gain + [register_arrival [[dict get $roots $clock] getNet]] - [dict get $arrivals $clock]}]
+    incr buffers $count
+  }
+  set step [expr {max(3.0, $gain / $buffers)}]
+  puts "round $round: $inserted delay buffers, [format %.1f $step] ps each"
 }
-estimate_parasitics -placement
-set arrivals [dict map {clock root} $roots {register_arrival [$root getNet]}]
-puts "mean register arrival after balance (roots before the delay): $arrivals"
 
 detailed_placement
 estimate_parasitics -placement

@@ -1,6 +1,10 @@
 include = "signoff/vqm.limits.toml"
 design = "design.json"
 
+# The flat block has about 170,000 cells, so every tool gets four times
+# its usual time.
+patience = 4
+
 [files]
 synth = "build/flow/1_synth.v"
 odb = "build/flow/6_final.odb"
