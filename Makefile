@@ -22,10 +22,11 @@ rtl_files = $(FILES_F) $(shell grep -v '^\s*\(#\|$$\)' $(FILES_F) 2>/dev/null)
 
 # A stage runs only when the hash of its input files, thread count, SDC
 # and file list differs from the one in its stamp. The arguments are the
-# stage, its input files and its command.
+# stage, its input files, its command and any other setting that its
+# result depends on.
 define stage
 	@mkdir -p $(BUILD)/logs
-	@key=$$( { echo "$(NUM_CORES) $(SDC) $(FILES_F)"; cat $(2); } | sha256sum | cut -c1-16 ); \
+	@key=$$( { echo "$(NUM_CORES) $(SDC) $(FILES_F)$(if $(4), $(4))"; cat $(2); } | sha256sum | cut -c1-16 ); \
 	if [ -f $(BUILD)/$(1).stamp ] && [ "$$(cat $(BUILD)/$(1).stamp)" = "$$key" ]; then \
 		echo "$(1): inputs unchanged, skipped"; \
 	else \
@@ -75,8 +76,11 @@ cts: place
 global-route: cts
 	$(call stage,5_grt,$(BUILD)/4_cts.stamp $(SDC) flow/setup.tcl flow/global_route.tcl,$(OPENROAD) flow/global_route.tcl)
 
+# Detailed routing is most of the run and has the machine to itself.
+ROUTE_CORES ?= 14
+
 route: global-route
-	$(call stage,5_route,$(BUILD)/5_grt.stamp flow/setup.tcl flow/detail_route.tcl,$(OPENROAD) flow/detail_route.tcl)
+	$(call stage,5_route,$(BUILD)/5_grt.stamp flow/setup.tcl flow/detail_route.tcl,openroad -no_init -exit -threads $(ROUTE_CORES) flow/detail_route.tcl,route threads $(ROUTE_CORES))
 
 # final database, netlist, abstract and parasitics
 final: route
