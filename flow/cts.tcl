@@ -78,7 +78,7 @@ new_buffer clk_core_tree_root BUFx12f_ASAP7_75t_L $root_net $core_net $pin_x $ro
 
 # The tree builder moves clock gates to the middle of their sinks. The root
 # cells are legalized where they stand and then held there.
-detailed_placement
+detailed_placement -max_displacement {1000 400}
 foreach name [concat $at_root clk_core_tree_root] {
   [$block findInst $name] setPlacementStatus FIRM
 }
@@ -320,7 +320,7 @@ for {set round 0} {$round < 4} {incr round} {
   puts "round $round: $inserted delay buffers, [format %.1f $step] ps each"
 }
 
-detailed_placement
+detailed_placement -max_displacement {1000 400}
 estimate_parasitics -placement
 report_clock_latency
 write_db $build/4_tree.odb

@@ -15,7 +15,7 @@ report_worst_slack -min -digits 1
 
 # setup, bounded as in placement
 repair_timing -setup -repair_tns 0 -max_iterations 500 -verbose
-detailed_placement
+detailed_placement -max_displacement {1000 400}
 
 # hold at the fast corner
 # The platform bars every xp cell, the HB delay cells among them. Hold
@@ -26,7 +26,9 @@ estimate_parasitics -placement
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -verbose
 set_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 
-detailed_placement
+# Hold buffers go next to the macro inputs in the bank band, and the
+# legalizer moves them out of it.
+detailed_placement -max_displacement {1000 400}
 optimize_mirroring
 check_placement -verbose
 global_connect

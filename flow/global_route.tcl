@@ -22,7 +22,7 @@ repair_timing -setup -repair_tns 0 -max_iterations 200 -verbose
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -verbose
 set_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-detailed_placement
+detailed_placement -max_displacement {1000 400}
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
 
 # fill

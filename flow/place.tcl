@@ -18,7 +18,9 @@ repair_design -verbose
 repair_timing -setup -repair_tns 0 -max_iterations 500 -verbose
 
 # legalize
-detailed_placement
+# Repair puts wire buffers along nets that cross the bank band, and the
+# legalizer moves them out of it, up to 108 um (400 rows).
+detailed_placement -max_displacement {1000 400}
 optimize_mirroring
 check_placement -verbose
 global_connect
