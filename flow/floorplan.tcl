@@ -338,6 +338,14 @@ odb::dbBlockage_create $block \
   [expr {round($core_lx * $dbu)}] [expr {round($core_ly * $dbu)}] \
   [expr {round(($core_lx + $core_width) * $dbu)}] [expr {round(($band_ly + $halo) * $dbu)}]
 
+# The rows in the band go too, so that no tap or end cap stands there.
+set band_top [expr {round(($band_ly + $halo) * $dbu)}]
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] < $band_top} {
+    odb::dbRow_destroy $row
+  }
+}
+
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_L \
   -endcap_master TAPCELL_ASAP7_75t_L \
