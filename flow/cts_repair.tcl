@@ -13,8 +13,8 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# setup, bounded as in placement
-repair_timing -setup -repair_tns 0 -max_iterations 500 -verbose
+# setup, bounded: the misses left are logic depth
+repair_timing -setup -repair_tns 0 -max_iterations 200 -verbose
 detailed_placement -max_displacement {1000 400}
 
 # hold at the fast corner

@@ -12,10 +12,10 @@ source [file join [file dirname [info script]] fanout.tcl]
 estimate_parasitics -placement
 repair_design -verbose
 
-# Setup repair works on the worst endpoint and stops after 500 moves. The
+# Setup repair works on the worst endpoint and stops after 300 moves. The
 # remaining misses are logic depth that the RTL has to take out, and an
 # open-ended repair of every endpoint ran for hours at this size.
-repair_timing -setup -repair_tns 0 -max_iterations 500 -verbose
+repair_timing -setup -repair_tns 0 -max_iterations 300 -verbose
 
 # legalize
 # Repair puts wire buffers along nets that cross the bank band, and the
