@@ -165,6 +165,15 @@ ci-layout: ci-place
 	$(MAKE) --no-print-directory check-floorplan
 
 # sign-off
+# The command and the project's own scripts both run, and the target fails
+# if either does.
+.PHONY: signoff
+
+signoff: gds views
+	@status=0; \
+	signoff run signoff/vqm.toml -j $(SIGNOFF_CORES) --out build/signoff || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # own sign-off scripts
 # The targets have no prerequisites, so that the sign-off faults can run
