@@ -1,13 +1,19 @@
 source [file join [file dirname [info script]] setup.tcl]
 open_database 5_grt
 
+# no detailed routing on a global route with overflow
+set report $build/reports/congestion.rpt
+if {[file exists $report] && [file size $report] > 0} {
+  error "global route left overflow, see $report"
+}
+
 set_routing_layers -signal M2-M7 -clock M5-M7
 detailed_route \
   -bottom_routing_layer M2 \
   -top_routing_layer M7 \
   -output_drc $build/reports/route_drc.rpt \
   -drc_report_iter_step 5 \
-  -droute_end_iter 64 \
+  -droute_end_iter 30 \
   -verbose 1
 
 check_antennas -report_file $build/reports/antenna.txt

@@ -7,23 +7,15 @@ read_constraints
 set_routing_layers -signal M2-M7 -clock M5-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 pin_access
-global_route -congestion_iterations 50 \
+# The database is written even with overflow left, so that the congestion
+# map can be read. Detailed routing starts only once it has none.
+global_route -congestion_iterations 30 -allow_congestion \
   -congestion_report_file $build/reports/congestion.rpt \
   -verbose
 
-# repair against global route parasitics
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-
-global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 0 -max_iterations 200 -verbose
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -verbose
-set_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-detailed_placement -max_displacement {1000 400}
-global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+# Timing is not repaired here: the setup misses are logic depth, and hold
+# was repaired at FF after the tree. The global route parasitics are only
+# reported, below.
 
 # fill
 # Every row is filled before detailed routing, so that the router sees
