@@ -82,7 +82,7 @@
       "+test=directed_4",
       "+test=directed_5",
       "+test=murphi",
-      "+test=random +seed=4"
+      "+test=random +seed=77"
     ]
   },
   "spec": "doc/plan.rst",

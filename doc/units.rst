@@ -103,7 +103,7 @@ depart_onchip      dequeue     descriptor  C2H   queue, bytes[13:0], time_valid,
 evict_take         evict       descriptor  C2H   queue, bytes[13:0], time_valid, time; an on-chip packet has been moved into a bundle; only for a queue whose head the engine owns
 depart_dram        dequeue     descriptor  C2H   queue, bytes[13:0]; a DRAM-tier packet has left; reported in east-port order with depart_onchip, at most four records behind
 dram_eligible      dram read   descriptor  C2H   queue, add[5:0], remove[5:0]; add counts packets whose first cell is staged, remove the announced packets of a released bundle not yet started, granted ones included
-region_step        dram read   descriptor  C2H   write, write_queue, read, read_queue; write when a bundle of write_queue opens, read when the oldest bundle of read_queue has had all its cells leave; both may be set in one record
+region_step        dram read   descriptor  C2H   write, write_queue, read, read_queue; write when a bundle of write_queue opens, read when the oldest bundle of read_queue has had all its cells leave; both may be set in one record, but no read follows a record with a write
 dram_idle          dram read   descriptor  LVL   mask[NUM_VOQ-1:0] (dram_idle_mask); the queue has no bundle from bundle_open until its cells have left; registered, two cycles behind the bundle state
 evict_ready        descriptor  evict       LVL   mask[NUM_VOQ-1:0] (evict_ready_mask); EVICTED, eviction enabled, a complete on-chip packet, no on-chip grant outstanding, head not owned by the lane, and backlog at or above a threshold
 =================  ==========  ==========  ====  ==============================================================
@@ -116,6 +116,12 @@ departed totals take one update per clk_half cycle, on-chip first, and up to
 four DRAM departures wait for their turn. At most one head request is
 served per clk_half cycle, and the eviction engine's request waits while the
 lane asks.
+
+Slots of the DRAM read engine can empty in consecutive clk_core cycles. Their
+read steps wait in a four-entry queue in the engine and leave one per record,
+oldest first. The gap after a write is needed because the descriptor engine
+applies a write before the read of the same record and holds that read for one
+clk_half cycle.
 
 Eviction, DRAM read and HBM port
 --------------------------------

@@ -933,15 +933,26 @@ module vqm_dram_read #(
   end
 
   // region steps, a write when a bundle opens and a read when one has left
-  logic       step_write_pending;
-  logic [6:0] step_write_queue;
-  logic       step_read_pending;
-  logic [6:0] step_read_queue;
+  logic            step_write_pending;
+  logic [6:0]      step_write_queue;
+  logic [3:0][6:0] read_steps;
+  logic [1:0]      read_steps_head;
+  logic [1:0]      read_steps_tail;
+  logic [2:0]      read_steps_count;
+  logic            read_step_send;
+
+  // Slots can empty in consecutive cycles, so read steps wait in a queue and
+  // leave one per record. No read is sent in the record after a write,
+  // because the descriptor applies a write first and holds the read of the
+  // same record for a cycle.
+  assign read_step_send = half_tick && read_steps_count != 3'd0 && !region_step_write;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       step_write_pending <= 1'b0;
-      step_read_pending <= 1'b0;
+      read_steps_head <= 2'd0;
+      read_steps_tail <= 2'd0;
+      read_steps_count <= 3'd0;
       region_step_valid <= 1'b0;
       region_step_write <= 1'b0;
       region_step_read <= 1'b0;
@@ -952,25 +963,27 @@ module vqm_dram_read #(
         step_write_pending <= 1'b0;
       end
       if (step_empty) begin
-        step_read_pending <= 1'b1;
-      end else if (half_tick) begin
-        step_read_pending <= 1'b0;
+        read_steps_tail <= read_steps_tail + 2'd1;
       end
+      if (read_step_send) begin
+        read_steps_head <= read_steps_head + 2'd1;
+      end
+      read_steps_count <= read_steps_count + 3'(step_empty) - 3'(read_step_send);
       if (half_tick) begin
-        region_step_valid <= step_write_pending || step_read_pending;
+        region_step_valid <= step_write_pending || read_step_send;
         region_step_write <= step_write_pending;
-        region_step_read <= step_read_pending;
+        region_step_read <= read_step_send;
       end
     end
     if (bundle_open_valid) begin
       step_write_queue <= bundle_open_queue;
     end
     if (step_empty) begin
-      step_read_queue <= step_empty_queue;
+      read_steps[read_steps_tail] <= step_empty_queue;
     end
     if (half_tick) begin
       region_step_write_queue <= step_write_queue;
-      region_step_read_queue <= step_read_queue;
+      region_step_read_queue <= read_steps[read_steps_head];
     end
   end
 
@@ -1046,7 +1059,7 @@ module vqm_dram_read #(
       staged_beyond_two: assert (!(do_assign && staged[assign_queue[QUEUE_BITS-1:0]] == 2'd2));
       ring_step_pending: assert (!(do_assign && step_assign_group != 8'd0));
       region_step_lost: assert (!((bundle_open_valid && step_write_pending && !half_tick)
-                                  || (step_empty && step_read_pending && !half_tick)));
+                                  || (step_empty && read_steps_count == 3'd4 && !read_step_send)));
     end
   end
 
