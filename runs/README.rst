@@ -81,8 +81,19 @@ measured before the clock tree and routing.
      - not run
      - 24,659 cells before the tree
      - `p64_3.rst`_
+   * - p64-4
+     - NUM_VOQ 64, 50b5375, bank band clear
+     - clock tree, hold repair, global route
+     - -664.9 placed, -600.1 after the tree
+     - -1,258.3 after the tree
+     - +2.8 at FF, 7,612 hold buffers
+     - 11,623 (M2, M4, M6), 2 iterations
+     - not run
+     - 25,054 cells placed, 58.4%
+     - `p64_4.rst`_
 
 .. _synth_size.rst: synth_size.rst
 .. _p64.rst: p64.rst
 .. _p64_2.rst: p64_2.rst
 .. _p64_3.rst: p64_3.rst
+.. _p64_4.rst: p64_4.rst

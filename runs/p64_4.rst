@@ -28,3 +28,53 @@ the band's rows, which the blockage makes illegal::
 flow/floorplan.tcl now removes the band's rows before tapcell, which leaves
 3,071 taps and 3,224 end caps. Setup at the failed placement was -646.7 ps
 on clk_core, in the link store's address path to the link macros.
+
+Placement and clock tree
+------------------------
+
+With the band's rows removed, placement passed. Setup after 300 repair
+moves: clk_core -664.9 ps (u_enqueue/free_list.next_free), clk_half
+-353.0 ps (u_descriptor/count_keep), TNS -1,136 ns, 160,584 cells at
+58.4%.
+
+The tree stage joined every detached clock pin by measured arrival and
+balanced the domains in two rounds::
+
+    mean register arrival, round 0: clk_core 369.6 clk_half 338.6 clk_quarter 311.7
+    round 0: clk_half 2 clk_quarter 4 delay buffers, 10.1 ps each
+    round 1: clk_half 1 clk_quarter 1 delay buffers, 14.2 ps each
+    mean register arrival, round 2: clk_core 369.6 clk_half 371.8 clk_quarter 367.3
+
+Repair after the tree: 200 setup moves took clk_core from -727.0 to
+-600.1 ps, and hold repair at FF found 7,231 endpoints and inserted 7,612
+buffers, leaving hold WNS +2.8 ps. The stage took 3,091 s.
+
+scripts/clock_report.tcl on 4_cts.odb (SS, placement parasitics)::
+
+    PASS skew clk_core: 69.9 ps over 18678 register and 22 macro clock pins
+    FAIL insertion clk_core: 420.4 ps (at most 350)
+    FAIL skew clk_half: 106.3 ps over 8735 register and 2 macro clock pins
+    FAIL insertion clk_half: 437.0 ps (at most 420)
+    PASS skew clk_quarter: 77.6 ps, insertion 407.3 ps
+    PASS skew clk_ring: 4.2 ps
+    FAIL cross_ratio_skew: 28537 pairs, 4 over 80 ps, worst 83.5 ps
+
+scripts/slvt_share.tcl: 3,663 of 169,840 cells SLVT (2.2%).
+
+Global route
+------------
+
+A trial global route with two congestion iterations on 4_cts.odb::
+
+    Layer   Resource   Demand   Usage   Max H / Max V / Total Overflow
+    M2      1892635    737893   38.99%   5 / 0 / 1754
+    M4      1896003    832436   43.90%   5 / 1 / 6028
+    M6      1726184    745227   43.17%   4 / 0 / 3606
+    Total                                       11,623 (all layers)
+
+That is a ninth of run p64-3's 101,753. The map (``p64_4_congestion.png``)
+shows what is left, with the units whose nets cross the overflowing
+cells: the crossbar, enqueue, descriptor and link store over the link
+macro cluster in the middle of the logic band; the DRAM read engine and
+the crossbar over the east macro of the west returning staging pair; and
+the crossbar and the bank read buses along the top of bank 4.

@@ -17,7 +17,10 @@ what is open.
 ## Targets and results
 
 Bench, coverage and mutant figures are from `signoff run --only
-lock,design,bench,coverage,mutants` on commit 98e73c6. Flow figures name
+lock,design,bench,coverage,mutants` on commit 98e73c6, and the bench runs
+were repeated with tb/run.sh on 1446f61 with the same figures. Flow
+figures come from run p64-4, which used the RTL of 50b5375; the region
+step fix of 1446f61 is not in its netlist. Flow figures name
 their run in runs/README.rst. Timing from the flow is at SS with the
 constraints' derates and placement or global-route parasitics, against macros
 that have a typical view only, so it is an estimate until sign-off extracts
@@ -25,15 +28,15 @@ the routed layout.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup and hold, func and shift, four clocks, SS and FF | met | setup WNS -538.5 ps (clk_core) after the tree, hold +5.7 ps at FF; sign-off not run | p64-3 |
-| Skew within each domain | 80 ps | clk_core 89.5, clk_half 57.9, clk_quarter 70.6 ps (tree before repair) | p64-3, scripts/clock_report.tcl |
-| Insertion delay | 350 ps clk_core, 420 ps divided clocks | 435.7, 380.8, 371.1 ps | p64-3, scripts/clock_report.tcl |
-| Arrival difference at cross-ratio register pairs | 80 ps | 265 of 28,686 pairs over, worst 126.2 ps | p64-3, scripts/clock_report.tcl |
+| Setup and hold, func and shift, four clocks, SS and FF | met | setup WNS -600.1 ps (clk_core) after the tree, hold +2.8 ps at FF; sign-off not run | p64-4 |
+| Skew within each domain | 80 ps | clk_core 69.9, clk_half 106.3, clk_quarter 77.6, clk_ring 4.2 ps | p64-4 after repair, scripts/clock_report.tcl |
+| Insertion delay | 350 ps clk_core, 420 ps divided clocks | 420.4, 437.0, 407.3 ps | p64-4 after repair, scripts/clock_report.tcl |
+| Arrival difference at cross-ratio register pairs | 80 ps | 4 of 28,537 pairs over, worst 83.5 ps | p64-4 after repair, scripts/clock_report.tcl |
 | Starting utilization | 56% | 56.1% | p64-4, scripts/check_floorplan.tcl |
 | Outline | 2:1, HBM port on the north long edge | 453.6 x 226.8 um, 2.000:1, hbm_* north | p64-4 |
 | Routing layers | M1 to M7 | M7 top in every setting | p64-4 |
 | Static IR drop | 3% per rail | not run | |
-| SLVT share | 28% of cells | 1.7% after the tree | p64-3, scripts/slvt_share.tcl |
+| SLVT share | 28% of cells | 2.2% after the tree | p64-4, scripts/slvt_share.tcl |
 | Cells | about 50,000 planned; sign-off ceiling 150,000 without buffers | 160,878 synthesized at NUM_VOQ 64 | p64-4 |
 | Ingress throughput | 288 Gb/s | 288.0 Gb/s | bench, 98e73c6 |
 | Egress throughput | 288 Gb/s | 287.9 Gb/s | bench, 98e73c6 |
@@ -57,11 +60,10 @@ Closed:
 
 Open (each stands in signoff/pending with its figure):
 
-- Placed timing is not within 5% of the period. The worst paths are in the link store's chase loop and the descriptor engine's per-queue flags; RTL work has cut clk_core WNS from -650 to -470 ps at placement so far.
-- The clock trees miss the clk_core skew and insertion targets and the cross-ratio target on some pairs (figures above). The divider gates sit at the root, and the domains are balanced on mean register arrival.
-- Routing, GDS and the whole sign-off in both modes have not finished on any run. Run p64-3 overflowed its global route over the banks; the bank band now holds no standard cells (runs/p64_3.rst).
+- Placed timing is not within 5% of the period (clk_core -44 ps). Three rounds of RTL restructuring have been tried: the best placement, on the floorplan before the bank band was cleared, reached clk_core -470.5 ps and clk_half -392.2 ps (commit 50b5375, TNS -1,093 ns, from -650.3 and -400.7). On the current floorplan the same RTL places at -664.9 and -353.0 ps (run p64-4). The remaining paths are single-cycle logic depth in the enqueue's bank choice and allocation, the link chase through the bypass compare, the DRAM lane's slot query and the descriptor's threshold update. Closing them needs pipeline changes: a free-map search one allocation ahead, a two-cycle chase or a write-through link store, and a registered slot query with hazard handling.
+- The clock trees miss the insertion targets on clk_core and clk_half, the skew target on clk_half, and the cross-ratio target on 4 pairs (figures above, with placement parasitics). The divider gates sit at the root, the domains are balanced on mean register arrival, and macro clocks join the tree by measured arrival.
+- Routing, GDS and the whole sign-off in both modes have not run on any layout. Run p64-3 overflowed its global route over the banks by 101,753; with the bank band cleared, run p64-4 overflowed by 11,623 after two congestion iterations, over the link macro cluster, one staging macro and the top of bank 4 (runs/p64_4.rst). Detailed routing is held back until the global route has no overflow.
 - Egress at 287.9 of 288 Gb/s.
-- A random seed sweep found a fault of the DRAM read engine: when two queues empty their last returning bundle in consecutive cycles, the second region step is lost (seeds 105 and 254 of 400 trip the RTL's own assertion). No bench run covers it yet.
 - Size: 160,878 synthesized cells at NUM_VOQ 64, three times the planned 50,000. The per-queue state of the descriptor and DRAM read engines in flip-flops, with several read ports each, is most of the excess (runs/synth_size.rst).
 - CI takes about 35 to 50 minutes, against an aim of 20.
 - RTL freeze is not declared.
