@@ -44,10 +44,10 @@ DR-12  div_sync outside reset is ignored              minor     div_sync realign
                                                                 dividing gates closed
 DR-13  A read passes the write of the same bundle     minor     Fetch only after the write's last beat is       test=directed_1 (dr13_evict_and_grant),
                                                                 accepted, controller keeps address order        HBM model check in every run
-DR-14  Early macro clocks cannot meet macro hold at   serious   One delay cell per register-driven macro        hold at FF in sign-off (not yet run)
-       FF                                                       input, macro clocks on the register tree
-DR-15  Returning staging forces 512 wires across      minor     Low beat half in a west-pair macro, high half   global route congestion map (not yet run)
-       the north band                                           in an east-pair macro
+DR-14  Early macro clocks cannot meet macro hold at   serious   One delay cell per register-driven macro        hold repair at FF in run p64-4 (+2.8 ps,
+       FF                                                       input, macro clocks on the register tree        placement parasitics); sign-off not run
+DR-15  Returning staging forces 512 wires across      minor     Low beat half in a west-pair macro, high half   congestion map of run p64-4: overflow over
+       the north band                                           in an east-pair macro                           one west-pair macro, still open
 DR-16  The standard-cell estimate was low             minor     Estimate raised, outline set from the first     utilization check at floorplan
                                                                 synthesis
 =====  =============================================  ========  ==============================================  ==========================================
