@@ -78,3 +78,28 @@ cells: the crossbar, enqueue, descriptor and link store over the link
 macro cluster in the middle of the logic band; the DRAM read engine and
 the crossbar over the east macro of the west returning staging pair; and
 the crossbar and the bank read buses along the top of bank 4.
+
+Tree settings tried
+-------------------
+
+Each variant below rebuilt the tree stage on the same placed database and
+was measured by scripts/clock_report.tcl before repair (SS, placement
+parasitics). None beat the committed setting, leaf clusters of up to 30
+registers within 60 um.
+
+==================================  =========  =========  ==========  ==========  ============
+Variant                             clk_core   clk_core   clk_half    clk_half    cross-ratio
+                                    skew       insertion  skew        insertion   pairs > 80
+==================================  =========  =========  ==========  ==========  ============
+clusters 30 / 60 um (committed)     72.3       423.7      105.7       438.7       4
+clusters 20 / 40 um                 84.6       444.7      146.3       479.8       47
+clusters 16 / 30 um                 81.5       501.7      146.1       558.0       58
+==================================  =========  =========  ==========  ==========  ============
+
+On the placement of run p64-3 (before the bank band), clusters of 40 within
+80 um with larger buffers raised the mean clk_core arrival from 371 to
+401 ps, and a buffer distance of 150 or 300 um lowered it to 333 and 319 ps
+but doubled the clk_core skew (181.7 and 228.6 ps), since the long
+unbuffered branches arrive unevenly. The clk_core insertion target of
+350 ps is missed by all of them: 19,000 sinks over a 454 um band take 8 to
+9 buffer levels of about 40 ps at SS.
