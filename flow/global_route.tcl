@@ -5,7 +5,9 @@ set ::clock_tree_built 1
 read_constraints
 
 set_routing_layers -signal M2-M7 -clock M5-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+# A tenth of each layer is held back. With a quarter held back the trial
+# route of run p64-4 overflowed by 11,623; with a tenth, by 341.
+set_global_routing_layer_adjustment M2-M7 0.10
 pin_access
 # The database is written even with overflow left, so that the congestion
 # map can be read. Detailed routing starts only once it has none.
