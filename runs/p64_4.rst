@@ -103,3 +103,28 @@ but doubled the clk_core skew (181.7 and 228.6 ps), since the long
 unbuffered branches arrive unevenly. The clk_core insertion target of
 350 ps is missed by all of them: 19,000 sinks over a 454 um band take 8 to
 9 buffer levels of about 40 ps at SS.
+
+Layer adjustment
+----------------
+
+The full global route with a quarter of each layer held back was still
+iterating at the 13th of 30 congestion iterations after about 45 minutes,
+and was stopped. A second trial with two iterations and a tenth held back
+gave::
+
+    Layer   Resource   Demand   Usage   Max H / Max V / Total Overflow
+    M2      2237833    785807   35.11%   1 / 0 / 7
+    M4      2127130    808242   38.00%   2 / 0 / 40
+    M5      2500294    621789   24.87%   1 / 0 / 1
+    M6      2235148    739907   33.10%   2 / 0 / 293
+
+flow/global_route.tcl now holds back a tenth. Detailed routing has not run
+on either, so whether the router closes the tighter tracks is not known.
+
+Not checked
+-----------
+
+Detailed routing, extraction, GDS and sign-off did not run on this
+placement. Every timing and clock figure above rests on placement
+parasitics and on macros with a typical view only, so each is an
+estimate.
