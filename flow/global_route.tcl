@@ -22,8 +22,14 @@ global_route -congestion_iterations 30 -allow_congestion \
 # fill
 # Every row is filled before detailed routing, so that the router sees
 # the fill cells' pins and the deck's well rules hold.
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
-  DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# An SLVT cell's neighbours need SLVT fill, so both flavours are given.
+set fill_masters {}
+foreach flavour {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fill_masters
 check_placement -verbose
 global_connect
 
