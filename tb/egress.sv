@@ -18,6 +18,8 @@
   int first_packet_cells[MAX_VOQ];
   longint second_start_since_mark[MAX_VOQ];
   int egress_errors = 0;
+  longint packet_start_at[int];
+  longint packet_end_at[int];
   logic [31:0] egress_bundle = '0;
 
   // longest wait of a watched queue's packet at a bundle boundary, from the
@@ -143,6 +145,8 @@
     egress_key = key;
     egress_index = index + 1;
     egress_open = index + 1 < cells_of(length);
+    if (!egress_open)
+      packet_end_at[key] = cycle;
     if (!egress_open && packet_state[key] == P_COMPLETE) begin
       packet_state[key] = P_DELIVERED;
       delivered_since_mark[queue]++;
@@ -185,6 +189,7 @@
       second_start_since_mark[queue] = cycle;
     started_packets[queue]++;
     segment_started++;
+    packet_start_at[key] = cycle;
     early_fetch_resolve(key);
     if (started_packets[queue] > grants_booked[queue])
       egress_error($sformatf("%s left without a grant (%0d packets, %0d grants since reset)",

@@ -259,10 +259,12 @@
       "directed_1": begin
         bundle_boundaries();
         wait_without_slot();
+        age_after_departure();
         cases = '{"dr01_mixed_lengths", "dr02_stranded_packet", "dr11_small_backlog", "dr13_evict_and_grant"};
       end
       "directed_2": begin
         retained_race();
+        follow_grant_timing();
         cases = '{"dr03_line_rate", "dr04_enqueue_dequeue", "dr05_grant_race", "grant_fifo_full"};
       end
       "directed_3": begin
@@ -271,6 +273,7 @@
         shortest_resets();
         test_mode_ports();
         crowded_buffer();
+        drops_then_full_buffer();
       end
       "directed_4": begin
         dr9_ring_reset_steps();
@@ -1116,6 +1119,49 @@
     eviction_defaults();
   endtask
 
+  // Cells written before a drop verdict return to the free maps, so after
+  // tail drops the buffer still takes exactly FREE_CELLS cells.
+  task automatic drops_then_full_buffer();
+    int dropped = 44;
+    int kept = 45;
+    int left;
+    longint start;
+    logic [31:0] value;
+    note("case tail drops with cells written before the verdict, then the buffer filled to its last cell");
+    wait_quiet("drops then full buffer");
+    reg_write(R_VOQ_LIMIT + 16'(4 * dropped), 32'd0);
+    for (int i = 0; i < 48; i++) begin
+      void'(send_packet(dropped, 32 * (3 + i % 6), i % 3, O_LIMIT));
+      if (i % 4 == 0)
+        void'(send_packet(kept, 64, 0, O_DELIVER));
+    end
+    drain("tail drops before a full buffer");
+    reg_write(R_VOQ_LIMIT + 16'(4 * dropped), 32'h1_8000);
+
+    // no eviction and no grants
+    reg_write(R_CONTROL, 0);
+    pause_mask = 16'hFFFF;
+    left = free_at_reset();
+    for (int i = 0; left > 0; i++) begin
+      int cells = left > 65 ? 64 : (left > 64 ? 33 : left);
+      void'(send_packet(8 + i % (num_voq - 8), 32 * cells, 0, O_DELIVER));
+      left -= cells;
+    end
+    start = cycle;
+    while (!ingress_idle() && cycle - start < 3 * free_at_reset())
+      @(posedge clk_core);
+    wait_cycles(50);
+    reg_read(R_FREE_CELLS, value);
+    if (!ingress_idle() || value != 0)
+      fail($sformatf("%0d free cells offered to paused queues after tail drops, but FREE_CELLS is %0d and the ingress is %s",
+                     free_at_reset(), value, ingress_idle() ? "idle" : "stalled"));
+
+    // the drain waits for the ingress, so a stalled packet needs the grants first
+    pause_mask = '0;
+    reg_write(R_CONTROL, 1);
+    drain("buffer filled to its last cell");
+  endtask
+
   // 64-byte packets to paused queues until FREE_CELLS is at most the target
   task automatic fill_to(int target);
     logic [31:0] value;
@@ -1181,6 +1227,70 @@
         end
       join
     end
+  endtask
+
+  // A departure reloads the head age from the arrival time that the last
+  // cell's link word carries for the next packet. Each queue's first packet
+  // leaves more than two age units after its second arrived, so an age
+  // restarted at the departure would evict at least a unit late. Each grant
+  // after the first is followed by a one-cycle div_sync pulse, one cycle
+  // later than for the queue before and while the south port is idle, so
+  // that one pulse stretches the clk_half period that carries the departure
+  // to three clk_core cycles.
+  task automatic age_after_departure();
+    int queues[7] = '{50, 51, 52, 53, 54, 55, 56};
+    longint start;
+    note("case head age of the next packet after an on-chip departure");
+    wait_quiet("age after departure");
+    reg_write(R_EVICT_PKTS, 0);
+    reg_write(R_EVICT_BYTES, 0);
+    reg_write(R_EVICT_AGE, 4);
+    set_mark();
+    start = cycle;
+    foreach (queues[i]) begin
+      hold_onchip[queues[i]] = 1'b1;
+      hold_dram[queues[i]] = 1'b1;
+      void'(send_packet(queues[i], 64, 0, O_DELIVER));
+      void'(send_packet(queues[i], 64, 0, O_DELIVER));
+    end
+    foreach (queues[i])
+      wait_for($sformatf("queue %0d on-chip", queues[i]), 3000, 1, queues[i], 2);
+    while (cycle < start + 2600)
+      @(posedge clk_core);
+
+    foreach (queues[i]) begin
+      grant_once(queues[i], 0);
+      if (i > 0) begin
+        wait_cycles(2);
+        while (cycle < last_grant_edge + 9 + i)
+          @(posedge clk_core);
+        div_sync_request = 1'b1;
+        @(negedge clk_core);
+        if (sch_req_valid !== 1'b0)
+          fail($sformatf("the div_sync pulse after the grant to queue %0d met a status record", queues[i]));
+        @(posedge clk_core);
+        div_sync_request = 1'b0;
+      end
+      wait_for($sformatf("the first packet of queue %0d", queues[i]), 3000, 3, queues[i], 1);
+    end
+
+    // the second packets are four units old between three and four units after they arrived
+    while (cycle < start + 3 * AGE_UNIT)
+      @(posedge clk_core);
+    foreach (queues[i])
+      if (record_evicted[queues[i]])
+        fail($sformatf("queue %0d was evicted %0d cycles after its packets arrived, before its head was four age units old",
+                       queues[i], cycle - start));
+    while (cycle < start + 4 * AGE_UNIT + 400)
+      @(posedge clk_core);
+    foreach (queues[i]) begin
+      if (!record_evicted[queues[i]])
+        fail($sformatf("queue %0d is still on-chip %0d cycles after its packets arrived, more than four age units",
+                       queues[i], cycle - start));
+    end
+    clear_holds();
+    eviction_defaults();
+    drain("age after departure");
   endtask
 
   task automatic eviction_defaults();
@@ -1441,4 +1551,58 @@
       end
     hold_onchip[queue] = 1'b0;
     drain("retained cell race");
+  endtask
+
+  // A second grant that reaches the lane while it still owns the queue skips
+  // the head request, and a retained cell whose link word was read linked is
+  // not read again. The first cell then shows right behind the first packet,
+  // or at least four cycles (regfile read 2, handover 1, link word 1) sooner
+  // than for a grant sent after the head was written back.
+  task automatic follow_grant_timing();
+    int queue = 37;
+    int reference = 0;
+    note("case second grant to one queue at every offset from the first");
+    hold_onchip[queue] = 1'b1;
+    for (int cells = 2; cells <= 4; cells++)
+      for (int offset = -1; offset < 14; offset++) begin
+        int first;
+        int second;
+        int latency;
+        bit behind;
+        longint first_edge;
+        longint grant_edge;
+        wait_quiet("follow grant timing");
+        set_mark();
+        first = send_packet(queue, 32 * cells, 0, O_DELIVER);
+        second = send_packet(queue, 64, 0, O_DELIVER);
+        wait_ingress_done();
+        wait_for($sformatf("queue %0d on-chip", queue), 3000, 1, queue, 2);
+        grant_once(queue, 0);
+        wait_cycles(3);
+        first_edge = last_grant_edge;
+
+        // offset -1 grants long after the first packet has left
+        if (offset < 0) begin
+          wait_for($sformatf("the first packet of queue %0d", queue), 3000, 3, queue, 1);
+          wait_cycles(100);
+          grant_once(queue, 0);
+        end else begin
+          grant_once(queue, 0, 1'b0, first_edge + offset);
+        end
+        wait_cycles(3);
+        grant_edge = last_grant_edge;
+        wait_for($sformatf("two packets of queue %0d", queue), 3000, 3, queue, 2);
+        if (delivered_since_mark[queue] < 2)
+          break;
+
+        latency = int'(packet_start_at[second] - grant_edge);
+        behind = packet_start_at[second] == packet_end_at[first] + 1;
+        if (offset < 0)
+          reference = latency;
+        else if (!behind && latency != reference && latency > reference - 4)
+          fail($sformatf("second grant to queue %0d, %0d cycles after the first: first cell %0d cycles after its grant, expected %0d or at most %0d",
+                         queue, grant_edge - first_edge, latency, reference, reference - 4));
+      end
+    hold_onchip[queue] = 1'b0;
+    drain("follow grant timing");
   endtask

@@ -6,6 +6,7 @@ module vqm_tb;
   localparam int MAX_VOQ = 128;
   localparam int GRANT_LATENCY_LIMIT = 16;
   localparam int HBM_LATENCY = 40;
+  localparam int AGE_UNIT = 1152;
 
   // the clk_quarter domain closes up to about 20 cycles after rst_n falls,
   // later still when the div_sync pulse stretches clk_quarter
