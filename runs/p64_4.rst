@@ -118,8 +118,18 @@ gave::
     M5      2500294    621789   24.87%   1 / 0 / 1
     M6      2235148    739907   33.10%   2 / 0 / 293
 
-flow/global_route.tcl now holds back a tenth. Detailed routing has not run
-on either, so whether the router closes the tighter tracks is not known.
+flow/global_route.tcl now holds back a tenth. The stage then ran its 30
+congestion iterations and ended with no overflow on any layer::
+
+    Total   14253535   4485662   31.47%   0 / 0 / 0
+    [INFO GRT-0018] Total wirelength: 3005578 um
+    [INFO GRT-0303] Global routing runtime = 00:27:00
+    [ERROR DPL-0050] No fillers found for SLVTN.
+
+Fill then stopped, since the list held LVT fill and decap cells only and
+the repairs had put SLVT cells in the rows. Both flavours are now listed,
+and the stage was started again. Detailed routing has not run, so whether
+the router closes the tighter tracks is not known.
 
 Not checked
 -----------

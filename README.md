@@ -62,7 +62,7 @@ Open (each stands in signoff/pending with its figure):
 
 - Placed timing is not within 5% of the period (clk_core -44 ps). Three rounds of RTL restructuring have been tried: the best placement, on the floorplan before the bank band was cleared, reached clk_core -470.5 ps and clk_half -392.2 ps (commit 50b5375, TNS -1,093 ns, from -650.3 and -400.7). On the current floorplan the same RTL places at -664.9 and -353.0 ps (run p64-4). The remaining paths are single-cycle logic depth in the enqueue's bank choice and allocation, the link chase through the bypass compare, the DRAM lane's slot query and the descriptor's threshold update. Closing them needs pipeline changes: a free-map search one allocation ahead, a two-cycle chase or a write-through link store, and a registered slot query with hazard handling.
 - The clock trees miss the insertion targets on clk_core and clk_half, the skew target on clk_half, and the cross-ratio target on 4 pairs (figures above, with placement parasitics). The divider gates sit at the root, the domains are balanced on mean register arrival, and macro clocks join the tree by measured arrival.
-- Routing, GDS and the whole sign-off in both modes have not run on any layout. Run p64-3 overflowed its global route over the banks by 101,753; with the bank band cleared, run p64-4 overflowed by 11,623 after two congestion iterations, over the link macro cluster, one staging macro and the top of bank 4, and by 341 with a tenth of each layer held back instead of a quarter (runs/p64_4.rst). Detailed routing is held back until the global route has no overflow.
+- Routing, GDS and the whole sign-off in both modes have not run on any layout. Run p64-3 overflowed its global route over the banks by 101,753; with the bank band cleared, run p64-4 overflowed by 11,623 after two congestion iterations, over the link macro cluster, one staging macro and the top of bank 4, and with a tenth of each layer held back instead of a quarter its global route ended with no overflow (runs/p64_4.rst). Fill failed on that run for want of SLVT fill cells, which the stage now has; detailed routing has not run yet.
 - Egress at 287.9 of 288 Gb/s.
 - Size: 160,878 synthesized cells at NUM_VOQ 64, three times the planned 50,000. The per-queue state of the descriptor and DRAM read engines in flip-flops, with several read ports each, is most of the excess (runs/synth_size.rst).
 - RTL freeze is not declared.
