@@ -87,7 +87,7 @@ measured before the clock tree and routing.
      - -664.9 placed, -600.1 after the tree
      - -1,258.3 after the tree
      - +2.8 at FF, 7,612 hold buffers
-     - 11,623 (M2, M4, M6), 2 iterations
+     - 11,623 (2 iterations, a quarter held back); 0 (30 iterations, a tenth)
      - not run
      - 25,054 cells placed, 58.4%
      - `p64_4.rst`_

@@ -45,7 +45,7 @@ the routed layout.
 | Grant to first cell | 16 clk_core cycles | 13 | bench, 98e73c6 |
 | Bench runs | all pass | 12 of 12 | bench, 98e73c6 |
 | Coverage | 90% of lines and branches | 99.3% lines, 99.2% branches | coverage, 98e73c6 |
-| Mutants | 26 of 30, 14 of 20 in control | passed | mutants, 98e73c6 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 caught | mutants, 76b68a0 |
 
 ## Status
 
