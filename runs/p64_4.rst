@@ -138,3 +138,13 @@ Detailed routing, extraction, GDS and sign-off did not run on this
 placement. Every timing and clock figure above rests on placement
 parasitics and on macros with a typical view only, so each is an
 estimate.
+
+The restarted stage placed 209,792 fill and decap cells and wrote
+5_grt.odb (2,499 s). With global route parasitics::
+
+    worst slack max -998.8     tns max -2250852.8
+    worst slack min -115.8     tns min -64395.8
+
+Hold, repaired with placement parasitics, misses by 115.8 ps at FF here,
+and setup by 998.8 ps at SS. Both need repair on the global route before
+detailed routing.

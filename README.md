@@ -28,7 +28,7 @@ the routed layout.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup and hold, func and shift, four clocks, SS and FF | met | setup WNS -600.1 ps (clk_core) after the tree, hold +2.8 ps at FF; sign-off not run | p64-4 |
+| Setup and hold, func and shift, four clocks, SS and FF | met | setup WNS -600.1 ps (clk_core) and hold +2.8 ps at FF after the tree; -998.8 and -115.8 ps with global route parasitics; sign-off not run | p64-4 |
 | Skew within each domain | 80 ps | clk_core 69.9, clk_half 106.3, clk_quarter 77.6, clk_ring 4.2 ps | p64-4 after repair, scripts/clock_report.tcl |
 | Insertion delay | 350 ps clk_core, 420 ps divided clocks | 420.4, 437.0, 407.3 ps | p64-4 after repair, scripts/clock_report.tcl |
 | Arrival difference at cross-ratio register pairs | 80 ps | 4 of 28,537 pairs over, worst 83.5 ps | p64-4 after repair, scripts/clock_report.tcl |
