@@ -66,7 +66,7 @@ place: global-place
 	$(call stage,3_place,$(BUILD)/3_gpl.stamp $(SDC) flow/setup.tcl flow/place.tcl flow/fanout.tcl,$(OPENROAD) flow/place.tcl)
 
 # clock tree and repair
-.PHONY: cts global-route route final gds views
+.PHONY: cts global-route grt-repair route final gds views
 
 cts: place
 	$(call stage,4_tree,$(BUILD)/3_place.stamp $(SDC) flow/setup.tcl flow/cts.tcl,$(OPENROAD) flow/cts.tcl)
@@ -79,8 +79,12 @@ global-route: cts
 # Detailed routing is most of the run and has the machine to itself.
 ROUTE_CORES ?= 14
 
-route: global-route
-	$(call stage,5_route,$(BUILD)/5_grt.stamp flow/setup.tcl flow/detail_route.tcl,openroad -no_init -exit -threads $(ROUTE_CORES) flow/detail_route.tcl,route threads $(ROUTE_CORES))
+# hold repair on the global route, and fill
+grt-repair: global-route
+	$(call stage,5_repair,$(BUILD)/5_grt.stamp $(SDC) flow/setup.tcl flow/grt_repair.tcl,$(OPENROAD) flow/grt_repair.tcl)
+
+route: grt-repair
+	$(call stage,5_route,$(BUILD)/5_repair.stamp flow/setup.tcl flow/detail_route.tcl,openroad -no_init -exit -threads $(ROUTE_CORES) flow/detail_route.tcl,route threads $(ROUTE_CORES))
 
 # final database, netlist, abstract and parasitics
 final: route

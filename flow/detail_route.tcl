@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
-open_database 5_grt
+open_database 5_repair
 
 # no detailed routing on a global route with overflow
 set report $build/reports/congestion.rpt

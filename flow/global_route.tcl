@@ -15,23 +15,8 @@ global_route -congestion_iterations 30 -allow_congestion \
   -congestion_report_file $build/reports/congestion.rpt \
   -verbose
 
-# Timing is not repaired here: the setup misses are logic depth, and hold
-# was repaired at FF after the tree. The global route parasitics are only
-# reported, below.
-
-# fill
-# Every row is filled before detailed routing, so that the router sees
-# the fill cells' pins and the deck's well rules hold.
-# An SLVT cell's neighbours need SLVT fill, so both flavours are given.
-set fill_masters {}
-foreach flavour {L SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_masters ${cell}_ASAP7_75t_$flavour
-  }
-}
-filler_placement $fill_masters
-check_placement -verbose
-global_connect
+# Hold is repaired on this route in the next stage, flow/grt_repair.tcl,
+# which also places the fill.
 
 write_db $build/5_grt.odb
 

@@ -148,3 +148,56 @@ The restarted stage placed 209,792 fill and decap cells and wrote
 Hold, repaired with placement parasitics, misses by 115.8 ps at FF here,
 and setup by 998.8 ps at SS. Both need repair on the global route before
 detailed routing.
+
+Clock tree on global route parasitics
+-------------------------------------
+
+scripts/clock_report.tcl was run on 5_grt.odb with a SPEF that
+``estimate_parasitics -global_routing -spef_file`` wrote at SS::
+
+    FAIL skew clk_core: 161.6 ps (356.7 to 518.3 ps), insertion 518.3 ps
+    FAIL skew clk_half: 213.5 ps (379.7 to 593.2 ps), insertion 593.2 ps
+    PASS skew clk_quarter: 68.4 ps, insertion 407.7 ps
+    PASS skew clk_ring: 4.5 ps
+    FAIL cross_ratio_skew: 28537 pairs, 4980 over 80 ps, worst 229.4 ps
+
+against 69.9, 106.3, 77.6 and 4.2 ps of skew and 4 pairs over 80 ps with
+placement parasitics. Per leaf buffer, 937 of the 957 leaf nets add less
+than 20 ps from their driver to their last sink; the spread is in the
+drivers' arrivals, 336 to 587 ps. The latest clk_half leaves hang below
+clknet_5_21_0_clk_half, whose route guides run about 338 um for a
+100 um half-perimeter (M5 157, M6 74, M7 83, M4 24 um). Its load reads
+60.8 fF against 21.9 fF estimated from placement, and the two stages
+below it take 120.6 and 85.5 ps where placement gave 37.1 and 85.5. The
+trunk nets may use M5 to M7 only, and the 30 congestion iterations detour
+them round the crowded M5 and M6. The tree was balanced on the
+placement estimate, so the detours show up as skew, and as hold misses
+(8,714 endpoints at FF, worst -115.8 ps) at sign-off's corners.
+
+Two tree variants were built on the placement of this run and measured
+with every clock wire estimated on M3 (a stand-in for the signal layers
+that the leaf nets take): estimating clock wires on M3 in the tree
+builder left the tree unchanged (clk_core skew 110.8 ps in both), and
+leaf clusters of 30 um in place of 60 um gave 118.4 ps. Neither was
+kept. Routing the trunks before the signal nets, or wider trunk layers,
+have not been tried.
+
+Hold repair on the global route
+-------------------------------
+
+A trial of repair_timing -hold on the global route, with both corners
+loaded, brought hold TNS from -64,396 to -893 ps in about 25 minutes and
+then kept adding buffers at u_descriptor/rec_first_cell[9] SI (-54.3 ps)
+without changing TNS, and was stopped. The capture path there reads the
+slow corner's clock up to the dividing gate (50.4 ps at clk_core against
+29.0 on the launch side), the multi-corner trap that sign-off, one
+corner at a time, does not have. flow/grt_repair.tcl therefore repairs
+with the fast corner alone, bounds the buffers at 5% of the cells, and
+then places the fill.
+
+The stage ran on the global route of this run (the fill placed by the
+earlier stage removed first) in 19 min 55 s and 3.8 GB: 3,485 endpoints
+under the 10 ps margin at FF, 2,078 hold buffers, and hold WNS +4.2 ps
+with TNS 0 at FF on the rerouted nets' global route parasitics (from
+-113.7 ps and -52,138.8 ps). No overflow was reported after the
+incremental route.
