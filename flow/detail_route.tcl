@@ -8,9 +8,8 @@ if {[file exists $report] && [file size $report] > 0} {
 }
 
 set_routing_layers -signal M2-M7 -clock M5-M7
+# set_routing_layers gives the router its layers
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
   -output_drc $build/reports/route_drc.rpt \
   -drc_report_iter_step 5 \
   -droute_end_iter 30 \
