@@ -66,7 +66,7 @@ place: global-place
 	$(call stage,3_place,$(BUILD)/3_gpl.stamp $(SDC) flow/setup.tcl flow/place.tcl flow/fanout.tcl,$(OPENROAD) flow/place.tcl)
 
 # clock tree and repair
-.PHONY: cts global-route grt-repair route final gds views
+.PHONY: cts global-route grt-repair route final gds views layout-picture
 
 cts: place
 	$(call stage,4_tree,$(BUILD)/3_place.stamp $(SDC) flow/setup.tcl flow/cts.tcl,$(OPENROAD) flow/cts.tcl)
@@ -111,6 +111,10 @@ gds_run = mkdir -p $(BUILD)/klayout && \
 
 gds: final
 	$(call stage,6_gds,$(BUILD)/6_final.stamp,$(gds_run))
+
+# the routed layout as a picture, M3 to M7
+layout-picture: gds
+	$(PYTHON_EXE) flow/layout_picture.py $(BUILD)/6_final.gds $(BUILD)/6_final.png
 
 # timing views, one session a corner
 views: final
