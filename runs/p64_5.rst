@@ -1,0 +1,69 @@
+Run p64-5: the first pass to a routed layout
+=============================================
+
+Netlist: RTL of 1446f61 (unchanged since), NUM_VOQ 64, synthesized with
+flow/config.mk as committed. Flow: the stages of f95a870 and later, run
+by ``make route NUM_CORES=8`` in a fresh build folder. This is the first
+run through global-route repair and detailed routing.
+
+Stages and figures
+------------------
+
+All timing at SS for setup and FF for hold, with the constraints'
+derates. Stage times are wall clock on 15 cores shared with one other run
+at most.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Figures
+   * - synthesis
+     - 457
+     - 161,065 cells, 5.61E+04 um2 with macros
+   * - floorplan, scan swap, power grid
+     - 34
+     - core 453.6 x 226.8 um, utilization 56.0%; 28,887 flops; 16 chains
+   * - global placement
+     - 224
+     -
+   * - placement and repair
+     - 1,560
+     - 160,990 cells, SLVT 0.9%, 58.5%; setup WNS -670.1 ps, TNS -1,374.8 ns (placement parasitics)
+   * - clock tree
+     - 215
+     - 26 macro and gate clock pins joined by measured arrival
+   * - repair after the tree
+     - 2,116
+     - setup WNS -593.9 ps, TNS -1,401.2 ns; hold +4.7 ps at FF; 6,947 hold buffers; 169,553 cells
+   * - global route
+     - 3,138
+     - no overflow on any layer, 3,020,398 um (38 min 23 s in the router); on its parasitics with both corners loaded setup WNS -918.5 ps (a link macro's ce_in), hold -139.5 ps
+   * - hold repair on the global route
+     - 868
+     - fast corner alone: hold -139.5 ps (TNS -45.4 ns) before; 2,877 endpoints under the 10 ps margin; 2,498 hold buffers; -13.7 ps (TNS -52.2 ps) after legalization and the incremental route; 172,575 cells
+   * - detailed route, iteration 0
+     - 3,300 (55 min 3 s)
+     - 14 threads; pin access 5 min 14 s; 258,410 violations after the first pass; 2,674,248 um of wire and 2,814,508 vias; peak memory 45.9 GB
+
+Detailed routing
+----------------
+
+The first pass of the router ended with 258,410 violations, nearly all on
+M2 to M4 and their vias::
+
+    Viol/Layer      M1     V1     M2     V2     M3     V3     M4     V4     M5
+    CutSpcTbl        0      0      0      0      0   6176      0   2421      0
+    EOL              0      0  12879      0   6916      0   3626      0    489
+    Metal Spacing  879      0   7067      0  13443      0   3328      0    506
+    Recheck         75      0  13417      0  10018      0   3754      0    996
+    Short            0      1  35918   2548  18718    377   7947    212   1181
+    eolKeepOut       0      0  56770      0  23646      0  20104      0   2679
+
+The global route holds back a tenth of each layer, and its M3 reads 45.6%
+used over the whole core; around the cell rows the lower layers are full
+enough that end-of-line keep-outs and shorts on M2 and M3 make up two
+thirds of the markers. With 14 threads the router's memory rose to
+45.9 GB of the machine's 47 GB in the first pass; a 24 GB swap file was
+added to the machine while it ran, by hand and outside the flow.
