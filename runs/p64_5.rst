@@ -66,4 +66,5 @@ used over the whole core; around the cell rows the lower layers are full
 enough that end-of-line keep-outs and shorts on M2 and M3 make up two
 thirds of the markers. With 14 threads the router's memory rose to
 45.9 GB of the machine's 47 GB in the first pass; a 24 GB swap file was
-added to the machine while it ran, by hand and outside the flow.
+added to the machine during the run. It is not part of the flow, and a
+later run should use fewer router threads.
