@@ -66,7 +66,7 @@ place: global-place
 	$(call stage,3_place,$(BUILD)/3_gpl.stamp $(SDC) flow/setup.tcl flow/place.tcl flow/fanout.tcl,$(OPENROAD) flow/place.tcl)
 
 # clock tree and repair
-.PHONY: cts global-route grt-repair route final gds views layout-picture
+.PHONY: cts global-route grt-repair route eco final gds views layout-picture
 
 cts: place
 	$(call stage,4_tree,$(BUILD)/3_place.stamp $(SDC) flow/setup.tcl flow/cts.tcl,$(OPENROAD) flow/cts.tcl)
@@ -86,9 +86,15 @@ grt-repair: global-route
 route: grt-repair
 	$(call stage,5_route,$(BUILD)/5_repair.stamp flow/setup.tcl flow/detail_route.tcl,openroad -no_init -exit -threads $(ROUTE_CORES) flow/detail_route.tcl,route threads $(ROUTE_CORES))
 
+# hold ECO on the routed database: its wires are extracted in a session of
+# their own, and the ECO reads that SPEF. This stage has not yet run on a
+# routed database.
+eco: route
+	$(call stage,5_eco,$(BUILD)/5_route.stamp $(SDC) flow/setup.tcl flow/extract.tcl flow/eco.tcl,EXTRACT_DB=5_route $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/eco.tcl)
+
 # final database, netlist, abstract and parasitics
-final: route
-	$(call stage,6_final,$(BUILD)/5_route.stamp flow/setup.tcl flow/finish.tcl,$(OPENROAD) flow/finish.tcl)
+final: eco
+	$(call stage,6_final,$(BUILD)/5_eco.stamp flow/setup.tcl flow/finish.tcl,$(OPENROAD) flow/finish.tcl)
 
 # The cells' layouts and the macros' come from the kit. The macros have no
 # layout there and stay empty cells, which the merge allows by name.

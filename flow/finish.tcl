@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
-open_database 5_route
+open_database 5_eco
 global_connect
 write_db $build/6_final.odb
 

@@ -5,8 +5,9 @@ Each row is one run of the flow that decided something. Figures are at
 the slow corner (SS, 0.63 V, 100 C) with the constraints' 5% derates and
 10% on the macros, whose views are typical only, so every timing figure
 here is an estimate. WNS and TNS are setup figures with ideal clocks and
-placement parasitics. Hold, global-route overflow and DRC are not
-measured before the clock tree and routing.
+placement parasitics unless the row says otherwise. Hold, global-route
+overflow and DRC are not measured before the clock tree and routing; DRC
+here is the detailed router's count of markers.
 
 .. list-table::
    :header-rows: 1
@@ -92,8 +93,20 @@ measured before the clock tree and routing.
      - 25,054 cells placed, 58.4%
      - `p64_4.rst`_
 
+   * - p64-5
+     - NUM_VOQ 64, 1446f61 (RTL freeze), flow f95a870
+     - clock tree, hold repair, global route, hold repair on it, detailed route stopped after its second pass
+     - -670.1 placed, -593.9 after the tree, -918.5 on global-route parasitics
+     - -1,401.2 after the tree
+     - +4.7 at FF after the tree (6,947 buffers); -139.5 on global-route parasitics, -13.7 after its repair (2,498 buffers)
+     - 0 (30 iterations, a tenth held back)
+     - 258,410 after the first pass, 123,414 after the second
+     - 160,990 cells placed, 58.5%; 172,575 after the repairs
+     - `p64_5.rst`_
+
 .. _synth_size.rst: synth_size.rst
 .. _p64.rst: p64.rst
 .. _p64_2.rst: p64_2.rst
 .. _p64_3.rst: p64_3.rst
 .. _p64_4.rst: p64_4.rst
+.. _p64_5.rst: p64_5.rst

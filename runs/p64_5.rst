@@ -68,3 +68,17 @@ thirds of the markers. With 14 threads the router's memory rose to
 45.9 GB of the machine's 47 GB in the first pass; a 24 GB swap file was
 added to the machine during the run. It is not part of the flow, and a
 later run should use fewer router threads.
+
+The second pass took 56 min 20 s and left 123,414 markers, with memory
+at a peak of 47.3 GB (the swap file in use)::
+
+    Viol/Layer      M1     M2     V2     M3     V3     M4     V4     M5
+    CutSpcTbl        0      0      0      0   3398      0   2611      0
+    EOL              0   5803      0   3864      0   2809      0    743
+    Metal Spacing  672   2943      0   8337      0   2306      0    636
+    Short            0  12747    972   8229    176   6461    175   1215
+    eolKeepOut       0  23409      0  12424      0  15914      0   3869
+
+Each pass halves the count at best, so clearing 123,414 markers would
+take several more passes of decreasing length, three hours or more at
+this rate; no database is written before the router ends.

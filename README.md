@@ -19,25 +19,27 @@ what is open.
 Bench, coverage and mutant figures are from `signoff run --only
 lock,design,bench,coverage,mutants` on commit 98e73c6, and the bench runs
 were repeated with tb/run.sh on 1446f61 with the same figures. Flow
-figures come from run p64-4, which used the RTL of 50b5375; the region
-step fix of 1446f61 is not in its netlist. Flow figures name
-their run in runs/README.rst. Timing from the flow is at SS with the
-constraints' derates and placement or global-route parasitics, against macros
-that have a typical view only, so it is an estimate until sign-off extracts
-the routed layout.
+figures come from run p64-5: the frozen RTL of 1446f61 through the flow of
+f95a870, whose stages up to detailed routing are unchanged on this commit
+(runs/p64_5.rst). Timing from the flow is at SS for setup and FF for
+hold, with the constraints' derates and placement or global-route
+parasitics, against macros that have a typical view only, so it is an
+estimate: sign-off has not run on a routed layout.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup and hold, func and shift, four clocks, SS and FF | met | setup WNS -600.1 ps (clk_core) and hold +2.8 ps at FF after the tree; -998.8 and -115.8 ps with global route parasitics; sign-off not run | p64-4 |
-| Skew within each domain | 80 ps | clk_core 69.9, clk_half 106.3, clk_quarter 77.6, clk_ring 4.2 ps | p64-4 after repair, scripts/clock_report.tcl |
-| Insertion delay | 350 ps clk_core, 420 ps divided clocks | 420.4, 437.0, 407.3 ps | p64-4 after repair, scripts/clock_report.tcl |
-| Arrival difference at cross-ratio register pairs | 80 ps | 4 of 28,537 pairs over, worst 83.5 ps | p64-4 after repair, scripts/clock_report.tcl |
-| Starting utilization | 56% | 56.1% | p64-4, scripts/check_floorplan.tcl |
-| Outline | 2:1, HBM port on the north long edge | 453.6 x 226.8 um, 2.000:1, hbm_* north | p64-4 |
-| Routing layers | M1 to M7 | M7 top in every setting | p64-4 |
+| Setup and hold, func and shift, four clocks, SS and FF | met | setup WNS -670.1 ps placed and -593.9 ps after the tree (clk_core); -918.5 ps with global-route parasitics. Hold +4.7 ps at FF after the tree; -139.5 ps with global-route parasitics, -13.7 ps (TNS -52.2 ps) after the repair on the global route. Sign-off not run | p64-5 |
+| Skew within each domain | 80 ps | clk_core 81.3, clk_half 106.4, clk_quarter 99.7, clk_ring 10.8 ps with placement parasitics; on global-route parasitics run p64-4 read 161.6 and 213.5 ps on clk_core and clk_half | p64-5 after repair, scripts/clock_report.tcl; p64-4 global route |
+| Insertion delay | 350 ps clk_core, 420 ps divided clocks | 429.1, 453.5, 421.6 ps | p64-5 after repair, scripts/clock_report.tcl |
+| Arrival difference at cross-ratio register pairs | 80 ps | 141 of 28,537 pairs over, worst 96.9 ps | p64-5 after repair, scripts/clock_report.tcl |
+| Starting utilization | 56% | 56.0% | p64-5, floorplan report |
+| Outline | 2:1, HBM port on the north long edge | 453.6 x 226.8 um, 2.000:1, hbm_* north | p64-5 |
+| Routing layers | M1 to M7 | M7 top; the router's first pass laid no wire above M7 | p64-5 |
+| Global route | no overflow | no overflow on any layer, 3,020,398 um | p64-5 |
+| Detailed route | clean | not finished: 258,410 markers after the first pass and 123,414 after the second, nearly all on M2 to M4 | p64-5 |
 | Static IR drop | 3% per rail | not run | |
-| SLVT share | 28% of cells | 2.2% after the tree | p64-4, scripts/slvt_share.tcl |
-| Cells | about 50,000 planned; sign-off ceiling 150,000 without buffers | 160,878 synthesized at NUM_VOQ 64 | p64-4 |
+| SLVT share | 28% of cells | 2.3% after the repair on the global route | p64-5, scripts/slvt_share.tcl |
+| Cells | about 50,000 planned; sign-off ceiling 150,000 without buffers | 161,065 synthesized at NUM_VOQ 64; 172,575 after the tree and the hold repairs | p64-5 |
 | Ingress throughput | 288 Gb/s | 288.0 Gb/s | bench, 98e73c6 |
 | Egress throughput | 288 Gb/s | 287.9 Gb/s | bench, 98e73c6 |
 | HBM write | 144 Gb/s | 144.0 Gb/s | bench, 98e73c6 |
@@ -57,15 +59,16 @@ Closed:
 - Constraints for the func, shift and capture modes.
 - The flow through global placement, checked in CI by scripts/check_floorplan.tcl and `signoff --early`. CI runs the sign-off checks and the layout half side by side, and took 20 min 12 s on a clean clone of commit d61adf2 (aim 20 minutes).
 - The project's own scripts for scan shift, four-state simulation, SLVT share, and clock skew, insertion and cross-ratio arrival, each seen to fail on a planted fault.
+- RTL freeze, at commit 1446f61: rtl/ has not changed since. From here an RTL change needs a reason from a report, a review or a failing test, given in its commit message. The placed-timing miss below is such a reason for the pipeline changes it names.
+- The flow through global route with no overflow, and hold repair on the global route with the fast corner alone (flow/grt_repair.tcl), which brought hold at FF from -139.5 to -13.7 ps in run p64-5. The detailed route, final views, GDS and layout picture stages exist; only the stream-out has run, on an unrouted database.
 
 Open (each stands in signoff/pending with its figure):
 
-- Placed timing is not within 5% of the period (clk_core -44 ps). Three rounds of RTL restructuring have been tried: the best placement, on the floorplan before the bank band was cleared, reached clk_core -470.5 ps and clk_half -392.2 ps (commit 50b5375, TNS -1,093 ns, from -650.3 and -400.7). On the current floorplan the same RTL places at -664.9 and -353.0 ps (run p64-4). The remaining paths are single-cycle logic depth in the enqueue's bank choice and allocation, the link chase through the bypass compare, the DRAM lane's slot query and the descriptor's threshold update. Closing them needs pipeline changes: a free-map search one allocation ahead, a two-cycle chase or a write-through link store, and a registered slot query with hazard handling.
-- The clock trees miss the insertion targets on clk_core and clk_half, the skew target on clk_half, and the cross-ratio target on 4 pairs (figures above, with placement parasitics). The divider gates sit at the root, the domains are balanced on mean register arrival, and macro clocks join the tree by measured arrival.
-- Routing, GDS and the whole sign-off in both modes have not run on any layout. Run p64-3 overflowed its global route over the banks by 101,753; with the bank band cleared, run p64-4 overflowed by 11,623 after two congestion iterations, over the link macro cluster, one staging macro and the top of bank 4, and with a tenth of each layer held back instead of a quarter its global route ended with no overflow (runs/p64_4.rst). Fill failed on that run for want of SLVT fill cells, which the stage now has; detailed routing has not run yet.
+- Placed timing is not within 5% of the period (clk_core -44 ps). Three rounds of RTL restructuring have been tried: the best placement, on the floorplan before the bank band was cleared, reached clk_core -470.5 ps and clk_half -392.2 ps (commit 50b5375, TNS -1,093 ns, from -650.3 and -400.7). On the current floorplan the same RTL places at -664.9 and -353.0 ps (run p64-4), and the frozen RTL of 1446f61 at -670.1 ps on clk_core (run p64-5). The remaining paths are single-cycle logic depth in the enqueue's bank choice and allocation, the link chase through the bypass compare, the DRAM lane's slot query and the descriptor's threshold update. Closing them needs pipeline changes: a free-map search one allocation ahead, a two-cycle chase or a write-through link store, and a registered slot query with hazard handling.
+- The clock trees miss the skew and insertion targets on clk_core, clk_half and clk_quarter, and the cross-ratio target on 141 pairs (figures above, with placement parasitics). On global-route parasitics the skew is worse (run p64-4: clk_core 161.6, clk_half 213.5 ps): the trunk nets may use M5 to M7 only and the congestion iterations detour them, while the tree was balanced on the placement estimate (runs/p64_4.rst). The divider gates sit at the root, the domains are balanced on mean register arrival, and macro clocks join the tree by measured arrival.
+- Detailed routing has not finished on any layout, so GDS and the whole sign-off in both modes have not run. Run p64-5's global route has no overflow with a tenth of each layer held back, and hold was repaired on it; the router left 258,410 markers after its first pass and 123,414 after its second, nearly all end-of-line keep-outs, shorts and spacing on M2 to M4 in the logic band, and was stopped (runs/p64_5.rst). The bank band has no rows, so the 160,000 cells sit in the middle band and between the north macros at the placer's density of 0.60, and the lower layers there have too little room for the router.
 - Egress at 287.9 of 288 Gb/s.
-- Size: 160,878 synthesized cells at NUM_VOQ 64, three times the planned 50,000. The per-queue state of the descriptor and DRAM read engines in flip-flops, with several read ports each, is most of the excess (runs/synth_size.rst).
-- RTL freeze is not declared.
+- Size: 161,065 synthesized cells at NUM_VOQ 64 (run p64-5), three times the planned 50,000. The per-queue state of the descriptor and DRAM read engines in flip-flops, with several read ports each, is most of the excess (runs/synth_size.rst).
 
 Where the signoff command cannot serve, the pending row's reason starts with 'tool:'. There is no such row now.
 
@@ -90,7 +93,9 @@ The project needs these tools on the machine, and installs none of them:
 | `make ci` | the test command: lock, design, bench, coverage and mutants in `signoff`, the flow through global placement, `signoff --early` on the placed database, and the floorplan and scan check |
 | `make sim` | all bench runs (tb/run.sh) |
 | `make model` | the Murphi models (about 6 minutes) |
-| `make place`, `make cts`, `make route`, `make gds` | the flow up to each stage; each stage runs only when its inputs changed |
+| `make place`, `make cts`, `make global-route`, `make grt-repair`, `make route`, `make gds` | the flow up to each stage; each stage runs only when its inputs changed |
+| `make signoff` | the flow to GDS and timing views, `signoff run signoff/vqm.toml`, and the project's own scripts |
+| `make layout-picture` | the routed layout as a picture, from the GDS |
 | `make own-checks` | the project's own scripts on the final views |
 
 ## Layout of the repository
