@@ -60,7 +60,7 @@ Closed:
 - The flow through global placement, checked in CI by scripts/check_floorplan.tcl and `signoff --early`. CI runs the sign-off checks and the layout half side by side, and took 20 min 12 s on a clean clone of commit d61adf2 (aim 20 minutes).
 - The project's own scripts for scan shift, four-state simulation, SLVT share, and clock skew, insertion and cross-ratio arrival, each seen to fail on a planted fault.
 - RTL freeze, at commit 1446f61: rtl/ has not changed since. From here an RTL change needs a reason from a report, a review or a failing test, given in its commit message. The placed-timing miss below is such a reason for the pipeline changes it names.
-- The flow through global route with no overflow, and hold repair on the global route with the fast corner alone (flow/grt_repair.tcl), which brought hold at FF from -139.5 to -13.7 ps in run p64-5. The detailed route, final views, GDS and layout picture stages exist; only the stream-out has run, on an unrouted database.
+- The flow through global route with no overflow, and hold repair on the global route with the fast corner alone (flow/grt_repair.tcl), which brought hold at FF from -139.5 to -13.7 ps in run p64-5. The detailed route, hold ECO, final views, GDS and layout picture stages exist; of what follows detailed routing only the stream-out has run, on an unrouted database.
 
 Open (each stands in signoff/pending with its figure):
 
