@@ -95,12 +95,12 @@ here is the detailed router's count of markers.
 
    * - p64-5
      - NUM_VOQ 64, 1446f61 (RTL freeze), flow f95a870
-     - clock tree, hold repair, global route, hold repair on it, detailed route stopped after its second pass
+     - clock tree, hold repair, global route, hold repair on it, detailed route stopped after its third pass
      - -670.1 placed, -593.9 after the tree, -918.5 on global-route parasitics
      - -1,401.2 after the tree
      - +4.7 at FF after the tree (6,947 buffers); -139.5 on global-route parasitics, -13.7 after its repair (2,498 buffers)
      - 0 (30 iterations, a tenth held back)
-     - 258,410 after the first pass, 123,414 after the second
+     - 258,410 after the first pass, 123,414 after the second, 117,594 after the third
      - 160,990 cells placed, 58.5%; 172,575 after the repairs
      - `p64_5.rst`_
 

@@ -43,9 +43,9 @@ at most.
    * - hold repair on the global route
      - 868
      - fast corner alone: hold -139.5 ps (TNS -45.4 ns) before; 2,877 endpoints under the 10 ps margin; 2,498 hold buffers; -13.7 ps (TNS -52.2 ps) after legalization and the incremental route; 172,575 cells
-   * - detailed route, iteration 0
-     - 3,300 (55 min 3 s)
-     - 14 threads; pin access 5 min 14 s; 258,410 violations after the first pass; 2,674,248 um of wire and 2,814,508 vias; peak memory 45.9 GB
+   * - detailed route, three passes, stopped
+     - 9,640 (to the end of the third pass)
+     - 14 threads; pin access 5 min 14 s; 258,410 markers after the first pass, 123,414 after the second, 117,594 after the third; 2,672,437 um of wire; peak memory 47.3 GB
 
 Detailed routing
 ----------------
@@ -79,6 +79,33 @@ at a peak of 47.3 GB (the swap file in use)::
     Short            0  12747    972   8229    176   6461    175   1215
     eolKeepOut       0  23409      0  12424      0  15914      0   3869
 
-Each pass halves the count at best, so clearing 123,414 markers would
-take several more passes of decreasing length, three hours or more at
-this rate; no database is written before the router ends.
+The third pass took 50 min 13 s and left 117,594 markers, 5% fewer, with
+the same mix on the same layers::
+
+    Viol/Layer      M1     M2     V2     M3     V3     M4     V4     M5
+    CutSpcTbl        0      0      0      0   3375      0   2899      0
+    EOL              0   5176      0   3754      0   2771      0    772
+    Metal Spacing  710   2685      0   7964      0   2238      0    666
+    Short            0  11442    919   7572    158   6424    187   1284
+    eolKeepOut       0  20956      0  12078      0  15715      0   4090
+
+The router was not converging, and was stopped after its third pass; it
+writes no database before it ends, so this run has none after the
+global route.
+
+Diagnosis and next steps
+------------------------
+
+The markers sit where the cells are. The bank band keeps no rows, so all
+172,575 cells are in the middle band and between the north macros, placed
+at a density of 0.60; the global route, with a tenth of each layer held
+back, finds room on average (M3 45.6% used), but the router cannot lay
+M2 to M4 over the cells without end-of-line and spacing conflicts. None
+of these has been tried yet:
+
+- rows in the channels between the bank macros, with a lower placement
+  density, so that the cells spread over more area;
+- a larger share held back on M2 and M3 in the global route and less on
+  M5 to M7, so that the global route itself sends more wire up;
+- fewer cells: 16,742 of the synthesized cells are synthesis buffers,
+  and 9,445 are hold buffers.

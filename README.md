@@ -36,7 +36,7 @@ estimate: sign-off has not run on a routed layout.
 | Outline | 2:1, HBM port on the north long edge | 453.6 x 226.8 um, 2.000:1, hbm_* north | p64-5 |
 | Routing layers | M1 to M7 | M7 top; the router's first pass laid no wire above M7 | p64-5 |
 | Global route | no overflow | no overflow on any layer, 3,020,398 um | p64-5 |
-| Detailed route | clean | not finished: 258,410 markers after the first pass and 123,414 after the second, nearly all on M2 to M4 | p64-5 |
+| Detailed route | clean | not finished: 258,410 markers after the first pass, 123,414 after the second and 117,594 after the third, nearly all on M2 to M4 | p64-5 |
 | Static IR drop | 3% per rail | not run | |
 | SLVT share | 28% of cells | 2.3% after the repair on the global route | p64-5, scripts/slvt_share.tcl |
 | Cells | about 50,000 planned; sign-off ceiling 150,000 without buffers | 161,065 synthesized at NUM_VOQ 64; 172,575 after the tree and the hold repairs | p64-5 |
@@ -66,7 +66,7 @@ Open (each stands in signoff/pending with its figure):
 
 - Placed timing is not within 5% of the period (clk_core -44 ps). Three rounds of RTL restructuring have been tried: the best placement, on the floorplan before the bank band was cleared, reached clk_core -470.5 ps and clk_half -392.2 ps (commit 50b5375, TNS -1,093 ns, from -650.3 and -400.7). On the current floorplan the same RTL places at -664.9 and -353.0 ps (run p64-4), and the frozen RTL of 1446f61 at -670.1 ps on clk_core (run p64-5). The remaining paths are single-cycle logic depth in the enqueue's bank choice and allocation, the link chase through the bypass compare, the DRAM lane's slot query and the descriptor's threshold update. Closing them needs pipeline changes: a free-map search one allocation ahead, a two-cycle chase or a write-through link store, and a registered slot query with hazard handling.
 - The clock trees miss the skew and insertion targets on clk_core, clk_half and clk_quarter, and the cross-ratio target on 141 pairs (figures above, with placement parasitics). On global-route parasitics the skew is worse (run p64-4: clk_core 161.6, clk_half 213.5 ps): the trunk nets may use M5 to M7 only and the congestion iterations detour them, while the tree was balanced on the placement estimate (runs/p64_4.rst). The divider gates sit at the root, the domains are balanced on mean register arrival, and macro clocks join the tree by measured arrival.
-- Detailed routing has not finished on any layout, so GDS and the whole sign-off in both modes have not run. Run p64-5's global route has no overflow with a tenth of each layer held back, and hold was repaired on it; the router left 258,410 markers after its first pass and 123,414 after its second, nearly all end-of-line keep-outs, shorts and spacing on M2 to M4 in the logic band, and was stopped (runs/p64_5.rst). The bank band has no rows, so the 160,000 cells sit in the middle band and between the north macros at the placer's density of 0.60, and the lower layers there have too little room for the router.
+- Detailed routing has not finished on any layout, so GDS and the whole sign-off in both modes have not run. Run p64-5's global route has no overflow with a tenth of each layer held back, and hold was repaired on it; the router left 258,410 markers after its first pass, 123,414 after its second and 117,594 after its third, nearly all end-of-line keep-outs, shorts and spacing on M2 to M4 in the logic band, and was stopped as not converging (runs/p64_5.rst). The bank band has no rows, so the 172,575 cells sit in the middle band and between the north macros at the placer's density of 0.60, and the lower layers there have too little room for the router.
 - Egress at 287.9 of 288 Gb/s.
 - Size: 161,065 synthesized cells at NUM_VOQ 64 (run p64-5), three times the planned 50,000. The per-queue state of the descriptor and DRAM read engines in flip-flops, with several read ports each, is most of the excess (runs/synth_size.rst).
 
