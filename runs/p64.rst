@@ -53,7 +53,7 @@ nets of thousands of loads cost hours. flow/fanout.tcl now builds a buffer
 tree by location on every net of more than 32 loads before repair_design
 (1,147 nets, 6,342 buffers on this netlist).
 
-The placement picture is placement.png (units by colour, macros grey).
+The placement picture of this run was placement.png; that file now shows run p64-5.
 
 Repair after global placement
 -----------------------------

@@ -109,3 +109,7 @@ of these has been tried yet:
   M5 to M7, so that the global route itself sends more wire up;
 - fewer cells: 16,742 of the synthesized cells are synthesis buffers,
   and 9,445 are hold buffers.
+
+placement.png is this run's placement after repair, before the tree
+(flow/picture.tcl and flow/picture.py on 3_place.odb). The lower half of
+the core holds the eight banks and no cells.

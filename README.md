@@ -9,7 +9,7 @@ built from SystemVerilog RTL to an ASAP7 layout at 1.125 GHz, with four clocks
 (clk_core, clk_half, clk_quarter, clk_ring), two sign-off modes (func, shift)
 and 24 SRAM macros.
 
-![Global placement of run p64-4: macros grey, units by colour](runs/placement.png)
+![Placement of run p64-5 after repair, before the clock tree: macros grey, units by colour](runs/placement.png)
 
 The design is **not signed off**. The status below names what is closed and
 what is open.
