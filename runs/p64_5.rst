@@ -113,3 +113,29 @@ of these has been tried yet:
 placement.png is this run's placement after repair, before the tree
 (flow/picture.tcl and flow/picture.py on 3_place.odb). The lower half of
 the core holds the eight banks and no cells.
+
+Trial global route with more held back on the lower layers
+----------------------------------------------------------
+
+flow/grt_trial.tcl routed the repaired tree of this run (4_cts.odb) again
+with M2 0.35, M3 0.30, M4 0.20 and M5 to M7 0.10 held back, and two
+congestion iterations (3 min 48 s in the router)::
+
+    GRT_ADJUST="M2 0.35 M3 0.30 M4 0.20 M5 0.10 M6 0.10 M7 0.10" \
+      GRT_ITERATIONS=2 openroad -no_init -exit -threads 8 flow/grt_trial.tcl
+
+    Layer   Resource   Demand    Usage    Max H / Max V / Total Overflow
+    M2      1590272    607582    38.21%   2 / 0 / 105
+    M3      2264261    1088327   48.07%   0 / 2 / 9
+    M4      1909695    841765    44.08%   3 / 0 / 277
+    M5      2500294    786948    31.47%   1 / 1 / 9
+    M6      2235148    857062    38.34%   3 / 0 / 770
+    M7      2264120    244015    10.78%   1 / 2 / 10
+    Total   12763790   4425699   34.67%   10 / 5 / 1180
+
+p64_5_trial_congestion.png (flow/congestion.py) shows the 901 congested
+gcells: over the link macro cluster in the middle band and over one
+north macro, mostly on M6 and M4, and none over the cell rows at large.
+The global route thus finds room over the cells even with a third of M2
+and M3 held back; where the router's markers lie was not written, since
+the router writes its report only at its fifth pass.
