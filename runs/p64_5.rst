@@ -139,3 +139,13 @@ north macro, mostly on M6 and M4, and none over the cell rows at large.
 The global route thus finds room over the cells even with a third of M2
 and M3 held back; where the router's markers lie was not written, since
 the router writes its report only at its fifth pass.
+
+That trial read no constraints, so the router knew no clock net ("Found
+0 clock nets") and routed the clock trunks as signals on M2 to M7,
+unlike flow/global_route.tcl; the script now reads the constraints, and
+the figures above are from the version without them. A second trial with
+30 congestion iterations, also without the constraints, had not ended
+after 83 minutes: after its 30th iteration the router dropped the
+non-default rule of clknet_0_clk_half to relieve congestion and started
+its iterations again, and it was stopped there. Its overflow was not
+printed.
