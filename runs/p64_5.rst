@@ -101,7 +101,8 @@ The markers sit where the cells are. The bank band keeps no rows, so all
 at a density of 0.60; the global route, with a tenth of each layer held
 back, finds room on average (M3 45.6% used), but the router cannot lay
 M2 to M4 over the cells without end-of-line and spacing conflicts. None
-of these has been tried yet:
+of these has been tried through detailed routing; the second was tried
+in a global-route trial only (below):
 
 - rows in the channels between the bank macros, with a lower placement
   density, so that the cells spread over more area;
