@@ -1,9 +1,15 @@
 # A trial global route of the repaired tree (4_cts.odb) with other layer
-# adjustments, to judge them before a full run. It writes the congestion
-# report and no database.
+# adjustments, to judge them before a full run. It writes its congestion
+# report, and its database only when asked.
 #   GRT_ADJUST      pairs of layer and share held back, e.g. "M2 0.35 M3 0.3"
 #   GRT_ITERATIONS  congestion iterations
+#   GRT_NAME        name of the trial's report and database (default grt_trial)
+#   GRT_WRITE_DB    1 to write build/<GRT_NAME>.odb
 source [file join [file dirname [info script]] setup.tcl]
+set name grt_trial
+if {[info exists ::env(GRT_NAME)]} {
+  set name $::env(GRT_NAME)
+}
 open_database 4_cts
 # The constraints name the clocks, so that the router knows the clock nets
 # and keeps their trunks on M5 to M7 as in flow/global_route.tcl.
@@ -15,5 +21,8 @@ foreach {layer share} $::env(GRT_ADJUST) {
 }
 pin_access
 global_route -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion \
-  -congestion_report_file $build/reports/grt_trial_congestion.rpt \
+  -congestion_report_file $build/reports/$name\_congestion.rpt \
   -verbose
+if {[info exists ::env(GRT_WRITE_DB)] && $::env(GRT_WRITE_DB) == 1} {
+  write_db $build/$name.odb
+}
