@@ -343,6 +343,9 @@
 
     // figures from the window's counts at 1.125 GHz, with every HBM beat counted
     reg_read(R_FREE_CELLS, free_before);
+    // reg_read returns on a clk_ring edge; the window must open on a
+    // clk_core edge, as it closes, or it reads one cycle short
+    @(posedge clk_core);
     start = cycle;
     ingress_stalls = 0;
     ingress_start = ingress_accepted;
