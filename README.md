@@ -41,7 +41,7 @@ estimate: sign-off has not run on a routed layout.
 | SLVT share | 28% of cells | 2.3% after the repair on the global route | p64-5, scripts/slvt_share.tcl |
 | Cells | about 50,000 planned; sign-off ceiling 150,000 without buffers | 161,065 synthesized at NUM_VOQ 64; 172,575 after the tree and the hold repairs | p64-5 |
 | Ingress throughput | 288 Gb/s | 288.0 Gb/s | bench, 98e73c6 |
-| Egress throughput | 288 Gb/s | 287.9 Gb/s | bench, 98e73c6 |
+| Egress throughput | 288 Gb/s | 287.8 Gb/s | tb/run.sh, f8d57eb |
 | HBM write | 144 Gb/s | 144.0 Gb/s | bench, 98e73c6 |
 | HBM read | 144 Gb/s | 144.0 Gb/s | bench, 98e73c6 |
 | Grant to first cell | 16 clk_core cycles | 13 | bench, 98e73c6 |
@@ -67,7 +67,8 @@ Open (each stands in signoff/pending with its figure):
 - Placed timing is not within 5% of the period (clk_core -44 ps). Three rounds of RTL restructuring have been tried: the best placement, on the floorplan before the bank band was cleared, reached clk_core -470.5 ps and clk_half -392.2 ps (commit 50b5375, TNS -1,093 ns, from -650.3 and -400.7). On the current floorplan the same RTL places at -664.9 and -353.0 ps (run p64-4), and the frozen RTL of 1446f61 at -670.1 ps on clk_core (run p64-5). The remaining paths are single-cycle logic depth in the enqueue's bank choice and allocation, the link chase through the bypass compare, the DRAM lane's slot query and the descriptor's threshold update. Closing them needs pipeline changes: a free-map search one allocation ahead, a two-cycle chase or a write-through link store, and a registered slot query with hazard handling.
 - The clock trees miss the skew and insertion targets on clk_core, clk_half and clk_quarter, and the cross-ratio target on 141 pairs (figures above, with placement parasitics). On global-route parasitics the skew is worse (run p64-4: clk_core 161.6, clk_half 213.5 ps): the trunk nets may use M5 to M7 only and the congestion iterations detour them, while the tree was balanced on the placement estimate (runs/p64_4.rst). The divider gates sit at the root, the domains are balanced on mean register arrival, and macro clocks join the tree by measured arrival.
 - Detailed routing has not finished on any layout, so GDS and the whole sign-off in both modes have not run. Run p64-5's global route has no overflow with a tenth of each layer held back, and hold was repaired on it; the router left 258,410 markers after its first pass, 123,414 after its second and 117,594 after its third, nearly all end-of-line keep-outs, shorts and spacing on M2 to M4 in the logic band, and was stopped as not converging (runs/p64_5.rst). The bank band has no rows, so the 172,575 cells sit in the middle band and between the north macros at the placer's density of 0.60, and the lower layers there have too little room for the router.
-- Egress at 287.9 of 288 Gb/s.
+- Egress at 287.8 of 288 Gb/s (commit f8d57eb, whose bench opens the measurement window on a clk_core edge; it read one cycle short before and gave 287.9). The workload runs ingress, grants and both HBM channels at full rate, so a lost egress cycle is never made up: 5 of the window's 8,192 are lost, each where the on-chip lane has no grant because the status records lag the queue events (2.56 marks per clk_half cycle against one record) and the DRAM lane alone delivers 2 cells in 4 cycles. Two RTL trials, completion and eligibility records first and no settle cycle in the DRAM lane, each read 287.6.
+- The DRAM lane of the dequeue spends a settle cycle after each packet (rtl/vqm_dequeue_dram.sv) that the specification does not state; the specification allows it one cell in every clk_core cycle that the HBM port leaves free.
 - Size: 161,065 synthesized cells at NUM_VOQ 64 (run p64-5), three times the planned 50,000. The per-queue state of the descriptor and DRAM read engines in flip-flops, with several read ports each, is most of the excess (runs/synth_size.rst).
 
 Where the signoff command cannot serve, the pending row's reason starts with 'tool:'. There is no such row now.
