@@ -76,21 +76,26 @@ cts: place
 global-route: cts
 	$(call stage,5_grt,$(BUILD)/4_cts.stamp $(SDC) flow/setup.tcl flow/global_route.tcl,$(OPENROAD) flow/global_route.tcl)
 
-# Detailed routing is most of the run and has the machine to itself.
+# Detailed routing is most of the run and has the machine to itself. Each
+# of its passes over the whole block takes most of an hour, so the number
+# of passes is bounded, and the markers left are reported.
 ROUTE_CORES ?= 14
+ROUTE_ITERATIONS ?= 3
+ECO_ROUTE_ITERATIONS ?= 1
+export ROUTE_ITERATIONS ECO_ROUTE_ITERATIONS
 
 # hold repair on the global route, and fill
 grt-repair: global-route
 	$(call stage,5_repair,$(BUILD)/5_grt.stamp $(SDC) flow/setup.tcl flow/grt_repair.tcl,$(OPENROAD) flow/grt_repair.tcl)
 
 route: grt-repair
-	$(call stage,5_route,$(BUILD)/5_repair.stamp flow/setup.tcl flow/detail_route.tcl,openroad -no_init -exit -threads $(ROUTE_CORES) flow/detail_route.tcl,route threads $(ROUTE_CORES))
+	$(call stage,5_route,$(BUILD)/5_repair.stamp flow/setup.tcl flow/detail_route.tcl,openroad -no_init -exit -threads $(ROUTE_CORES) flow/detail_route.tcl,route threads $(ROUTE_CORES) passes $(ROUTE_ITERATIONS))
 
 # hold ECO on the routed database: its wires are extracted in a session of
 # their own, and the ECO reads that SPEF. This stage has not yet run on a
 # routed database.
 eco: route
-	$(call stage,5_eco,$(BUILD)/5_route.stamp $(SDC) flow/setup.tcl flow/extract.tcl flow/eco.tcl,EXTRACT_DB=5_route $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/eco.tcl)
+	$(call stage,5_eco,$(BUILD)/5_route.stamp $(SDC) flow/setup.tcl flow/extract.tcl flow/eco.tcl,EXTRACT_DB=5_route $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/eco.tcl,passes $(ECO_ROUTE_ITERATIONS))
 
 # final database, netlist, abstract and parasitics
 final: eco

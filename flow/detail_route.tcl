@@ -12,7 +12,7 @@ set_routing_layers -signal M2-M7 -clock M5-M7
 detailed_route \
   -output_drc $build/reports/route_drc.rpt \
   -drc_report_iter_step 5 \
-  -droute_end_iter 30 \
+  -droute_end_iter $::env(ROUTE_ITERATIONS) \
   -verbose 1
 
 check_antennas -report_file $build/reports/antenna.txt

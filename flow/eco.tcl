@@ -12,6 +12,10 @@ open_database 5_route
 set ::clock_tree_built 1
 read_constraints
 set_routing_layers -signal M2-M7 -clock M5-M7
+set_global_routing_layer_adjustment M2 0.35
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4 0.20
+set_global_routing_layer_adjustment M5-M7 0.10
 
 read_spef $build/5_route.spef
 set before [sta::worst_slack -min]
@@ -78,7 +82,7 @@ if {$before < 0.0} {
     -congestion_report_file $build/reports/eco_congestion.rpt
   detailed_route \
     -output_drc $build/reports/eco_drc.rpt \
-    -droute_end_iter 30 \
+    -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
     -verbose 1
 
   set fill_masters {}
