@@ -33,6 +33,9 @@ if {$before < 0.0} {
 
   remove_fillers
   global_route -start_incremental
+  if {![grt::have_routes]} {
+    error "5_route.odb holds no global route"
+  }
   unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
   repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 1 -verbose
   set_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]

@@ -16,14 +16,19 @@ set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4 0.20
 set_global_routing_layer_adjustment M5-M7 0.10
 
+# The route is kept, and only the nets that the repair changes are routed
+# again. The incremental grid must exist before the stored guides are read
+# (grt::have_routes, also called by estimate_parasitics), or it holds none
+# of their usage and the new nets are routed as if the block were empty.
+global_route -start_incremental
+if {![grt::have_routes]} {
+  error "5_grt.odb holds no global route"
+}
+
 estimate_parasitics -global_routing
 tee -quiet -file $build/reports/grt_repair.txt {puts "before hold repair, fast corner, global route parasitics"}
 tee -quiet -append -file $build/reports/grt_repair.txt {report_worst_slack -min -digits 1}
 tee -quiet -append -file $build/reports/grt_repair.txt {report_tns -min -digits 1}
-
-# The route is kept, and only the nets that the repair changes are routed
-# again.
-global_route -start_incremental
 
 # The platform bars every xp cell, the HB delay cells among them. They are
 # released for this step alone, as after the tree. A cap of 5% of the
