@@ -127,6 +127,13 @@ gds: final
 layout-picture: gds
 	$(PYTHON_EXE) flow/layout_picture.py $(BUILD)/6_final.gds $(BUILD)/6_final.png
 
+# how full each layer of the repaired global route is, as a table and as
+# maps of the core and of the north band
+.PHONY: usage-map
+usage-map: grt-repair
+	USAGE_DB=5_repair openroad -no_init -exit -threads $(NUM_CORES) -python flow/usage_map.py
+	$(PYTHON_EXE) flow/usage_picture.py $(BUILD)/5_repair_usage.npz $(BUILD)/5_repair_usage.png $(BUILD)/5_repair_usage_north.png
+
 # timing views, one session a corner
 views: final
 	$(call stage,6_view_slow,$(BUILD)/6_final.stamp $(SDC) flow/setup.tcl flow/timing_view.tcl,VIEW_CORNER=slow $(OPENROAD) flow/timing_view.tcl)

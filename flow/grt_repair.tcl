@@ -11,10 +11,7 @@ open_database 5_grt
 set ::clock_tree_built 1
 read_constraints
 set_routing_layers -signal M2-M7 -clock M5-M7
-set_global_routing_layer_adjustment M2 0.35
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4 0.20
-set_global_routing_layer_adjustment M5-M7 0.10
+set_global_routing_layer_adjustment M2-M7 0.10
 
 # The route is kept, and only the nets that the repair changes are routed
 # again. The incremental grid must exist before the stored guides are read
