@@ -78,9 +78,11 @@ global-route: cts
 
 # Detailed routing is most of the run and has the machine to itself. Each
 # of its passes over the whole block takes most of an hour, so the number
-# of passes is bounded, and the markers left are reported.
+# of passes is bounded, and the markers left are reported. One pass takes
+# a run through every later stage within a working day; a run that aims
+# at a clean route raises ROUTE_ITERATIONS.
 ROUTE_CORES ?= 14
-ROUTE_ITERATIONS ?= 3
+ROUTE_ITERATIONS ?= 1
 ECO_ROUTE_ITERATIONS ?= 1
 export ROUTE_ITERATIONS ECO_ROUTE_ITERATIONS
 
