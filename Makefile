@@ -194,12 +194,12 @@ ci-layout: ci-place
 
 # sign-off
 # The command and the project's own scripts both run, and the target fails
-# if either does.
+# if either does. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 .PHONY: signoff
 
 signoff: gds views
 	@status=0; \
-	signoff run signoff/vqm.toml -j $(SIGNOFF_CORES) --out build/signoff || status=1; \
+	signoff run signoff/vqm.toml -j $(SIGNOFF_CORES) --out build/signoff $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
