@@ -2,9 +2,11 @@
 #
 # The routed wires are extracted beforehand (flow/extract.tcl, in a session
 # of its own), hold is read at the fast corner on that SPEF, and the
-# endpoints that still miss get delay cells. Only the new cells and the
-# nets whose pins they change are placed and routed again; every other
-# cell stays where it is. Setup is not repaired here: its misses are logic
+# endpoints that miss get delay cells. This is the flow's only hold repair
+# after the tree (flow/grt_repair.tcl says why), so the cap is 3% of the
+# cells: run p64-5 needed 2,498 buffers on its global route. Only the new
+# cells and the nets whose pins they change are placed and routed again;
+# every other cell stays where it is. Setup is not repaired here: its misses are logic
 # depth (see the README).
 set corners {fast}
 source [file join [file dirname [info script]] setup.tcl]
@@ -28,13 +30,14 @@ if {$before < 0.0} {
     dict set was [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
 
+  # The incremental grid holds none of the stored routes, so the new nets'
+  # guides ignore congestion; the router lays them among the real wires.
+  # Read into the grid, the routes make the incremental route stop with
+  # GRT-0183 in this OpenROAD (flow/grt_repair.tcl).
   remove_fillers
   global_route -start_incremental
-  if {![grt::have_routes]} {
-    error "5_route.odb holds no global route"
-  }
   unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-  repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 1 -verbose
+  repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 3 -verbose
   set_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 
   # Only new and resized cells may move while they are legalized.
