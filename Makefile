@@ -78,12 +78,14 @@ global-route: cts
 
 # Detailed routing is most of the run and has the machine to itself. Each
 # of its passes over the whole block takes most of an hour, so the number
-# of passes is bounded, and the markers left are reported. One pass takes
-# a run through every later stage within a working day; a run that aims
-# at a clean route raises ROUTE_ITERATIONS.
+# of passes is bounded, and the markers left are reported. The router
+# counts its passes from 0, so ROUTE_ITERATIONS 1 is two passes, which
+# takes a run through every later stage within a working day; a run that
+# aims at a clean route raises it. The ECO routes its new nets in the
+# first pass alone.
 ROUTE_CORES ?= 14
 ROUTE_ITERATIONS ?= 1
-ECO_ROUTE_ITERATIONS ?= 1
+ECO_ROUTE_ITERATIONS ?= 0
 export ROUTE_ITERATIONS ECO_ROUTE_ITERATIONS
 
 # hold repair on the global route, and fill
