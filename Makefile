@@ -131,6 +131,11 @@ gds: final
 layout-picture: gds
 	$(PYTHON_EXE) flow/layout_picture.py $(BUILD)/6_final.gds $(BUILD)/6_final.png
 
+# where the detailed router left its markers, per 5 um tile
+.PHONY: marker-map
+marker-map: route picture
+	$(PYTHON_EXE) flow/marker_map.py $(BUILD)/3_place.boxes $(BUILD)/reports/route_drc.rpt $(BUILD)/5_route_markers.png
+
 # how full each layer of the repaired global route is, as a table and as
 # maps of the core and of the north band
 .PHONY: usage-map
