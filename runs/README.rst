@@ -104,9 +104,21 @@ here is the detailed router's count of markers.
      - 160,990 cells placed, 58.5%; 172,575 after the repairs
      - `p64_5.rst`_
 
+   * - p64-6
+     - NUM_VOQ 64, 1446f61, p64-5's tree and global route; flow 0d2ee27 and later
+     - global route with more held back (stopped), fill, detailed route in two passes, hold ECO and later stages
+     - as p64-5 to the global route
+     - as p64-5
+     - -139.5 at FF on global-route parasitics, hold left to the ECO
+     - 0 (p64-5's route); not removed in 30 iterations with 0.35, 0.30 and 0.20 held back on M2 to M4
+     - 178,468 after the first pass, 82,013 after the second
+     - as p64-5
+     - `p64_6.rst`_
+
 .. _synth_size.rst: synth_size.rst
 .. _p64.rst: p64.rst
 .. _p64_2.rst: p64_2.rst
 .. _p64_3.rst: p64_3.rst
 .. _p64_4.rst: p64_4.rst
 .. _p64_5.rst: p64_5.rst
+.. _p64_6.rst: p64_6.rst

@@ -1,0 +1,144 @@
+Run p64-6: global-route shares, the incremental route, and a one-pass route
+===========================================================================
+
+Netlist and placement: those of run p64-5 (RTL of 1446f61, NUM_VOQ 64).
+This run starts from p64-5's clock tree (4_cts.odb) in the same build
+folder, and changes only the stages from the global route on. Flow: the
+commits named below, ``make ... NUM_CORES=8``.
+
+Global route with more held back on M2 to M4
+--------------------------------------------
+
+Run p64-5's global route held back a tenth of each layer and had no
+overflow, but the detailed router could not lay it (117,594 markers after
+three passes). The global route was run again with 0.35, 0.30 and 0.20
+held back on M2, M3 and M4 and a tenth on M5 to M7 (commit 4f9bf5f), the
+shares whose two-iteration trial overflowed only over the link macros and
+one north macro (runs/p64_5.rst). The resources the router saw::
+
+    Layer     Direction    Original      Derated      Reduction (%)
+    M2         Horizontal    2624295       1590272          39.40%
+    M3         Vertical      3309783       2264261          31.59%
+    M4         Horizontal    2538552       1909695          24.77%
+    M5         Vertical      3002893       2500294          16.74%
+    M6         Horizontal    2548168       2235148          12.28%
+    M7         Vertical      2573812       2264120          12.03%
+
+The first pass overflowed, and 30 congestion iterations, from 1.5 to 5
+minutes each and 80 minutes in all, did not remove the overflow. The
+router then dropped the non-default rule of a clock net (GRT-0273,
+net10745) and began another 30; the stage was stopped there, and it
+wrote no database, so the overflow left is not known. A trial with M5 to
+M7 at 0.05 (flow/grt_trial.tcl) went the same way. The flow went back to
+a tenth on every layer; p64-5's global route, made by the identical
+script, stands as this run's (5_grt.odb).
+
+Hold repair on the global route routed its nets blind
+-----------------------------------------------------
+
+flow/usage_map.py reads the router's capacity and usage for every gcell
+of a global-routed database. On p64-5's repaired route (5_repair.odb), at
+the shares it was routed with, 13,052 gcells of M2 and 8,120 of M3 carried
+more wire than they had tracks, although the router reported no overflow;
+every such M3 gcell, and 85% of the M2 ones, held wire of a net that the
+hold repair had routed again.
+
+The repair ran inside ``global_route -start_incremental``. In a session
+that opens the database, that command builds an empty grid, and routes
+read before it (estimate_parasitics reads them through grt::have_routes)
+never reach it, so the repaired nets were routed as if the block held no
+other wire. On p64-4's global route, an unchanged incremental route kept
+210,385 of sampled M2 usage when the routes were read after the grid was
+built, and 157,876 in the flow's order (a probe script on p64-4's 5_grt.odb, not kept,
+sampled every fourth gcell).
+
+With the routes read in the right order, hold repair stopped after 200
+moves with::
+
+    [ERROR GRT-0183] Net u_descriptor/packets_next\[98\]: heap underflow during 3D maze routing.
+
+which is a known fault of this OpenROAD's incremental route in a crowded
+region. The stage after the global route (flow/grt_repair.tcl) therefore
+only reports hold and fills the rows, and hold is repaired by the ECO on
+the routed database (flow/eco.tcl, up to 3% of the cells).
+
+Usage of the global route
+-------------------------
+
+On this run's database before detailed routing (5_repair.odb, the global
+route with fill), make usage-map gives, as a share of gcells::
+
+    core, 316808 gcells
+    layer       <50%   50-70%   70-85%  85-100%    >100%  no room
+    M2          35.0     10.8      8.7     11.8      0.0     33.7
+    M3          31.0     14.1     10.1     10.8      0.0     34.0
+    M4          40.4      8.1      8.6      9.1      0.0     33.8
+    M5          75.0     11.1      7.2      4.7      0.0      1.9
+    M6          67.3     18.6      5.7      6.7      0.0      1.7
+    M7          92.2      4.4      0.8      0.6      0.0      2.0
+    worst       37.4     19.4     14.9     28.2      0.0      0.0
+
+    north band, top 50 um, 70048 gcells
+    M2          35.2      9.7      6.6      8.0      0.0     40.5
+    M3          32.5     11.5      7.5      7.7      0.0     40.9
+    M4          41.9      5.8      5.7      5.7      0.0     40.9
+    M5          85.4      5.5      3.8      3.0      0.0      2.3
+    M6          66.9     21.5      5.4      2.9      0.0      3.4
+    M7          96.7      1.1      0.1      0.1      0.0      2.0
+    worst       44.2     23.4     12.9     19.5      0.0      0.0
+
+"No room" is the area under the macros, where M2 to M4 are blocked.
+p64_6_usage.png shows the worst layer of each gcell over the core, and
+p64_6_usage_north.png the north band: the logic band between the macro
+rows is at 85 to 100% of what the router may use nearly throughout, the
+north band's channels less so, and the bank band is free but for the
+buses that rise over the banks.
+
+Detailed route, two passes
+--------------------------
+
+The router ran on this global route with 14 threads and
+``-droute_end_iter 1``, which is two passes, since it counts from 0
+(commit d957eb4; ``make gds views NUM_CORES=8``). Pin access took 4 min
+50 s. The first pass took 45 min 34 s and left 178,468 markers, against
+258,410 in p64-5's first pass::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0   2922      0   1464      0    303      0     40      0
+    EOL                  0   9963      0   4702      0   2255      0    278      0     64      0      6
+    Metal Spacing      573   5154      0  10477      0   2726      0    337      0    184      0      8
+    Recheck             74  11453      0   8059      0   2840      0    855      0    225      0     31
+    Short                0  21072   1425   9571    190   5063    141   1006     54    740     16     24
+    eolKeepOut           0  45733      0  14859      0  11708      0   1565      0    285      0     18
+
+The second took 51 min 44 s and left 82,013, against 123,414 in p64-5's
+second pass::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0   2129      0   1593      0    180      0     53      0
+    EOL                  0   4273      0   2549      0   1858      0    414      0     98      0      9
+    Metal Spacing      440   1961      0   6641      0   1745      0    365      0    103      0      9
+    Recheck             29    836      0    610      0     83      0      3      0      0      0      0
+    Short                0   7234    543   4769     99   3900     89    663     18    303      4     10
+    eolKeepOut           0  17733      0   8106      0   9890      0   2129      0    510      0     30
+
+Wire length is 2,634,059 um, peak memory 47.7 GB, and check_antennas
+finds nothing (the kit's technology LEF has no antenna rules). The
+router's report (reports/route_drc.rpt) lists 45,472 markers, fewer than
+its count in the log. The stage took 6,294 s in all.
+
+Where the markers are
+---------------------
+
+p64_6_markers.png (flow/marker_map.py, ``make marker-map``) counts the
+report's markers per 5 um tile: 945 tiles hold 1 to 10, 540 hold 11 to
+40, 158 hold 41 to 100, and 88 more than 100. The worst tiles lie in
+three places, all in the logic band: the west half of the descriptor
+(about x 60 to 100 um, y 95 to 150 um), where its per-queue registers and
+their read multiplexers sit; the enqueue and link chase logic under the
+link macros (y 95 to 110 um); and the DRAM read engine and enqueue
+between the link macros and the north macros. The east half, with the
+dequeue and the register file, holds few, and the bank band almost none.
+The global route's usage map shows the same band at 85 to 100% of its
+allowed tracks throughout, so the router's trouble follows the cell
+density of these units rather than a single choke point.

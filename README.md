@@ -35,8 +35,8 @@ estimate: sign-off has not run on a routed layout.
 | Starting utilization | 56% | 56.0% | p64-5, floorplan report |
 | Outline | 2:1, HBM port on the north long edge | 453.6 x 226.8 um, 2.000:1, hbm_* north | p64-5 |
 | Routing layers | M1 to M7 | M7 top; the router's first pass laid no wire above M7 | p64-5 |
-| Global route | no overflow | no overflow on any layer, 3,020,398 um | p64-5 |
-| Detailed route | clean | not finished: 258,410 markers after the first pass, 123,414 after the second and 117,594 after the third, nearly all on M2 to M4 | p64-5 |
+| Global route | no overflow | no overflow on any layer, 3,020,398 um, with a tenth of each layer held back | p64-5, also used by p64-6 |
+| Detailed route | clean | 82,013 markers after two passes (178,468 after the first), nearly all on M2 to M4 in the logic band; the run bounds the router at two passes | p64-6, runs/p64_6_markers.png |
 | Static IR drop | 3% per rail | not run | |
 | SLVT share | 28% of cells | 2.3% after the repair on the global route | p64-5, scripts/slvt_share.tcl |
 | Cells | about 50,000 planned; sign-off ceiling 150,000 without buffers | 161,065 synthesized at NUM_VOQ 64; 172,575 after the tree and the hold repairs | p64-5 |
@@ -60,13 +60,13 @@ Closed:
 - The flow through global placement, checked in CI by scripts/check_floorplan.tcl and `signoff --early`. CI runs the sign-off checks and the layout half side by side, and took 20 min 12 s on a clean clone of commit d61adf2 (aim 20 minutes).
 - The project's own scripts for scan shift, four-state simulation, SLVT share, and clock skew, insertion and cross-ratio arrival, each seen to fail on a planted fault.
 - RTL freeze, at commit 1446f61: rtl/ has not changed since. From here an RTL change needs a reason from a report, a review or a failing test, given in its commit message. The placed-timing miss below is such a reason for the pipeline changes it names.
-- The flow through global route with no overflow, and hold repair on the global route with the fast corner alone (flow/grt_repair.tcl), which brought hold at FF from -139.5 to -13.7 ps in run p64-5. The detailed route, hold ECO, final views, GDS and layout picture stages exist; of what follows detailed routing only the stream-out has run, on an unrouted database.
+- The flow through global route with no overflow, fill, and a usage map of the global route (`make usage-map`, runs/p64_6_usage.png and runs/p64_6_usage_north.png for the north band). Hold after the tree is repaired on the routed database by the ECO stage (flow/eco.tcl): repair on the global route routed its new nets as if the block were empty, and read in the right order the incremental route stops with GRT-0183 in this OpenROAD (runs/p64_6.rst).
 
 Open (each stands in signoff/pending with its figure):
 
 - Placed timing is not within 5% of the period (clk_core -44 ps). Three rounds of RTL restructuring have been tried: the best placement, on the floorplan before the bank band was cleared, reached clk_core -470.5 ps and clk_half -392.2 ps (commit 50b5375, TNS -1,093 ns, from -650.3 and -400.7). On the current floorplan the same RTL places at -664.9 and -353.0 ps (run p64-4), and the frozen RTL of 1446f61 at -670.1 ps on clk_core (run p64-5). The remaining paths are single-cycle logic depth in the enqueue's bank choice and allocation, the link chase through the bypass compare, the DRAM lane's slot query and the descriptor's threshold update. Closing them needs pipeline changes: a free-map search one allocation ahead, a two-cycle chase or a write-through link store, and a registered slot query with hazard handling.
 - The clock trees miss the skew and insertion targets on clk_core, clk_half and clk_quarter, and the cross-ratio target on 141 pairs (figures above, with placement parasitics). On global-route parasitics the skew is worse (run p64-4: clk_core 161.6, clk_half 213.5 ps): the trunk nets may use M5 to M7 only and the congestion iterations detour them, while the tree was balanced on the placement estimate (runs/p64_4.rst). The divider gates sit at the root, the domains are balanced on mean register arrival, and macro clocks join the tree by measured arrival.
-- Detailed routing has not finished on any layout, so GDS and the whole sign-off in both modes have not run. Run p64-5's global route has no overflow with a tenth of each layer held back, and hold was repaired on it; the router left 258,410 markers after its first pass, 123,414 after its second and 117,594 after its third, nearly all end-of-line keep-outs, shorts and spacing on M2 to M4 in the logic band, and was stopped as not converging (runs/p64_5.rst). The bank band has no rows, so the 172,575 cells sit in the middle band and between the north macros at the placer's density of 0.60, and the lower layers there have too little room for the router.
+- The detailed route is not clean. Run p64-6 routed p64-5's global route (a tenth of each layer held back, no overflow) in two passes, bounded for time, and left 82,013 markers (178,468 after the first pass; p64-5, whose hold buffers had been routed blind, left 258,410 and 123,414 after the same passes). Nearly all are end-of-line keep-outs, shorts and spacing on M2 to M4, densest over the west half of the descriptor, under the link macros and between the link and north macros (runs/p64_6_markers.png). The bank band has no rows, so all cells sit in the middle band and between the north macros at the placer's density of 0.60; with more held back on M2 to M4 (0.35, 0.30, 0.20) the global route kept its overflow through 30 congestion iterations (runs/p64_6.rst).
 - Egress at 287.8 of 288 Gb/s (commit f8d57eb, whose bench opens the measurement window on a clk_core edge; it read one cycle short before and gave 287.9). The workload runs ingress, grants and both HBM channels at full rate, so a lost egress cycle is never made up: 5 of the window's 8,192 are lost, each where the on-chip lane has no grant because the status records lag the queue events (2.56 marks per clk_half cycle against one record) and the DRAM lane alone delivers 2 cells in 4 cycles. Two RTL trials, completion and eligibility records first and no settle cycle in the DRAM lane, each read 287.6.
 - The DRAM lane of the dequeue spends a settle cycle after each packet (rtl/vqm_dequeue_dram.sv) that the specification does not state; the specification allows it one cell in every clk_core cycle that the HBM port leaves free.
 - Size: 161,065 synthesized cells at NUM_VOQ 64 (run p64-5), three times the planned 50,000. The per-queue state of the descriptor and DRAM read engines in flip-flops, with several read ports each, is most of the excess (runs/synth_size.rst).
