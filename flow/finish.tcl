@@ -4,7 +4,16 @@ global_connect
 write_db $build/6_final.odb
 
 write_def $build/6_final.def
-write_verilog $build/6_final.v -remove_cells [find_physical_only_masters]
+# fill, decaps and taps have no Liberty view and stay out of the netlist
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[get_lib_cells -quiet */[$master getName]] eq ""} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog $build/6_final.v -remove_cells $physical_only
 write_abstract_lef -bloat_occupied_layers $build/vqm.lef
 
 # parasitics
