@@ -142,3 +142,36 @@ dequeue and the register file, holds few, and the bank band almost none.
 The global route's usage map shows the same band at 85 to 100% of its
 allowed tracks throughout, so the router's trouble follows the cell
 density of these units rather than a single choke point.
+
+Hold ECO on the routed database
+-------------------------------
+
+flow/extract.tcl extracted the route (2,253,745 RC segments), and the ECO
+(flow/eco.tcl, fast corner alone, ``ECO_ROUTE_ITERATIONS=0``) read hold
+at -152.0 ps, TNS -54.9 ns, with 1,942 endpoints under the margin. The
+repair inserted 189 hold buffers and resized one cell in 1,960 moves,
+and reported +5.0 ps at its end; it held at -69.2 ps on
+u_hbm_port/ret_beat_data[215] for most of the moves and cleared the rest
+in its last 20. Legalization moved 2,199 cells, by 11.3 um at most.
+
+The ECO's router did not keep the route. Its one pass took 42 min 35 s
+(8 threads, peak 47.7 GB) over the whole block and left 116,662
+markers, 34,649 more than the route it started from::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0   3160      0   2931      0    365      0    228      0
+    EOL                  0   4804      0   3254      0   2437      0    670      0    191      0     39
+    Metal Spacing      460   2617      0   7562      0   2131      0    624      0    217      0     39
+    Recheck              0    291      0    365      0    472      0    240      0     96      0     16
+    Short                0  11550    868   9321    181   7290    238   2371     69   1420     38    230
+    eolKeepOut           0  20491      0  10716      0  13777      0   3631      0   1130      0    129
+
+The script found no wire to take up on the 2,199 cells' nets ("wires
+taken up on 0 nets"), although 5_route.odb holds wires on 173,843 of its
+174,001 signal nets, and the incremental global route ended "with
+congestion" on a grid that holds no stored route. Both point at the
+incremental global route, opened from the database, routing and
+re-guiding far more than the changed nets, so that the router then laid
+the block again; this was not traced further. The next ECO should give
+the router guides for the changed nets alone, without the incremental
+global route, and keep every other wire.
