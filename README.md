@@ -18,27 +18,30 @@ what is open.
 
 Bench, coverage and mutant figures are from `signoff run --only
 lock,design,bench,coverage,mutants` on commit 98e73c6, and the bench runs
-were repeated with tb/run.sh on 1446f61 with the same figures. Flow
-figures come from run p64-5: the frozen RTL of 1446f61 through the flow of
-f95a870, whose stages up to detailed routing are unchanged on this commit
-(runs/p64_5.rst). Timing from the flow is at SS for setup and FF for
-hold, with the constraints' derates and placement or global-route
-parasitics, against macros that have a typical view only, so it is an
-estimate: sign-off has not run on a routed layout.
+were repeated with tb/run.sh on 1446f61 with the same figures; the egress
+figure is from tb/run.sh on f8d57eb. Flow figures come from runs p64-5
+and p64-6: the frozen RTL of 1446f61 placed and given its tree by the
+flow of f95a870 (p64-5), then routed, repaired for hold and streamed to
+GDS by the flow of 0d2ee27 to 950f82c (p64-6, runs/p64_6.rst). Timing
+from the flow is at SS for setup and FF for hold, with the constraints'
+derates, against macros that have a typical view only, so it is an
+estimate. The whole sign-off has not run; its layout and timing checks
+ran on p64-6's final database (`signoff run --only ...`, figures below),
+on a route that is not clean.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Setup and hold, func and shift, four clocks, SS and FF | met | setup WNS -670.1 ps placed and -593.9 ps after the tree (clk_core); -918.5 ps with global-route parasitics. Hold +4.7 ps at FF after the tree; -139.5 ps with global-route parasitics, -13.7 ps (TNS -52.2 ps) after the repair on the global route. Sign-off not run | p64-5 |
-| Skew within each domain | 80 ps | clk_core 81.3, clk_half 106.4, clk_quarter 99.7, clk_ring 10.8 ps with placement parasitics; on global-route parasitics run p64-4 read 161.6 and 213.5 ps on clk_core and clk_half | p64-5 after repair, scripts/clock_report.tcl; p64-4 global route |
-| Insertion delay | 350 ps clk_core, 420 ps divided clocks | 429.1, 453.5, 421.6 ps | p64-5 after repair, scripts/clock_report.tcl |
-| Arrival difference at cross-ratio register pairs | 80 ps | 141 of 28,537 pairs over, worst 96.9 ps | p64-5 after repair, scripts/clock_report.tcl |
+| Skew within each domain | 80 ps | clk_core 120.9, clk_half 327.4, clk_quarter 153.0, clk_ring 11.2 ps with extracted parasitics (81.3, 106.4, 99.7, 10.8 with placement parasitics, p64-5) | p64-6 final database, scripts/clock_report.tcl |
+| Insertion delay | 350 ps clk_core, 420 ps divided clocks | 458.6, 662.9, 476.6 ps extracted (429.1, 453.5, 421.6 with placement parasitics, p64-5) | p64-6 final database, scripts/clock_report.tcl |
+| Arrival difference at cross-ratio register pairs | 80 ps | 2,598 of 28,537 pairs over, worst 303.4 ps, extracted (141 over, worst 96.9, with placement parasitics, p64-5) | p64-6 final database, scripts/clock_report.tcl |
 | Starting utilization | 56% | 56.0% | p64-5, floorplan report |
 | Outline | 2:1, HBM port on the north long edge | 453.6 x 226.8 um, 2.000:1, hbm_* north | p64-5 |
-| Routing layers | M1 to M7 | M7 top; the router's first pass laid no wire above M7 | p64-5 |
+| Routing layers | M1 to M7 | M2 to M7, none on M8 or M9 (2,647,574 um, 2,775,725 vias after the ECO) | p64-6 |
 | Global route | no overflow | no overflow on any layer, 3,020,398 um, with a tenth of each layer held back | p64-5, also used by p64-6 |
-| Detailed route | clean | 82,013 markers after two passes (178,468 after the first), nearly all on M2 to M4 in the logic band; the run bounds the router at two passes | p64-6, runs/p64_6_markers.png |
+| Detailed route | clean | 82,013 markers after two passes (178,468 after the first), nearly all on M2 to M4 in the logic band; 116,662 after the hold ECO, whose router laid the block again | p64-6, runs/p64_6_markers.png |
 | Static IR drop | 3% per rail | not run | |
-| SLVT share | 28% of cells | 2.3% after the repair on the global route | p64-5, scripts/slvt_share.tcl |
+| SLVT share | 28% of cells | 2.3% (3,886 of 171,756 cells) | p64-6 final database, scripts/slvt_share.tcl |
 | Cells | about 50,000 planned; sign-off ceiling 150,000 without buffers | 161,065 synthesized at NUM_VOQ 64; 172,575 after the tree and the hold repairs | p64-5 |
 | Ingress throughput | 288 Gb/s | 288.0 Gb/s | bench, 98e73c6 |
 | Egress throughput | 288 Gb/s | 287.8 Gb/s | tb/run.sh, f8d57eb |
@@ -58,14 +61,15 @@ Closed:
 - The self-checking bench, written from the specification: 12 runs pass, including the sustained workload, both resets alone in mid-traffic, the directed cases of the serious review findings and every Murphi counterexample. Coverage is above 99% and runs in CI.
 - Constraints for the func, shift and capture modes.
 - The flow through global placement, checked in CI by scripts/check_floorplan.tcl and `signoff --early`. CI runs the sign-off checks and the layout half side by side, and took 20 min 12 s on a clean clone of commit d61adf2 (aim 20 minutes).
-- The project's own scripts for scan shift, four-state simulation, SLVT share, and clock skew, insertion and cross-ratio arrival, each seen to fail on a planted fault.
+- The project's own scripts for scan shift, four-state simulation, SLVT share, and clock skew, insertion and cross-ratio arrival, each seen to fail on a planted fault. On run p64-6's final netlist the scan shift passes through all 16 chains (28,887 flops) and SLVT is 2.3%; the four-state simulation passes on the frozen RTL (commit 950f82c, which lets it read the RTL's assertions as synthesis does; it had failed to read the RTL since 50b5375).
+- A first pass through every stage to GDS (run p64-6): detailed route, hold ECO, final database, netlist, parasitics, timing views and GDS, with the layout picture runs/p64_6_layout.png. Placement, grid and antenna pass sign-off on it (the kit has no antenna rules).
 - RTL freeze, at commit 1446f61: rtl/ has not changed since. From here an RTL change needs a reason from a report, a review or a failing test, given in its commit message. The placed-timing miss below is such a reason for the pipeline changes it names.
 - The flow through global route with no overflow, fill, and a usage map of the global route (`make usage-map`, runs/p64_6_usage.png and runs/p64_6_usage_north.png for the north band). Hold after the tree is repaired on the routed database by the ECO stage (flow/eco.tcl): repair on the global route routed its new nets as if the block were empty, and read in the right order the incremental route stops with GRT-0183 in this OpenROAD (runs/p64_6.rst).
 
 Open (each stands in signoff/pending with its figure):
 
 - Placed timing is not within 5% of the period (clk_core -44 ps). Three rounds of RTL restructuring have been tried: the best placement, on the floorplan before the bank band was cleared, reached clk_core -470.5 ps and clk_half -392.2 ps (commit 50b5375, TNS -1,093 ns, from -650.3 and -400.7). On the current floorplan the same RTL places at -664.9 and -353.0 ps (run p64-4), and the frozen RTL of 1446f61 at -670.1 ps on clk_core (run p64-5). The remaining paths are single-cycle logic depth in the enqueue's bank choice and allocation, the link chase through the bypass compare, the DRAM lane's slot query and the descriptor's threshold update. Closing them needs pipeline changes: a free-map search one allocation ahead, a two-cycle chase or a write-through link store, and a registered slot query with hazard handling.
-- The clock trees miss the skew and insertion targets on clk_core, clk_half and clk_quarter, and the cross-ratio target on 141 pairs (figures above, with placement parasitics). On global-route parasitics the skew is worse (run p64-4: clk_core 161.6, clk_half 213.5 ps): the trunk nets may use M5 to M7 only and the congestion iterations detour them, while the tree was balanced on the placement estimate (runs/p64_4.rst). The divider gates sit at the root, the domains are balanced on mean register arrival, and macro clocks join the tree by measured arrival.
+- The clock trees miss the skew and insertion targets on clk_core, clk_half and clk_quarter, and the cross-ratio target on 2,598 pairs, on run p64-6's extracted parasitics (figures above; 141 pairs with placement parasitics). The tree was balanced on the placement estimate, and the trunk nets, which may use M5 to M7 only, detour in the global route (runs/p64_4.rst); clk_half reads worst, 662.9 ps of insertion at the descriptor. The divider gates sit at the root, the domains are balanced on mean register arrival, and macro clocks join the tree by measured arrival.
 - The detailed route is not clean. Run p64-6 routed p64-5's global route (a tenth of each layer held back, no overflow) in two passes, bounded for time, and left 82,013 markers (178,468 after the first pass; p64-5, whose hold buffers had been routed blind, left 258,410 and 123,414 after the same passes). Nearly all are end-of-line keep-outs, shorts and spacing on M2 to M4, densest over the west half of the descriptor, under the link macros and between the link and north macros (runs/p64_6_markers.png). The bank band has no rows, so all cells sit in the middle band and between the north macros at the placer's density of 0.60; with more held back on M2 to M4 (0.35, 0.30, 0.20) the global route kept its overflow through 30 congestion iterations (runs/p64_6.rst).
 - Egress at 287.8 of 288 Gb/s (commit f8d57eb, whose bench opens the measurement window on a clk_core edge; it read one cycle short before and gave 287.9). The workload runs ingress, grants and both HBM channels at full rate, so a lost egress cycle is never made up: 5 of the window's 8,192 are lost, each where the on-chip lane has no grant because the status records lag the queue events (2.56 marks per clk_half cycle against one record) and the DRAM lane alone delivers 2 cells in 4 cycles. Two RTL trials, completion and eligibility records first and no settle cycle in the DRAM lane, each read 287.6.
 - The DRAM lane of the dequeue spends a settle cycle after each packet (rtl/vqm_dequeue_dram.sv) that the specification does not state; the specification allows it one cell in every clk_core cycle that the HBM port leaves free.
