@@ -175,3 +175,42 @@ re-guiding far more than the changed nets, so that the router then laid
 the block again; this was not traced further. The next ECO should give
 the router guides for the changed nets alone, without the incremental
 global route, and keep every other wire.
+
+Final database, GDS and sign-off
+--------------------------------
+
+flow/finish.tcl first stopped at write_verilog: find_physical_only_masters
+belongs to the stock flow's scripts, not to OpenROAD. With the cells that
+have no Liberty view found in the script itself (commit d7ea712), the
+final stage wrote the database, DEF, netlist, abstract and SPEF; the GDS
+took 45 s, and the fast corner's timing view 191 s.
+All wire lies on M2 to M7 (2,647,574 um, none on M8 or M9).
+
+The project's own scripts on the final database and netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - scan shift (scripts/scan_shift_sim)
+     - pass: 16 chains, 28,887 flops, each chain's pattern seen at its output
+   * - SLVT share
+     - pass: 3,886 of 171,756 cells, 2.3%
+   * - clock skew (extracted)
+     - fail: clk_core 120.9, clk_half 327.4, clk_quarter 153.0 ps; clk_ring 11.2 passes
+   * - insertion delay (extracted)
+     - fail: 458.6, 662.9, 476.6 ps
+   * - cross-ratio arrival (extracted)
+     - fail: 2,598 of 28,537 pairs over 80 ps, worst 303.4 ps
+   * - four-state simulation
+     - failed to read the RTL (``$onehot0`` in an assertion); passes since commit 950f82c
+
+``signoff run signoff/vqm.toml -j 6 --only placement,macros,grid,routing,antenna,corners,parasitics,slack,clocks,electrical``
+ran on this final database. Placement, grid and antenna passed (the kit
+has no antenna rules), so their pending rows were removed. From the
+per-corner timing reports it had written when this record was made:
+func at FF, hold +5.0 ps (u_evict/u_pick.all_first[13]) and setup
+-32.1 ps (u_ring_node/in_byte[1]); shift at SS, setup +5,906.8 ps and
+hold -121.6 ps at the first stage of a register-handshake synchronizer
+(u_regs/u_request_sync.u_meta).
