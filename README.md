@@ -70,6 +70,8 @@ Open (each stands in signoff/pending with its figure):
 
 - Placed timing is not within 5% of the period (clk_core -44 ps). Three rounds of RTL restructuring have been tried: the best placement, on the floorplan before the bank band was cleared, reached clk_core -470.5 ps and clk_half -392.2 ps (commit 50b5375, TNS -1,093 ns, from -650.3 and -400.7). On the current floorplan the same RTL places at -664.9 and -353.0 ps (run p64-4), and the frozen RTL of 1446f61 at -670.1 ps on clk_core (run p64-5). The remaining paths are single-cycle logic depth in the enqueue's bank choice and allocation, the link chase through the bypass compare, the DRAM lane's slot query and the descriptor's threshold update. Closing them needs pipeline changes: a free-map search one allocation ahead, a two-cycle chase or a write-through link store, and a registered slot query with hazard handling.
 - The clock trees miss the skew and insertion targets on clk_core, clk_half and clk_quarter, and the cross-ratio target on 2,598 pairs, on run p64-6's extracted parasitics (figures above; 141 pairs with placement parasitics). The tree was balanced on the placement estimate, and the trunk nets, which may use M5 to M7 only, detour in the global route (runs/p64_4.rst); clk_half reads worst, 662.9 ps of insertion at the descriptor. The divider gates sit at the root, the domains are balanced on mean register arrival, and macro clocks join the tree by measured arrival.
+- The whole sign-off has not run. Its layout and timing checks ran on run p64-6's final database (figures above); the functional and logic checks on the final netlist, drc, lvs, power and IR drop have not.
+- The hold ECO's router laid the whole block again instead of the changed nets alone (82,013 markers before it, 116,662 after): its incremental global route, opened from the database, re-guided far more than the changed nets (runs/p64_6.rst).
 - The detailed route is not clean. Run p64-6 routed p64-5's global route (a tenth of each layer held back, no overflow) in two passes, bounded for time, and left 82,013 markers (178,468 after the first pass; p64-5, whose hold buffers had been routed blind, left 258,410 and 123,414 after the same passes). Nearly all are end-of-line keep-outs, shorts and spacing on M2 to M4, densest over the west half of the descriptor, under the link macros and between the link and north macros (runs/p64_6_markers.png). The bank band has no rows, so all cells sit in the middle band and between the north macros at the placer's density of 0.60; with more held back on M2 to M4 (0.35, 0.30, 0.20) the global route kept its overflow through 30 congestion iterations (runs/p64_6.rst).
 - Egress at 287.8 of 288 Gb/s (commit f8d57eb, whose bench opens the measurement window on a clk_core edge; it read one cycle short before and gave 287.9). The workload runs ingress, grants and both HBM channels at full rate, so a lost egress cycle is never made up: 5 of the window's 8,192 are lost, each where the on-chip lane has no grant because the status records lag the queue events (2.56 marks per clk_half cycle against one record) and the DRAM lane alone delivers 2 cells in 4 cycles. Two RTL trials, completion and eligibility records first and no settle cycle in the DRAM lane, each read 287.6.
 - The DRAM lane of the dequeue spends a settle cycle after each packet (rtl/vqm_dequeue_dram.sv) that the specification does not state; the specification allows it one cell in every clk_core cycle that the HBM port leaves free.
