@@ -216,7 +216,8 @@ u_descriptor/over[42]) and -1,075.9 ps on clk_core
 of -593.9 ps after the tree on placement estimates, and hold +15.8 ps; func at FF, hold +5.0 ps (u_evict/u_pick.all_first[13]) and
 setup -32.1 ps (u_ring_node/in_byte[1]); shift at SS, setup +5,906.8 ps
 and hold -121.6 ps at the first stage of a register-handshake
-synchronizer (u_regs/u_request_sync.u_meta). The route holds 116,662
+synchronizer (u_regs/u_request_sync.u_meta), -114.5 ps there at FF
+(setup +6,212.1 ps). The route holds 116,662
 markers, so its parasitics overstate and understate in places. The run
-had not ended, and capture mode, func at TT and shift at FF had not been
-written, when this record was made.
+had not ended, and capture mode and func at TT had not been written,
+when this record was made.

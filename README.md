@@ -31,7 +31,7 @@ on a route that is not clean.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup and hold, func and shift, four clocks, SS and FF | met | setup WNS -670.1 ps placed and -593.9 ps after the tree (clk_core, p64-5). On p64-6's final database, from sign-off's per-corner reports: func at SS setup -1,133.4 ps on clk_half (u_descriptor/leave_valid to over[42]) and -1,075.9 ps on clk_core (into the link macros), hold +15.8 ps; func at FF hold +5.0 ps after the ECO (-152.0 before it) and setup -32.1 ps; shift at SS setup +5,906.8 ps and hold -121.6 ps at a synchronizer's first stage. Capture mode and func TT not yet written when this was recorded | p64-5, p64-6 (runs/p64_6.rst) |
+| Setup and hold, func and shift, four clocks, SS and FF | met | setup WNS -670.1 ps placed and -593.9 ps after the tree (clk_core, p64-5). On p64-6's final database, from sign-off's per-corner reports: func at SS setup -1,133.4 ps on clk_half (u_descriptor/leave_valid to over[42]) and -1,075.9 ps on clk_core (into the link macros), hold +15.8 ps; func at FF hold +5.0 ps after the ECO (-152.0 before it) and setup -32.1 ps; shift at SS setup +5,906.8 ps and hold -121.6 ps at a synchronizer's first stage (-114.5 ps at FF). Capture mode and func TT not yet written when this was recorded | p64-5, p64-6 (runs/p64_6.rst) |
 | Skew within each domain | 80 ps | clk_core 120.9, clk_half 327.4, clk_quarter 153.0, clk_ring 11.2 ps with extracted parasitics (81.3, 106.4, 99.7, 10.8 with placement parasitics, p64-5) | p64-6 final database, scripts/clock_report.tcl |
 | Insertion delay | 350 ps clk_core, 420 ps divided clocks | 458.6, 662.9, 476.6 ps extracted (429.1, 453.5, 421.6 with placement parasitics, p64-5) | p64-6 final database, scripts/clock_report.tcl |
 | Arrival difference at cross-ratio register pairs | 80 ps | 2,598 of 28,537 pairs over, worst 303.4 ps, extracted (141 over, worst 96.9, with placement parasitics, p64-5) | p64-6 final database, scripts/clock_report.tcl |
