@@ -15,7 +15,7 @@ done
 
 verilator --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique -j 4 --threads 1 \
   -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-UNOPTFLAT \
-  --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+  --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O2 OPT_GLOBAL=-O2" \
   -Itb --top-module vqm_tb --Mdir "$build/obj" -o vqm_tb \
   tb/vqm_tb.sv $rtl models/*.v "$build/kit/fakeram7_256x256.v" "$build/kit/fakeram7_256x32.v" \
   > "$build/build.log" 2>&1 || { grep -m 5 '%Error' "$build/build.log"; echo "build failed, see $build/build.log"; exit 1; }
