@@ -49,6 +49,7 @@ on a route that is not clean.
 | HBM read | 144 Gb/s | 144.0 Gb/s | bench, 98e73c6 |
 | Grant to first cell | 16 clk_core cycles | 13 | bench, 98e73c6 |
 | Bench runs | all pass | 12 of 12 | bench, 98e73c6 |
+| Bench run time | 40 s for the twelve runs together | 38.2 s in sequence, compiled at -O2, with a sign-off run using 8 cores beside it (45.7 s at -O1 under the same load, 67 s at -O1 on f8d57eb) | tb/run.sh, 35f5fe8 |
 | Coverage | 90% of lines and branches | 99.3% lines, 99.2% branches | coverage, 98e73c6 |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 caught | mutants, 76b68a0 |
 
@@ -74,7 +75,6 @@ Open (each stands in signoff/pending with its figure):
 - The hold ECO's router laid the whole block again instead of the changed nets alone (82,013 markers before it, 116,662 after): its incremental global route, opened from the database, re-guided far more than the changed nets (runs/p64_6.rst).
 - The detailed route is not clean. Run p64-6 routed p64-5's global route (a tenth of each layer held back, no overflow) in two passes, bounded for time, and left 82,013 markers (178,468 after the first pass; p64-5, whose hold buffers had been routed blind, left 258,410 and 123,414 after the same passes). Nearly all are end-of-line keep-outs, shorts and spacing on M2 to M4, densest over the west half of the descriptor, under the link macros and between the link and north macros (runs/p64_6_markers.png). The bank band has no rows, so all cells sit in the middle band and between the north macros at the placer's density of 0.60; with more held back on M2 to M4 (0.35, 0.30, 0.20) the global route kept its overflow through 30 congestion iterations (runs/p64_6.rst).
 - Egress at 287.8 of 288 Gb/s (commit f8d57eb, whose bench opens the measurement window on a clk_core edge; it read one cycle short before and gave 287.9). The workload runs ingress, grants and both HBM channels at full rate, so a lost egress cycle is never made up: 5 of the window's 8,192 are lost, each where the on-chip lane has no grant because the status records lag the queue events (2.56 marks per clk_half cycle against one record) and the DRAM lane alone delivers 2 cells in 4 cycles. Two RTL trials, completion and eligibility records first and no settle cycle in the DRAM lane, each read 287.6.
-- The twelve bench runs take 67 s in sequence (tb/run.sh on f8d57eb; sign-off's bench check 61 s), over the 40 s they are meant to take together.
 - The DRAM lane of the dequeue spends a settle cycle after each packet (rtl/vqm_dequeue_dram.sv) that the specification does not state; the specification allows it one cell in every clk_core cycle that the HBM port leaves free.
 - Size: 161,065 synthesized cells at NUM_VOQ 64 (run p64-5), three times the planned 50,000. The per-queue state of the descriptor and DRAM read engines in flip-flops, with several read ports each, is most of the excess (runs/synth_size.rst).
 
