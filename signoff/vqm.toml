@@ -156,3 +156,41 @@ build = "openroad -no_init -exit -threads 4 tests/faults/late_macro_clock.tcl"
 command = "make clock-report"
 says = "FAIL cross_ratio_skew"
 needs = ["build/flow/6_final.odb"]
+
+# structure
+[[allow]]
+what = "constant_output"
+names = [
+  "hbm_cmd_addr[0]", "hbm_cmd_addr[1]", "hbm_cmd_addr[2]", "hbm_cmd_addr[3]",
+  "hbm_cmd_addr[4]", "hbm_cmd_addr[5]", "out_side[28]", "out_side[29]",
+  "out_side[30]", "out_side[31]", "out_side[32]", "out_side[33]",
+  "out_side[34]", "out_side[35]", "out_side[36]", "out_side[37]",
+  "out_side[38]", "out_side[39]", "sch_req[35]", "sch_req[36]",
+  "sch_req[37]", "sch_req[38]", "sch_req[39]", "sch_req[40]", "sch_req[41]",
+  "sch_req[42]", "sch_req[43]", "sch_req[44]", "sch_req[45]", "sch_req[46]",
+  "sch_req[47]", "sch_req[48]", "sch_req[49]", "sch_req[50]", "sch_req[51]",
+  "sch_req[52]", "sch_req[53]", "sch_req[54]", "sch_req[55]", "sch_req[56]",
+  "sch_req[57]", "sch_req[58]", "sch_req[59]", "sch_req[60]", "sch_req[61]",
+  "sch_req[62]", "sch_req[63]"
+]
+reason = "doc/interface.rst: hbm_cmd_addr carries zero in bits 5:0 (a bundle is 2 KB aligned and the beat count sits in 10:6), out_side is zero in bits 39:28, and status records are zero in bits 63:35."
+
+[[allow]]
+what = "unread_input"
+names = [
+  "in_side[28]", "in_side[29]", "in_side[30]", "in_side[31]", "in_side[32]",
+  "in_side[33]", "in_side[34]", "in_side[35]", "in_side[36]", "in_side[37]",
+  "in_side[38]", "in_side[39]", "sch_gnt[8]", "sch_gnt[9]", "sch_gnt[10]",
+  "sch_gnt[11]", "sch_gnt[12]", "sch_gnt[13]", "sch_gnt[14]", "sch_gnt[15]",
+  "sch_gnt[16]", "sch_gnt[17]", "sch_gnt[18]", "sch_gnt[19]", "sch_gnt[20]",
+  "sch_gnt[21]", "sch_gnt[22]", "sch_gnt[23]", "sch_gnt[24]", "sch_gnt[25]",
+  "sch_gnt[26]", "sch_gnt[27]", "sch_gnt[28]", "sch_gnt[29]", "sch_gnt[30]",
+  "sch_gnt[31]", "sch_gnt[32]", "sch_gnt[33]", "sch_gnt[34]", "sch_gnt[35]",
+  "sch_gnt[36]", "sch_gnt[37]", "sch_gnt[38]", "sch_gnt[39]", "sch_gnt[40]",
+  "sch_gnt[41]", "sch_gnt[42]", "sch_gnt[43]", "sch_gnt[44]", "sch_gnt[45]",
+  "sch_gnt[46]", "sch_gnt[47]", "sch_gnt[48]", "sch_gnt[49]", "sch_gnt[50]",
+  "sch_gnt[51]", "sch_gnt[52]", "sch_gnt[53]", "sch_gnt[54]", "sch_gnt[55]",
+  "sch_gnt[56]", "sch_gnt[57]", "sch_gnt[58]", "sch_gnt[59]", "sch_gnt[60]",
+  "sch_gnt[61]", "sch_gnt[62]", "sch_gnt[63]"
+]
+reason = "doc/interface.rst: in_side bits 39:28 are ignored, and a grant uses only bits 6:0 (queue) and 7 (lane) of sch_gnt."
