@@ -81,8 +81,8 @@ global-route: cts
 # of passes is bounded, and the markers left are reported. The router
 # counts its passes from 0, so ROUTE_ITERATIONS 1 is two passes, which
 # takes a run through every later stage within a working day; a run that
-# aims at a clean route raises it. The ECO routes its new nets in the
-# first pass alone.
+# aims at a clean route raises it. The ECO lays only the nets it changed,
+# among the stored wires, and the router keeps the rest.
 ROUTE_CORES ?= 14
 ROUTE_ITERATIONS ?= 1
 ECO_ROUTE_ITERATIONS ?= 0
@@ -96,10 +96,24 @@ route: grt-repair
 	$(call stage,5_route,$(BUILD)/5_repair.stamp flow/setup.tcl flow/detail_route.tcl,openroad -no_init -exit -threads $(ROUTE_CORES) flow/detail_route.tcl,route threads $(ROUTE_CORES) passes $(ROUTE_ITERATIONS))
 
 # hold ECO on the routed database: its wires are extracted in a session of
-# their own, and the ECO reads that SPEF. This stage has not yet run on a
-# routed database.
+# their own, hold is repaired on that SPEF in shift, capture and func mode,
+# a session each, and the changed nets are routed among the stored wires.
+# The test modes read the platform through flow/icg_liberty.sh, whose clock
+# gates pass the clock while test_mode holds their test enable high.
+ECO_BUFFER_PERCENT ?= 3
+ECO_ROUTE_CORES ?= 8
+export ECO_BUFFER_PERCENT
+test_mode_env = FLOW_HOME=$(BUILD)/test_platform SDC_FILE=$(abspath constraints/vqm_shift.sdc)
+eco_run = EXTRACT_DB=5_route $(OPENROAD) flow/extract.tcl && \
+	rm -f $(BUILD)/eco_changed.txt && \
+	flow/icg_liberty.sh $(BUILD)/test_platform && \
+	ECO_MODE=shift $(test_mode_env) ECO_IN=5_route ECO_OUT=5_eco_shift $(OPENROAD) flow/eco.tcl && \
+	ECO_MODE=capture SCAN_ENABLE=0 $(test_mode_env) ECO_IN=5_eco_shift ECO_OUT=5_eco_capture $(OPENROAD) flow/eco.tcl && \
+	ECO_MODE=func ECO_IN=5_eco_capture ECO_OUT=5_eco_hold $(OPENROAD) flow/eco.tcl && \
+	ECO_IN=5_eco_hold openroad -no_init -exit -threads $(ECO_ROUTE_CORES) flow/eco_route.tcl
+
 eco: route
-	$(call stage,5_eco,$(BUILD)/5_route.stamp $(SDC) flow/setup.tcl flow/extract.tcl flow/eco.tcl,EXTRACT_DB=5_route $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/eco.tcl,passes $(ECO_ROUTE_ITERATIONS))
+	$(call stage,5_eco,$(BUILD)/5_route.stamp $(SDC) constraints/vqm_shift.sdc flow/setup.tcl flow/icg_liberty.sh flow/extract.tcl flow/eco.tcl flow/eco_route.tcl,$(eco_run),route threads $(ECO_ROUTE_CORES) passes $(ECO_ROUTE_ITERATIONS) buffers $(ECO_BUFFER_PERCENT))
 
 # final database, netlist, abstract and parasitics
 final: eco

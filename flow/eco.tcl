@@ -1,102 +1,100 @@
-# Hold ECO on the routed database.
+# Hold repair on the routed database, in one mode at the fast corner.
 #
-# The routed wires are extracted beforehand (flow/extract.tcl, in a session
-# of its own), hold is read at the fast corner on that SPEF, and the
-# endpoints that miss get delay cells. This is the flow's only hold repair
-# after the tree (flow/grt_repair.tcl says why), so the cap is 3% of the
-# cells: run p64-5 needed 2,498 buffers on its global route. Only the new
-# cells and the nets whose pins they change are placed and routed again;
-# every other cell stays where it is. Setup is not repaired here: its misses are logic
-# depth (see the README).
+# The ECO stage runs this in shift, capture and func mode. In the two test
+# modes (constraints/vqm_shift.sdc) the ring and core registers share the
+# test clock, so their crossings are timed for hold there alone. Shift
+# times the scan inputs, and capture the data inputs, which the scan
+# flops' hold checks leave out while scan_en is high.
+#
+# Each session reads the routed wires' SPEF (flow/extract.tcl), gives the
+# endpoints that miss delay cells, legalizes the new and resized cells
+# alone, and adds the cells it placed or changed to $build/eco_changed.txt.
+# It routes nothing: flow/eco_route.tcl lays the nets of those cells among
+# the stored wires.
+#
+# No incremental global route is opened here. Opened from a database, its
+# end re-routed 132,361 of 174,132 nets in this OpenROAD and took up their
+# detailed wires (a probe on run p64-6's 5_route.odb), so that the router
+# then laid the whole block again.
+#
+# ECO_MODE names the mode, ECO_IN and ECO_OUT the databases, and
+# ECO_BUFFER_PERCENT caps the new cells as a share of the block's.
 set corners {fast}
 source [file join [file dirname [info script]] setup.tcl]
-open_database 5_route
+open_database $::env(ECO_IN)
 set ::clock_tree_built 1
-read_constraints
+set warnings [read_constraints]
 set_routing_layers -signal M2-M7 -clock M5-M7
-set_global_routing_layer_adjustment M2-M7 0.10
-
 read_spef $build/5_route.spef
-set before [sta::worst_slack -min]
-tee -quiet -file $build/reports/eco.txt {puts "routed, extracted, fast corner"}
-tee -quiet -append -file $build/reports/eco.txt {report_worst_slack -min -digits 1}
-tee -quiet -append -file $build/reports/eco.txt {report_tns -min -digits 1}
 
+set mode $::env(ECO_MODE)
+set report $build/reports/eco_$mode.txt
+set before [sta::worst_slack -min]
+tee -quiet -file $report [list puts "$mode, fast corner, wires of 5_route extracted"]
+tee -quiet -append -file $report {report_worst_slack -min -digits 1}
+tee -quiet -append -file $report {report_tns -min -digits 1}
+
+set block [ord::get_db_block]
+set changed {}
 if {$before < 0.0} {
-  set block [ord::get_db_block]
   # where each cell stood, and as what
   set was [dict create]
   foreach inst [$block getInsts] {
     dict set was [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
 
-  # The incremental grid holds none of the stored routes, so the new nets'
-  # guides ignore congestion; the router lays them among the real wires.
-  # Read into the grid, the routes make the incremental route stop with
-  # GRT-0183 in this OpenROAD (flow/grt_repair.tcl).
   remove_fillers
-  global_route -start_incremental
-  unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-  repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 3 -verbose
-  set_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+  set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin 5 -allow_setup_violations \
+    -max_buffer_percent $::env(ECO_BUFFER_PERCENT) -verbose
+  set_dont_use $delay_cells
 
   # Only new and resized cells may move while they are legalized.
   set held {}
+  set free 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $was $name] && [lindex [dict get $was $name] 1] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict exists $was $name] && [lindex [dict get $was $name] 1] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
+    } else {
+      incr free
     }
   }
+  puts "eco: $free new or resized cells to legalize, [llength $held] held"
   detailed_placement
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
 
-  # The wires of every net on a new, moved or resized cell are taken up,
-  # so that the router lays them again.
-  set changed 0
-  set nets [dict create]
+  set new 0
+  set resized 0
+  set moved 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $was $name] && [dict get $was $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    if {![dict exists $was $name]} {
+      incr new
+    } elseif {[lindex [dict get $was $name] 1] ne [[$inst getMaster] getName]} {
+      incr resized
+    } elseif {[lindex [dict get $was $name] 0] ne [$inst getLocation]} {
+      incr moved
+    } else {
       continue
     }
-    incr changed
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      dict set nets [$net getName] $net
-    }
+    lappend changed $name
   }
-  set destroyed 0
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
-  }
-  puts "eco: $changed cells new, moved or resized; wires taken up on $destroyed nets"
-
-  global_route -end_incremental -allow_congestion \
-    -congestion_report_file $build/reports/eco_congestion.rpt
-  detailed_route \
-    -output_drc $build/reports/eco_drc.rpt \
-    -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
-    -verbose 1
-
-  set fill_masters {}
-  foreach flavour {L SL} {
-    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-      lappend fill_masters ${cell}_ASAP7_75t_$flavour
-    }
-  }
-  filler_placement $fill_masters
-  global_connect
+  set line "eco: $new new, $resized resized, $moved moved cells"
+  puts $line
+  tee -quiet -append -file $report [list puts $line]
+  tee -quiet -append -file $report {report_worst_slack -min -digits 1}
+  tee -quiet -append -file $report {report_tns -min -digits 1}
 }
 
-check_antennas -report_file $build/reports/eco_antenna.txt
-write_db $build/5_eco.odb
+set out [open $build/eco_changed.txt a]
+foreach name $changed {
+  puts $out $name
+}
+close $out
+write_db $build/$::env(ECO_OUT).odb
