@@ -95,25 +95,27 @@ grt-repair: global-route
 route: grt-repair
 	$(call stage,5_route,$(BUILD)/5_repair.stamp flow/setup.tcl flow/detail_route.tcl,openroad -no_init -exit -threads $(ROUTE_CORES) flow/detail_route.tcl,route threads $(ROUTE_CORES) passes $(ROUTE_ITERATIONS))
 
-# hold ECO on the routed database: its wires are extracted in a session of
-# their own, hold is repaired on that SPEF in shift, capture and func mode,
-# a session each, and the changed nets are routed among the stored wires.
+# ECO on the routed database: its wires are extracted in a stage of their
+# own, and on that SPEF the design rules are repaired at the slow
+# corner and hold at the fast one in func, shift and capture mode, a
+# session each. The changed nets are then routed among the stored wires.
 # The test modes read the platform through flow/icg_liberty.sh, whose clock
 # gates pass the clock while test_mode holds their test enable high.
 ECO_BUFFER_PERCENT ?= 3
 ECO_ROUTE_CORES ?= 8
 export ECO_BUFFER_PERCENT
 test_mode_env = FLOW_HOME=$(BUILD)/test_platform SDC_FILE=$(abspath constraints/vqm_shift.sdc)
-eco_run = EXTRACT_DB=5_route $(OPENROAD) flow/extract.tcl && \
-	rm -f $(BUILD)/eco_changed.txt && \
+eco_run = rm -f $(BUILD)/eco_changed.txt && \
 	flow/icg_liberty.sh $(BUILD)/test_platform && \
-	ECO_MODE=shift $(test_mode_env) ECO_IN=5_route ECO_OUT=5_eco_shift $(OPENROAD) flow/eco.tcl && \
-	ECO_MODE=capture SCAN_ENABLE=0 $(test_mode_env) ECO_IN=5_eco_shift ECO_OUT=5_eco_capture $(OPENROAD) flow/eco.tcl && \
-	ECO_MODE=func ECO_IN=5_eco_capture ECO_OUT=5_eco_hold $(OPENROAD) flow/eco.tcl && \
+	ECO_MODE=design ECO_IN=5_route ECO_OUT=5_eco_design $(OPENROAD) flow/eco.tcl && \
+	ECO_MODE=func ECO_IN=5_eco_design ECO_OUT=5_eco_func $(OPENROAD) flow/eco.tcl && \
+	ECO_MODE=shift $(test_mode_env) ECO_IN=5_eco_func ECO_OUT=5_eco_shift $(OPENROAD) flow/eco.tcl && \
+	ECO_MODE=capture SCAN_ENABLE=0 $(test_mode_env) ECO_IN=5_eco_shift ECO_OUT=5_eco_hold $(OPENROAD) flow/eco.tcl && \
 	ECO_IN=5_eco_hold openroad -no_init -exit -threads $(ECO_ROUTE_CORES) flow/eco_route.tcl
 
 eco: route
-	$(call stage,5_eco,$(BUILD)/5_route.stamp $(SDC) constraints/vqm_shift.sdc flow/setup.tcl flow/icg_liberty.sh flow/extract.tcl flow/eco.tcl flow/eco_route.tcl,$(eco_run),route threads $(ECO_ROUTE_CORES) passes $(ECO_ROUTE_ITERATIONS) buffers $(ECO_BUFFER_PERCENT))
+	$(call stage,5_extract,$(BUILD)/5_route.stamp flow/setup.tcl flow/extract.tcl,EXTRACT_DB=5_route $(OPENROAD) flow/extract.tcl)
+	$(call stage,5_eco,$(BUILD)/5_extract.stamp $(SDC) constraints/vqm_shift.sdc flow/setup.tcl flow/icg_liberty.sh flow/eco.tcl flow/eco_route.tcl,$(eco_run),route threads $(ECO_ROUTE_CORES) passes $(ECO_ROUTE_ITERATIONS) buffers $(ECO_BUFFER_PERCENT))
 
 # final database, netlist, abstract and parasitics
 final: eco

@@ -1,25 +1,29 @@
-# Hold repair on the routed database, in one mode at the fast corner.
+# Repair on the routed database, one session a step, each reading the
+# routed wires' SPEF (flow/extract.tcl). ECO_MODE names the step:
 #
-# The ECO stage runs this in shift, capture and func mode. In the two test
-# modes (constraints/vqm_shift.sdc) the ring and core registers share the
-# test clock, so their crossings are timed for hold there alone. Shift
-# times the scan inputs, and capture the data inputs, which the scan
-# flops' hold checks leave out while scan_en is high.
+#   design    slew, capacitance and fanout at the slow corner (func mode)
+#   func      hold at the fast corner
+#   shift     hold at the fast corner in shift mode
+#   capture   hold at the fast corner in capture mode
 #
-# Each session reads the routed wires' SPEF (flow/extract.tcl), gives the
-# endpoints that miss delay cells, legalizes the new and resized cells
-# alone, and adds the cells it placed or changed to $build/eco_changed.txt.
-# It routes nothing: flow/eco_route.tcl lays the nets of those cells among
-# the stored wires.
+# In the two test modes (constraints/vqm_shift.sdc) the ring and core
+# registers share the test clock, so their crossings are timed for hold
+# there alone. Shift times the scan inputs, and capture the data inputs,
+# which the scan flops' hold checks leave out while scan_en is high.
+#
+# Each session legalizes the new and resized cells alone and adds the
+# cells it placed or changed to $build/eco_changed.txt. It routes nothing:
+# flow/eco_route.tcl lays the nets of those cells among the stored wires.
 #
 # No incremental global route is opened here. Opened from a database, its
 # end re-routed 132,361 of 174,132 nets in this OpenROAD and took up their
 # detailed wires (a probe on run p64-6's 5_route.odb), so that the router
 # then laid the whole block again.
 #
-# ECO_MODE names the mode, ECO_IN and ECO_OUT the databases, and
-# ECO_BUFFER_PERCENT caps the new cells as a share of the block's.
-set corners {fast}
+# ECO_IN and ECO_OUT name the databases, and ECO_BUFFER_PERCENT caps the
+# hold cells as a share of the block's.
+set mode $::env(ECO_MODE)
+set corners [expr {$mode eq "design" ? "slow" : "fast"}]
 source [file join [file dirname [info script]] setup.tcl]
 open_database $::env(ECO_IN)
 set ::clock_tree_built 1
@@ -27,16 +31,25 @@ set warnings [read_constraints]
 set_routing_layers -signal M2-M7 -clock M5-M7
 read_spef $build/5_route.spef
 
-set mode $::env(ECO_MODE)
+proc report_state {report title} {
+  tee -quiet -append -file $report [list puts $title]
+  if {$::mode eq "design"} {
+    set counts [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+    tee -quiet -append -file $report [list puts "pins over the slew, capacitance and fanout limits: $counts"]
+    return [tcl::mathop::+ {*}$counts]
+  }
+  tee -quiet -append -file $report {report_worst_slack -min -digits 1}
+  tee -quiet -append -file $report {report_tns -min -digits 1}
+  return [expr {[sta::worst_slack -min] < 0.0}]
+}
+
 set report $build/reports/eco_$mode.txt
-set before [sta::worst_slack -min]
-tee -quiet -file $report [list puts "$mode, fast corner, wires of 5_route extracted"]
-tee -quiet -append -file $report {report_worst_slack -min -digits 1}
-tee -quiet -append -file $report {report_tns -min -digits 1}
+file delete $report
+set needed [report_state $report "$mode, $corners corner, wires of 5_route extracted"]
 
 set block [ord::get_db_block]
 set changed {}
-if {$before < 0.0} {
+if {$needed} {
   # where each cell stood, and as what
   set was [dict create]
   foreach inst [$block getInsts] {
@@ -44,11 +57,22 @@ if {$before < 0.0} {
   }
 
   remove_fillers
-  set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-  unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin 5 -allow_setup_violations \
-    -max_buffer_percent $::env(ECO_BUFFER_PERCENT) -verbose
-  set_dont_use $delay_cells
+  if {$mode eq "design"} {
+    # test_mode is held by case analysis in every mode, and repair leaves
+    # such nets alone, so the port gets a strong driver of its own
+    set port [[$block findBTerm test_mode] getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [get_nets -of_objects [get_ports test_mode]] \
+      -location [list [expr {double([$port xMin]) / $dbu}] [expr {double([$port yMin]) / $dbu}]] \
+      -buffer_name test_mode_drive -net_name test_mode_driven
+    repair_design -slew_margin 10 -cap_margin 10 -verbose
+  } else {
+    set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+    unset_dont_use $delay_cells
+    repair_timing -hold -hold_margin 5 -allow_setup_violations \
+      -max_buffer_percent $::env(ECO_BUFFER_PERCENT) -verbose
+    set_dont_use $delay_cells
+  }
 
   # Only new and resized cells may move while they are legalized.
   set held {}
@@ -87,9 +111,7 @@ if {$before < 0.0} {
   }
   set line "eco: $new new, $resized resized, $moved moved cells"
   puts $line
-  tee -quiet -append -file $report [list puts $line]
-  tee -quiet -append -file $report {report_worst_slack -min -digits 1}
-  tee -quiet -append -file $report {report_tns -min -digits 1}
+  report_state $report $line
 }
 
 set out [open $build/eco_changed.txt a]
