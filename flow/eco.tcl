@@ -1,7 +1,7 @@
 # Repair on the routed database, one session a step, each reading the
 # routed wires' SPEF (flow/extract.tcl). ECO_MODE names the step:
 #
-#   design    slew, capacitance and fanout at the slow corner (func mode)
+#   design    slew and capacitance at the slow corner (func mode)
 #   func      hold at the fast corner
 #   shift     hold at the fast corner in shift mode
 #   capture   hold at the fast corner in capture mode
@@ -34,8 +34,10 @@ read_spef $build/5_route.spef
 proc report_state {report title} {
   tee -quiet -append -file $report [list puts $title]
   if {$::mode eq "design"} {
-    set counts [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
-    tee -quiet -append -file $report [list puts "pins over the slew, capacitance and fanout limits: $counts"]
+    # sta::max_fanout_violation_count crashes in this OpenROAD, and the
+    # constraints set no fanout limit
+    set counts [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    tee -quiet -append -file $report [list puts "pins over the slew and capacitance limits: $counts"]
     return [tcl::mathop::+ {*}$counts]
   }
   tee -quiet -append -file $report {report_worst_slack -min -digits 1}
