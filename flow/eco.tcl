@@ -62,10 +62,11 @@ if {$needed} {
   if {$mode eq "design"} {
     # test_mode is held by case analysis in every mode, and repair leaves
     # such nets alone, so the port gets a strong driver of its own
-    set port [[$block findBTerm test_mode] getBBox]
+    set port [$block findBTerm test_mode]
+    set box [$port getBBox]
     set dbu [$block getDbUnitsPerMicron]
-    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [get_nets -of_objects [get_ports test_mode]] \
-      -location [list [expr {double([$port xMin]) / $dbu}] [expr {double([$port yMin]) / $dbu}]] \
+    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [get_nets [[$port getNet] getName]] \
+      -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
       -buffer_name test_mode_drive -net_name test_mode_driven
     repair_design -slew_margin 10 -cap_margin 10 -verbose
   } else {

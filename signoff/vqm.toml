@@ -95,6 +95,12 @@ from = ["u_resets.u_half_sync.reset_stage"]
 reason = "core domain reset, so that the ring node answers accesses during it with status 1"
 
 [[crossing]]
+scheme = "other"
+from = ["u_ring_node.*"]
+to = ["scan_out*"]
+reason = "The scan chain of the ring registers ends at a scan_out port. That port is read only in shift mode, where every register runs on the test clock, and carries no data in func mode."
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.access_address", "u_ring_node.access_write", "u_ring_node.access_write_data"]
 reason = "The ring node holds the access steady from before the request rises until the acknowledge is seen. The register file takes it only on the synchronized request."
