@@ -81,11 +81,11 @@ global-route: cts
 # of passes is bounded, and the markers left are reported. The router
 # counts its passes from 0, so ROUTE_ITERATIONS 1 is two passes, which
 # takes a run through every later stage within a working day; a run that
-# aims at a clean route raises it. The ECO lays only the nets it changed,
-# among the stored wires, and the router keeps the rest.
+# aims at a clean route raises it. The ECO's route takes as many passes
+# (flow/eco_route.tcl says why it lays the block again).
 ROUTE_CORES ?= 14
 ROUTE_ITERATIONS ?= 1
-ECO_ROUTE_ITERATIONS ?= 0
+ECO_ROUTE_ITERATIONS ?= $(ROUTE_ITERATIONS)
 export ROUTE_ITERATIONS ECO_ROUTE_ITERATIONS
 
 # hold repair on the global route, and fill
@@ -102,8 +102,9 @@ route: grt-repair
 # The test modes read the platform through flow/icg_liberty.sh, whose clock
 # gates pass the clock while test_mode holds their test enable high.
 ECO_BUFFER_PERCENT ?= 3
-ECO_ROUTE_CORES ?= 8
-export ECO_BUFFER_PERCENT
+ECO_KEEP_WIRES ?= 0
+ECO_ROUTE_CORES ?= $(ROUTE_CORES)
+export ECO_BUFFER_PERCENT ECO_KEEP_WIRES
 test_mode_env = FLOW_HOME=$(BUILD)/test_platform SDC_FILE=$(abspath constraints/vqm_shift.sdc)
 eco_run = rm -f $(BUILD)/eco_changed.txt && \
 	flow/icg_liberty.sh $(BUILD)/test_platform && \
@@ -115,7 +116,7 @@ eco_run = rm -f $(BUILD)/eco_changed.txt && \
 
 eco: route
 	$(call stage,5_extract,$(BUILD)/5_route.stamp flow/setup.tcl flow/extract.tcl,EXTRACT_DB=5_route $(OPENROAD) flow/extract.tcl)
-	$(call stage,5_eco,$(BUILD)/5_extract.stamp $(SDC) constraints/vqm_shift.sdc flow/setup.tcl flow/icg_liberty.sh flow/eco.tcl flow/eco_route.tcl,$(eco_run),route threads $(ECO_ROUTE_CORES) passes $(ECO_ROUTE_ITERATIONS) buffers $(ECO_BUFFER_PERCENT))
+	$(call stage,5_eco,$(BUILD)/5_extract.stamp $(SDC) constraints/vqm_shift.sdc flow/setup.tcl flow/icg_liberty.sh flow/eco.tcl flow/eco_route.tcl,$(eco_run),route threads $(ECO_ROUTE_CORES) passes $(ECO_ROUTE_ITERATIONS) buffers $(ECO_BUFFER_PERCENT) keep $(ECO_KEEP_WIRES))
 
 # final database, netlist, abstract and parasitics
 final: eco

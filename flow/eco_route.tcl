@@ -1,11 +1,17 @@
-# Routes the hold ECO's changes among the stored wires.
+# Routes the ECO's changes.
 #
-# flow/eco.tcl lists in $build/eco_changed.txt every cell that it
-# placed, resized or moved. The nets on those cells lose their wires and
-# their global-route guides, and get new guides: the gcells of their pins,
-# and the box around the pins, one gcell wider on each side, on M2 to M4
-# (to M6 for nets longer than 20 gcells). Every other net keeps its wires
-# and its guides, and the detailed router lays the changed nets among them.
+# flow/eco.tcl lists in $build/eco_changed.txt every cell that it placed,
+# resized or moved. The nets on those cells lose their wires and their
+# global-route guides, and get new guides: the gcells of their pins, and
+# the box around the pins, one gcell wider on each side, on M2 to M4 (to
+# M6 for nets longer than 22 gcells).
+#
+# With ECO_KEEP_WIRES 1 every other net keeps its wires, and the router
+# lays the changed nets among them. It moves no stored wire to make room,
+# so this serves a few changed nets only: run p64-7 laid 9,909 changed
+# nets so in the logic band and left 421,879 markers, against the route's
+# 82,013. With ECO_KEEP_WIRES 0 every signal wire is taken up, the other
+# nets keep their guides, and the router lays the block again.
 source [file join [file dirname [info script]] setup.tcl]
 open_database $::env(ECO_IN)
 set_routing_layers -signal M2-M7 -clock M5-M7
@@ -84,6 +90,13 @@ dict for {name _} $names {
 }
 
 set wires 0
+if {!$::env(ECO_KEEP_WIRES)} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr wires
+  }
+}
 set long 0
 dict for {name net} $nets {
   set wire [$net getWire]

@@ -114,6 +114,16 @@ here is the detailed router's count of markers.
      - 178,468 after the first pass, 82,013 after the second
      - as p64-5
      - `p64_6.rst`_
+   * - p64-7
+     - NUM_VOQ 64, 1446f61, p64-6's route; flow 9065096
+     - ECO keeping the route: design rules and hold in three modes, changed nets laid among the stored wires; GDS
+     - as p64-5 to the global route
+     - as p64-5
+     - func -151.9 at FF on the extracted route, +5.0 after repair; shift -114.3, +5.0 after repair
+     - as p64-5
+     - 82,013 before the ECO, 421,879 after its one pass (9,909 changed nets)
+     - as p64-5, with 4,676 ECO cells
+     - `p64_7.rst`_
 
 .. _synth_size.rst: synth_size.rst
 .. _p64.rst: p64.rst
@@ -122,3 +132,4 @@ here is the detailed router's count of markers.
 .. _p64_4.rst: p64_4.rst
 .. _p64_5.rst: p64_5.rst
 .. _p64_6.rst: p64_6.rst
+.. _p64_7.rst: p64_7.rst

@@ -221,3 +221,54 @@ synchronizer (u_regs/u_request_sync.u_meta), -114.5 ps there at FF
 markers, so its parasitics overstate and understate in places. The run
 had not ended, and capture mode and func at TT had not been written,
 when this record was made.
+
+Whole sign-off
+--------------
+
+``signoff run signoff/vqm.toml -j 8 --record`` then ran on this final
+database, netlist and GDS with the configuration of commit 8575b9f, in
+4 h 13 min, and ended SIGNOFF FAIL. The figures it recorded are in
+runs/signoff.csv.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Checks
+   * - pass
+     - lock, size (144,290 logic cells against 150,000), bench, design,
+       coverage (99.3% lines, 99.2% branches), mutants (29 of 30, 19 of
+       20), placement, grid
+   * - pass, but for a pending row that had nothing left to cover
+     - gatesim (every run on both netlists, from three random starts and
+       all ones), equiv, macros, corners, parasitics, power (206.3 mW at
+       TT on the workload), ir (1.22% on VDD, 1.12% on VSS), record
+   * - pass
+     - sdc, constrained, exceptions
+   * - open on the configuration
+     - structure (47 constant outputs, 68 unread inputs) and crossings
+       (scan_out[15] from the ring registers), which pass with the entries
+       added since
+   * - open on the design
+     - rtl, routing, drc, lvs, slack, clocks, electrical, goals (egress)
+   * - error
+     - faults: two own checks failed on the clean copy, one for want of
+       its netlist in the copy, one because the tree misses its targets
+
+Timing at each corner, with the wires of the ECO's route extracted::
+
+    mode     corner  setup (ps)   hold (ps)
+    func     SS       -1,133.4      +15.8
+    func     TT         -660.5       +8.8
+    func     FF         -442.8       +2.7
+    shift    SS       +5,906.8     -121.6
+    shift    FF       +6,212.1     -114.5
+    capture  SS       +5,906.8     -121.6
+    capture  FF       +6,212.1     -114.5
+
+The test modes' hold misses are the ring-to-register crossings, which
+the flow's test-mode sessions did not time (runs/p64_7.rst). The routing
+check counts 29,223 shorts and no open net, and lvs traces 2,219 shorts
+between nets, VDD to VSS among them. 6,155 pins are over the slew limit at
+SS, test_mode worst at 1.58 ns, and one descriptor register's clock pin
+sees 604.7 ps of slew, which also gives a pulse-width miss of 131.8 ps.

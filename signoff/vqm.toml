@@ -141,7 +141,7 @@ name = "broken_scan_chain"
 build = "openroad -no_init -exit -threads 4 tests/faults/broken_chain.tcl"
 command = "make scan-shift-sim"
 says = "FAIL chain 5"
-needs = ["build/flow/6_final.odb"]
+needs = ["build/flow/6_final.odb", "build/flow/6_final.v"]
 
 [[fault]]
 name = "lost_output_reset"
