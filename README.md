@@ -51,7 +51,7 @@ is an estimate.
 | HBM read | 144 Gb/s | 144.0 Gb/s | bench, 98e73c6 |
 | Grant to first cell | 16 clk_core cycles | 13 | bench, 98e73c6 |
 | Bench runs | all pass | 12 of 12 | bench, 98e73c6 |
-| Bench run time | 40 s for the twelve runs together | 38.2 s in sequence, compiled at -O2, with a sign-off run using 8 cores beside it (45.7 s at -O1 under the same load, 67 s at -O1 on f8d57eb) | tb/run.sh, 35f5fe8 |
+| Bench run time | 40 s for the twelve runs together | 24.7 s in sign-off's bench check (its own build); 38.2 s in sequence in tb/run.sh at -O2 with a sign-off run using 8 cores beside it (45.7 s at -O1 under the same load, 67 s at -O1 on f8d57eb). Under heavier load sign-off has read 45 s | sign-off on p64-6; tb/run.sh, 35f5fe8 |
 | Coverage | 90% of lines and branches | 99.3% lines, 99.2% branches | sign-off on p64-6 |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 caught; the two survivors have no test (Status) | sign-off on p64-6 |
 
@@ -68,10 +68,10 @@ Closed:
 - A first pass through every stage to GDS (run p64-6): detailed route, hold ECO, final database, netlist, parasitics, timing views and GDS, with the layout picture runs/p64_6_layout.png. Placement, grid and antenna pass sign-off on it (the kit has no antenna rules).
 - RTL freeze, at commit 1446f61: rtl/ has not changed since. From here an RTL change needs a reason from a report, a review or a failing test, given in its commit message. The placed-timing miss below is such a reason for the pipeline changes it names.
 - The whole sign-off in every mode and corner on run p64-6's GDS, with its verdict (SIGNOFF FAIL) in runs/signoff.csv and every miss in signoff/pending. Passing there: lock, size, bench, design, coverage, mutants, gatesim (every bench run on the synthesized and the final netlist from three random starts and from all ones), equiv (final netlist against the synthesized one), placement, grid, macros, corners, parasitics, power, IR drop, sdc, constrained and exceptions. Structure and crossings pass on the same netlist since the interface's constant outputs and unread inputs and the ring chain's scan_out are listed in signoff/vqm.toml.
-- The bench's twelve runs take 38.2 s in sequence (tb/run.sh at -O2, commit 35f5fe8).
+- The bench's twelve runs take 24.7 s in sign-off's bench check on p64-6 and 38.2 s in sequence in tb/run.sh at -O2 on a loaded machine (commit 35f5fe8).
 - The flow through global route with no overflow, fill, and a usage map of the global route (`make usage-map`, runs/p64_6_usage.png and runs/p64_6_usage_north.png for the north band). Hold after the tree is repaired on the routed database by the ECO stage: repair on the global route routed its new nets as if the block were empty, and read in the right order the incremental route stops with GRT-0183 in this OpenROAD (runs/p64_6.rst). The ECO (flow/eco.tcl, run p64-7) extracts the route in a stage of its own and runs a session each for the design rules at SS and for hold at FF in func, shift and capture mode, with no incremental global route. The test modes read the kit through flow/icg_liberty.sh, since the kit's ICG clock arc, conditioned on ENA or SE, leaves every register behind the dividing gates untimed in OpenSTA once test_mode holds SE high.
 
-Open (each stands in signoff/pending with its figure):
+Open (each miss of a sign-off check stands in signoff/pending with its figure):
 
 - Placed timing is not within 5% of the period (clk_core -44 ps). Three rounds of RTL restructuring have been tried: the best placement, on the floorplan before the bank band was cleared, reached clk_core -470.5 ps and clk_half -392.2 ps (commit 50b5375, TNS -1,093 ns, from -650.3 and -400.7). On the current floorplan the same RTL places at -664.9 and -353.0 ps (run p64-4), and the frozen RTL of 1446f61 at -670.1 ps on clk_core (run p64-5). The remaining paths are single-cycle logic depth in the enqueue's bank choice and allocation, the link chase through the bypass compare, the DRAM lane's slot query and the descriptor's threshold update. Closing them needs pipeline changes: a free-map search one allocation ahead, a two-cycle chase or a write-through link store, and a registered slot query with hazard handling.
 - The clock trees miss the skew and insertion targets on clk_core, clk_half and clk_quarter, and the cross-ratio target on 2,598 pairs, on run p64-6's extracted parasitics (figures above; 141 pairs with placement parasitics). The tree was balanced on the placement estimate, and the trunk nets, which may use M5 to M7 only, detour in the global route (runs/p64_4.rst); clk_half reads worst, 662.9 ps of insertion at the descriptor. The divider gates sit at the root, the domains are balanced on mean register arrival, and macro clocks join the tree by measured arrival.
