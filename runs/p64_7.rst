@@ -103,3 +103,8 @@ passes as the main route (ECO_KEEP_WIRES 0, the default); ECO_KEEP_WIRES
 before detailed routing, on the global route's parasitics, so that the
 ECO is left with hold alone; that needs a full global route after the
 repair, since the incremental one cannot be used here (runs/p64_6.rst).
+On placement parasitics, p64-6's database before detailed routing
+(5_repair.odb) has 217 slew misses at SS and no capacitance miss (a probe
+session, not kept), against 6,131 and 11 on the extracted route, so the
+misses come from the routed wires' length and detours, and the repair has
+to see the global route's wires to find them.
