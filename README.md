@@ -77,7 +77,7 @@ Open (each miss of a sign-off check stands in signoff/pending with its figure):
 - The clock trees miss the skew and insertion targets on clk_core, clk_half and clk_quarter, and the cross-ratio target on 2,598 pairs, on run p64-6's extracted parasitics (figures above; 141 pairs with placement parasitics). The tree was balanced on the placement estimate, and the trunk nets, which may use M5 to M7 only, detour in the global route (runs/p64_4.rst); clk_half reads worst, 662.9 ps of insertion at the descriptor. The divider gates sit at the root, the domains are balanced on mean register arrival, and macro clocks join the tree by measured arrival.
 - The ECO has no good route yet. Run p64-6's laid the block again by accident (its incremental global route took up the wires of 132,361 nets) and left 116,662 markers. Run p64-7 repaired what sign-off found on p64-6 (6,131 slew misses to 622, hold -151.9 ps to +5.0 in func and -114.3 ps to +5.0 in shift on the flow's estimate) with 4,676 new cells, and laid the 9,909 changed nets among the stored wires in one pass: 421,879 markers, since the router moves no stored wire and the logic band has no spare tracks (runs/p64_7.rst). The stage now takes up every signal wire and lays the block again in as many passes as the main route; that has not run to its end. The slew repair belongs before detailed routing, with a full global route after it.
 - Sign-off's electrical and timing misses on p64-6 (signoff/pending): 6,155 pins over the slew limit at SS (test_mode at 1.58 ns), 13 over the capacitance limit, hold -121.6 ps on the ring-to-register crossings in the test modes, which the flow did not time before flow/icg_liberty.sh, ring_out output hold -30.6 ps in shift, and a clock pulse width of -131.8 ps at u_descriptor/link_write_desc_cell[2], whose clock pin sees 604.7 ps of slew.
-- rtl: sign-off's comparison of the final netlist with the RTL finds 155 registers whose next states differ and 4,582 RTL registers with no partner, all in per-queue and per-bank register arrays, which synthesis names as one flat vector (u_descriptor.bytes[0][100] in the netlist against bytes[1][0] in the RTL). gatesim passes on the same netlist and equiv proves it equal to the synthesized one, so the names are the likely cause, but that has not been traced. Keeping register names through synthesis needs a new netlist and a new layout.
+- rtl: sign-off's comparison of the final netlist with the RTL finds 155 registers whose next states differ and 4,582 RTL registers with no partner, all in per-queue and per-bank register arrays, which synthesis names as one flat vector (u_descriptor.bytes[0][100] in the netlist against bytes[1][0] in the RTL). For u_descriptor.bytes (64 queues of 17 bits) this is traced: the netlist splits it into bytes[0][0..543] and bytes[1][0..543], so the RTL's bytes[1][0..16] meet netlist registers of the same names that hold queue 32's bits, and those are the array's 17 differing registers. The other arrays are not traced. gatesim passes on the same netlist and equiv proves it equal to the synthesized one. Keeping register names through synthesis needs a new netlist and a new layout.
 - Two mutants survive without a test. half_reset in half_ports_open differs only in the clk_half cycle between the close stage's release and the reset stage's release, while the scheduler port's own registers are still held by half_reset, so sch_req_valid and the grant register stay low either way. The read-step queue's write enable matters only when that four-entry queue is full, which its two outgoing slots do not let happen.
 - The fault planted for scripts/clock_report.tcl (a late macro clock) cannot be judged while the clean design fails that script's targets.
 - The detailed route is not clean (sign-off on p64-6: 29,223 shorts, drc 18 of 21 items, lvs 2,219 shorts, VDD to VSS among them). Run p64-6 routed p64-5's global route (a tenth of each layer held back, no overflow) in two passes, bounded for time, and left 82,013 markers (178,468 after the first pass; p64-5, whose hold buffers had been routed blind, left 258,410 and 123,414 after the same passes). Nearly all are end-of-line keep-outs, shorts and spacing on M2 to M4, densest over the west half of the descriptor, under the link macros and between the link and north macros (runs/p64_6_markers.png). The bank band has no rows, so all cells sit in the middle band and between the north macros at the placer's density of 0.60; with more held back on M2 to M4 (0.35, 0.30, 0.20) the global route kept its overflow through 30 congestion iterations (runs/p64_6.rst).
