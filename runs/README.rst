@@ -106,7 +106,7 @@ here is the detailed router's count of markers.
 
    * - p64-6
      - NUM_VOQ 64, 1446f61, p64-5's tree and global route; flow 0d2ee27 and later
-     - global route with more held back (stopped), fill, detailed route in two passes, hold ECO and later stages
+     - global route with more held back (stopped), fill, detailed route in two passes, hold ECO and later stages; whole sign-off, SIGNOFF FAIL (setup -1,133.4 ps at SS, hold -121.6 ps in the test modes)
      - as p64-5 to the global route
      - as p64-5
      - -139.5 at FF on global-route parasitics, hold left to the ECO
