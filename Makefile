@@ -83,24 +83,26 @@ export GRT_ADJUSTMENT
 global-route: cts
 	$(call stage,5_grt,$(BUILD)/4_cts.stamp $(SDC) flow/setup.tcl flow/global_route.tcl,rm -f $(BUILD)/reports/congestion*.rpt && $(OPENROAD) flow/global_route.tcl,adjustment $(GRT_ADJUSTMENT))
 
-# Detailed routing is most of the run and has the machine to itself. Each
-# of its passes over the whole block takes most of an hour, so the number
-# of passes is bounded, and the markers left are reported. The router
-# counts its passes from 0, so ROUTE_ITERATIONS 1 is two passes, which
-# takes a run through every later stage within a working day; a run that
-# aims at a clean route raises it. The ECO's route takes as many passes
-# (flow/eco_route.tcl says why it lays the block again).
+# Detailed routing is most of the run and has the machine to itself. Its
+# first passes over the whole block take most of an hour each, so it runs
+# in chunks of ROUTE_CHUNK passes, each stored with the stage's key: a
+# route stopped with its session goes on from its last chunk at the next
+# `make route`. It ends with no marker left or after ROUTE_PASSES passes.
 ROUTE_CORES ?= 14
-ROUTE_ITERATIONS ?= 1
-ECO_ROUTE_ITERATIONS ?= $(ROUTE_ITERATIONS)
-export ROUTE_ITERATIONS ECO_ROUTE_ITERATIONS
+ROUTE_CHUNK ?= 3
+ROUTE_PASSES ?= 64
+export ROUTE_CHUNK ROUTE_PASSES
+route_run = while :; do \
+	ROUTE_KEY=$$key openroad -no_init -exit -threads $(ROUTE_CORES) flow/detail_route.tcl || exit 1; \
+	[ -f $(BUILD)/5_route_partial.txt ] || break; \
+	done
 
 # fill, and hold as the global route leaves it
 grt-repair: global-route
 	$(call stage,5_repair,$(BUILD)/5_grt.stamp $(SDC) flow/setup.tcl flow/grt_repair.tcl,$(OPENROAD) flow/grt_repair.tcl)
 
 route: grt-repair
-	$(call stage,5_route,$(BUILD)/5_repair.stamp flow/setup.tcl flow/detail_route.tcl,openroad -no_init -exit -threads $(ROUTE_CORES) flow/detail_route.tcl,route threads $(ROUTE_CORES) passes $(ROUTE_ITERATIONS))
+	$(call stage,5_route,$(BUILD)/5_repair.stamp flow/setup.tcl flow/detail_route.tcl,$(route_run),route threads $(ROUTE_CORES) passes $(ROUTE_PASSES) chunk $(ROUTE_CHUNK))
 
 # ECO on the routed database: its wires are extracted in a stage of their
 # own, and on that SPEF the design rules are repaired at the slow
@@ -109,7 +111,9 @@ route: grt-repair
 # The test modes read the platform through flow/icg_liberty.sh, whose clock
 # gates pass the clock while test_mode holds their test enable high.
 ECO_BUFFER_PERCENT ?= 3
-ECO_KEEP_WIRES ?= 0
+ECO_KEEP_WIRES ?= 1
+ECO_ROUTE_PASSES ?= 64
+export ECO_ROUTE_PASSES
 ECO_ROUTE_CORES ?= $(ROUTE_CORES)
 export ECO_BUFFER_PERCENT ECO_KEEP_WIRES
 test_mode_env = FLOW_HOME=$(BUILD)/test_platform SDC_FILE=$(abspath constraints/vqm_shift.sdc)
@@ -123,7 +127,7 @@ eco_run = rm -f $(BUILD)/eco_changed.txt && \
 
 eco: route
 	$(call stage,5_extract,$(BUILD)/5_route.stamp flow/setup.tcl flow/extract.tcl,EXTRACT_DB=5_route $(OPENROAD) flow/extract.tcl)
-	$(call stage,5_eco,$(BUILD)/5_extract.stamp $(SDC) constraints/vqm_shift.sdc flow/setup.tcl flow/icg_liberty.sh flow/eco.tcl flow/eco_route.tcl,$(eco_run),route threads $(ECO_ROUTE_CORES) passes $(ECO_ROUTE_ITERATIONS) buffers $(ECO_BUFFER_PERCENT) keep $(ECO_KEEP_WIRES))
+	$(call stage,5_eco,$(BUILD)/5_extract.stamp $(SDC) constraints/vqm_shift.sdc flow/setup.tcl flow/icg_liberty.sh flow/eco.tcl flow/eco_route.tcl,$(eco_run),route threads $(ECO_ROUTE_CORES) passes $(ECO_ROUTE_PASSES) buffers $(ECO_BUFFER_PERCENT) keep $(ECO_KEEP_WIRES))
 
 # final database, netlist, abstract and parasitics
 final: eco

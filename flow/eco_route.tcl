@@ -7,11 +7,13 @@
 # M6 for nets longer than 22 gcells).
 #
 # With ECO_KEEP_WIRES 1 every other net keeps its wires, and the router
-# lays the changed nets among them. It moves no stored wire to make room,
-# so this serves a few changed nets only: run p64-7 laid 9,909 changed
-# nets so in the logic band and left 421,879 markers, against the route's
-# 82,013. With ECO_KEEP_WIRES 0 every signal wire is taken up, the other
-# nets keep their guides, and the router lays the block again.
+# lays the changed nets among them. It leaves stored wires alone in its
+# first three passes and rips up around its markers only from the fourth,
+# so the route runs three passes more than ECO_ROUTE_PASSES. Run p64-7
+# ran two passes this way and left 421,879 markers, all from passes that
+# move no stored wire. With ECO_KEEP_WIRES 0 every signal wire is taken
+# up, the other nets keep their guides, and the router lays the block
+# again.
 source [file join [file dirname [info script]] setup.tcl]
 open_database $::env(ECO_IN)
 set_routing_layers -signal M2-M7 -clock M5-M7
@@ -148,7 +150,7 @@ puts "eco_route: [dict size $names] changed cells, [dict size $nets] nets given 
 
 detailed_route \
   -output_drc $build/reports/eco_drc.rpt \
-  -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
+  -droute_end_iter [expr {$::env(ECO_ROUTE_PASSES) + ($::env(ECO_KEEP_WIRES) ? 2 : -1)}] \
   -verbose 1
 
 set fill_masters {}
