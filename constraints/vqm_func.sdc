@@ -70,8 +70,12 @@ source /opt/signoff/sdc.tcl
 
 # west, east, clocking and test ports
 set core [at_mean_arrival clk_core]
-set core_inputs [get_ports -filter "direction == input" {in_* out_* div_sync test_mode scan_en scan_in*}]
-set core_outputs [get_ports -filter "direction == output" {in_* out_* div_phase* scan_out*}]
+set core_chains {}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend core_chains scan_in\[$chain\] scan_out\[$chain\]
+}
+set core_inputs [get_ports -filter "direction == input" [concat {in_* out_* div_sync test_mode scan_en} $core_chains]]
+set core_outputs [get_ports -filter "direction == output" [concat {in_* out_* div_phase*} $core_chains]]
 set_input_delay {*}$core -max 400 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 400 $core_outputs
@@ -97,6 +101,16 @@ set_input_delay {*}$ring -max 2000 [get_ports -filter "direction == input" ring_
 set_input_delay {*}$ring -min 0 [get_ports -filter "direction == input" ring_in*]
 set_output_delay {*}$ring -max 2000 [get_ports -filter "direction == output" ring_out*]
 set_output_delay {*}$ring -min 0 [get_ports -filter "direction == output" ring_out*]
+
+# The last chain holds the ring registers alone, so its scan ports are
+# budgeted on clk_ring. Budgeted on clk_core, scan_in[15] reached the ring
+# node 300 um east under the 888.889 ps crossing bound and missed it by
+# 156.4 ps after the tree (run p64-16), on a path that carries no data in
+# function.
+set_input_delay {*}$ring -max 2000 [get_ports {scan_in[15]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$ring -max 2000 [get_ports {scan_out[15]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[15]}]
 
 # resets
 # rst_n and ring_rst_n are asynchronous at the pins and reach only the first

@@ -86,11 +86,17 @@ others.
      - 1,780
      -
    * - South, banks 0 and 1
-     - test_mode, scan_en, scan_in[15:0], scan_out[15:0]
+     - test_mode, scan_en, scan_in[14:0], scan_out[14:0]
      - x 49.3 to 76.9
      - clk_core
      - 400
      - 400
+   * - South, banks 0 and 1
+     - scan_in[15], scan_out[15] (the ring registers' chain)
+     - x 49.3 to 76.9
+     - clk_ring
+     - 2,000
+     - 2,000
    * - South, banks 2 and 3
      - sch_req_valid, sch_req[63:0]
      - x 159.7 to 187.7

@@ -19,8 +19,8 @@ div_sync           in     1       clk_core      south      realigns the phase co
 div_phase          out    2       clk_core      south      phase of the current cycle
 test_mode          in     1       static        south      shift and capture: dividers open, resets held off
 scan_en            in     1       clk_core      south      scan shift enable
-scan_in            in     16      clk_core      south      scan chain inputs
-scan_out           out    16      clk_core      south      scan chain outputs (low until stitched)
+scan_in            in     16      clk_core      south      scan chain inputs (bit 15 on clk_ring in function)
+scan_out           out    16      clk_core      south      scan chain outputs (low until stitched; bit 15 on clk_ring in function)
 in_valid           in     1       clk_core      west       ingress cell valid
 in_ready           out    1       clk_core      west       ingress cell accepted when both high
 in_data            in     256     clk_core      west       cell data
