@@ -1,15 +1,17 @@
 # non-default rule of the clock trunks
 # Trunk wires get twice the spacing, so that they need no detour around
-# their neighbours, and twice the width on M5. M6 and M7 keep the default
-# width, because their width table allows 0.032 um and then 0.16 um only.
+# their neighbours, and keep the default width on every layer. A wire of
+# twice the minimum width is illegal on M5 (M5.W.3 of the kit's deck, and
+# the width table of 0.024 um then 0.12 um), and M6 and M7 allow 0.032 um
+# and then 0.16 um only. The default width also keeps the resistance that
+# the tree's wire estimate assumes on M5.
 set tech [ord::get_db_tech]
 set tech_dbu [$tech getDbUnitsPerMicron]
 set widths {}
 set spacings {}
 foreach name {M5 M6 M7} {
   set layer [$tech findLayer $name]
-  set scale [expr {$name eq "M5" ? 2.0 : 1.0}]
-  lappend widths $name [expr {$scale * [$layer getWidth] / $tech_dbu}]
+  lappend widths $name [expr {double([$layer getWidth]) / $tech_dbu}]
   lappend spacings $name [expr {2.0 * [$layer getSpacing] / $tech_dbu}]
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings
