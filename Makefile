@@ -184,7 +184,12 @@ spef_run = $(if $(filter placement,$(VIEW_PARASITICS)),rm -f $(VIEWS)/vqm_SS.spe
 # and sign-off do, or every register behind a dividing gate goes untimed.
 test_views_run = flow/icg_liberty.sh $(BUILD)/test_platform && \
 	VIEW_MODE=func $(OPENROAD) flow/sdc_view.tcl && \
-	for mode in shift capture; do VIEW_MODE=$$mode FLOW_HOME=$(BUILD)/test_platform $(OPENROAD) flow/sdc_view.tcl; done
+	for mode in shift capture; do VIEW_MODE=$$mode FLOW_HOME=$(BUILD)/test_platform $(OPENROAD) flow/sdc_view.tcl || exit 1; done
+# The cross-ratio pairs are timed in a session for each corner, and the
+# report puts the two together.
+skew_run = VIEW_CORNER=slow $(OPENROAD) flow/cross_ratio_view.tcl && \
+	VIEW_CORNER=fast $(OPENROAD) flow/cross_ratio_view.tcl && \
+	$(OPENROAD) flow/cross_ratio_report.tcl
 
 views: final gds
 	@$(MAKE) --no-print-directory view-files
@@ -200,7 +205,8 @@ view-files:
 		$(test_views_run),$(view_setting))
 	$(call stage,6_view_slow,$(BUILD)/6_view_sdc.stamp $(view_session) flow/timing_view.tcl,VIEW_CORNER=slow $(OPENROAD) flow/timing_view.tcl,$(view_setting))
 	$(call stage,6_view_fast,$(BUILD)/6_view_sdc.stamp $(view_session) flow/timing_view.tcl,VIEW_CORNER=fast $(OPENROAD) flow/timing_view.tcl,$(view_setting))
-	$(call stage,6_view_skew,$(BUILD)/6_view_spef.stamp constraints/vqm_func.sdc $(view_session) flow/cross_ratio_view.tcl,$(OPENROAD) flow/cross_ratio_view.tcl,$(view_setting))
+	$(call stage,6_view_skew,$(BUILD)/6_view_spef.stamp constraints/vqm_func.sdc $(view_session) flow/cross_ratio_view.tcl flow/cross_ratio_report.tcl,\
+		$(skew_run),$(view_setting))
 
 # Each view read once by the tool that uses it: the abstract and the
 # physical netlist by OpenROAD against the database, the GDS by KLayout,

@@ -1,12 +1,15 @@
-# Arrival difference at every register pair on a path between clk_core,
-# clk_half and clk_quarter, at SS and FF, for the hand-off. Pairs and
-# arrivals are found as in scripts/clock_report.tcl.
-set corners {slow fast}
+# Register pairs on a path between clk_core, clk_half and clk_quarter, and
+# their clock arrivals at one corner (VIEW_CORNER), found as in
+# scripts/clock_report.tcl. flow/cross_ratio_report.tcl puts the corners
+# together for the hand-off.
+
+# One corner a session. With two loaded, a divided clock takes the slow
+# corner's latency up to its dividing gate at the fast corner too.
+set corners [list $::env(VIEW_CORNER)]
+set tag [dict get {slow SS fast FF} $::env(VIEW_CORNER)]
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] view_parasitics.tcl]
 set name [expr {[info exists ::env(VIEW_DB)] ? $::env(VIEW_DB) : "6_final"}]
-set views $::env(VIEWS)
-file mkdir $views
 read_db $build/$name.odb
 set parasitics [read_view_parasitics]
 
@@ -15,22 +18,21 @@ set ::clock_tree_built 1
 set ::env(SCAN_ENABLE) 0
 read_sdc constraints/vqm_func.sdc
 
-set limit 80.0
 set core_period [expr {1e12 * [[sta::find_clock clk_core] period]}]
 
 # sink arrivals
 # A pin belongs to the most derived clock that reaches it, and clock gates
-# are no sinks. Each corner's arrival is the late one of the rising edge,
-# from the clock port.
-proc rise_arrivals {pin clock} {
-  set latest [dict create]
+# are no sinks. The arrival is the late one of the rising edge, from the
+# clock port.
+proc rise_arrival {pin clock} {
+  set latest ""
   set paths [[lindex [$pin vertices] 0] path_iterator rise max]
   while {[$paths has_next]} {
     set path [$paths next]
-    if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> corner name] && $name eq $clock} {
+    if {[regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> name] && $name eq $clock} {
       set time [expr {1e12 * ([$path arrival] - [[sta::find_clock $clock] time rise])}]
-      if {![dict exists $latest $corner] || $time > [dict get $latest $corner]} {
-        dict set latest $corner $time
+      if {$latest eq "" || $time > $latest} {
+        set latest $time
       }
     }
   }
@@ -54,16 +56,16 @@ foreach pin [all_registers -clock_pins] {
   if {$clock eq "clk_ring"} {
     continue
   }
-  set times [expr {$clock eq "" ? {} : [rise_arrivals $pin $clock]}]
-  if {[dict size $times] != [llength $corners]} {
+  set time [expr {$clock eq "" ? "" : [rise_arrival $pin $clock]}]
+  if {$time eq ""} {
     lappend unclocked [get_full_name $pin]
     continue
   }
-  dict set arrival $pin $times
+  dict set arrival $pin $time
   dict set clock_of $pin $clock
 }
 if {[llength $unclocked]} {
-  error "[llength $unclocked] clock pins without an arrival at both corners: [lrange $unclocked 0 4]"
+  error "[llength $unclocked] clock pins without an arrival at $tag: [lrange $unclocked 0 4]"
 }
 set clock_pin_of [dict create]
 dict for {pin clock} $clock_of {
@@ -106,6 +108,12 @@ foreach launch $ratio_clocks {
     set found 0
     foreach path_end [find_timing_paths -path_delay max -from [get_clocks $launch] -to [get_clocks $capture] \
         -group_path_count 10000000 -endpoint_path_count 1] {
+      # The clock pin of a port's path end is its budget's -reference_pin,
+      # which sign-off's helper picks again in each session, so a port
+      # makes no pair.
+      if {[[get_property $path_end endpoint] is_top_level_port]} {
+        continue
+      }
       set capture_pin [get_property $path_end endpoint_clock_pin]
       if {![dict exists $clock_of $capture_pin] || [dict get $clock_of $capture_pin] ne $capture} {
         continue
@@ -136,73 +144,18 @@ foreach launch $ratio_clocks {
   }
 }
 
-# rows and families, worst first
-proc family {pin} {
-  set folded [regsub -all {\[\d+\]} [get_full_name $pin] {[*]}]
-  return [regsub -all {_\d+_} $folded _N_]
-}
-set rows {}
-set families [dict create]
-set over {slow 0 fast 0 either 0}
+# pairs of this corner
+set rows 0
+set out [open $build/6_view_skew_$tag.pairs w]
+puts $out [list database $name $parasitics]
 foreach key [dict keys $pairs] {
   lassign $key launch_pin capture_pin
   set launch [dict get $clock_of $launch_pin]
   set capture [dict get $clock_of $capture_pin]
-  set row [list [get_full_name $launch_pin] $launch [get_full_name $capture_pin] $capture [dict get $phase_of $launch,$capture]]
-  set worst 0
-  foreach corner $corners {
-    set launch_time [dict get $arrival $launch_pin $corner]
-    set capture_time [dict get $arrival $capture_pin $corner]
-    set difference [expr {$launch_time - $capture_time}]
-    lappend row $launch_time $capture_time $difference
-    set worst [expr {max($worst, abs($difference))}]
-    if {abs($difference) > $limit} {
-      dict incr over $corner
-    }
-  }
-  if {$worst > $limit} {
-    dict incr over either
-  }
-  lappend row $worst
-  lappend rows $row
-
-  set group [list $launch $capture [lindex $row 4] [family $launch_pin] [family $capture_pin]]
-  lassign [expr {[dict exists $families $group] ? [dict get $families $group] : {0 0 0 0}}] count count_over slow fast
-  dict set families $group [list [incr count] [expr {$count_over + ($worst > $limit)}] \
-    [expr {max($slow, abs([lindex $row 7]))}] [expr {max($fast, abs([lindex $row 10]))}]]
+  puts $out [list pair [get_full_name $launch_pin] $launch [get_full_name $capture_pin] $capture \
+    [dict get $phase_of $launch,$capture] [dict get $arrival $launch_pin] [dict get $arrival $capture_pin]]
+  incr rows
 }
-set rows [lsort -real -decreasing -index 11 $rows]
-set ranked [lsort -real -decreasing -command {apply {{a b} {
-  expr {max([lindex $a 1 2], [lindex $a 1 3]) < max([lindex $b 1 2], [lindex $b 1 3]) ? -1 : 1}
-}}} [lmap {group figures} $families {list $group $figures}]]
-
-set out [open $views/vqm_cross_ratio_skew.txt w]
-puts $out "Cross-ratio clock arrival at the register pairs of vqm"
-puts $out ""
-puts $out "Database $name with $parasitics, func constraints with scan_en low."
-puts $out "Arrivals are those of the rising edge from the clk_core port, late, at SS and at FF, in ps."
-puts $out "The difference is the launch arrival less the capture arrival, and the limit of [format %.0f $limit] ps holds in both directions."
-puts $out "Phase is the div_phase of the clk_core cycles between the launch edge and the capture edge of the"
-puts $out "path's setup check: a clk_half edge starts an even phase and a clk_quarter edge phase 0."
-puts $out ""
-puts $out "[llength $rows] register and macro pairs ([join $counts {, }])."
-puts $out "Over [format %.0f $limit] ps: [dict get $over slow] at SS, [dict get $over fast] at FF, [dict get $over either] at either corner."
-puts $out ""
-puts $out "Families, worst first"
-puts $out [format "%-11s %-11s %-5s %7s %6s %8s %8s  %s" launch capture phase pairs over "SS" "FF" "launch family to capture family"]
-foreach entry $ranked {
-  lassign $entry group figures
-  lassign $group launch capture phase launch_family capture_family
-  lassign $figures count count_over slow fast
-  puts $out [format "%-11s %-11s %-5s %7d %6d %8.1f %8.1f  %s to %s" $launch $capture $phase $count $count_over $slow $fast \
-    $launch_family $capture_family]
-}
-puts $out ""
-puts $out "Pairs, worst first"
-puts $out [format "%-60s %-11s %-60s %-11s %-5s %8s %8s %8s %8s %8s %8s" "launch clock pin" clock "capture clock pin" clock phase \
-  "SS lau" "SS cap" "SS diff" "FF lau" "FF cap" "FF diff"]
-foreach row $rows {
-  puts $out [format "%-60s %-11s %-60s %-11s %-5s %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f" {*}[lrange $row 0 10]]
-}
+puts $out [list counts {*}$counts]
 close $out
-puts "[llength $rows] pairs, [dict get $over either] over [format %.0f $limit] ps at either corner, in $views/vqm_cross_ratio_skew.txt"
+puts "$rows pairs at $tag in $build/6_view_skew_$tag.pairs"
