@@ -305,6 +305,16 @@ here is the detailed router's count of markers.
      -
      - 171,359 cells synthesized
      - `link_loop.rst`_
+   * - p64-16
+     - NUM_VOQ 64, link read change, synthesis of 3b293a2
+     - placement, clock tree stage; and a global route of p64-15's tree
+     - -4.2 placed (clk_half +16.7); -32.8 after the tree's repair, beside -156.4 on scan_in[15] (+155.0 with the constraints of 37949b5); p64-15's tree -93.8 on its global route before repair
+     - -0.01 placed; -0.96 after the tree; -6.67 on p64-15's global route
+     - +5.2, 5,916 hold buffers
+     - 0 after 18 extra iterations (p64-15's tree)
+     - not run
+     - 172,596 cells placed, 61.0%, SLVT 0.8%
+     - `p64_16.rst`_
 
 .. _synth_size.rst: synth_size.rst
 .. _p64.rst: p64.rst
@@ -322,6 +332,7 @@ here is the detailed router's count of markers.
 .. _p64_13.rst: p64_13.rst
 .. _p64_14.rst: p64_14.rst
 .. _p64_15.rst: p64_15.rst
+.. _p64_16.rst: p64_16.rst
 .. _grt_gap.rst: grt_gap.rst
 .. _chase_loop.rst: chase_loop.rst
 .. _descriptor_flags.rst: descriptor_flags.rst
