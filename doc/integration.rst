@@ -345,7 +345,7 @@ netlist without fill      ``make views``  logic cells and macros only, for simul
 SPEF                      ``make views``  one for each sign-off corner (SS, TT and FF)
 SDC                       ``make views``  the func, shift and capture constraints
 LEF abstract              ``make views``  outline, pins and obstructions
-Liberty                   ``make views``  timing models at SS and FF
+Liberty                   ``make views``  late and early timing models at SS and FF
 cross-ratio skew report   ``make views``  clock arrival difference at every register pair between the core clocks
 ========================  ==============  ======================================================================
 
@@ -354,6 +354,21 @@ GDS, and the chip's merge must allow them by name (fakeram7_* and
 fakeregfile_*). The abstract blocks M1 to M7 over the whole outline apart
 from the pins. The macros have a typical timing view only, so the Liberty
 models and every timing figure below are estimates.
+
+Each corner has two Liberty models of one cell, vqm. In vqm_func_SS.lib
+every clock-to-output arc carries the late path to the port, and in
+vqm_func_SS_early.lib the early path, while the rest of the two files is
+the same (likewise at FF). The late model must be read for setup and the
+early model for hold, for example in OpenSTA::
+
+    read_liberty -corner ss -max vqm_func_SS.lib
+    read_liberty -corner ss -min vqm_func_SS_early.lib
+
+Read alone, the late model overstates hold slack at every output by the
+spread between the two paths, 322.2 ps at most at SS and 192.7 ps at FF
+on the clock tree database of run p64-15. The models hold no derate and
+no clock port driver, so the chip's own derates and the cells that drive
+clk_core and clk_ring apply on top.
 
 Results
 -------

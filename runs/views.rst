@@ -1,5 +1,180 @@
-Hand-off views: the scripts on p64-12's clock tree
-==================================================
+Hand-off views on clock tree databases
+======================================
+
+``make views`` builds the hand-off views from the final database. No run
+of the current netlist has one, so the scripts have been run on clock tree
+databases with placement parasitics: first p64-12's, then p64-15's, on
+which the Liberty model gained an early twin for hold and the cross-ratio
+report a session for each corner.
+
+p64-15's clock tree
+-------------------
+
+p64-15's tree (4_cts.odb) was copied into the build folder with a stamp of
+its own, and its GDS streamed from its DEF with the gds stage's KLayout
+command by hand (13 s)::
+
+    make view-files VIEW_DB=4_cts VIEW_PARASITICS=placement NUM_CORES=2
+    make views-read VIEW_DB=4_cts VIEW_PARASITICS=placement NUM_CORES=2
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+   * - netlists, abstract
+     - 17 s, 24 s
+   * - SDC of the three modes
+     - 401 s
+   * - Liberty models, late and early, SS and FF
+     - 160 s, 150 s
+   * - cross-ratio report (two sessions and the report)
+     - 312 s
+   * - ``make views-read``
+     - 1,837 s, about 13 min of it for each corner's port slacks on the netlist
+
+Other flow runs shared the machine.
+
+Output hold of the Liberty model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+write_timing_model gives each clock-to-output arc the late path's delay
+alone, so the model overstated hold slack at every output::
+
+    FAIL model_SS output hold: 894 ports, 894 differ by more than 1 ps, largest 322.2 ps
+      hbm_cmd_valid          block     426.2 model     748.4
+
+flow/timing_view.tcl now reads the early and the late arrival of every
+output from the graph of the model's own session, before the model is
+written and with the derates taken off, as the model has none. It then
+writes vqm_func_SS_early.lib (and FF), a copy of the model in which each
+clock-to-output table is moved by the early less the late arrival of its
+port, its clock edge and its output edge. The 1,788 tables of each corner
+moved by up to 322.2 ps at SS and 202.9 ps at FF. A timer reads the late
+model for setup and the early one for hold (``read_liberty -max`` and
+``-min``). OpenSTA keeps one arc of a cell between two pins with the same
+timing type, so both delays cannot stand in one file: a second arc with
+lower tables was read as a copy of the first.
+
+The model session reads the hand-off SDC without its port budgets, which
+the model leaves out anyway. With them, OpenSTA crashed in the first
+timing update after the divided clocks were deleted (signal 11 in
+ArrivalVisitor::enqueueRefPinInputDelays), and again after the budgets
+were removed with unset_input_delay. The late models written this way are
+byte for byte those of the previous script.
+
+.. list-table:: Model against the netlist, largest difference of each group (tolerance 1 ps)
+   :header-rows: 1
+
+   * - Corner
+     - Group
+     - Late model alone
+     - Late model for setup, early for hold
+   * - SS
+     - input setup, input hold, output setup
+     - 0.1, 0.1, 0.0 ps, PASS
+     - 0.1, 0.1, 0.0 ps, PASS
+   * - SS
+     - output hold
+     - 322.2 ps, 894 of 894 ports over, FAIL
+     - 0.0 ps, PASS
+   * - FF
+     - input setup, input hold, output setup
+     - 0.0, 0.0, 0.1 ps, PASS
+     - 0.0, 0.0, 0.1 ps, PASS
+   * - FF
+     - output hold
+     - 192.7 ps, 894 of 894 ports over, FAIL
+     - 0.0 ps, PASS
+
+``make views-read`` still ends in the first column's failure:
+flow/model_check.tcl reads vqm_func_SS.lib alone for both setup and hold.
+The second column comes from a copy of it, kept in the build folder and
+not committed, in which the model side reads the pair as the chip does::
+
+    read_liberty -max $views/vqm_func_$tag.lib
+    read_liberty -min $views/vqm_func_${tag}_early.lib
+
+One corner a session, and no clock port driver
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each Liberty model was already written in a session with its own corner
+alone loaded, from the hand-off SDC, which sets no driving cell. Two FF
+models written the other way, each compared with the same netlist tables,
+show what those settings are worth:
+
+.. list-table:: FF model, largest difference of each group
+   :header-rows: 1
+
+   * - Written
+     - Input setup, hold
+     - Output setup, hold
+   * - FF alone, no driver (the views, late model)
+     - 0.0, 0.0 ps
+     - 0.1, 192.7 ps
+   * - both corners loaded, ``write_timing_model -scene fast``
+     - 0.0, 0.0 ps
+     - 263.7, 467.4 ps
+   * - BUFx4 driving clk_core and clk_ring, as in constraints/vqm_func.sdc
+     - 17.2, 17.3 ps
+     - 17.3, 206.1 ps
+
+With both corners loaded, the FF model's clock-to-output arcs took 124.0
+to 274.7 ps of the slow corner's delay (hbm_cmd_valid at 748.4 ps, the SS
+figure), and every other arc was unchanged. The driving cell moved every
+arc by 12.9 to 17.4 ps.
+
+flow/cross_ratio_view.tcl did load both corners in one session. There,
+every clk_half and clk_quarter sink arrived 25.5 to 25.7 ps later at FF
+than with FF alone, while the clk_core sinks kept their arrivals, since a
+divided clock took the slow corner's latency up to its dividing gate. Each
+corner now runs in a session of its own, and flow/cross_ratio_report.tcl
+writes the report from both:
+
+.. list-table:: Cross-ratio report
+   :header-rows: 1
+
+   * - Sessions
+     - Pairs
+     - Worst at SS
+     - Worst at FF
+     - Over 80 ps
+   * - both corners in one
+     - 26,014
+     - 65.7 ps
+     - 84.8 ps
+     - 2 at FF (u_evict/g_out[*].u_out_stage.u_macro/clk to u_hbm_port/hbm_wr_data[*])
+   * - one for each corner
+     - 26,008
+     - 65.7 ps
+     - 59.3 ps
+     - none
+
+The report stops when the two sessions found different pairs, and it did
+so on its first run: six pairs ended at scan_out[9] to [13], whose clock
+pin is the output budget's -reference_pin, which sign-off's helper picks
+again in each session (u_enqueue/free_list.map[1681] at SS,
+u_read_xbar/bank_data[1249] at FF). Path ends at ports now make no pair,
+which accounts for the six pairs fewer. scripts/clock_report.tcl still
+counts them, and was left as it is.
+
+Not run
+~~~~~~~
+
+- Any view of a final database, and the SPEF.
+- The model pair in a timer other than OpenSTA. The early tables are the
+  late ones moved by a constant, so they are exact at the port's own load
+  and keep the late path's slope against load.
+- flow/model_check.tcl with the two read_liberty lines above, as
+  committed.
+
+p64-12's clock tree
+-------------------
+
+This is the first run of the scripts. The early model and the cross-ratio
+sessions above replace its finding that output hold can only be timed on
+the netlist, and its FF arrivals of the divided clocks were 25 ps or so
+late for the reason given above.
 
 ``make views`` builds the hand-off views from the final database. No run
 of the current netlist has one: run p64-12's global route had not ended
@@ -25,7 +200,7 @@ commands as committed; ``make views-read`` ends in error because of the
 model's output hold (below).
 
 What each tool reported
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -67,7 +242,7 @@ What each tool reported
      - the extraction needs a routed database (below)
 
 SPEF
-----
+~~~~
 
 flow/spef_view.tcl extracts as sign-off does: the cut resistances of the
 platform's setRC.tcl (V1 to V3 17.2, V4 and V5 11.8, V6 and V7 8.2, V8
@@ -93,7 +268,7 @@ load differ by up to 36.3 ps, and the cross-ratio report is the same to
 0.1 ps, 157 pairs over 80 ps at FF among them.
 
 Constraints
------------
+~~~~~~~~~~~
 
 The constraints files cannot be handed over as they are: standalone
 OpenSTA stops in vqm_func.sdc at line 19 ("expected one pin
@@ -135,7 +310,7 @@ with the constraints and not with the hand-off form; they were left as
 they are.
 
 Liberty model against the netlist
----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 flow/model_check.tcl times the ports of vqm.v with its SPEF and of a
 wrapper around the model with the same constraints (clk_core and
@@ -171,7 +346,7 @@ every port's arcs only because the divided clocks are deleted before it
 is written (README, "Hand-off views").
 
 Cross-ratio report
-------------------
+~~~~~~~~~~~~~~~~~~
 
 flow/cross_ratio_view.tcl found the same 28,537 pairs as
 scripts/clock_report.tcl on this database, with the same arrivals at SS:
@@ -236,7 +411,7 @@ where the plan's section on crossings between clk_core and clk_half
 speaks of single-cycle paths at the core period for all three clocks.
 
 Faults
-------
+~~~~~~
 
 Each reader that judges was run once on a planted bad input and failed:
 read_lef.tcl on an abstract with clk_core moved to M4 ("FAIL clk_core is
@@ -247,7 +422,7 @@ abstract's outline"), read_physical.tcl on a netlist without one tap
 the model comparison fails on output hold as above.
 
 Not run
--------
+~~~~~~~
 
 - Every view of a final database, and the SPEF at SS and FF.
 - The timing views of a routed database: the model comparison, the

@@ -27,22 +27,22 @@ estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, func, SS | met | -1,133.4 ps at sign-off. Placed: clk_core -63.6 ps, clk_half +11.8 ps, TNS -2.2 ns on the merged pipeline changes (p64-15); after its tree's repair clk_core -98.5 ps, clk_half -82.2 ps, TNS -8.6 ns; p64-12's tree -533.1 ps on a 10-iteration global route, -440.8 ps with the route settings now in the flow (runs/grt_gap.rst) | p64-6; p64-15; grt-gap |
+| Setup, func, SS | met | -1,133.4 ps at sign-off. Placed with the link read change: clk_core -4.2 ps, clk_half +16.7 ps, TNS -14.4 ps (p64-16), and -32.8 ps after its tree's repair; p64-15's tree -93.8 ps on a global route with no overflow, before the stage's repairs. Earlier, placed: clk_core -63.6 ps, clk_half +11.8 ps, TNS -2.2 ns on the merged pipeline changes (p64-15); after its tree's repair clk_core -98.5 ps, clk_half -82.2 ps, TNS -8.6 ns; p64-12's tree -533.1 ps on a 10-iteration global route, -440.8 ps with the route settings now in the flow (runs/grt_gap.rst) | p64-6; p64-16; p64-15; grt-gap |
 | Setup without wire, quarter-period margin (`make timing-gate`) | every path | 1,406 endpoints below margin on the frozen RTL (worst -133.6 ps); 165, all in the link store's loop, worst +96.7 ps, with the four unit changes (runs/timing_gate.rst); 2, worst +221.9 ps against +222.2, in u_dram_read, with the link read change (runs/link_loop.rst) | e4b056b; 24c7170; cad9f43 |
 | Hold, func and test modes, SS and FF | met | func +2.7 ps at FF after the ECO; shift and capture -121.6 ps at SS and -114.5 ps at FF on the ring-to-register crossings; ring_out -30.6 ps in shift | p64-6 |
 | Clock pulse width | met | -131.8 ps at u_descriptor/link_write_desc_cell[2] (604.7 ps of clock slew) | p64-6 |
-| Skew within each domain | 80 ps | clk_core 120.9, clk_half 327.4, clk_quarter 153.0, clk_ring 11.2 ps extracted; 58.7, 49.6, 66.1 ps on p64-15's tree with placement parasitics (runs/clock_tree.rst) | p64-6; p64-15, scripts/clock_report.tcl |
-| Insertion delay | 350 ps clk_core, 420 ps divided | 458.6, 662.9, 476.6 ps extracted; 409.6, 401.5, 405.6 ps on p64-15's tree with placement parasitics | p64-6; p64-15 |
-| Arrival difference at cross-ratio pairs | 80 ps | 2,598 of 28,537 pairs over, worst 303.4 ps, extracted; none of 26,014 over on p64-15's tree at SS with placement parasitics (worst 67.3 ps) | p64-6; p64-15 |
+| Skew within each domain | 80 ps | clk_core 120.9, clk_half 327.4, clk_quarter 153.0, clk_ring 11.2 ps extracted; 60.2, 58.1, 80.9, 17.9 ps on p64-16's tree with placement parasitics (58.7, 49.6, 66.1 ps on p64-15's) | p64-6; p64-16, scripts/clock_report.tcl |
+| Insertion delay | 350 ps clk_core, 420 ps divided | 458.6, 662.9, 476.6 ps extracted; 409.1, 407.4, 411.2 ps on p64-16's tree with placement parasitics | p64-6; p64-16 |
+| Arrival difference at cross-ratio pairs | 80 ps | 2,598 of 28,537 pairs over, worst 303.4 ps, extracted; none of 25,829 over on p64-16's tree at SS with placement parasitics (worst 75.4 ps) | p64-6; p64-16 |
 | Starting utilization | 56% | 56.1% at the freeze, which fixed the outline; 57.0% with the four unit changes in the same outline (check_floorplan on the clean-clone CI run of dd89d7f) | p64-12; dd89d7f |
 | Outline and die area goal | 2:1, HBM port north; 105,835 um2 | core 453.6 x 226.8 um, die 457.92 x 231.12 um (105,834 um2), fixed in flow/floorplan.tcl | every run since p64-5 |
 | Routing layers | M1 to M7 | M2 to M7 | p64-6 |
-| Global route | no overflow | p64-12's tree: 182 (M6 177) in p64-13; none after 30 iterations in a later route with the same settings, at -596.0 ps; 125 (M6 124) after 10 iterations with the route settings now in the flow | p64-13; grt-gap |
+| Global route | no overflow | none after 18 extra iterations on p64-15's tree with the settings now in the flow (M3 47.5% of its tracks); p64-12's tree: 182 (M6 177) in p64-13; none after 30 iterations in a later route with the same settings, at -596.0 ps; 125 (M6 124) after 10 iterations with the route settings now in the flow | p64-16; p64-13; grt-gap |
 | Detailed route, DRC, LVS | clean | 82,013 router markers after two passes; 29,223 shorts, drc 18 of 21 items, lvs 2,219 shorts at sign-off | p64-6 |
 | Static IR drop | 3% per rail in all; block share 1.5% (doc/integration.rst) | 1.22% VDD, 1.12% VSS | p64-6 |
 | Power | reported | 206.3 mW at TT on the sustained workload | p64-6 |
-| SLVT share | 28% of cells | 4.2% placed (7,141 of 170,286 cells); 2.3% at sign-off | p64-15; p64-6 |
-| Cells | about 150,000 planned, ceiling 300,000 | 163,611 synthesized on the frozen RTL; 171,359 with the pipeline and link read changes; 170,286 placed on 24c7170 | fb79c2b; cad9f43; p64-15 |
+| SLVT share | 28% of cells | 0.8% placed with the link read change; 4.2% (7,141 of 170,286 cells) on p64-15; 2.3% at sign-off | p64-16; p64-15; p64-6 |
+| Cells | about 150,000 planned, ceiling 300,000 | 163,611 synthesized on the frozen RTL; 171,359 with the pipeline and link read changes; 172,596 placed on 3b293a2 | fb79c2b; cad9f43; p64-16 |
 | Ingress, egress | 288 Gb/s | 288.0, 287.9 Gb/s (287.7 before the link read change) | 3b293a2 |
 | HBM write, read | 144 Gb/s | 144.0, 144.0 Gb/s | 3b293a2 |
 | Grant to first cell | 16 clk_core cycles | 13 | 3b293a2 |
@@ -68,10 +68,10 @@ Open (each miss of a sign-off check stands in signoff/pending with its figure an
 
 - **Not signed off.** No database of the current netlist has been routed; the last final database (p64-6) fails setup, hold, clocks, routing, drc, lvs and electrical.
 - **Long loops.** The frozen RTL keeps less than a quarter period without wire at 1,406 endpoints. Five unit changes, each written into the specification and reviewed before its RTL (doc/design_review.rst, rows LL-1 to LL-11), take every loop to its margin but one: on cad9f43 two endpoints in the DRAM read engine (u_dram_read/step_release_group) keep +221.9 ps against +222.2, since the DRAM lane, synthesized in the module of the changed on-chip lane, mapped differently (runs/link_loop.rst). Gate 1 is therefore missed by 0.3 ps. The netlist with the link read change has not been placed.
-- **Placed timing** is not within 5% of the period (clk_core at least -44 ps). Best: clk_core -63.6 ps, clk_half +11.8 ps, TNS -2.2 ns on the merged pipeline changes before the link read change (p64-15), with long nets buffered and a repair after legalization; -98.5 ps (clk_half -82.2 ps) after its tree's repair, where a scan path into the ring node, u_ring_node/in_byte[5]/SI at -187.5 ps, takes the bounded repair's iterations (runs/p64_15.rst).
-- **Global route.** No global route of the current netlist exists; one of p64-15's tree was stopped during its first route when the session ended. On p64-12's tree the loss against placement is detours of the link store's nets over the link macros and the north staging row (2.5 to 3 times their span) and a later launch clock, not the layer mix or the wire model; holding nothing back on M6 and resistance-aware layer assignment read -440.8 ps with 125 overflow after 10 iterations, against -533.1 ps and 292 (runs/grt_gap.rst). These settings, and the clock trunk rule, are in flow/global_route.tcl, untried in the full stage.
-- **Clock trees.** On p64-15's tree with placement parasitics, skew (58.7, 49.6, 66.1 ps) and cross-ratio arrival (worst 67.3 ps) meet their limits, and clk_core insertion misses (409.6 ps against 350); 124 clock pins exceed 60 ps of slew at TT on an ad hoc count. Seven trials, hand-built trees among them, did not beat the tool's own tree (runs/clock_tree.rst). p64-6's extraction, the last one, misses every clock item. The planted late-macro-clock fault cannot be judged until the clean design passes.
-- **Detailed route, ECO, drc, lvs and electrical** are open on p64-6 (runs/p64_6.rst, runs/p64_7.rst). The detailed route needs more passes than a working session allows and must start early in one.
+- **Placed timing** is within 5% of the period on the netlist with the link read change: clk_core -4.2 ps, clk_half +16.7 ps, TNS -14.4 ps (p64-16). After its tree's repair clk_core reads -32.8 ps and clk_quarter -48.1 ps, beside a scan path into the ring registers (scan_in[15], -156.4 ps) that the constraints of 37949b5 now budget on clk_ring (+155.0 ps, clk_quarter -26.3 ps on the same tree). Its global route, the second half of gate 2, was not finished (runs/p64_16.rst).
+- **Global route.** No global route of the current netlist has finished. p64-15's tree, routed with the settings now in the flow, reached no overflow after 18 extra iterations at -93.8 ps before the stage's repairs, against -98.5 ps on placement parasitics; the stage was stopped in its repair (runs/p64_16.rst). On p64-12's tree the loss against placement is detours of the link store's nets over the link macros and the north staging row (2.5 to 3 times their span) and a later launch clock, not the layer mix or the wire model; holding nothing back on M6 and resistance-aware layer assignment read -440.8 ps with 125 overflow after 10 iterations, against -533.1 ps and 292 (runs/grt_gap.rst). These settings, and the clock trunk rule, are in flow/global_route.tcl.
+- **Clock trees.** On p64-16's tree with placement parasitics, clk_core and clk_half skew (60.2, 58.1 ps) and cross-ratio arrival (worst 75.4 ps) meet their limits, clk_quarter skew misses by 0.9 ps (80.9) and clk_core insertion by 59.1 ps (409.1 against 350). On p64-15's tree 124 clock pins exceed 60 ps of slew at TT on an ad hoc count. Seven trials, hand-built trees among them, did not beat the tool's own tree (runs/clock_tree.rst). p64-6's extraction, the last one, misses every clock item. The planted late-macro-clock fault cannot be judged until the clean design passes.
+- **Detailed route, ECO, drc, lvs and electrical** are open on p64-6 (runs/p64_6.rst, runs/p64_7.rst). The detailed route needs more passes than a working session allows, so `make route` stores its database every three passes and a later `make route` goes on from the last stored chunk.
 - **Bank band.** Cells stay out of the band between the banks. Fences per pair channel were ignored by the placer or made it diverge (GPL-0304), and the crossbar's first stage held at the bank pins did not improve the placement after repair_design (runs/p64_14.rst, runs/bank_channel_first_stage.patch).
 - **Egress** reads 287.9 Gb/s against 288 with the link read change (287.7 before it, 287.8 on the frozen RTL): the status records lag the queue events, so the scheduler model is allowed no grant in a few clk_half cycles of the window (signoff/pending, runs/dram_lane.rst).
 - **Directed cases of the four unit changes** run in `make sim-more` (runs/directed_cases.rst). At 62b8dd2, and again on 3b293a2 with the link read change, every case of the four lists is written and 8 of the 11 runs pass. chase_cases misses five targets: three (the lane holding or starting from an unlinked word) cannot be reached within the specification, and a follow read dropped as stale is within it but not yet arranged. dram_cases misses the release for a continuation with no free slot. release_time_zero shows that RELEASE_TIME 0, which the interface allows, keeps every DRAM bundle from being granted when more queues wait than there are returning slots.
@@ -121,8 +121,8 @@ The project needs these tools on the machine, and installs none of them:
 `make views` writes these files to build/views from the final database
 (build/flow/6_final.odb) and the GDS that sign-off reads. None is
 committed. No final database of the current netlist exists yet, so the
-scripts have been run only on the clock tree database of run p64-12, on
-placement parasitics and without SPEF (runs/views.rst).
+scripts have been run only on the clock tree databases of runs p64-12 and
+p64-15, on placement parasitics and without SPEF (runs/views.rst).
 
 | File | Contents |
 |---|---|
@@ -132,7 +132,8 @@ placement parasitics and without SPEF (runs/views.rst).
 | vqm_SS.spef, vqm_FF.spef | parasitics extracted as sign-off extracts them (OpenRCX, the platform's rcx_patterns.rules, the cut resistances of its setRC.tcl) |
 | vqm_func.sdc, vqm_shift.sdc, vqm_capture.sdc | constraints of each mode for integration |
 | vqm.lef | abstract: outline, every pin on its side and layer, obstructions over the outline on M1 to M7, VDD and VSS on M7 |
-| vqm_func_SS.lib, vqm_func_FF.lib | Liberty timing model of the func mode at SS and at FF |
+| vqm_func_SS.lib, vqm_func_FF.lib | Liberty timing model of the func mode at SS and at FF, clock-to-output arcs from the late paths |
+| vqm_func_SS_early.lib, vqm_func_FF_early.lib | the same models with clock-to-output arcs from the early paths, for hold |
 | vqm_cross_ratio_skew.txt | arrival difference at every register pair between clk_core, clk_half and clk_quarter, at SS and at FF |
 
 The kit has one set of extraction rules, which sign-off uses at every
@@ -165,9 +166,25 @@ the arcs of the south (sch_*) and north (hbm_*) ports are related to
 clk_core. The chip must give those arcs the divided clock's relation, a
 multicycle path of two core cycles for sch_* and four for hbm_*, from the
 edges that the dividing gates pass (an even phase of div_phase for
-sch_*, phase 0 for hbm_*). The model holds no derate, and its
-clock-to-output arcs hold the late delay only, so hold at the block's
-outputs is timed on the netlist and never on the model.
+sch_*, phase 0 for hbm_*). The model holds no derate.
+
+write_timing_model gives each clock-to-output arc the late path's delay
+alone, which overstates hold slack at every output by the spread between
+the early and late paths. flow/timing_view.tcl therefore also writes an
+early model of each corner, the same cell with each clock-to-output table
+moved by the early less the late arrival at the port, taken from the
+graph of the same session. A timer reads the late model for setup and the
+early one for hold (read_liberty -max and -min in OpenSTA). Each model is
+written in a session that has its own corner alone loaded, from the
+hand-off SDC, which sets no driving cell on the clock ports. With both
+corners loaded, the FF model's clock-to-output arcs took 124 to 275 ps of
+the slow corner's delay, and a BUFx4 driving each clock port moved every
+arc of the FF model by 13 to 17 ps (runs/views.rst). The port budgets are
+left out of the model session, since OpenSTA crashed in the timing update
+after the budgets on a deleted divided clock were removed. flow/model_check.tcl
+reads the late model alone, so `make views-read` still fails on output
+hold. Read as a pair, the models match the netlist's port slacks within
+0.1 ps at both corners on p64-15's tree.
 
 The cross-ratio report heads each crossing family (launch and capture
 clock, divider phase, register arrays with bit numbers folded) with its
@@ -179,6 +196,12 @@ clk_half into clk_core, 3 for clk_core into clk_quarter and 0 for
 clk_quarter into clk_core. The two clk_quarter into clk_half pairs, in
 the reset synchronizers, are timed from a phase 0 edge to the next
 clk_half edge, over phases 0 and 1.
+
+flow/cross_ratio_view.tcl times each corner in a session of its own,
+since with both loaded a divided clock took the slow corner's latency up
+to its dividing gate at FF too, and flow/cross_ratio_report.tcl writes
+the report from the two. Path ends at ports make no pair, because their
+reference register is picked again at each corner.
 
 ## Layout of the repository
 
