@@ -80,7 +80,9 @@ if {$side eq "block"} {
   report_parasitic_annotation
 } else {
   # wrapper with the block's ports around one instance of the model
-  read_liberty $views/vqm_func_$tag.lib
+  # late model for setup, early for hold, as the chip reads them
+  read_liberty -max $views/vqm_func_$tag.lib
+  read_liberty -min $views/vqm_func_${tag}_early.lib
   set netlist [open $views/vqm.v]
   set declarations {}
   set connections {}

@@ -87,10 +87,11 @@ byte for byte those of the previous script.
      - 192.7 ps, 894 of 894 ports over, FAIL
      - 0.0 ps, PASS
 
-``make views-read`` still ends in the first column's failure:
-flow/model_check.tcl reads vqm_func_SS.lib alone for both setup and hold.
-The second column comes from a copy of it, kept in the build folder and
-not committed, in which the model side reads the pair as the chip does::
+In this run ``make views-read`` ended in the first column's failure,
+since flow/model_check.tcl read vqm_func_SS.lib alone for both setup and
+hold. The second column comes from a copy of it in the build folder, in
+which the model side reads the pair as the chip does. The check now reads
+the pair with the same two lines, and has not been run since::
 
     read_liberty -max $views/vqm_func_$tag.lib
     read_liberty -min $views/vqm_func_${tag}_early.lib

@@ -182,9 +182,10 @@ the slow corner's delay, and a BUFx4 driving each clock port moved every
 arc of the FF model by 13 to 17 ps (runs/views.rst). The port budgets are
 left out of the model session, since OpenSTA crashed in the timing update
 after the budgets on a deleted divided clock were removed. flow/model_check.tcl
-reads the late model alone, so `make views-read` still fails on output
-hold. Read as a pair, the models match the netlist's port slacks within
-0.1 ps at both corners on p64-15's tree.
+reads the pair in the same way. Read as a pair, the models matched the
+netlist's port slacks within 0.1 ps at both corners on p64-15's tree, in
+a copy of the check made before it read the pair; the check as committed
+has not been run yet (runs/views.rst).
 
 The cross-ratio report heads each crossing family (launch and capture
 clock, divider phase, register arrays with bit numbers folded) with its
