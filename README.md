@@ -77,7 +77,7 @@ Open (each miss of a sign-off check stands in signoff/pending with its figure an
 - **Directed cases of the four unit changes** run in `make sim-more` (runs/directed_cases.rst). At 62b8dd2, and again on 3b293a2 with the link read change, every case of the four lists is written and 8 of the 11 runs pass. chase_cases misses five targets: three (the lane holding or starting from an unlinked word) cannot be reached within the specification, and a follow read dropped as stale is within it but not yet arranged. dram_cases misses the release for a continuation with no free slot. release_time_zero shows that RELEASE_TIME 0, which the interface allows, keeps every DRAM bundle from being granted when more queues wait than there are returning slots.
 - **Mutants.** Two survive on the frozen RTL, and no test within the specification can catch either. The enqueue pipeline's third survivor, the pending list's nearly_full, now stalls directed_4 when applied by hand; sign-off's mutants check has not been run on that bench (runs/bench_limits.rst).
 - **Bench run time** is over 40 s on a loaded machine.
-- **CI time.** `.ci/run` on a clean clone of dd89d7f took 52 minutes on this machine beside two flow runs, with sign-off's mutants check alone at 2,201 s, against the 20-minute aim (21 min 18 s on 011bbb5 beside two flow runs). CI on 5c5859f passed in 2,610 s.
+- **CI time.** `.ci/run` on a clean clone of dd5f1b2 passed in 28 min 30 s, at low priority beside a placement and three smaller jobs (load average 10 to 12), 8.5 minutes over the 20-minute aim; sign-off's mutants check is most of it. On dd89d7f it took 52 minutes on this machine beside two flow runs, with sign-off's mutants check alone at 2,201 s, against the 20-minute aim (21 min 18 s on 011bbb5 beside two flow runs). CI on 5c5859f passed in 2,610 s.
 - **Size:** 171,359 cells synthesized with the pipeline and link read changes (163,611 on the frozen RTL), against the corrected plan of about 150,000 and the ceiling of 300,000.
 - **Hand-off views** have not been built from a final database, and the Liberty model overstates output hold slack (runs/views.rst).
 
