@@ -49,7 +49,7 @@ estimate.
 | Bench runs | all pass | 12 of 12; `make sim-more` 8 of 11, its three misses listed below | 3b293a2 |
 | Bench run time | 40 s for the twelve runs | 24.7 s in sign-off's bench check on a quiet machine; 59 s at a load average of 16 to 18 | p64-6; 49807d2 |
 | Coverage | 90% of lines and branches | 99.3% lines, 99.2% branches | 49807d2 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 49807d2 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 (one proved equivalent), 19 of 20; survivors in the link queue's first index, the half reset's port close and the DRAM step's empty flag | dd5f1b2, CI |
 
 ## Status
 
