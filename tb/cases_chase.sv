@@ -15,6 +15,7 @@
     watchdog_cycles = 2000000;
     link_hold_one_bank();
     link_replay();
+    retire_behind_claim();
     three_on_one_macro();
     early_read_back_pressure();
     replay_before_last();
@@ -127,6 +128,124 @@
     eviction_defaults();
     expect_event(E_DROP, "link replay");
     expect_event(E_HOLD_HIT, "link replay");
+  endtask
+
+  // 1: the replay of the interface's table. After a core reset the retained
+  // cell of queue q is cell q in bank 0, and its link macro still holds the
+  // word of the cell's last use before the reset. Cells 1 to 6 are freed and
+  // then taken by 64-cell packets, so that those words are ones the chase
+  // does not stop at. After the reset a long packet of queue 0 fills bank 0,
+  // and while the lane reads it the first packets of queues 1 to 6 complete
+  // in banks 1 and 2. Their inter-packet links to cells 1 to 6 wait in macro
+  // 0's queue and the hold, because the lane claims macro 0 in every cycle.
+  // A grant after queue 0's packet reads such a cell with a fresh read, and
+  // the follow read made from its old word must be dropped.
+  task automatic stale_retained_after_reset();
+    int granted = 0;
+    logic [31:0] value;
+    note("case follow read from a retained cell's word left from before a core reset");
+    wait_quiet("stale retained cell");
+    event_reset();
+    reg_write(R_CONTROL, 0);
+
+    // cells 1 to 6 leave their queues for the free list
+    for (int q = 1; q <= 6; q++)
+      void'(send_packet(q, 64, 0, O_DELIVER));
+    drain("stale retained cell, first packets");
+
+    // 64-cell packets over half the buffer, then the reset
+    pause_mask = 16'hFFFF;
+    for (int i = 0; i < 16; i++)
+      void'(send_packet(8 + i % 8, 2048, 0, O_ANY));
+    wait_ingress_done();
+    wait_cycles(100);
+    core_reset(0.0);
+    wait_sweep();
+    clear_holds();
+    reg_write(R_CONTROL, 0);
+
+    // banks 1 to 7 filled by the rotation: 3-cell packets at bank 5 (queues
+    // 24 to 31), 2-cell packets at banks 1 (8 to 15) and 3 (16 to 23)
+    pause_mask = 16'hFFFE;
+    wait_cycles(8);
+    for (int i = 0; i < 256; i++)
+      void'(send_packet(24 + i % 8, 96, 0, O_DELIVER, 0, -1, 5));
+    for (int i = 0; i < 256; i++)
+      void'(send_packet(8 + i % 8, 64, 0, O_DELIVER, 0, -1, 1));
+    for (int i = 0; i < 256; i++)
+      void'(send_packet(16 + i % 8, 64, 0, O_DELIVER, 0, -1, 3));
+    wait_ingress_done();
+    wait_cycles(100);
+    reg_read(R_FREE_CELLS, value);
+    if (value != 192)
+      fail($sformatf("stale retained cell: FREE_CELLS %0d after the fill (banks with free cells %b), 192 expected",
+                     value, banks_with_free()));
+
+    // queue 0's packet in bank 0, then banks 1 and 2 freed
+    hold_onchip[0] = 1'b1;
+    void'(send_packet(0, 5120, 0, O_DELIVER));
+    wait_ingress_done();
+    wait_for("queue 0 on-chip", 3000, 1, 0, 1);
+    set_mark();
+    pause_mask = 16'hFFFC;
+    for (int q = 8; q < 16; q++)
+      wait_for($sformatf("the packets of queue %0d", q), 20000, 3, q, 32);
+    wait_cycles(200);
+
+    // queue 0's packet, and the first packets of queues 1 to 6 as it is read
+    set_mark();
+    for (int q = 1; q <= 6; q++)
+      hold_onchip[q] = 1'b1;
+    hold_onchip[0] = 1'b0;
+    wait_for("a cell of queue 0", 3000, 6, 0, 0);
+    for (int q = 1; q <= 6; q++)
+      void'(send_packet(q, 64, 0, O_DELIVER));
+    wait_cycles(40);
+    for (int q = 6; q >= 1 && granted < 2; q--)
+      if (record_onchip[q] > 0) begin
+        grant_once(q, 0);
+        granted++;
+      end
+    if (granted == 0)
+      fail("stale retained cell: no packet of queues 1 to 6 became eligible while queue 0's packet was read");
+    wait_cycles(200);
+    clear_holds();
+    pause_mask = '0;
+    drain("stale retained cell");
+    reg_write(R_CONTROL, 1);
+    expect_event(E_DROP, "stale retained cell");
+  endtask
+
+  // a write queued for a macro that the lane claims without reading it
+  // stays queued in that cycle. The macro takes the lane's address, so a
+  // retire there would write the queue's head word into the cell that the
+  // lane's word names. Short packets of two queues in a crowded buffer keep
+  // the link writes on few macros, and the egress stalls make the lane wait
+  // for credits at arriving words.
+  task automatic retire_behind_claim();
+    note("case write retire held back by a claim of the lane without a read, in a crowded buffer");
+    wait_quiet("retire behind a claim");
+    event_reset();
+    reg_write(R_CONTROL, 0);
+    for (int round = 0; round < 4; round++) begin
+      int room = 8 + 8 * round;
+      crowd_buffer(room);
+
+      // ready 3 cycles in 4, then 1 in 3
+      out_ready_mode = 1 + round % 2;
+      for (int i = 0; i < 200; i++)
+        void'(send_packet(i % 2, 64 + 32 * ((i / 2 + round) % (room / 2)), 0, O_ANY));
+      wait_ingress_done();
+      wait_cycles(400);
+      out_ready_mode = 0;
+      pause_mask = '0;
+      drain("retire behind a claim");
+    end
+    reg_write(R_CONTROL, 1);
+    eviction_defaults();
+    expect_event(E_RETIRE_AT_STOP, "retire behind a claim");
+    expect_event(E_RETIRE_AT_FRESH, "retire behind a claim");
+    expect_event(E_RETIRE_AT_CREDIT, "retire behind a claim");
   endtask
 
   // 2: the lane, the eviction engine and a registered enqueue write on one

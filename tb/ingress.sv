@@ -8,8 +8,10 @@
     int bank;
   } packet_t;
 
-  // start_bank of the current cycle is (cycle + bank_phase_offset) % 8 where
-  // a probe has read it, and -1 elsewhere
+  // start_bank of the current cycle is (cycle + bank_phase_offset) % 8. The
+  // enqueue's start_bank is 0 in the cycle the ports open and rotates each
+  // cycle, which is not in the specification, so a probe checks it where the
+  // probes are built.
   int bank_phase_offset = -1;
 
   // sideband flaws: 1 no first mark on cell 0, 2 a first mark on cell 1, 3 no
@@ -89,6 +91,7 @@
     logic [39:0] side;
     int key;
 
+    bank_phase_offset = ports_open ? int'((8 - open_cycle % 8) % 8) : -1;
     if (!ingress_active && !ingress_waiting && ingress_queue.size() > 0) begin
       ingress_packet = ingress_queue.pop_front();
       ingress_gap = ingress_packet.gap;

@@ -24,7 +24,11 @@
   localparam int E_CONTINUE_RELEASE = 20;
   localparam int E_DONE_NEAR_RELEASE = 21;
   localparam int E_HEADER_WHILE_HELD = 22;
-  localparam int EVENTS = 23;
+  localparam int E_RETIRE_AT_STOP = 23;
+  localparam int E_RETIRE_AT_FRESH = 24;
+  localparam int E_RETIRE_AT_CREDIT = 25;
+  localparam int E_EVICT_CLAIM_ONLY = 26;
+  localparam int EVENTS = 27;
 
   string event_name[EVENTS] = '{
     "lane follow read dropped as stale", "lane read found in the link store's hold",
@@ -38,7 +42,9 @@
     "free into a bank with no found cell", "admission record across a div_sync stretch",
     "DRAM grant checked with an eligibility update of its queue", "DRAM grant taken as its bundle is released",
     "release for a continuation with no free slot", "release within three cycles after a slot_done",
-    "header marked while the DRAM lane holds a grant for its queue"};
+    "header marked while the DRAM lane holds a grant for its queue",
+    "retire held back by a claim at a chase stop", "retire held back by a claim beside a fresh read",
+    "retire held back by a claim while the lane waits for a credit", "eviction read denied by a claim without a read"};
   longint event_count[EVENTS];
   bit link_follow_rtl = 1'b0;
   bit bank_write_rtl = 1'b0;
@@ -97,8 +103,22 @@
         event_count[E_DROP]++;
       if (dut.u_link_store.stage_valid[0] && dut.u_link_store.held_hit[0])
         event_count[E_HOLD_HIT]++;
-      if (dut.u_link_store.want[1] && (dut.u_link_store.want_macro[1] & dut.u_link_store.lane_read) != 8'd0)
+      if (dut.u_link_store.want[1] && (dut.u_link_store.want_macro[1] & dut.u_link_store.lane_claim) != 8'd0)
         event_count[E_EVICT_DENIED]++;
+      if (dut.u_link_store.want[1] &&
+          (dut.u_link_store.want_macro[1] & dut.u_link_store.lane_claim & ~dut.u_link_store.lane_read &
+           ~dut.u_link_store.queue_busy) != 8'd0)
+        event_count[E_EVICT_CLAIM_ONLY]++;
+
+      // a queued write held back by a macro that the lane claims and does not read
+      if ((dut.u_link_store.lane_claim & ~dut.u_link_store.lane_read & dut.u_link_store.queue_busy) != 8'd0) begin
+        if (dut.u_link_store.lane_link_read_valid)
+          event_count[E_RETIRE_AT_FRESH]++;
+        else if (dut.u_link_store.newest_stop[0])
+          event_count[E_RETIRE_AT_STOP]++;
+        else if (!dut.u_dequeue.u_onchip.credit_free)
+          event_count[E_RETIRE_AT_CREDIT]++;
+      end
       if (dut.u_link_store.want[1] && (dut.u_link_store.want_macro[1] & dut.u_link_store.queue_busy) != 8'd0)
         event_count[E_EVICT_BUSY]++;
       for (int m = 0; m < 8; m++)
@@ -221,7 +241,10 @@
   // pending list
   always @(posedge clk_core) begin
     if (rst_n === 1'b1 && !dut.u_enqueue.reset) begin
-      bank_phase_offset = int'((longint'(dut.u_enqueue.start_bank) + 8 - cycle % 8) % 8);
+      if (ports_open && bank_phase_offset >= 0 &&
+          int'((longint'(dut.u_enqueue.start_bank) + 8 - cycle % 8) % 8) != bank_phase_offset)
+        probe_fail($sformatf("start_bank %0d in cycle %0d, %0d cycles after the ports opened, the bench's placement assumes %0d",
+                             dut.u_enqueue.start_bank, cycle, cycle - open_cycle, (cycle + bank_phase_offset) % 8));
       if (bank_debug && dut.bank_write_valid != 8'd0)
         note($sformatf("bank: write %b, start_bank %0d, free banks %b", dut.bank_write_valid,
                        dut.u_enqueue.start_bank, dut.u_enqueue.free_list.first_valid));

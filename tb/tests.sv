@@ -253,7 +253,10 @@
     case (name)
       "workload": test_workload();
       "random": test_random();
-      "core_reset": test_core_reset();
+      "core_reset": begin
+        test_core_reset();
+        stale_retained_after_reset();
+      end
       "ring_reset": test_ring_reset();
       "registers": test_registers();
       "directed_1": begin
