@@ -436,16 +436,52 @@
   endtask
 
   // DRAM 5: packets run into their next bundle while seven queues churn
-  // through the slots. A grant whose bundle was released takes the spare
-  // slot through slot_wait, and its packet's next bundle then finds none.
+  // through the slots, which gives releases next to a last slot_done. The
+  // continuation that finds no free slot is then arranged on its own.
   task automatic release_for_continuation();
     int queues[$] = '{33, 34, 35, 36, 37, 38, 39};
     int lengths[$] = '{1500, 64, 4096, 96};
     note("case continuations and last slot_done while releases are made, short RELEASE_TIME");
     event_reset();
     slot_churn("release for a continuation", queues, lengths, 10);
+    continuation_without_slot();
     expect_event(E_CONTINUE_RELEASE, "release for a continuation");
     expect_event(E_DONE_NEAR_RELEASE, "release for a continuation");
+  endtask
+
+  // No spare slot is kept until a packet is seen to run past the end of its
+  // bundle. Three queues of one short packet each and queue 33 with a
+  // 4096-byte packet fill the four slots, and none is granted. The grant for
+  // queue 33 then starts a packet whose next bundle finds no free slot, so
+  // the engine must release another queue's bundle at once, although
+  // RELEASE_TIME has not passed.
+  task automatic continuation_without_slot();
+    int others[$] = '{34, 35, 36};
+    int single[$] = '{33};
+    int short_packet[$] = '{64};
+    int long_packet[$] = '{4096};
+    int refetched = 0;
+    note("case first continuation with the four slots staged and RELEASE_TIME 0xFFFF");
+    wait_quiet("continuation without a slot");
+    set_mark();
+    reg_write(R_RELEASE_TIME, 32'hFFFF);
+    evict_queues(others, short_packet);
+    foreach (others[k])
+      wait_for($sformatf("a DRAM-tier packet of queue %0d", others[k]), 20000, 5, others[k], 0);
+    evict_queues(single, long_packet);
+    wait_for("a DRAM-tier packet of queue 33", 20000, 5, 33, 0);
+    wait_cycles(200);
+    grant_once(33, 1);
+    wait_for("the packet of queue 33", 20000, 3, 33, 1);
+    clear_holds();
+    drain("continuation without a slot");
+    eviction_defaults();
+
+    // the released bundle is fetched again
+    foreach (others[k])
+      refetched += refetches_since_mark[others[k]];
+    if (refetched != 1)
+      fail($sformatf("continuation without a slot: %0d bundles of queues 34 to 36 fetched again, 1 expected", refetched));
   endtask
 
   // DRAM 6: a queue's only staged bundle is released after 0, 1 and 30 of its
