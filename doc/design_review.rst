@@ -181,7 +181,8 @@ LL-10  The loop that the change keeps, macro          serious   Measured before 
        claim and address mux, was 14.2 ps short                 the kept select module took the macro path      (runs/link_loop.rst, "Steps" and "Gate
        of the margin on the merged netlist and                  from +200.3 to +286.3 ps there                  results")
        the change gave no figure for it
-LL-11  The interface's table of meeting requests      minor     Both rows name the lane's claim and its three   interface, "Where requests meet"; the
-       still said that a write retires, and the                 terms; the bench's probe of an engine read      directed case of a retire held back by a
-       engine is denied, only where the lane reads              denied by the lane still counts reads only      claim without a read is not written
+LL-11  The interface's table of meeting requests      minor     Both rows name the lane's claim and its three   interface, "Where requests meet";
+       still said that a write retires, and the                 terms, and the bench's probe of an engine read  chase_cases (retire_behind_claim): a
+       engine is denied, only where the lane reads              denied by the lane counts claims (38eb2a2)      retire held back by each kind of claim
+                                                                                                                without a read
 =====  =============================================  ========  ==============================================  ==========================================

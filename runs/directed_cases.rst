@@ -18,8 +18,9 @@ defines that tb/run.sh sets when rtl/ has the signals (VQM_LINK_FOLLOW,
 VQM_BANK_WRITE, VQM_GRANT_ROWS, VQM_SLOT_QUERY). Sign-off's bench build has no
 defines, so it judges the port checks only.
 
-The figures below come from ``make sim-more`` on commit 62b8dd2 (RTL of
-5c5859f, unchanged), run with two cores at a load average of about 9.
+The figures below come from ``make sim-more`` and ``make sim`` on commit
+3c2bb75 (RTL of 3b293a2, with the link read change), run at a load average
+of about 5, except where the text names 62b8dd2.
 
 Placing cells in chosen banks
 -----------------------------
@@ -29,11 +30,14 @@ reads one link macro in every cycle. With no bank read and every bank
 holding free cells, a first cell is written to the bank named by start_bank
 in its allocation cycle, and the next cells follow the rotation. send_packet
 takes a bank, and the ingress then shows the first cell only in a cycle whose
-allocation, two cycles later, starts at that bank. The start_bank phase is
-read by a probe, so the placement works only where the probes are built.
-After reset, 2-cell packets placed at banks 2, 4 and 6 and 3-cell packets at
-bank 6 fill banks 0 and 2 to 7 exactly, and the probe then reads free cells
-in bank 1 alone (FREE_CELLS 256, found cells ``00000010``).
+allocation, two cycles later, starts at that bank. The plan says that the
+start bank rotates each cycle, but not where it starts. The bench takes
+start_bank as 0 in the cycle the ports open, as the enqueue does, so the
+placement also works in sign-off's build without probes. Where the probes
+are built, a probe checks that phase at every bank write. After reset, 2-cell
+packets placed at banks 2, 4 and 6 and 3-cell packets at bank 6 fill banks 0
+and 2 to 7 exactly, and the probe then reads free cells in bank 1 alone
+(FREE_CELLS 256, found cells ``00000010``).
 
 Results
 -------
@@ -52,8 +56,9 @@ Descriptor 4, DRAM grant with an          grant_at_eligibility        2 grants c
 eligibility update                        (descriptor_cases)          add, over 24 offsets
 DRAM 4, grant taken as its bundle is      grant_at_release            1 take in the cycle of the release                pass
 released                                  (dram_cases)
-DRAM 5, release for a continuation with   release_for_continuation    15 releases within three cycles after a           miss
-no free slot                              (dram_cases)                slot_done; no release for a continuation
+DRAM 5, release for a continuation with   release_for_continuation,   15 releases within three cycles after a           pass
+no free slot                              continuation_without_slot   slot_done; 1 release for a continuation with no
+                                          (dram_cases)                free slot, and one bundle fetched again
 DRAM 6, refetch after 0, 1 and 30         refetch_inside_bundle       each bundle fetched again, lengths correct        pass
 packets                                   (dram_cases)
 DRAM 7, header marked under a held grant  grant_at_release            1 mark, lane started in the second cycle          pass
@@ -62,16 +67,21 @@ RELEASE_TIME 0 with five queues on four   release_time_zero           the last p
 slots                                     (release_time_zero)
 Chase 1, lane read found in the hold      link_hold_one_bank          1 read of a retained cell whose link was held     pass
                                           (chase_cases)
-Chase 1 and 4, follow read dropped as     link_replay,                never seen                                        miss
-stale                                     replay_before_last
+Chase 1, follow read dropped as stale     stale_retained_after_reset  2 follow reads from retained cells' words left    pass
+                                          (core_reset)                from before a core reset
+Chase 1 and 4, replays in a crowded       link_replay,                no drop and no hold hit in link_replay, no drop   miss
+buffer and before a last cell             replay_before_last          before a last cell
+Write retire held back by a claim         retire_behind_claim         3 at a chase stop, 2 beside a fresh read, 45      pass
+without a read (LL-11)                    (chase_cases)               during a credit wait
 Chase 8 and 9, unlinked retained or last  retained_before_link,       never seen                                        miss
 word held, owned start from it            owned_grant_after_idle
 ========================================  ==========================  ================================================  ========
 
-``make sim-more`` ran 11 runs in 83.6 s: 8 pass, and chase_cases, dram_cases
-and release_time_zero fail on the misses above and on nothing else. Per run:
-chase_cases 19.5 s, dram_cases 14.8 s, enqueue_cases 6.1 s,
-descriptor_cases 16.6 s, release_time_zero 2.5 s.
+``make sim-more`` ran 11 runs in 35.7 s: 9 pass, and chase_cases and
+release_time_zero fail on the misses above and on nothing else. Per run:
+chase_cases 10.9 s, dram_cases 5.8 s, enqueue_cases 2.2 s, descriptor_cases
+6.1 s, release_time_zero 1.3 s. On 62b8dd2 it ran 8 of 11 in 83.6 s at a load
+average of about 9, with dram_cases failing on DRAM 5.
 
 Cases that differ from their list
 ---------------------------------
@@ -90,10 +100,17 @@ DRAM case 5 asks that no slot be released in the cycle of its last
 slot_done. The DRAM read engine makes no decision in a cycle with
 slot_done_valid, so the case counts releases within three cycles after one
 and checks that no release takes a slot of the queue of the lane's packet or
-held grant. The release made for a continuation that finds no free slot
-needs a grant whose bundle was released to take the spare slot through
-slot_wait and then run past its own bundle; ten rounds of seven churning
-queues did not produce it.
+held grant. Ten rounds of seven churning queues gave no release for a
+continuation that finds no free slot, because the plan's cause, a grant on
+slot_wait taking the spare slot, did not arise. The plan also keeps no spare
+until a packet is first seen to run past the end of its bundle, so that
+packet can find every slot taken. continuation_without_slot uses this. With
+RELEASE_TIME 0xFFFF and no grant, one short packet each of queues 34 to 36
+and then a 4096-byte packet of queue 33 take the four slots. The grant for
+queue 33 starts its packet, whose next bundle finds no free slot, and the
+engine releases another queue's bundle at once. The case checks at the
+ports that exactly one bundle of queues 34 to 36 is fetched again, which
+also holds without probes.
 
 DRAM case 7 asks for at most one cycle of slot_wait after the header is
 marked. slot_wait is high for the whole wait and stays high in both cycles
@@ -103,8 +120,8 @@ cycle after the marking edge), which the probe checks, and the engine ignores
 the slot_wait because the queue counts as staged from its fetch; the probe
 checks that no fetch and no wait_need for the queue follow the mark.
 
-Chase targets that stay missed
-------------------------------
+Chase targets
+-------------
 
 A lane that holds an unlinked retained word or an unlinked last cell of an
 owned queue, or starts an owned queue from an unlinked retained cell, needs a
@@ -120,13 +137,30 @@ step, grant register, check and FIFO push). These three targets cannot be
 reached within the specification.
 
 A follow read dropped as stale needs the lane to read a cell whose newest
-write, presented while its packet was written, is still queued when the
-chase reaches it after completion, grant and crossing. The macro must be
-read in every cycle in between, and since the queue retires its oldest write
-in the first unread cycle, at least one older write must be ahead of it at
-each such cycle, while port a stops at three queued entries. That is within
-the specification, and the bank placement above makes it possible to
-arrange, but no case arranges it yet.
+write is still queued or held, from a macro word that the chase does not
+stop at. A packet cell's link is written before its packet completes, so it
+must stay queued through completion, grant and crossing, which link_replay
+and replay_before_last have not arranged. stale_retained_after_reset uses a
+retained cell instead, whose inter-packet link is written when the queue's
+next packet completes. After a core reset
+the retained cell of queue q is cell q of bank 0, and the macro still holds
+that cell's word from before the reset. Cells 1 to 6 are first taken by
+64-cell packets, so those words are not last words. After the reset banks 1
+to 7 are filled by the placement above, queue 0's 160-cell packet fills bank
+0, and while the lane reads it, which claims macro 0 in every cycle, the
+first packets of queues 1 to 6 complete in banks 1 and 2. Their inter-packet
+links to cells 1 to 6 wait in macro 0's queue and hold, and the grants after
+queue 0's packet read two of those cells with fresh reads. The first version
+waited for the fill packets from a stale mark, so packets of queues 8 to 15
+were granted between queue 0's packet and the grants, and macro 0 retired
+every link before the reads. The case adds 16,720 cycles to core_reset,
+which took 1.6 s in ``make sim``. The check that the fill leaves 192 free cells was seen to
+fail in a scratch copy expecting 191.
+
+link_replay reaches neither its drop nor its hold hit. The hold hit was
+reached on 62b8dd2, before the link read change (3b293a2). The bench of
+b1f09b8 misses it as well on the current RTL, so the miss did not come with
+this bench. Its cause was not investigated.
 
 Pending list mutant
 -------------------
@@ -144,10 +178,8 @@ once::
 
     ERROR cycle 56521: pending list full: the ingress stalled for 5000 cycles with 60 dropped packets to send
 
-``signoff run --only mutants`` has not been run on this bench. The twelve
-runs of design.json pass on 62b8dd2 with the probes built in (81 s on one
-core at a load average of about 9, directed_4 5 s); they were not run
-without the probes, as sign-off builds them.
+Sign-off's mutants check on 38eb2a2 drew this mutant again (number 8) and
+directed_4 caught it (runs/bench_limits.rst).
 
 Checks seen to fail
 -------------------
@@ -183,6 +215,10 @@ DRAM 5 probe: no release of the lane's    release of any other queue required   
 packet queue                                                                        DRAM lane is in a packet of that queue"
 DRAM 5 probe: no release of the held      release of any other queue required       "slot 2 of queue 35 released while the
 grant's queue                                                                       DRAM lane holds a grant for that queue"
+DRAM 5: one bundle fetched again after    two bundles                               "1 bundles of queues 34 to 36 fetched
+the continuation without a slot                                                     again"
+stale retained cell: free cells after     191 instead of 192                        "FREE_CELLS 192 after the fill (banks
+the fill                                                                            with free cells 00000001)"
 ========================================  ========================================  ======================================
 
 The scratch runs were ``bash tb/run.sh "+test=enqueue_cases"
@@ -191,4 +227,7 @@ The scratch runs were ``bash tb/run.sh "+test=enqueue_cases"
 20 probe errors and earlier wrong expectations used them up, or because the
 run stopped before them: DRAM 7's "no fetch" and "no wait_need" after the
 mark, descriptor 4's "first grant accepted" and "three grants accepted", and
-DRAM 6's status count of staged packets before the grants.
+DRAM 6's status count of staged packets before the grants. The last two
+rows were run on 3c2bb75's bench in a debug build (O0, one core,
+``+test=core_reset`` and the DRAM 5 case alone). The probe of the start bank
+phase, which the placement assumes, has not been seen to fail.
