@@ -230,4 +230,6 @@ mark, descriptor 4's "first grant accepted" and "three grants accepted", and
 DRAM 6's status count of staged packets before the grants. The last two
 rows were run on 3c2bb75's bench in a debug build (O0, one core,
 ``+test=core_reset`` and the DRAM 5 case alone). The probe of the start bank
-phase, which the placement assumes, has not been seen to fail.
+phase, which the placement assumes, failed at once in the same build with
+the assumed phase one bank ahead: "start_bank 0 in cycle 55, 0 cycles after
+the ports opened, the bench's placement assumes 1".
