@@ -193,6 +193,9 @@ module vqm #(
   logic [6:0]  slot_hold_grant_queue;
   logic        slot_hold_packet_valid;
   logic [6:0]  slot_hold_packet_queue;
+  logic [6:0]  slot_hold_take_queue;
+  logic        slot_hold_grant_loaded;
+  logic        slot_hold_packet_loaded;
   logic        slot_cell_read_valid;
   logic [1:0]  slot_cell_read_slot;
   logic [5:0]  slot_cell_read_cell;
@@ -645,6 +648,9 @@ module vqm #(
     .slot_hold_grant_queue    (slot_hold_grant_queue),
     .slot_hold_packet_valid   (slot_hold_packet_valid),
     .slot_hold_packet_queue   (slot_hold_packet_queue),
+    .slot_hold_take_queue     (slot_hold_take_queue),
+    .slot_hold_grant_loaded   (slot_hold_grant_loaded),
+    .slot_hold_packet_loaded  (slot_hold_packet_loaded),
     .slot_cell_read_valid     (slot_cell_read_valid),
     .slot_cell_read_slot      (slot_cell_read_slot),
     .slot_cell_read_cell      (slot_cell_read_cell),
@@ -768,6 +774,9 @@ module vqm #(
     .slot_hold_grant_queue     (slot_hold_grant_queue),
     .slot_hold_packet_valid    (slot_hold_packet_valid),
     .slot_hold_packet_queue    (slot_hold_packet_queue),
+    .slot_hold_take_queue      (slot_hold_take_queue),
+    .slot_hold_grant_loaded    (slot_hold_grant_loaded),
+    .slot_hold_packet_loaded   (slot_hold_packet_loaded),
     .slot_cell_read_valid      (slot_cell_read_valid),
     .slot_cell_read_slot       (slot_cell_read_slot),
     .slot_cell_read_cell       (slot_cell_read_cell),

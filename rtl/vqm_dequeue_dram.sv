@@ -30,6 +30,9 @@ module vqm_dequeue_dram #(
   output logic [6:0]  slot_hold_grant_queue,
   output logic        slot_hold_packet_valid,
   output logic [6:0]  slot_hold_packet_queue,
+  output logic [6:0]  slot_hold_take_queue,
+  output logic        slot_hold_grant_loaded,
+  output logic        slot_hold_packet_loaded,
   output logic        slot_cell_read_valid,
   output logic [1:0]  slot_cell_read_slot,
   output logic [5:0]  slot_cell_read_cell,
@@ -255,6 +258,18 @@ module vqm_dequeue_dram #(
   assign slot_hold_grant_queue = grant_queue;
   assign slot_hold_packet_valid = active || slot_done_valid;
   assign slot_hold_packet_queue = queue;
+  assign slot_hold_take_queue = effective_queue;
+
+  // which held queue was loaded at the last edge, for the engine's registered compare
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slot_hold_grant_loaded <= 1'b0;
+      slot_hold_packet_loaded <= 1'b0;
+    end else begin
+      slot_hold_grant_loaded <= take;
+      slot_hold_packet_loaded <= start;
+    end
+  end
 
   // cell reads and slot notices
   logic [4:0] last_bytes;

@@ -46,6 +46,9 @@ module vqm_dram_read #(
   input  logic [6:0]         slot_hold_grant_queue,
   input  logic               slot_hold_packet_valid,
   input  logic [6:0]         slot_hold_packet_queue,
+  input  logic [6:0]         slot_hold_take_queue,
+  input  logic               slot_hold_grant_loaded,
+  input  logic               slot_hold_packet_loaded,
   input  logic               slot_cell_read_valid,
   input  logic [1:0]         slot_cell_read_slot,
   input  logic [5:0]         slot_cell_read_cell,
@@ -461,6 +464,24 @@ module vqm_dram_read #(
   logic [31:11] fetch_pending_addr;
   logic [4:0] fetch_pending_beats;
 
+  // The lane's held queues are compared with the slot queues a cycle ahead,
+  // with both values a held queue can take at the edge, and the lane's loaded
+  // bits pick the result. Compared in the release cycle, the held grant's
+  // queue came from the lane's register through the compare, the release
+  // choice and the ring step decode, which left no room for the timing margin.
+  logic [3:0] grant_kept_match;
+  logic [3:0] grant_taken_match;
+  logic [3:0] packet_kept_match;
+  logic [3:0] grant_held;
+  logic [3:0] packet_held;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      grant_held[s] = slot_hold_grant_loaded ? grant_taken_match[s] : grant_kept_match[s];
+      packet_held[s] = slot_hold_packet_loaded ? grant_kept_match[s] : packet_kept_match[s];
+    end
+  end
+
   logic [3:0] free;
   logic [2:0] free_count;
   logic [1:0] free_slot;
@@ -488,8 +509,8 @@ module vqm_dram_read #(
       // a grant taken in the query cycle is checked by the lane on slot_state.
       releasable[s] = busy[s] && full[s] && !flushing[s] && !emptied[s] && !younger_present[s]
         && pending_add[s] == 6'd0
-        && !(slot_hold_grant_valid && slot_queue[s] == slot_hold_grant_queue)
-        && !(slot_hold_packet_valid && slot_queue[s] == slot_hold_packet_queue);
+        && !(slot_hold_grant_valid && grant_held[s])
+        && !(slot_hold_packet_valid && packet_held[s]);
       expired[s] = idle_time[s] >= release_time;
       if (releasable[s]) begin
         release_any_found = 1'b1;
@@ -649,6 +670,23 @@ module vqm_dram_read #(
     assign_slot <= commit_slot;
     assign_index <= lookup_read + 6'(lookup_staged);
     assign_base <= lookup_staged == 2'd0 ? lookup_cell : 6'd0;
+  end
+
+  // hold compares, from the slot queues as they will be after this edge
+  logic [3:0][6:0] slot_queue_next;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      slot_queue_next[s] = do_assign && assign_slot == 2'(s) ? assign_queue : slot_queue[s];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      grant_kept_match[s] <= slot_queue_next[s] == slot_hold_grant_queue;
+      grant_taken_match[s] <= slot_queue_next[s] == slot_hold_take_queue;
+      packet_kept_match[s] <= slot_queue_next[s] == slot_hold_packet_queue;
+    end
   end
 
   // short bundle cell counts
@@ -1106,6 +1144,10 @@ module vqm_dram_read #(
       header_queue_mismatch: assert (!(header_event && ret_beat_data[510:504] != slot_queue[beat_slot]));
       staged_beyond_two: assert (!(do_assign && staged[assign_queue[QUEUE_BITS-1:0]] == 2'd2));
       ring_step_pending: assert (!(do_assign && step_assign_group != 8'd0));
+      for (int s = 0; s < 4; s++) begin
+        grant_hold_stale: assert (!(slot_hold_grant_valid && grant_held[s] != (slot_queue[s] == slot_hold_grant_queue)));
+        packet_hold_stale: assert (!(slot_hold_packet_valid && packet_held[s] != (slot_queue[s] == slot_hold_packet_queue)));
+      end
       region_step_lost: assert (!((bundle_open_valid && step_write_pending && !half_tick)
                                   || (step_empty && read_steps_count == 3'd4 && !read_step_send)));
     end
