@@ -1367,12 +1367,33 @@ the grant register, because head_rsp_cell is the regfile output through one
 the handover cycle. A following grant to the queue the lane owns skips the
 head request.
 
-Two limits have been measured on the RTL. 64-byte packets that alternate
+Three limits have been measured on the RTL. 64-byte packets that alternate
 between queues run at 2/3 of the line rate on one lane, because every queue
 switch adds the link read of the new queue's retained cell. This falls short
 of the egress rate in the table above for that traffic. Jumbo packets from
 DRAM drain at about 59% of the HBM read rate, because the DRAM lane holds the
 east port while the packet's next bundle is fetched.
+
+The status records set the third limit, which the sustained workload shows
+(64-byte packets, 31 in 64 to four queues held in DRAM, the rest on-chip to 32
+queues). The scheduler may grant only what the last record of a queue
+reported, and the port sends one record per clk_half cycle, round robin over
+the marked queues, of which the workload keeps 13 to 31 marked. A DRAM queue
+therefore gets a record every 34 clk_half cycles (the median). Its bundle is
+staged one packet per beat, so a record reports fewer packets (a median of 6
+to 8) than the DRAM lane takes before the next one (about 17, one grant in
+two). When the reported DRAM packets and the on-chip packets run out in the
+same clk_half cycle, the scheduler sends no grant, and because ingress and
+grants run at the line rate, the egress loses that packet. The workload loses
+two clk_half cycles of grants and two cells in its window of 8,192 cycles, so
+egress reads 287.9 Gb/s (commit 0c81a1f, runs/dram_lane.rst).
+
+The DRAM lane itself adds no cycle after a packet. In the window it started
+1,735 of its 1,983 packets in the cycle after the last read of the previous
+one, and each later start followed the take of its grant in the same or the
+previous cycle. Both cells of the window are lost at the end of ten cycles in
+which the DRAM lane held no grant, before the cell of its next grant reached
+the merge.
 
 Four returning slots sustain the full read rate while the HBM read latency
 plus the grant round trip stays within 80 clk_quarter cycles. The testbench's

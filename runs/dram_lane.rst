@@ -205,3 +205,74 @@ lane and engine need (a forward after packets of different lengths and
 after a continuation, a grant taken as its bundle is released, a refetch
 from inside a bundle) are not in the bench; they are described for the
 bench's authors outside this record.
+
+Egress and the status records
+-----------------------------
+
+The workload's egress was traced on commit 0c81a1f with a scratch copy of
+the bench that prints, in every cycle of the window, the status records, the
+grants, the DRAM eligibility records, the DRAM lane's takes, starts and reads,
+the cells on out_data, the scheduler model's view of the four DRAM queues
+(last record and grants sent since) and the descriptor's staged-minus-granted
+count of each. The copy was not committed. The workload has no random
+choice, and seeds 1 to 8 give the same figures.
+
+The window has 8,192 cells in and 8,190 out, 2,111 on-chip and 1,983 DRAM
+grants, and two clk_half cycles without a grant while both lanes held
+credits. In each of them the scheduler model had sent every packet that the
+last records allowed. Queue 16's last record reported 7 packets and the
+descriptor held 16 more, staged one per beat since that record::
+
+    T 19657 ph2 dirty26 dfifo2 ofifo0 dready 0 0 16 0 rec 0 10 7 0 sent 0 10 7 0 REC q61 ... TAKE q8 START q16
+    T 19663 ph0 dirty27 dfifo1 ofifo2 dready 0 0 17 0 rec 0 0 7 0 sent 0 0 7 0 REC q8 dram0 ...
+    T 19665 ph2 dirty30 dfifo0 ofifo2 dready 0 0 18 0 rec 0 0 17 0 sent 0 0 1 0 REC q16 dram17 ...
+
+(dready: the descriptor's count for queues 0, 8, 16 and 24; rec and sent:
+the scheduler model's last record and grants sent for them; dirty: queues
+marked at the scheduler port.) Queue 16's record went out at cycle 19597 and
+again at 19665, 34 records later. Over the window the four DRAM queues got a
+record every 34 clk_half cycles (median, 27 to 171), reporting a median of 6
+to 8 packets (0 to 18), while 13 to 31 queues were marked (21 on average).
+The DRAM lane takes about 17 packets of one queue in 34 clk_half cycles,
+since the scheduler model alternates the lanes.
+
+The two cells are lost about 340 cycles later, when the lanes' backlog has
+run out: at cycles 20343 and 20346, at the end of ten cycles in which the
+DRAM FIFO was empty (queue 24's 13 reported packets had all been granted
+while the descriptor held 13 more), and the on-chip lane, serving a
+different queue for every packet, could not fill the port alone.
+
+The DRAM lane has no settle cycle after a packet. Of its 1,983 starts in the
+window, 1,735 came in the cycle after the last read of the previous packet
+(1,274 of them forwards in the same bundle), and each of the other 248
+followed the take of its grant in the same or the previous cycle, so the lane
+waited for a grant, not for its own state. The lane read in phases 0, 1 and
+3 (1,947, 1,300 and 719 reads) and never held the east port across the phase
+2 gap in a cycle that lost a cell. The plan now states this limit and its
+cost ("Throughput and latency budgets"). No RTL was changed for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (test=workload, window of 8,192 cycles)
+     - 3b293a2
+     - 0c81a1f
+   * - egress_gbps, cells out
+     - 287.9, 8,190
+     - 287.9, 8,190
+   * - clk_half cycles without a grant, both lanes with credits
+     - 2
+     - 2
+   * - DRAM record interval, median (clk_half cycles)
+     - not traced
+     - 34
+   * - packets in a DRAM record, median
+     - not traced
+     - 6 to 8
+
+Reaching 288 needs the status records to keep up with the DRAM tier, which
+is a change of the scheduler port's record order or of the point at which
+staged packets are reported. Neither was made or reviewed here. Reporting a
+bundle's packets at its header would let the lane run at the arrival front,
+where a two-cell packet that starts at an odd cell holds the east port across
+the beat gap, so that choice needs the review's concrete cases before its RTL.
