@@ -185,3 +185,22 @@ LL-11  The interface's table of meeting requests      minor     Both rows name t
        still said that a write retires, and the                 terms; the bench's probe of an engine read      directed case of a retire held back by a
        engine is denied, only where the lane reads              denied by the lane still counts reads only      claim without a read is not written
 =====  =============================================  ========  ==============================================  ==========================================
+
+Timing gate findings
+--------------------
+
+These rows come from ``make timing-gate TIMING_DB=2_scan`` on a synthesis of
+the RTL named in each row. Each fix is in the specification and the RTL of the
+commit named. The rows were not read through in a review round like the ones
+above.
+
+=====  =============================================  ========  ==============================================  ==========================================
+Item   Failing case                                   Severity  Fix                                             Covered by
+=====  =============================================  ========  ==============================================  ==========================================
+TG-1   u_dram_read/step_release_group[0] and [2]      minor     The engine compares the held queues one cycle   assertions grant_hold_stale and
+       keep +221.9 ps against +222.2 ps on the                  ahead, against both values each can take at     packet_hold_stale in every bench run,
+       synthesis of cad9f43: the lane's held grant              the edge, and the lane's registered take and    grant_hold_stale seen to fail on a plant
+       queue reaches the engine through an inverter,            start select the result (commit 0c81a1f)        that ignores the take; make timing-gate
+       the 7-bit compare with each slot's queue, the                                                            (runs/link_loop.rst, "Gate 1")
+       release choice and its ring step decode
+=====  =============================================  ========  ==============================================  ==========================================

@@ -1102,6 +1102,16 @@ in that cycle                                       answer is for the grant's qu
                                                     by its row above.
 ==================================================  =============================================================
 
+The engine compares the held queues of slot_hold with its slot queues one
+cycle ahead, from the slot queues as the next edge leaves them. Each held
+queue is compared with both values it can take at that edge (for the held
+grant, its queue and the FIFO entry that a take would load; for the packet,
+its queue and the held grant's queue, which a start loads), and the lane's
+registered take and start bits select the result in the next cycle. The
+result equals the compare of the current registers in every cycle, so the
+release rules above are unchanged, and a release decision starts from the
+engine's own registers instead of the lane's held grant queue.
+
 The engine finds the oldest bundle from the current slot registers. A slot
 answers only when no other live slot (busy, not released, not emptied) holds
 the bundle before it in the same queue, so a slot whose older sibling has

@@ -144,7 +144,7 @@ fetch              dram read   hbm port    C2Q   slot[1:0], addr[31:11], beats[4
 ret_beat           hbm port    dram read   Q2C   slot[1:0], beat[4:0], data[511:0], last; taken in the quarter_first cycle and written in the phase 3 cycle of the same clk_quarter period; the header beat is decoded into registers, not written
 slot_query         dequeue     dram read   CORE  valid, queue -> staged, slot[1:0], start_cell[5:0], length[13:0] (of the packet at start_cell), next_length[13:0] (of the packet after it), count[5:0] (cells in the bundle); valid and queue are combinational from registers of the lane and the DRAM FIFO outputs (the packet's queue while the lane waits to resume it, else the held grant's queue, else the FIFO entry taken next); the answer is registered in the engine at the next edge from the slot registers of the query cycle, for the queue's oldest bundle that is staged, decoded and not being released
 slot_state         dram read   dequeue     LVL   live[3:0] (busy, not released, not emptied), ready_cells[3:0][5:0] (cells written); engine registers, no valid; the lane checks live for the answered slot when it starts and compares its reads with ready_cells of the slot it reads
-slot_hold          dequeue     dram read   LVL   grant_valid, grant_queue, packet_valid, packet_queue; lane registers; the engine releases no bundle of a valid queue; packet_valid is high from the cycle after a start to the cycle of the packet's last slot_done
+slot_hold          dequeue     dram read   LVL   grant_valid, grant_queue, packet_valid, packet_queue; lane registers; the engine releases no bundle of a valid queue; packet_valid is high from the cycle after a start to the cycle of the packet's last slot_done; with take_queue (the FIFO entry that a take would load, combinational from the FIFO outputs and the lane's pop register), grant_loaded and packet_loaded (registers, a take or a start at the last edge), from which the engine registers its compares a cycle ahead
 slot_cell_read     dequeue     dram read   CORE  slot[1:0], cell[5:0]; never in a phase 3 cycle; the first read of a segment is registered in the cycle the lane finds its slot; data returns on slot_cell exactly 2 cycles later
 slot_cell          dram read   dequeue     CORE  data[255:0]
 slot_done          dequeue     dram read   CORE  slot[1:0], next_cell[5:0], started; the lane stops using the slot because the bundle emptied or the packet ended; started when the segment began with the packet's first cell
