@@ -203,4 +203,10 @@ TG-1   u_dram_read/step_release_group[0] and [2]      minor     The engine compa
        queue reaches the engine through an inverter,            start select the result (commit 0c81a1f)        that ignores the take; make timing-gate
        the 7-bit compare with each slot's queue, the                                                            (runs/link_loop.rst, "Gate 1")
        release choice and its ring step decode
+TG-2   17 endpoints through link_full keep            minor     Each queue keeps a four-entry flag in a         assertion full_wrong in every bench run,
+       +134.3 ps and more on the synthesis of                   register beside its three-entry flag, loaded    seen to fail in directed_3 on a flag that
+       0c81a1f: the room of each queue, which the               from the count that the retire selects, and     ignores the retire and on one set an entry
+       descriptor write's retry and so link_full                the room is its inverse                         early; only directed_3 fills a queue to
+       follow, is decoded from a count that                                                                     four entries (20 cycles); make
+       subtracts the registered retire                                                                          timing-gate (runs/link_loop.rst)
 =====  =============================================  ========  ==============================================  ==========================================

@@ -645,11 +645,14 @@ one write per cycle. The hold does not move a write into the queue that the
 registered port a write enters in the same cycle. Stopping port a
 for every macro while a write is held stops the enqueue from completing
 packets, so the hold takes at most the descriptor writes already on their
-way. Each queue keeps its three-entry flag in a register, loaded from the count
-that the retire selects, so link_full leaves the link store a few gates after
-its registers. Port b is never refused. Its word goes to the hold when the hold is not
-empty, when its queue holds 4 entries or when a descriptor retry writes the
-same macro in that cycle. A held word is younger than any queued word for the
+way. Each queue keeps its three-entry and four-entry flags in registers,
+loaded from the count that the retire selects, so link_full leaves the link
+store a few gates after its registers. The four-entry flag decides whether a
+write finds room. It is registered because the descriptor write's retry,
+which link_full also follows, depends on it. Port b is never refused. Its
+word goes to the hold when the hold is not empty, when its queue holds 4
+entries or when a descriptor retry writes the same macro in that cycle. A
+held word is younger than any queued word for the
 bypass of both read ports, and no link write is ever dropped.
 
 Link reads

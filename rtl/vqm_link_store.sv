@@ -136,6 +136,7 @@ module vqm_link_store (
   logic [7:0]       queue_nearly_full;
   logic [7:0]       queue_busy;
   logic [7:0]       queue_room;
+  logic [7:0]       queue_full;
   logic [7:0]       lane_read;
   logic [7:0]       lane_claim;
   logic [7:0]       evict_want;
@@ -332,7 +333,7 @@ module vqm_link_store (
     assign desc_here = (desc_push & (desc_macro == 3'(m))) | (hold_pop & (held_macro == 3'(m)));
     assign retire = ~lane_claim[m] & queue_busy[m];
     assign queue_busy[m] = queue_count[m] != 3'd0;
-    assign queue_room[m] = queue_count[m] <= 3'd3;
+    assign queue_room[m] = ~queue_full[m];
 
     vqm_link_store_queue queue (
       .clk          (clk),
@@ -343,6 +344,7 @@ module vqm_link_store (
       .retire       (retire),
       .count        (queue_count[m]),
       .nearly_full  (queue_nearly_full[m]),
+      .full         (queue_full[m]),
       .head_index   (head_index),
       .head_word    (head_word),
       .lookup_index (lookup_index),

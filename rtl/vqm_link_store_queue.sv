@@ -7,6 +7,7 @@ module vqm_link_store_queue (
   input  logic             retire,
   output logic [2:0]       count,
   output logic             nearly_full,
+  output logic             full,
   output logic [7:0]       head_index,
   output logic [31:0]      head_word,
   input  logic [1:0][7:0]  lookup_index,
@@ -67,6 +68,19 @@ module vqm_link_store_queue (
     end
   end
 
+  // Four entries, registered in the same way, because a descriptor write
+  // that finds its queue full is retried and its retry also stops port a
+  // through link_full.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      full <= 1'b0;
+    end else if (retire) begin
+      full <= count_pushed >= 3'd5;
+    end else begin
+      full <= count_pushed >= 3'd4;
+    end
+  end
+
   // An entry is live while no younger entry has its index, and it is looked
   // up only while it is queued. A push takes the mark from an older entry of
   // the same index, so a lookup needs no age order, and the retire needs no
@@ -113,6 +127,7 @@ module vqm_link_store_queue (
     if (!reset) begin
       retire_from_empty: assert (!retire || count != 3'd0);
       nearly_full_wrong: assert (nearly_full == (count >= 3'd3));
+      full_wrong: assert (full == (count >= 3'd4));
       queue_overflow: assert (!push || retire || count != 3'd4);
       live_hits_twice: assert ($onehot0(lookups[0].slot_hit) && $onehot0(lookups[1].slot_hit));
     end
