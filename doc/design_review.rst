@@ -209,4 +209,11 @@ TG-2   17 endpoints through link_full keep            minor     Each queue keeps
        descriptor write's retry and so link_full                the room is its inverse                         early; only directed_3 fills a queue to
        follow, is decoded from a count that                                                                     four entries (20 cycles); make
        subtracts the registered retire                                                                          timing-gate (runs/link_loop.rst)
+TG-3   Five u_enqueue/bank_write_valid endpoints      minor     The retry term reads the four-entry flag of     assertion retry_next_wrong in every bench
+       keep +208.7 ps on the synthesis of 07201ae:              the descriptor write's macro and compares the   run, seen to fail in 9 of the 12 runs on a
+       link_full's retry term followed the                      macros of the registered port a and port b      plant without the port b term; make
+       descriptor write's push, which waits for                 writes with it, and equals the old term in      timing-gate (runs/link_loop.rst, "Gate
+       port b's push and so for the room of port                every cycle                                     1")
+       b's macro (port b's cell to link_full in
+       398.3 ps)
 =====  =============================================  ========  ==============================================  ==========================================

@@ -646,10 +646,12 @@ registered port a write enters in the same cycle. Stopping port a
 for every macro while a write is held stops the enqueue from completing
 packets, so the hold takes at most the descriptor writes already on their
 way. Each queue keeps its three-entry and four-entry flags in registers,
-loaded from the count that the retire selects, so link_full leaves the link
-store a few gates after its registers. The four-entry flag decides whether a
-write finds room. It is registered because the descriptor write's retry,
-which link_full also follows, depends on it. Port b is never refused. Its
+loaded from the count that the retire selects. The four-entry flag decides
+whether a write finds room. The retry term of link_full is taken from the
+four-entry flag of the descriptor write's own macro and from the macros of the
+registered port a and port b writes, and not from the descriptor write's
+push, which also waits for the room of port b's macro. link_full therefore
+leaves the link store a few gates after its registers. Port b is never refused. Its
 word goes to the hold when the hold is not empty, when its queue holds 4
 entries or when a descriptor retry writes the same macro in that cycle. A
 held word is younger than any queued word for the

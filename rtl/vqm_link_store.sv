@@ -246,7 +246,13 @@ module vqm_link_store (
   assign hold_pop = held & queue_room[held_macro] & ~(a_push & (a_macro == held_macro));
   assign b_wait = b_valid & ~b_push;
   assign desc_wait = ((desc_arrive & held) | desc_retry) & ~desc_push;
-  assign desc_retry_next = desc_arrive & ~held & ~desc_push;
+
+  // Equal to desc_arrive & ~held & ~desc_push, but read from the descriptor
+  // macro's own flag, so that port b's room select stays out of link_full.
+  assign desc_retry_next = desc_arrive & ~held
+                         & (queue_full[desc_macro]
+                            | (a_valid & (a_macro == desc_macro))
+                            | (b_valid & ~desc_retry & (b_macro == desc_macro)));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -484,6 +490,7 @@ module vqm_link_store (
       port_a_without_room: assert (!a_valid || queue_count[a_macro] <= 3'd3);
       ports_together: assert (!(a_valid && b_valid));
       port_a_while_held: assert (!(link_write_enq_a_valid && held));
+      retry_next_wrong: assert (desc_retry_next == (desc_arrive && !held && !desc_push));
       hold_overflow: assert (!(hold_valid[HOLD_DEPTH - 1] && !hold_pop && (b_wait || desc_wait)));
       fresh_with_follow: assert (!(read_valid[0] && follow[0]) && !(read_valid[1] && follow[1]));
       hold_overflow_two: assert (!(hold_valid[HOLD_DEPTH - 2] && !hold_pop && b_wait && desc_wait));
