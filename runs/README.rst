@@ -305,6 +305,16 @@ here is the detailed router's count of markers.
      -
      - 171,359 cells synthesized
      - `link_loop.rst`_
+   * - gate-2
+     - NUM_VOQ 64, 975c4d0 (DRAM read compare a cycle ahead, registered four-entry flags, link_full's retry from the descriptor macro's flag)
+     - scan database, timing gate without wire
+     - +223.6 without wire; no endpoint below the 222.2 ps margin (17 on 0c81a1f, 5 on 07201ae)
+     -
+     -
+     -
+     -
+     - 171,528 cells synthesized
+     - `link_loop.rst`_
 
 .. _synth_size.rst: synth_size.rst
 .. _p64.rst: p64.rst

@@ -147,12 +147,149 @@ With the list fixed (0e8eabd), ``signoff run signoff/vqm.toml --only mutants
 -j 2 --out build/signoff-mc2`` passed (2 of 2 items, 2,876 s). Its
 survivors were not compared against the ones known on main.
 
+Gate 1
+------
+
+Three changes on top of cad9f43 take the gate from two endpoints below the
+margin to none. Each was synthesized and timed alone::
+
+    make floorplan NUM_CORES=2
+    make timing-gate TIMING_DB=2_scan NUM_CORES=2
+    make timing-families TIMING_DB=2_scan TIMING_NO_WIRE=1 NUM_CORES=2
+
+main's scan database (RTL of cad9f43) was timed with the same scripts, and
+0c81a1f was synthesized again from an export of that commit. The families
+below fold bit and instance numbers in the endpoint report. For 07201ae only
+the families under +250 ps were kept, so its other cells read "over 250".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point (ps, no wire)
+     - cad9f43
+     - 0c81a1f
+     - 07201ae
+     - 975c4d0
+   * - worst slack
+     - +221.9
+     - +134.3
+     - +208.7
+     - +223.6
+   * - endpoints below their margin
+     - 2
+     - 17
+     - 5
+     - 0
+   * - u_enqueue/bank_write_valid
+     - +255.9
+     - +134.3
+     - +208.7
+     - +256.2
+   * - u_enqueue/queue_head
+     - +241.1
+     - +171.5
+     - over 250
+     - +246.8
+   * - u_enqueue/queue_count
+     - +248.7
+     - +189.2
+     - +237.2
+     - +254.2
+   * - u_enqueue/ready, link_write_enq_b_valid
+     - +279.3, +281.0
+     - +174.5, +181.5
+     - over 250
+     - +251.9, +259.4
+   * - u_link_store/a_push
+     - +322.6
+     - +190.2
+     - over 250
+     - +267.2
+   * - u_dram_read/step_release_group
+     - +221.9
+     - +302.1
+     - over 250
+     - +263.2
+   * - u_dram_read/step_release_member
+     - +228.4
+     - +287.7
+     - over 250
+     - +271.2
+   * - link macro addr_in
+     - +230.2
+     - +245.4
+     - over 250
+     - +223.6
+   * - u_link_store/lane_link_word_short, lane_link_word
+     - +223.2, +230.2
+     - +244.4, +247.6
+     - +244.5, +245.4
+     - +251.5, +255.2
+   * - queue nearly_full, entry_word
+     - +234.2, +235.8
+     - +236.8, +249.5
+     - over 250, +248.8
+     - +274.0, +254.2
+   * - synthesized cells
+     - 171,359
+     - 171,157
+     - 170,613
+     - 171,528
+
+0c81a1f moved the release choice of the DRAM read engine onto registers
+(review row TG-1). On its synthesis the enqueue and the link store, whose RTL
+it did not touch, mapped differently, and the 17 endpoints ran from the write
+queues' count, which subtracts the registered retire, through the room
+decode, the descriptor write's retry and link_full into the enqueue's
+advance. 07201ae registers a four-entry flag per queue beside the three-entry
+flag (TG-2). The worst path on 0c81a1f::
+
+    73.4  u_link_store/macros[0].queue.filled[2]$_SDFF_PP0_/QN
+   439.5  u_link_store/_29866_/Y                 (link_full at the unit edge)
+   705.8  u_enqueue/bank_write_valid[2]$_SDFF_PP0_/D
+   134.3  slack (MET)
+
+The flag took the count out of the path, but on 07201ae the report showed
+the rest of the same term::
+
+    74.4  u_link_store/b_cell[8]$_DFF_P_/QN
+   398.3  u_link_store/_28980_/Y                 (link_full at the unit edge)
+   631.4  u_enqueue/bank_write_valid[2]$_SDFF_PP0_/D
+   208.7  slack (MET), 13.5 ps short of the margin
+
+The retry waited for desc_push, which waits for port b's push and so for the
+room select of port b's macro. 975c4d0 writes the retry from the descriptor
+macro's own four-entry flag and the macro compares of the registered port a
+and port b writes (TG-3). The gate's own lines on 975c4d0::
+
+    worst slack max 223.6
+    endpoints below their margin: 0
+
+Through link_full the worst path is now +246.8 ps (to u_enqueue/queue_head).
+The worst path overall, the lane's claim from u_link_store/stage_from_raw
+through u_dequeue to the link macros' addr_in, keeps +223.6 ps, 1.4 ps over
+the margin. The lane's claim did not change in these commits, and the same
+family read +230.2 and +245.4 ps on cad9f43 and 0c81a1f, so a later
+synthesis can take it below the margin again.
+
+On every commit the bench passes 12 of 12 with ingress 288.0, egress 287.9,
+HBM 144.0 and 144.0 Gb/s and a grant latency of 13 cycles (``make sim``).
+The new assertions were each seen to fail on a planted copy of the RTL:
+full_wrong in directed_3 on a flag that ignores the retire and on one set at
+three entries, and retry_next_wrong in 9 of the 12 runs without the port b
+term. Only directed_3 fills a queue to three entries (129 cycles) and to four
+(20), and no run has a descriptor arrival while a retry is pending, so a plant
+without the retry's ~desc_retry term passes.
+
 Open
 ----
 
-- u_dram_read/step_release_group keeps +221.9 ps, 0.3 ps short of the
-  margin, on RTL this change did not touch.
+- The link macros' addr_in keeps +223.6 ps on 975c4d0, 1.4 ps over the
+  margin, and moved by 22 ps between the syntheses of this record without a
+  change to the lane's claim.
 - The bench's probe 'eviction read denied by the lane' counts reads, not
   claims, so it counts a subset of the denials. The directed case of a
   retire held back by a claim without a read is not written.
-- No placement was run on this netlist.
+- The write queues reach four entries only in directed_3.
+- ``make sim-more`` was not run on these commits.
+- No placement was run on these netlists.

@@ -28,7 +28,7 @@ estimate.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Setup, func, SS | met | -1,133.4 ps at sign-off. Placed: clk_core -63.6 ps, clk_half +11.8 ps, TNS -2.2 ns on the merged pipeline changes (p64-15); after its tree's repair clk_core -98.5 ps, clk_half -82.2 ps, TNS -8.6 ns; p64-12's tree -533.1 ps on a 10-iteration global route, -440.8 ps with the route settings now in the flow (runs/grt_gap.rst) | p64-6; p64-15; grt-gap |
-| Setup without wire, quarter-period margin (`make timing-gate`) | every path | 1,406 endpoints below margin on the frozen RTL (worst -133.6 ps); 165, all in the link store's loop, worst +96.7 ps, with the four unit changes (runs/timing_gate.rst); 2, worst +221.9 ps against +222.2, in u_dram_read, with the link read change (runs/link_loop.rst) | e4b056b; 24c7170; cad9f43 |
+| Setup without wire, quarter-period margin (`make timing-gate`) | every path | 1,406 endpoints below margin on the frozen RTL (worst -133.6 ps); 165, all in the link store's loop, worst +96.7 ps, with the four unit changes (runs/timing_gate.rst); 2, worst +221.9 ps against +222.2, in u_dram_read, with the link read change; none, worst +223.6 ps at the link macros' addr_in, with the gate fixes TG-1 to TG-3 (runs/link_loop.rst) | e4b056b; 24c7170; cad9f43; 975c4d0 |
 | Hold, func and test modes, SS and FF | met | func +2.7 ps at FF after the ECO; shift and capture -121.6 ps at SS and -114.5 ps at FF on the ring-to-register crossings; ring_out -30.6 ps in shift | p64-6 |
 | Clock pulse width | met | -131.8 ps at u_descriptor/link_write_desc_cell[2] (604.7 ps of clock slew) | p64-6 |
 | Skew within each domain | 80 ps | clk_core 120.9, clk_half 327.4, clk_quarter 153.0, clk_ring 11.2 ps extracted; 58.7, 49.6, 66.1 ps on p64-15's tree with placement parasitics (runs/clock_tree.rst) | p64-6; p64-15, scripts/clock_report.tcl |
@@ -42,7 +42,7 @@ estimate.
 | Static IR drop | 3% per rail in all; block share 1.5% (doc/integration.rst) | 1.22% VDD, 1.12% VSS | p64-6 |
 | Power | reported | 206.3 mW at TT on the sustained workload | p64-6 |
 | SLVT share | 28% of cells | 4.2% placed (7,141 of 170,286 cells); 2.3% at sign-off | p64-15; p64-6 |
-| Cells | about 150,000 planned, ceiling 300,000 | 163,611 synthesized on the frozen RTL; 171,359 with the pipeline and link read changes; 170,286 placed on 24c7170 | fb79c2b; cad9f43; p64-15 |
+| Cells | about 150,000 planned, ceiling 300,000 | 163,611 synthesized on the frozen RTL; 171,359 with the pipeline and link read changes; 171,528 with the gate fixes; 170,286 placed on 24c7170 | fb79c2b; cad9f43; 975c4d0; p64-15 |
 | Ingress, egress | 288 Gb/s | 288.0, 287.9 Gb/s (287.7 before the link read change) | 3b293a2 |
 | HBM write, read | 144 Gb/s | 144.0, 144.0 Gb/s | 3b293a2 |
 | Grant to first cell | 16 clk_core cycles | 13 | 3b293a2 |
@@ -67,7 +67,7 @@ Closed:
 Open (each miss of a sign-off check stands in signoff/pending with its figure and cause):
 
 - **Not signed off.** No database of the current netlist has been routed; the last final database (p64-6) fails setup, hold, clocks, routing, drc, lvs and electrical.
-- **Long loops.** The frozen RTL keeps less than a quarter period without wire at 1,406 endpoints. Five unit changes, each written into the specification and reviewed before its RTL (doc/design_review.rst, rows LL-1 to LL-11), take every loop to its margin but one: on cad9f43 two endpoints in the DRAM read engine (u_dram_read/step_release_group) keep +221.9 ps against +222.2, since the DRAM lane, synthesized in the module of the changed on-chip lane, mapped differently (runs/link_loop.rst). Gate 1 is therefore missed by 0.3 ps. The netlist with the link read change has not been placed.
+- **Long loops.** The frozen RTL keeps less than a quarter period without wire at 1,406 endpoints. Five unit changes, each written into the specification and reviewed before its RTL (doc/design_review.rst, rows LL-1 to LL-11), take every loop to its margin but one: on cad9f43 two endpoints in the DRAM read engine (u_dram_read/step_release_group) keep +221.9 ps against +222.2. Three further changes (doc/design_review.rst, rows TG-1 to TG-3) move the engine's release choice onto registers and take the write queues' count and port b's room out of link_full. On the synthesis of 975c4d0 no endpoint is below its margin, and the worst, the lane's claim to the link macros' addr_in, keeps +223.6 ps, 1.4 ps over it (runs/link_loop.rst). That family moved by 22 ps between syntheses without a change to its RTL, so gate 1 must be measured again on every netlist. No netlist with the link read change has been placed.
 - **Placed timing** is not within 5% of the period (clk_core at least -44 ps). Best: clk_core -63.6 ps, clk_half +11.8 ps, TNS -2.2 ns on the merged pipeline changes before the link read change (p64-15), with long nets buffered and a repair after legalization; -98.5 ps (clk_half -82.2 ps) after its tree's repair, where a scan path into the ring node, u_ring_node/in_byte[5]/SI at -187.5 ps, takes the bounded repair's iterations (runs/p64_15.rst).
 - **Global route.** No global route of the current netlist exists; one of p64-15's tree was stopped during its first route when the session ended. On p64-12's tree the loss against placement is detours of the link store's nets over the link macros and the north staging row (2.5 to 3 times their span) and a later launch clock, not the layer mix or the wire model; holding nothing back on M6 and resistance-aware layer assignment read -440.8 ps with 125 overflow after 10 iterations, against -533.1 ps and 292 (runs/grt_gap.rst). These settings, and the clock trunk rule, are in flow/global_route.tcl, untried in the full stage.
 - **Clock trees.** On p64-15's tree with placement parasitics, skew (58.7, 49.6, 66.1 ps) and cross-ratio arrival (worst 67.3 ps) meet their limits, and clk_core insertion misses (409.6 ps against 350); 124 clock pins exceed 60 ps of slew at TT on an ad hoc count. Seven trials, hand-built trees among them, did not beat the tool's own tree (runs/clock_tree.rst). p64-6's extraction, the last one, misses every clock item. The planted late-macro-clock fault cannot be judged until the clean design passes.
