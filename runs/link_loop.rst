@@ -281,6 +281,53 @@ term. Only directed_3 fills a queue to three entries (129 cycles) and to four
 (20), and no run has a descriptor arrival while a retry is pending, so a plant
 without the retry's ~desc_retry term passes.
 
+Mutants and coverage on 975c4d0
+-------------------------------
+
+``signoff run signoff/vqm.toml --only mutants,coverage -j 2 --out
+build/so_mutants`` passed both checks (SIGNOFF PARTIAL, since the other
+checks were left out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Time
+   * - coverage, lines and branches
+     - 99.54% (2,825 of 2,838), 99.16% (1,179 of 1,189)
+     - 816 s
+   * - mutants, all and control
+     - 28 of 30, 18 of 20
+     - 1,916 s
+
+Four mutants survive. Two are the ones the README names (half_reset in
+half_ports_open, the read-step queue's write enable). The other two are in
+the link store:
+
+- Survivor 99 holds desc_retry at 0 in the new retry term. The term can
+  only matter when a descriptor write arrives while a retry is pending, and
+  that never happens, because half_tick is never high in two cycles in a
+  row (vqm_clocks), so desc_arrive and desc_retry never meet. No input can
+  catch it. The term is kept so that desc_retry_next equals
+  desc_arrive & ~held & ~desc_push in every state, as retry_next_wrong
+  checks.
+- Survivor 1 holds bit 0 of first at 1 in slot 1's queued compare of macro
+  0's write queue (in sign-off's mutated netlist, ``1 - {first[1],
+  first[0] | on[1]}``). Slot 1 is then taken as queued in one more case,
+  when it lies just past the tail. An entry there has retired, and while it
+  is live no younger write to its cell has entered the queue (a held one
+  wins the bypass anyway), so its word is the one its
+  macro already holds and a hit on it changes nothing. No input can catch
+  it. On a copy of the RTL with the same change at each slot in turn (not
+  committed), slots 1 and 3 changed no delivered word. Slots 0 and 2 miss
+  the oldest entry while the head is even. There a reader was delivered the
+  macro's older word, a last cell's own word with its linked flag clear in
+  place of the descriptor's link, in 1 to 3 cycles of five runs, and the
+  workload read egress 287.8 and HBM 143.9 and 143.9 Gb/s. The twelve runs
+  still passed, because the bench prints the workload's figures and leaves
+  their limits to sign-off's goals, which the mutants check does not read.
+
 Open
 ----
 
@@ -291,5 +338,8 @@ Open
   claims, so it counts a subset of the denials. The directed case of a
   retire held back by a claim without a read is not written.
 - The write queues reach four entries only in directed_3.
+- The workload run does not fail when its HBM or ingress figure falls
+  below its goal, so a mutant that only costs throughput survives the
+  mutants check.
 - ``make sim-more`` was not run on these commits.
 - No placement was run on these netlists.

@@ -48,8 +48,8 @@ estimate.
 | Grant to first cell | 16 clk_core cycles | 13 | 3b293a2 |
 | Bench runs | all pass | 12 of 12; `make sim-more` 8 of 11, its three misses listed below | 3b293a2 |
 | Bench run time | 40 s for the twelve runs | 24.7 s in sign-off's bench check on a quiet machine; 59 s at a load average of 16 to 18 | p64-6; 49807d2 |
-| Coverage | 90% of lines and branches | 99.3% lines, 99.2% branches | 49807d2 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 49807d2 |
+| Coverage | 90% of lines and branches | 99.3% lines, 99.2% branches; 99.5% lines, 99.2% branches with the gate fixes | 49807d2; 975c4d0 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; 28 of 30, 18 of 20 with the gate fixes | 49807d2; 975c4d0 |
 
 ## Status
 
@@ -75,7 +75,7 @@ Open (each miss of a sign-off check stands in signoff/pending with its figure an
 - **Bank band.** Cells stay out of the band between the banks. Fences per pair channel were ignored by the placer or made it diverge (GPL-0304), and the crossbar's first stage held at the bank pins did not improve the placement after repair_design (runs/p64_14.rst, runs/bank_channel_first_stage.patch).
 - **Egress** reads 287.9 Gb/s against 288 with the link read change (287.7 before it, 287.8 on the frozen RTL): the status records lag the queue events, so the scheduler model is allowed no grant in a few clk_half cycles of the window (signoff/pending, runs/dram_lane.rst).
 - **Directed cases of the four unit changes** run in `make sim-more` (runs/directed_cases.rst). At 62b8dd2, and again on 3b293a2 with the link read change, every case of the four lists is written and 8 of the 11 runs pass. chase_cases misses five targets: three (the lane holding or starting from an unlinked word) cannot be reached within the specification, and a follow read dropped as stale is within it but not yet arranged. dram_cases misses the release for a continuation with no free slot. release_time_zero shows that RELEASE_TIME 0, which the interface allows, keeps every DRAM bundle from being granted when more queues wait than there are returning slots.
-- **Mutants.** Two survive on the frozen RTL, and no test within the specification can catch either. The enqueue pipeline's third survivor, the pending list's nearly_full, now stalls directed_4 when applied by hand; sign-off's mutants check has not been run on that bench (runs/bench_limits.rst).
+- **Mutants.** Two survive on the frozen RTL, and no test within the specification can catch either. The enqueue pipeline's third survivor, the pending list's nearly_full, now stalls directed_4 when applied by hand; sign-off's mutants check has not been run on that bench (runs/bench_limits.rst). On 975c4d0 two more survive in the link store: one on the retry term's desc_retry, which no input can reach, and one in a write queue's bypass compare that only adds a slot whose word its macro already holds (runs/link_loop.rst).
 - **Bench run time** is over 40 s on a loaded machine.
 - **CI time.** `.ci/run` on a clean clone of dd89d7f took 52 minutes on this machine beside two flow runs, with sign-off's mutants check alone at 2,201 s, against the 20-minute aim (21 min 18 s on 011bbb5 beside two flow runs). CI on 5c5859f passed in 2,610 s.
 - **Size:** 171,359 cells synthesized with the pipeline and link read changes (163,611 on the frozen RTL), against the corrected plan of about 150,000 and the ceiling of 300,000.
