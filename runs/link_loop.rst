@@ -279,7 +279,11 @@ full_wrong in directed_3 on a flag that ignores the retire and on one set at
 three entries, and retry_next_wrong in 9 of the 12 runs without the port b
 term. Only directed_3 fills a queue to three entries (129 cycles) and to four
 (20), and no run has a descriptor arrival while a retry is pending, so a plant
-without the retry's ~desc_retry term passes.
+without the retry's ~desc_retry term passes. ``make sim-more`` on 975c4d0
+passes 8 of 11, and its misses are the three listed ones (chase_cases never
+sees a follow read dropped as stale, dram_cases never sees the release for a
+continuation with no free slot, and release_time_zero delivers 5 of queue
+33's 6 packets).
 
 Mutants and coverage on 975c4d0
 -------------------------------
@@ -341,5 +345,4 @@ Open
 - The workload run does not fail when its HBM or ingress figure falls
   below its goal, so a mutant that only costs throughput survives the
   mutants check.
-- ``make sim-more`` was not run on these commits.
 - No placement was run on these netlists.
