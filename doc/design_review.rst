@@ -186,3 +186,35 @@ LL-11  The interface's table of meeting requests      minor     Both rows name t
        engine is denied, only where the lane reads              denied by the lane counts claims (38eb2a2)      retire held back by each kind of claim
                                                                                                                 without a read
 =====  =============================================  ========  ==============================================  ==========================================
+
+Timing gate findings
+--------------------
+
+These rows come from ``make timing-gate TIMING_DB=2_scan`` on a synthesis of
+the RTL named in each row. Each fix is in the specification and the RTL of the
+commit named. The rows were not read through in a review round like the ones
+above.
+
+=====  =============================================  ========  ==============================================  ==========================================
+Item   Failing case                                   Severity  Fix                                             Covered by
+=====  =============================================  ========  ==============================================  ==========================================
+TG-1   u_dram_read/step_release_group[0] and [2]      minor     The engine compares the held queues one cycle   assertions grant_hold_stale and
+       keep +221.9 ps against +222.2 ps on the                  ahead, against both values each can take at     packet_hold_stale in every bench run,
+       synthesis of cad9f43: the lane's held grant              the edge, and the lane's registered take and    grant_hold_stale seen to fail on a plant
+       queue reaches the engine through an inverter,            start select the result (commit 0c81a1f)        that ignores the take; make timing-gate
+       the 7-bit compare with each slot's queue, the                                                            (runs/link_loop.rst, "Gate 1")
+       release choice and its ring step decode
+TG-2   17 endpoints through link_full keep            minor     Each queue keeps a four-entry flag in a         assertion full_wrong in every bench run,
+       +134.3 ps and more on the synthesis of                   register beside its three-entry flag, loaded    seen to fail in directed_3 on a flag that
+       0c81a1f: the room of each queue, which the               from the count that the retire selects, and     ignores the retire and on one set an entry
+       descriptor write's retry and so link_full                the room is its inverse                         early; only directed_3 fills a queue to
+       follow, is decoded from a count that                                                                     four entries (20 cycles); make
+       subtracts the registered retire                                                                          timing-gate (runs/link_loop.rst)
+TG-3   Five u_enqueue/bank_write_valid endpoints      minor     The retry term reads the four-entry flag of     assertion retry_next_wrong in every bench
+       keep +208.7 ps on the synthesis of 07201ae:              the descriptor write's macro and compares the   run, seen to fail in 9 of the 12 runs on a
+       link_full's retry term followed the                      macros of the registered port a and port b      plant without the port b term; make
+       descriptor write's push, which waits for                 writes with it, and equals the old term in      timing-gate (runs/link_loop.rst, "Gate
+       port b's push and so for the room of port                every cycle                                     1")
+       b's macro (port b's cell to link_full in
+       398.3 ps)
+=====  =============================================  ========  ==============================================  ==========================================

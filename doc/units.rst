@@ -68,7 +68,7 @@ evict_cell         xbar        evict       CORE  data[255:0]
 link_write_enq_a   enqueue     link store  CORE  cell, word[31:0]; the previous cell's word, combinational from the allocation of the next cell of the packet; registered in the link store, so it enters its macro's queue one cycle later; never valid with port b, and never while link_full is high
 link_write_enq_b   enqueue     link store  CORE  cell, word[31:0]; the last cell's own word (next zero, linked clear), from a register one cycle after the last cell; registered again in the link store like port a; never refused, and placed in the hold instead of its macro's queue when the hold is not empty, the queue holds 4 entries or a descriptor retry writes the same macro in that cycle
 link_write_desc    descriptor  link store  H2C   cell, word[31:0]; the inter-packet link; tried in the half_first cycle behind an enqueue write to the same macro, tried again in the half_tick cycle ahead of the enqueue, and placed in the hold if its queue is still full; goes straight to the hold while the hold is not empty; never dropped
-link_full          link store  enqueue     CORE  level (link_full_valid); stops port a only; high while a write queue holds three or more entries, while the hold holds a write, and in a half_first cycle whose descriptor write is retried in the next cycle on the macro of port a's cell, so that the registered port a write never meets the retry
+link_full          link store  enqueue     CORE  level (link_full_valid); stops port a only; high while a write queue holds three or more entries, while the hold holds a write, and in a half_first cycle whose descriptor write is retried in the next cycle on the macro of port a's cell, so that the registered port a write never meets the retry; each queue's three-entry and four-entry flags are registers, and the retry term reads the four-entry flag of the descriptor write's macro only
 lane_link_read     dequeue     link store  CORE  cell, kind (0 retained cell, 1 packet cell); a fresh read; a few gates from registers of the lane, the delivered word's valid, kind and bits 12:11, lane_link_word_short, lane_link_open and head_rsp (the specification, "Dequeue"); never denied; with lane_link_follow (follow from the newest word, never with a fresh read; a few gates further) and lane_link_cross (follow past a packet's last cell; registers)
 lane_link_word     link store  dequeue     CORE  cell, kind, word[31:0]; registers, bypass applied; the word of a read delivered in the second cycle after it, in read order, a dropped follow read delivering nothing; with lane_link_word_short (a register, the word's bits 31:18 are 64 or less, which on a first cell means a packet of two cells) and three levels from registers, lane_link_made (a follow read was made in the previous cycle), lane_link_open (the delivered word's next cell has not been read) and lane_link_drop (the follow read of the previous cycle is dropped as stale and its bank read taken back)
 evict_link_read    evict       link store  CORE  cell, kind; a fresh read, asked for until it is made; registers; with the level evict_link_follow from registers; the read is not made while the lane claims the same macro (the specification, "Link reads") or while that macro's write queue holds a write, and the engine learns of each read made one cycle later (evict_link_made, evict_link_made_fresh, registers); no combinational grant
@@ -144,7 +144,7 @@ fetch              dram read   hbm port    C2Q   slot[1:0], addr[31:11], beats[4
 ret_beat           hbm port    dram read   Q2C   slot[1:0], beat[4:0], data[511:0], last; taken in the quarter_first cycle and written in the phase 3 cycle of the same clk_quarter period; the header beat is decoded into registers, not written
 slot_query         dequeue     dram read   CORE  valid, queue -> staged, slot[1:0], start_cell[5:0], length[13:0] (of the packet at start_cell), next_length[13:0] (of the packet after it), count[5:0] (cells in the bundle); valid and queue are combinational from registers of the lane and the DRAM FIFO outputs (the packet's queue while the lane waits to resume it, else the held grant's queue, else the FIFO entry taken next); the answer is registered in the engine at the next edge from the slot registers of the query cycle, for the queue's oldest bundle that is staged, decoded and not being released
 slot_state         dram read   dequeue     LVL   live[3:0] (busy, not released, not emptied), ready_cells[3:0][5:0] (cells written); engine registers, no valid; the lane checks live for the answered slot when it starts and compares its reads with ready_cells of the slot it reads
-slot_hold          dequeue     dram read   LVL   grant_valid, grant_queue, packet_valid, packet_queue; lane registers; the engine releases no bundle of a valid queue; packet_valid is high from the cycle after a start to the cycle of the packet's last slot_done
+slot_hold          dequeue     dram read   LVL   grant_valid, grant_queue, packet_valid, packet_queue; lane registers; the engine releases no bundle of a valid queue; packet_valid is high from the cycle after a start to the cycle of the packet's last slot_done; with take_queue (the FIFO entry that a take would load, combinational from the FIFO outputs and the lane's pop register), grant_loaded and packet_loaded (registers, a take or a start at the last edge), from which the engine registers its compares a cycle ahead
 slot_cell_read     dequeue     dram read   CORE  slot[1:0], cell[5:0]; never in a phase 3 cycle; the first read of a segment is registered in the cycle the lane finds its slot; data returns on slot_cell exactly 2 cycles later
 slot_cell          dram read   dequeue     CORE  data[255:0]
 slot_done          dequeue     dram read   CORE  slot[1:0], next_cell[5:0], started; the lane stops using the slot because the bundle emptied or the packet ended; started when the segment began with the packet's first cell

@@ -136,6 +136,7 @@ module vqm_link_store (
   logic [7:0]       queue_nearly_full;
   logic [7:0]       queue_busy;
   logic [7:0]       queue_room;
+  logic [7:0]       queue_full;
   logic [7:0]       lane_read;
   logic [7:0]       lane_claim;
   logic [7:0]       evict_want;
@@ -245,7 +246,13 @@ module vqm_link_store (
   assign hold_pop = held & queue_room[held_macro] & ~(a_push & (a_macro == held_macro));
   assign b_wait = b_valid & ~b_push;
   assign desc_wait = ((desc_arrive & held) | desc_retry) & ~desc_push;
-  assign desc_retry_next = desc_arrive & ~held & ~desc_push;
+
+  // Equal to desc_arrive & ~held & ~desc_push, but read from the descriptor
+  // macro's own flag, so that port b's room select stays out of link_full.
+  assign desc_retry_next = desc_arrive & ~held
+                         & (queue_full[desc_macro]
+                            | (a_valid & (a_macro == desc_macro))
+                            | (b_valid & ~desc_retry & (b_macro == desc_macro)));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -332,7 +339,7 @@ module vqm_link_store (
     assign desc_here = (desc_push & (desc_macro == 3'(m))) | (hold_pop & (held_macro == 3'(m)));
     assign retire = ~lane_claim[m] & queue_busy[m];
     assign queue_busy[m] = queue_count[m] != 3'd0;
-    assign queue_room[m] = queue_count[m] <= 3'd3;
+    assign queue_room[m] = ~queue_full[m];
 
     vqm_link_store_queue queue (
       .clk          (clk),
@@ -343,6 +350,7 @@ module vqm_link_store (
       .retire       (retire),
       .count        (queue_count[m]),
       .nearly_full  (queue_nearly_full[m]),
+      .full         (queue_full[m]),
       .head_index   (head_index),
       .head_word    (head_word),
       .lookup_index (lookup_index),
@@ -482,6 +490,7 @@ module vqm_link_store (
       port_a_without_room: assert (!a_valid || queue_count[a_macro] <= 3'd3);
       ports_together: assert (!(a_valid && b_valid));
       port_a_while_held: assert (!(link_write_enq_a_valid && held));
+      retry_next_wrong: assert (desc_retry_next == (desc_arrive && !held && !desc_push));
       hold_overflow: assert (!(hold_valid[HOLD_DEPTH - 1] && !hold_pop && (b_wait || desc_wait)));
       fresh_with_follow: assert (!(read_valid[0] && follow[0]) && !(read_valid[1] && follow[1]));
       hold_overflow_two: assert (!(hold_valid[HOLD_DEPTH - 2] && !hold_pop && b_wait && desc_wait));

@@ -315,6 +315,16 @@ here is the detailed router's count of markers.
      - not run
      - 172,596 cells placed, 61.0%, SLVT 0.8%
      - `p64_16.rst`_
+   * - gate-2
+     - NUM_VOQ 64, 975c4d0 (DRAM read compare a cycle ahead, registered four-entry flags, link_full's retry from the descriptor macro's flag)
+     - scan database, timing gate without wire
+     - +223.6 without wire; no endpoint below the 222.2 ps margin (17 on 0c81a1f, 5 on 07201ae)
+     -
+     -
+     -
+     -
+     - 171,528 cells synthesized
+     - `link_loop.rst`_
 
 .. _synth_size.rst: synth_size.rst
 .. _p64.rst: p64.rst

@@ -28,7 +28,7 @@ estimate.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Setup, func, SS | met | -1,133.4 ps at sign-off. Placed with the link read change: clk_core -4.2 ps, clk_half +16.7 ps, TNS -14.4 ps (p64-16), and -32.8 ps after its tree's repair; p64-15's tree -93.8 ps on a global route with no overflow, before the stage's repairs. Earlier, placed: clk_core -63.6 ps, clk_half +11.8 ps, TNS -2.2 ns on the merged pipeline changes (p64-15); after its tree's repair clk_core -98.5 ps, clk_half -82.2 ps, TNS -8.6 ns; p64-12's tree -533.1 ps on a 10-iteration global route, -440.8 ps with the route settings now in the flow (runs/grt_gap.rst) | p64-6; p64-16; p64-15; grt-gap |
-| Setup without wire, quarter-period margin (`make timing-gate`) | every path | 1,406 endpoints below margin on the frozen RTL (worst -133.6 ps); 165, all in the link store's loop, worst +96.7 ps, with the four unit changes (runs/timing_gate.rst); 2, worst +221.9 ps against +222.2, in u_dram_read, with the link read change (runs/link_loop.rst) | e4b056b; 24c7170; cad9f43 |
+| Setup without wire, quarter-period margin (`make timing-gate`) | every path | 1,406 endpoints below margin on the frozen RTL (worst -133.6 ps); 165, all in the link store's loop, worst +96.7 ps, with the four unit changes (runs/timing_gate.rst); 2, worst +221.9 ps against +222.2, in u_dram_read, with the link read change; none, worst +223.6 ps at the link macros' addr_in, with the gate fixes TG-1 to TG-3 (runs/link_loop.rst) | e4b056b; 24c7170; cad9f43; 975c4d0 |
 | Hold, func and test modes, SS and FF | met | func +2.7 ps at FF after the ECO; shift and capture -121.6 ps at SS and -114.5 ps at FF on the ring-to-register crossings; ring_out -30.6 ps in shift | p64-6 |
 | Clock pulse width | met | -131.8 ps at u_descriptor/link_write_desc_cell[2] (604.7 ps of clock slew) | p64-6 |
 | Skew within each domain | 80 ps | clk_core 120.9, clk_half 327.4, clk_quarter 153.0, clk_ring 11.2 ps extracted; 60.2, 58.1, 80.9, 17.9 ps on p64-16's tree with placement parasitics (58.7, 49.6, 66.1 ps on p64-15's) | p64-6; p64-16, scripts/clock_report.tcl |
@@ -42,14 +42,14 @@ estimate.
 | Static IR drop | 3% per rail in all; block share 1.5% (doc/integration.rst) | 1.22% VDD, 1.12% VSS | p64-6 |
 | Power | reported | 206.3 mW at TT on the sustained workload | p64-6 |
 | SLVT share | 28% of cells | 0.8% placed with the link read change; 4.2% (7,141 of 170,286 cells) on p64-15; 2.3% at sign-off | p64-16; p64-15; p64-6 |
-| Cells | about 150,000 planned, ceiling 300,000 | 163,611 synthesized on the frozen RTL; 171,359 with the pipeline and link read changes; 172,596 placed on 3b293a2 | fb79c2b; cad9f43; p64-16 |
+| Cells | about 150,000 planned, ceiling 300,000 | 163,611 synthesized on the frozen RTL; 171,359 with the pipeline and link read changes; 172,596 placed on 3b293a2; 171,528 synthesized with the gate fixes | fb79c2b; cad9f43; p64-16; 975c4d0 |
 | Ingress, egress | 288 Gb/s | 288.0, 287.9 Gb/s (287.7 before the link read change) | 3b293a2 |
 | HBM write, read | 144 Gb/s | 144.0, 144.0 Gb/s | 3b293a2 |
 | Grant to first cell | 16 clk_core cycles | 13 | 3b293a2 |
 | Bench runs | all pass | 12 of 12; `make sim-more` 9 of 11, its two misses listed below | 3c2bb75 |
 | Bench run time | 40 s for the twelve runs | 24.7 s in sign-off's bench check on a quiet machine; 59 s at a load average of 16 to 18; 40 s in the CI run beside a placement; `make sim` 27.2 s at a load average of about 4, 37.5 s at 11 to 14 | p64-6; 49807d2; dd5f1b2; 3c2bb75 |
-| Coverage | 90% of lines and branches | 99.3% lines, 99.2% branches | 49807d2 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 (one proved equivalent), 19 of 20 in sign-off's mutants check; survivors in the link queue's first index, the half reset's port close and the DRAM step's empty flag | 38eb2a2; dd5f1b2, CI |
+| Coverage | 90% of lines and branches | 99.3% lines, 99.2% branches; 99.5% lines, 99.2% branches with the gate fixes | 49807d2; 975c4d0 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 (one proved equivalent), 19 of 20 in sign-off's mutants check; survivors in the link queue's first index, the half reset's port close and the DRAM step's empty flag; 28 of 30, 18 of 20 with the gate fixes | 38eb2a2; dd5f1b2, CI; 975c4d0 |
 
 ## Status
 
@@ -67,7 +67,7 @@ Closed:
 Open (each miss of a sign-off check stands in signoff/pending with its figure and cause):
 
 - **Not signed off.** No database of the current netlist has been routed; the last final database (p64-6) fails setup, hold, clocks, routing, drc, lvs and electrical.
-- **Long loops.** The frozen RTL keeps less than a quarter period without wire at 1,406 endpoints. Five unit changes, each written into the specification and reviewed before its RTL (doc/design_review.rst, rows LL-1 to LL-11), take every loop to its margin but one: on cad9f43 two endpoints in the DRAM read engine (u_dram_read/step_release_group) keep +221.9 ps against +222.2, since the DRAM lane, synthesized in the module of the changed on-chip lane, mapped differently (runs/link_loop.rst). Gate 1 is therefore missed by 0.3 ps. The netlist with the link read change has not been placed.
+- **Long loops.** The frozen RTL keeps less than a quarter period without wire at 1,406 endpoints. Five unit changes, each written into the specification and reviewed before its RTL (doc/design_review.rst, rows LL-1 to LL-11), take every loop to its margin but one: on cad9f43 two endpoints in the DRAM read engine (u_dram_read/step_release_group) keep +221.9 ps against +222.2. Three further changes (doc/design_review.rst, rows TG-1 to TG-3) move the engine's release choice onto registers and take the write queues' count and port b's room out of link_full. On the synthesis of 975c4d0 no endpoint is below its margin, and the worst, the lane's claim to the link macros' addr_in, keeps +223.6 ps, 1.4 ps over it (runs/link_loop.rst). That family moved by 22 ps between syntheses without a change to its RTL, so gate 1 must be measured again on every netlist. The netlist with the link read change alone was placed in runs p64-16 and p64-17; the netlist with the gate fixes has been placed but not yet measured after placement.
 - **Placed timing** is within 5% of the period on the netlist with the link read change: clk_core -4.2 ps, clk_half +16.7 ps, TNS -14.4 ps (p64-16). After its tree's repair clk_core reads -32.8 ps and clk_quarter -48.1 ps, beside a scan path into the ring registers (scan_in[15], -156.4 ps) that the constraints of 37949b5 now budget on clk_ring (+155.0 ps, clk_quarter -26.3 ps on the same tree). Its global route, the second half of gate 2, was not finished (runs/p64_16.rst).
 - **Global route.** No global route of the current netlist has finished. p64-15's tree, routed with the settings now in the flow, reached no overflow after 18 extra iterations at -93.8 ps before the stage's repairs, against -98.5 ps on placement parasitics; the stage was stopped in its repair (runs/p64_16.rst). On p64-12's tree the loss against placement is detours of the link store's nets over the link macros and the north staging row (2.5 to 3 times their span) and a later launch clock, not the layer mix or the wire model; holding nothing back on M6 and resistance-aware layer assignment read -440.8 ps with 125 overflow after 10 iterations, against -533.1 ps and 292 (runs/grt_gap.rst). These settings, and the clock trunk rule, are in flow/global_route.tcl.
 - **Clock trees.** On p64-16's tree with placement parasitics, clk_core and clk_half skew (60.2, 58.1 ps) and cross-ratio arrival (worst 75.4 ps) meet their limits, clk_quarter skew misses by 0.9 ps (80.9) and clk_core insertion by 59.1 ps (409.1 against 350). On p64-15's tree 124 clock pins exceed 60 ps of slew at TT on an ad hoc count. Seven trials, hand-built trees among them, did not beat the tool's own tree (runs/clock_tree.rst). p64-6's extraction, the last one, misses every clock item. The planted late-macro-clock fault cannot be judged until the clean design passes.
@@ -75,7 +75,7 @@ Open (each miss of a sign-off check stands in signoff/pending with its figure an
 - **Bank band.** Cells stay out of the band between the banks. Fences per pair channel were ignored by the placer or made it diverge (GPL-0304), and the crossbar's first stage held at the bank pins did not improve the placement after repair_design (runs/p64_14.rst, runs/bank_channel_first_stage.patch).
 - **Egress** reads 287.9 Gb/s against 288 with the link read change (287.7 before it, 287.8 on the frozen RTL): the status records lag the queue events, so the scheduler model is allowed no grant in a few clk_half cycles of the window (signoff/pending, runs/dram_lane.rst).
 - **Directed cases of the four unit changes** run in `make sim-more` (runs/directed_cases.rst). On 3c2bb75 every case of the four lists is written and 9 of the 11 runs pass. A follow read dropped as stale is reached in core_reset, from retained cells' words left from before a core reset, and dram_cases reaches the release for a continuation with no free slot. chase_cases misses six targets: three (the lane holding or starting from an unlinked word) cannot be reached within the specification, link_replay reaches neither its replay nor, since the link read change, its hold hit, and the replay before a last cell is not reached. release_time_zero shows that RELEASE_TIME 0, which the interface allows, keeps every DRAM bundle from being granted when more queues wait than there are returning slots.
-- **Mutants.** Sign-off's mutants check passes on 38eb2a2 with three survivors (runs/bench_limits.rst). No test within the specification can catch the two of the frozen RTL. The third, in the link store's write queue, only adds a replay of an unchanged word, which a test could see only in the lane's egress timing to the cycle; none is written. The pending list's nearly_full is now caught by directed_4.
+- **Mutants.** Sign-off's mutants check passes on 38eb2a2 with three survivors (runs/bench_limits.rst). No test within the specification can catch the two of the frozen RTL. The third, in the link store's write queue, only adds a replay of an unchanged word, which a test could see only in the lane's egress timing to the cycle; none is written. The pending list's nearly_full is now caught by directed_4. On 975c4d0 two more survive in the link store: one on the retry term's desc_retry, which no input can reach, and one in a write queue's bypass compare that only adds a slot whose word its macro already holds (runs/link_loop.rst).
 - **Bench run time** was over 40 s at a load average of 16 to 18 (49807d2). Sign-off's bench check in the CI run of dd5f1b2, beside a placement, read 40 s, at the limit.
 - **CI time.** `.ci/run` on a clean clone of dd5f1b2 passed in 28 min 30 s, at low priority beside a placement and three smaller jobs (load average 10 to 12), 8.5 minutes over the 20-minute aim; sign-off's mutants check is most of it. On dd89d7f it took 52 minutes on this machine beside two flow runs, with sign-off's mutants check alone at 2,201 s, against the 20-minute aim (21 min 18 s on 011bbb5 beside two flow runs). CI on 5c5859f passed in 2,610 s.
 - **Size:** 171,359 cells synthesized with the pipeline and link read changes (163,611 on the frozen RTL), against the corrected plan of about 150,000 and the ceiling of 300,000.
