@@ -315,6 +315,16 @@ here is the detailed router's count of markers.
      -
      - 171,528 cells synthesized
      - `link_loop.rst`_
+   * - review-tg
+     - NUM_VOQ 64, RTL of c6e4aed against 0c81a1f^ and 07201ae^
+     - bench with event counters, equivalence and induction proofs (Yosys)
+     -
+     -
+     -
+     -
+     -
+     - 12 of 12 and 8 of 11 runs pass; the changed units equal the old ones
+     - `gate1_review.rst`_
 
 .. _synth_size.rst: synth_size.rst
 .. _p64.rst: p64.rst
@@ -341,3 +351,4 @@ here is the detailed router's count of markers.
 .. _directed_cases.rst: directed_cases.rst
 .. _clock_tree.rst: clock_tree.rst
 .. _link_loop.rst: link_loop.rst
+.. _gate1_review.rst: gate1_review.rst
