@@ -191,8 +191,9 @@ Timing gate findings
 
 These rows come from ``make timing-gate TIMING_DB=2_scan`` on a synthesis of
 the RTL named in each row. Each fix is in the specification and the RTL of the
-commit named. The rows were not read through in a review round like the ones
-above.
+commit named. TG-1 to TG-3 were not read through before their RTL landed.
+They were reviewed afterwards on the RTL of c6e4aed (see below the table),
+and row TG-R1 is that review's finding.
 
 =====  =============================================  ========  ==============================================  ==========================================
 Item   Failing case                                   Severity  Fix                                             Covered by
@@ -216,4 +217,82 @@ TG-3   Five u_enqueue/bank_write_valid endpoints      minor     The retry term r
        port b's push and so for the room of port                every cycle                                     1")
        b's macro (port b's cell to link_full in
        398.3 ps)
+TG-R1  The lane's claim, an engine read and a port    minor     The row of doc/interface.rst, "Where requests   assertions case_outcome and case_next,
+       b write meet on one link macro whose queue               meet", gives the hold at 4 entries. No RTL      proven on the link store of c6e4aed
+       holds 4 entries. The interface's table says              change, since the RTL follows the plan          (runs/gate1_review.rst); no bench run
+       the write enters the queue, but it goes to                                                               reaches the case
+       the hold, as the plan's "Link store" says,
+       before and after TG-2
 =====  =============================================  ========  ==============================================  ==========================================
+
+The review of TG-1 to TG-3 worked the cases below through the changed RTL
+of c6e4aed, cycle by cycle, against the plan and doc/interface.rst. Each
+changed unit was also proven equivalent to its RTL before the change (yosys
+equiv_make, equiv_simple and equiv_induct, with every input free), and the
+link store's four-entry flag was proven equal to its count from reset under
+the rule that port a is never presented while link_full is high
+(runs/gate1_review.rst). Apart from TG-R1, every case matched the
+specification. The Murphi models were not run again, because they model
+neither the link write queues nor the time of a release, and no rule that
+they check changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What the changed RTL does
+     - Bench runs that reach it (c6e4aed)
+   * - Back-to-back packets of one queue from one bundle
+     - The forward start loads the packet's queue from the held grant, and
+       packet_loaded selects the compare with the held grant's queue, so the
+       slot stays held across the start edge
+     - workload and 16 other runs (5,096 forward starts)
+   * - A queue that empties as a packet arrives
+     - The inter-packet link is tried, retried or held as before the changes,
+       and the lane's read takes the youngest write queued or held. An emptied
+       slot is never releasable, so the engine's compare does not decide it
+     - retries in 22 runs, reads from the queue or hold in 14
+   * - A replay that meets a write to the same cell
+     - TG-2 and TG-3 change neither the bypass nor the cycle in which a write
+       is queued or held, so the replay reads the same word as before
+     - none, a listed miss of chase_cases; equivalence only
+   * - Lane, engine and enqueue on one link macro, queue at 3 entries
+     - Port a's registered write enters (4 entries) and sets the four-entry
+       flag at the edge. The engine's read is denied, and the first cycle
+       without a claim retires the oldest write and clears the flag at its
+       edge
+     - directed_3 (5 cycles with a claim); never with an engine read as well
+   * - The same at 4 entries
+     - Port a cannot be present, since link_full is high from 3 entries.
+       Port b's write goes to the hold and enters the queue once a retire
+       leaves room (TG-R1)
+     - none; proven on the link store
+   * - Descriptor write retried while its queue is full, as a retire frees
+       an entry
+     - Room comes from the registered flag, so the half_first try finds none
+       and the retry term stops port a for that macro as before. The flag
+       clears at the edge, and the retry enters the queue in the half_tick
+       cycle
+     - directed_3 (3 cases); a retry sent to the hold, in directed_3 and
+       chase_cases
+   * - Take and start of the DRAM lane in the cycle of a slot release
+     - The release uses the compares of the held grant and packet as they
+       stand before the edge. A bundle of the queue being taken can be
+       released, and the lane keeps that grant (the plan's slot query table).
+       From the next cycle the loaded bits select the taken and started queues
+     - dram_cases (one release of the queue taken); a release with a start,
+       or in the cycle after a take or start, by equivalence only
+   * - rst_n in mid-chase and with a write queue full
+     - The core domain enters reset first. The write queues, both flags, the
+       hold, the retry and the lane's loaded bits clear, and descriptor writes
+       sent before the clk_half reset are dropped with the queues. The hold
+       compares have no reset and are read only after a take or start. Every
+       domain leaves reset on a phase 0 edge with the flags clear
+     - core_reset and directed_3 (22 entries with a queue busy, 10 in a
+       chase); a queue at 3 or 4 entries at reset by the proofs only
+   * - clk_half and clk_quarter domain resets
+     - These follow rst_n and enter reset after the core domain. None of the
+       changed registers is on them. The engine's taken-queue compare samples
+       the DRAM FIFO outputs (clk_half) in every core cycle, and its result is
+       used only after a take, which is made in a half_first cycle
+     - power-on in every run, 33 resets in directed_3
