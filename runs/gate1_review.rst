@@ -127,3 +127,11 @@ reset
 ==================================================  ============  ====================================
 
 Events with a count of 0 are covered by the proofs above only.
+
+Four-state simulation
+---------------------
+
+The engine's new compare registers have no reset. ``make four-state-sim``
+on c6e4aed passed with all 10 control outputs known in the 120 clk_core
+cycles after the release (77 s). The run sends no traffic, so it shows only
+that the unreset registers reach no output before the first take.

@@ -58,7 +58,7 @@ Closed:
 - The specification (doc/plan.rst, doc/interface.rst, doc/units.rst), the review table with its three rounds (doc/design_review.rst), two Murphi models (`make model`) and the integration notes for the chip team (doc/integration.rst).
 - The RTL of every unit at full size, NUM_VOQ 64, with the 24 macros behind wrappers, and the self-checking bench written from the specification: 12 runs in CI with coverage above 99%, and `make sim-more` for the counter limits and four further random seeds.
 - Constraints for func, shift and capture; the flow through global placement in CI, with scripts/check_floorplan.tcl and `signoff --early`.
-- The project's own checks (scan shift, four-state simulation, SLVT share, clock skew, insertion and cross-ratio arrival), each seen to fail on a planted fault, and `make timing-gate`, which fails on the frozen RTL. The four-state simulation passes on the merged RTL (`make four-state-sim` at ad07c56: no control output unknown in the 120 clk_core cycles after release).
+- The project's own checks (scan shift, four-state simulation, SLVT share, clock skew, insertion and cross-ratio arrival), each seen to fail on a planted fault, and `make timing-gate`, which fails on the frozen RTL. The four-state simulation passes on the merged RTL (`make four-state-sim` at ad07c56 and again at c6e4aed: no control output unknown in the 120 clk_core cycles after release).
 - scripts/check_floorplan.tcl's utilization item against the fixed outline, seen to fail on a netlist grown by three bank macros (64.4%, tests/check_floorplan_faults.sh).
 - One pass through every stage to GDS and a whole sign-off (run p64-6).
 - Hand-off view scripts (`make views`, `make views-read`), exercised on p64-12's tree (runs/views.rst).
