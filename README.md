@@ -55,7 +55,7 @@ estimate.
 
 Closed:
 
-- The specification (doc/plan.rst, doc/interface.rst, doc/units.rst), the review table with its three rounds (doc/design_review.rst), two Murphi models (`make model`) and the integration notes for the chip team (doc/integration.rst).
+- The specification (doc/plan.rst, doc/interface.rst, doc/units.rst), the review table with its rounds and the review of the gate 1 changes (doc/design_review.rst, runs/gate1_review.rst), two Murphi models (`make model`) and the integration notes for the chip team (doc/integration.rst).
 - The RTL of every unit at full size, NUM_VOQ 64, with the 24 macros behind wrappers, and the self-checking bench written from the specification: 12 runs in CI with coverage above 99%, and `make sim-more` for the counter limits and four further random seeds.
 - Constraints for func, shift and capture; the flow through global placement in CI, with scripts/check_floorplan.tcl and `signoff --early`.
 - The project's own checks (scan shift, four-state simulation, SLVT share, clock skew, insertion and cross-ratio arrival), each seen to fail on a planted fault, and `make timing-gate`, which fails on the frozen RTL. The four-state simulation passes on the merged RTL (`make four-state-sim` at ad07c56 and again at c6e4aed: no control output unknown in the 120 clk_core cycles after release).
