@@ -295,6 +295,16 @@ here is the detailed router's count of markers.
      - not run
      - stock tree: skew 66.9, 43.0, 119.2 ps, insertion 415.1, 395.1, 444.5 ps, 104 cross-ratio pairs over 80 ps; on p64-15 only clk_core insertion misses (409.6 ps)
      - `clock_tree.rst`_
+   * - clocks-3
+     - NUM_VOQ 64, the netlist of p64-16 on p64-17's placement
+     - clock tree (4_tree), the stock tree and trials 8 to 14
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - stock tree: skew 59.3, 58.3, 81.4 ps, insertion 410.9, 409.1, 413.4 ps, no cross-ratio pair over 80 ps, 156 clock pins over 60 ps at TT; no trial better on every target
+     - `clock_tree.rst`_
    * - link-loop
      - NUM_VOQ 64, cad9f43 (lane's claim, late retire, registered lane request)
      - scan database, timing gate without wire

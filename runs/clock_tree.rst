@@ -10,6 +10,12 @@ cross-ratio arrival, but they miss insertion by more than the stock tree
 and put many more clock pins over the slew limit at TT, so flow/cts.tcl is
 unchanged. The last one is kept as runs/clock_own_tree.patch.
 
+Seven more changes (trials 8 to 14) were tried on the placement of run
+p64-17. One of them could not be built, and none of the others beats the
+stock tree on every target, so flow/cts.tcl is still unchanged. Trials 8
+and 9 are kept as runs/clock_repeaters.patch and
+runs/clock_root_buffer.patch.
+
 Commands
 --------
 
@@ -195,6 +201,161 @@ by flow/cts.tcl as at 5c5859f (3_place.odb of 10:12 and 4_tree.odb of
 On placement parasitics, then, the stock tree misses only clk_core
 insertion (by 59.6 ps) and clock slew on this netlist.
 
+Trials on p64-17's placement
+----------------------------
+
+Run p64-17 places the netlist of p64-16 again with the constraints of
+37949b5. A copy of its 3_place.odb (written at 19:25 UTC) was the input of
+every tree below. The stock tree is flow/cts.tcl as at 3205c0a, which main
+still holds at 7218b6e. Each tree was written to a build folder of its
+own, with BUILD set to that folder and 3_place.odb linked into it, and
+measured with the commands above.
+
+The latest core register of the stock tree, u_clocks/half_tick
+(410.9 ps), sees this clock path. Each cell is listed with its own delay,
+the delay of the wire to the next pin on the path, and the arrival at its
+output::
+
+    clk_core (in)                    port's driving cell into 22.9 fF      49.0 at the root cells, slew 106 ps
+    clk_core_tree_root  BUFx12f_L    36.2 + 10.9 (70 um, one load)         85.2
+    clkbuf_0            BUFx24       31.0 +  4.7                          127.1
+    clkbuf_1_1_0        BUFx16f      21.8 +  5.7 (45 um, one load)        153.6
+    clkbuf_1_1_1        BUFx16f      21.3 +  4.5                          180.6
+    clkbuf_2_3_0        BUFx16f      20.9 +  5.7                          206.0
+    clkbuf_3_7_0        BUFx16f      21.4 +  5.9 (46 um, one load)        233.2
+    clkbuf_3_7_1        BUFx16f      27.7 + 12.6                          266.9
+    clkbuf_5_30_0       BUFx16f      29.1 +  5.9                          308.7
+    clkbuf_6_61__f      BUFx24       29.0 + 16.8                          343.6
+    clkbuf_leaf_271     BUFx16f      29.4 + 21.0 (30 registers, 68 um)    389.9, 410.9 at the register
+
+Three of the buffers drive a single buffer, and the trunk buffers of
+levels 1 to 3 are 31 to 47 um apart, each taking about 21 ps for 5 ps of
+wire. These single loads are what trials 8, 9 and 14 remove.
+
+#. Trial 8 removes every buffer that is the only load of another buffer
+   and makes the driver a BUFx24 (16 buffers). It also counts the Elmore
+   delay of a straight M5 wire in the choice of a macro pin's tap. This is
+   runs/clock_repeaters.patch.
+#. Trial 9 removes only the tree builder's root buffer behind
+   clk_core_tree_root, which becomes a BUFx24, and keeps the Elmore term.
+   This is runs/clock_root_buffer.patch.
+#. Trial 10 is trial 9 with ``-sink_clustering_max_diameter 40``.
+#. Trial 11 was to build the core tree with clusters of 60 um and the
+   divided and ring trees with clusters of 40 um, in two calls of
+   clock_tree_synthesis in one session. It produced no tree (see below).
+#. Trial 12 is trial 9 with ``-sink_clustering_max_diameter 50``.
+#. Trial 13 is the stock tree with the Elmore term alone.
+#. Trial 14 is trial 9 without the Elmore term.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Skew core, half, quarter (ps)
+     - Insertion core, half, quarter (ps)
+     - Cross-ratio pairs over 80 ps (worst)
+     - Clock pins over 60 ps at TT (worst)
+   * - stock, 3205c0a
+     - 59.3, 58.3, 81.4
+     - 410.9, 409.1, 413.4
+     - 0 of 25,829 (72.3)
+     - 156 (139.2)
+   * - trial 8
+     - 70.6, 58.3, 86.8
+     - 395.4, 401.5, 407.3
+     - 3 (80.4)
+     - 156 (139.2)
+   * - trial 9
+     - 57.2, 58.3, 81.4
+     - 403.8, 409.3, 413.9
+     - 0 (64.8)
+     - 156 (139.2)
+   * - trial 10
+     - 75.1, 55.2, 74.1
+     - 418.7, 394.3, 404.5
+     - 0 (67.8)
+     - 99 (96.8)
+   * - trial 11
+     - no tree
+     - no tree
+     - not read
+     - not read
+   * - trial 12
+     - 74.2, 53.0, 74.1
+     - 414.5, 405.6, 404.4
+     - 0 (70.6)
+     - 111 (105.5)
+   * - trial 13
+     - 62.9, 58.3, 81.4
+     - 410.9, 409.1, 413.4
+     - 0 (72.3)
+     - 156 (139.2)
+   * - trial 14
+     - 60.2, 58.3, 81.4
+     - 403.8, 409.3, 413.9
+     - 0 (64.8)
+     - 156 (139.2)
+
+No trial beats the stock tree on every target, so flow/cts.tcl is
+unchanged. clk_core insertion stays over its limit in every trial, by
+45.4 ps at best (trial 8).
+
+Trial 8 gains early in the tree and loses it again below. At
+u_link_store/hold_word[187], its latest core register, the end of level 1
+arrives at 152.5 ps against 181.6 on the stock tree, and the end of
+level 3 at 239.1 against 264.1. The merged level-3 net then spans 206 um
+with 49 fF, its wire takes 34.1 ps, and the next buffer sees 107 ps of
+slew, so the register is clocked at 395.4 ps, as on the stock tree
+(395.7). Where the merged wire stays short the gain remains, so the
+earliest core register moves from 351.5 to 324.8 ps and core skew grows
+by 11.3 ps. By the Elmore estimate of the tap choice (1.66e-3 ps per
+square um of M5 wire), a merged wire of 100 um already costs 16.6 ps
+before the slew it adds, against about 21 ps for the buffer it replaces.
+
+Trial 9 keeps the one merge that every core register shares. The root
+BUFx24 drives the 139 um to clkbuf_1_1_0 with 28.4 ps of wire and 90 ps of
+slew, and that buffer then takes 29.6 ps against 21.8, so removing
+clkbuf_0 (31.0 ps of cell delay) yields 8.0 ps at the end of level 1 and
+7.1 ps at u_clocks/half_tick (403.8 ps). The core's mean register arrival
+fell from 371.8 to 364.4 ps, but the divided trees are balanced to it in
+steps of 10 to 14 ps and ended where they were (367.4 and 367.1 ps mean against
+367.2 and 366.9), so their insertion did not follow and moved by +0.2 and
++0.5 ps. Core skew moves with the macro taps, which each variant
+chooses differently (57.2, 62.9 and 60.2 ps in trials 9, 13 and 14), and
+the root merge alone leaves it 0.9 ps above the stock tree.
+
+In trial 9 the latest divided registers sit on wide leaves. The leaf
+buffer of u_descriptor/rec_length[10] (409.3 ps) drives 31 registers over
+136 um, with 47.0 ps of wire and 142 ps of slew at SS (139.2 ps at TT, the
+worst pin of the count). On clk_quarter of the stock tree,
+u_hbm_port/fetch_entry[62] (413.4 ps) sits on a leaf of 129 um, and the
+branch buffer above it drives 12 leaves over 138 um with 48.1 ps of wire
+and 149 ps of slew. Clusters of 40 um (trial 10) bring clk_quarter skew
+within its limit, cut the half and quarter insertion of trial 9 by 15.0
+and 9.4 ps, and cut the pins over the slew limit from 156 to 99. The
+same limit regroups the core tree, whose latest register
+u_clocks/half_tick then sits below a branch buffer driving 10 leaves over
+95 um with 33.8 ps of wire and 105 ps of slew (418.7 ps, core skew
+75.1 ps). Clusters of 50 um (trial 12) give nearly the clk_quarter figures
+of trial 10 and fall between trials 9 and 10 elsewhere, except for
+clk_half skew (53.0 ps).
+
+Trial 11 would have taken the divided trees of trial 10 and the core tree
+of trial 9. The tree builder of this OpenROAD build (26Q2) did not allow
+two trees with different settings in one session. A second
+clock_tree_synthesis call stopped with CTS-0065 ("Normalized values in the
+LUT should be in the range [1, 1023") in either order. After
+reset_cts_config the second call found the divided clock nets already
+buffered by the first call's -repair_clock_nets (CTS-0105) and built no
+tree. With the repair left to the second call, that call ended in a
+segmentation fault. Building the divided trees in a session of their own
+is the remaining way, and it needs the tree stage split into two sessions.
+
+The Elmore term does not bring the macro pins closer to their registers.
+Over the 26 detached pins, the mean distance between the macro's clock
+and the mean register arrival of its tree was 19.5 ps on the stock tree
+(44.0 ps at most) and 20.7 ps in trial 13 (44.0 ps at most).
+
 Clock routing rule
 ------------------
 
@@ -221,3 +382,6 @@ Not run
   slack check, which reads pulse width on its own, remains the judge.
 * The planted fault vqm:faults:late_macro_clock was not run, because no
   tree meets its targets and there is no final database.
+* The trees of trials 8 to 14 were not globally routed, and their setup
+  and hold after the tree's repair were not read.
+* The split of trial 11 into two sessions was not tried.
