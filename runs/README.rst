@@ -297,13 +297,13 @@ here is the detailed router's count of markers.
      - `clock_tree.rst`_
    * - clocks-3
      - NUM_VOQ 64, the netlist of p64-16 on p64-17's placement
-     - clock tree (4_tree), the stock tree and trials 8 to 14
+     - clock tree (4_tree), the stock tree and trials 8 to 17
      - not run
      - not run
      - not run
      - not run
      - not run
-     - stock tree: skew 59.3, 58.3, 81.4 ps, insertion 410.9, 409.1, 413.4 ps, no cross-ratio pair over 80 ps, 156 clock pins over 60 ps at TT; no trial better on every target
+     - stock tree: skew 59.3, 58.3, 81.4 ps, insertion 410.9, 409.1, 413.4 ps, worst cross-ratio pair 72.3 ps, 156 clock pins over 60 ps at TT; trial 17, now the flow: 57.2, 55.0, 74.1 ps, 403.8, 394.3, 404.5 ps, 69.6 ps, 103 pins
      - `clock_tree.rst`_
    * - link-loop
      - NUM_VOQ 64, cad9f43 (lane's claim, late retire, registered lane request)

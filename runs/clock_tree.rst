@@ -10,10 +10,10 @@ cross-ratio arrival, but they miss insertion by more than the stock tree
 and put many more clock pins over the slew limit at TT, so flow/cts.tcl is
 unchanged. The last one is kept as runs/clock_own_tree.patch.
 
-Seven more changes (trials 8 to 14) were tried on the placement of run
-p64-17. One of them could not be built, and none of the others beats the
-stock tree on every target, so flow/cts.tcl is still unchanged. Trials 8
-and 9 are kept as runs/clock_repeaters.patch and
+Ten more changes (trials 8 to 17) were tried on the placement of run
+p64-17. Trial 17 beats the stock tree on every target it measures and is
+now the flow. It still misses clk_core insertion (403.8 ps against 350).
+Trials 8 and 9 are kept as runs/clock_repeaters.patch and
 runs/clock_root_buffer.patch.
 
 Commands
@@ -246,6 +246,13 @@ wire. These single loads are what trials 8, 9 and 14 remove.
 #. Trial 12 is trial 9 with ``-sink_clustering_max_diameter 50``.
 #. Trial 13 is the stock tree with the Elmore term alone.
 #. Trial 14 is trial 9 without the Elmore term.
+#. Trial 15 builds the core tree of trial 9 in one session and the divided
+   and ring trees with clusters of 40 um in a second one, after renaming
+   the core tree's dummy loads.
+#. Trial 16 is trial 15 with the delay buffer count of the balance taken
+   down to the whole buffer, with at least 14 ps a buffer.
+#. Trial 17 is trial 15 with that count rounded to the nearest buffer, with
+   at least 14 ps a buffer. This is flow/cts.tcl with flow/cts_divided.tcl.
 
 .. list-table::
    :header-rows: 1
@@ -295,10 +302,26 @@ wire. These single loads are what trials 8, 9 and 14 remove.
      - 403.8, 409.3, 413.9
      - 0 (64.8)
      - 156 (139.2)
+   * - trial 15
+     - 57.3, 55.0, 74.1
+     - 422.6, 393.4, 418.8
+     - 0 (74.0)
+     - not read
+   * - trial 16
+     - 57.2, 55.0, 74.1
+     - 403.8, 379.8, 390.0
+     - 20 (84.0)
+     - not read
+   * - trial 17
+     - 57.2, 55.0, 74.1
+     - 403.8, 394.3, 404.5
+     - 0 (69.6)
+     - 103 (96.8)
 
-No trial beats the stock tree on every target, so flow/cts.tcl is
-unchanged. clk_core insertion stays over its limit in every trial, by
-45.4 ps at best (trial 8).
+Trial 17 is better than the stock tree on every item of the table, and
+the flow now builds it. clk_core insertion stays over its limit in every
+trial, by 45.4 ps at best (trial 8) and by 53.8 ps in trial 17. clk_ring
+skew (17.9 ps) is unchanged.
 
 Trial 8 gains early in the tree and loses it again below. At
 u_link_store/hold_word[187], its latest core register, the end of level 1
@@ -340,16 +363,37 @@ u_clocks/half_tick then sits below a branch buffer driving 10 leaves over
 of trial 10 and fall between trials 9 and 10 elsewhere, except for
 clk_half skew (53.0 ps).
 
-Trial 11 would have taken the divided trees of trial 10 and the core tree
-of trial 9. The tree builder of this OpenROAD build (26Q2) did not allow
+Trial 11 was to take the divided trees of trial 10 and the core tree of
+trial 9. The tree builder of this OpenROAD build (26Q2) did not allow
 two trees with different settings in one session. A second
 clock_tree_synthesis call stopped with CTS-0065 ("Normalized values in the
 LUT should be in the range [1, 1023") in either order. After
 reset_cts_config the second call found the divided clock nets already
 buffered by the first call's -repair_clock_nets (CTS-0105) and built no
 tree. With the repair left to the second call, that call ended in a
-segmentation fault. Building the divided trees in a session of their own
-is the remaining way, and it needs the tree stage split into two sessions.
+segmentation fault.
+
+The same crash came back when the divided trees were built in a session
+of their own (trial 15), in the tree builder's dummy load step
+(TritonCTS::placeDummyCell). The tree builder names its dummy loads
+clkload0 onwards in every session, and the core tree's 435 loads already
+held those names. Renamed first, the second session ran. In trial 15,
+though, the balance put one delay buffer at the core root. After round 0
+the step measured 8.8 ps a buffer, the next round counted three more for
+clk_quarter, which then gained 14.2 ps each and ended at 379.8 ps mean
+against 364.4 on the core, so the core tree was delayed by 18.9 ps. With
+at least 14 ps a buffer and the count taken down (trial 16), the divided
+trees stopped 11 to 13 ps ahead of the core and 20 cross-ratio pairs went
+over. Rounded to the nearest buffer (trial 17), they ended at 367.5 and
+365.5 ps mean against 364.4.
+
+The tree stage (``make cts``) now runs flow/cts.tcl, which builds the core
+tree and writes 4_core.odb and the list of detached pins, and then
+flow/cts_divided.tcl, which builds the other trees, removes the root
+buffer, joins the detached pins and balances the domains. The two
+sessions took 258 s with 3 threads against 253 s for the stock tree. The
+run of the committed files, with the Makefile's two commands at
+``-threads 3``, read exactly the figures of trial 17.
 
 The Elmore term does not bring the macro pins closer to their registers.
 Over the 26 detached pins, the mean distance between the macro's clock
@@ -382,6 +426,7 @@ Not run
   slack check, which reads pulse width on its own, remains the judge.
 * The planted fault vqm:faults:late_macro_clock was not run, because no
   tree meets its targets and there is no final database.
-* The trees of trials 8 to 14 were not globally routed, and their setup
-  and hold after the tree's repair were not read.
-* The split of trial 11 into two sessions was not tried.
+* The trees of trials 8 to 17 were not globally routed.
+* The clock pins of trials 15 and 16 were not counted at TT.
+* The tree stage's repair (flow/cts_repair.tcl) was not run on trial 17's
+  tree, so its setup and hold after repair are not known.
