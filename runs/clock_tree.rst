@@ -395,6 +395,41 @@ sessions took 258 s with 3 threads against 253 s for the stock tree. The
 run of the committed files, with the Makefile's two commands at
 ``-threads 3``, read exactly the figures of trial 17.
 
+Setup before the tree stage's repair is not better everywhere. An ad hoc
+session that loads both corners, reads the functional constraints with
+propagated clocks and scan_en at 0, and estimates placement parasitics
+with clock wires on M5, as flow/cts_repair.tcl does before its repair,
+read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Setup WNS (ps)
+     - Setup TNS (ns)
+     - clk_core endpoints below 0
+     - Hold WNS (ps)
+   * - stock, 3205c0a
+     - -98.2
+     - -36.9 (clk_core -35.9)
+     - 1,336
+     - -90.5
+   * - trial 9
+     - -91.1
+     - -39.4 (clk_core -38.5)
+     - 1,387
+     - -88.2
+   * - trial 17
+     - -88.0
+     - -40.9 (clk_core -40.2)
+     - 1,404
+     - -77.0
+
+The worst paths improve, but setup TNS grows by 4.0 ns, 2.5 ns of it
+already with the root merge of trial 9. The endpoints that got worse were
+not traced, and the repair was not run on either tree, so whether the
+difference survives the repair is not known.
+
 The Elmore term does not bring the macro pins closer to their registers.
 Over the 26 detached pins, the mean distance between the macro's clock
 and the mean register arrival of its tree was 19.5 ps on the stock tree
@@ -429,4 +464,5 @@ Not run
 * The trees of trials 8 to 17 were not globally routed.
 * The clock pins of trials 15 and 16 were not counted at TT.
 * The tree stage's repair (flow/cts_repair.tcl) was not run on trial 17's
-  tree, so its setup and hold after repair are not known.
+  tree, so its setup and hold after repair are not known, nor the cause of
+  the larger setup TNS before it.
