@@ -12,7 +12,8 @@ unchanged. The last one is kept as runs/clock_own_tree.patch.
 
 Ten more changes (trials 8 to 17) were tried on the placement of run
 p64-17. Trial 17 beats the stock tree on every target it measures and is
-now the flow. It still misses clk_core insertion (403.8 ps against 350).
+now the flow. It still misses clk_core insertion (403.8 ps against 350),
+and its setup TNS before the tree's repair is 4.0 ns larger.
 Trials 8 and 9 are kept as runs/clock_repeaters.patch and
 runs/clock_root_buffer.patch.
 
