@@ -440,22 +440,21 @@ Clock routing rule
 ------------------
 
 flow/clock_route.tcl creates the rule clock_trunk and gives it to every
-clock net that drives no register: twice the spacing on M5 to M7 and twice
-the width on M5. M6 and M7 keep the default width of 0.032 um, because
-their width table allows 0.16 um as the next width. On the current RTL's
+clock net that drives no register: twice the spacing on M5 to M7 and the
+default width on every layer, since twice the minimum width breaks M5.W.3
+and M6 and M7 allow 0.16 um as the next width. On the current RTL's
 4_tree.odb it assigned the rule to 210 nets, the pin's net among them.
-flow/global_route.tcl does not source it yet, since that file belongs to
-the flow run in progress. The line it needs, ahead of global_route, is::
-
-    source [file join [file dirname [info script]] clock_route.tcl]
+flow/global_route.tcl sources it ahead of the global route. Run p64-17's
+global route kept 8 overflow on M6 in five gcells crossed by trunk nets
+(runs/p64_17.rst).
 
 Not run
 -------
 
-* No global route of the clock nets was made, so the trunks' real lengths
-  and detours, and the effect of the rule, are not known. Every figure
-  above is on placement parasitics with clock wires estimated on M5,
-  which is the wrong layer for the horizontal trunks (M6).
+* The trees here were not globally routed, so the trunks' real lengths
+  and detours are not known for them. Every figure above is on placement
+  parasitics with clock wires estimated on M5, which is the wrong layer
+  for the horizontal trunks (M6).
 * Pulse width was not read. On p64-15's tree at SS,
   ``report_check_types -min_pulse_width`` printed no check at all, not even
   without -violators, so the timer found nothing to report there. Sign-off's
