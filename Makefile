@@ -69,7 +69,7 @@ place: global-place
 .PHONY: cts global-route grt-repair route eco final gds views layout-picture
 
 cts: place
-	$(call stage,4_tree,$(BUILD)/3_place.stamp $(SDC) flow/setup.tcl flow/clock_cells.tcl flow/cts.tcl flow/cts_divided.tcl,$(OPENROAD) flow/cts.tcl && $(OPENROAD) flow/cts_divided.tcl)
+	$(call stage,4_tree,$(BUILD)/3_place.stamp $(SDC) flow/setup.tcl flow/cts.tcl,$(OPENROAD) flow/cts.tcl)
 	$(call stage,4_cts,$(BUILD)/4_tree.stamp $(SDC) flow/setup.tcl flow/cts_repair.tcl,$(OPENROAD) flow/cts_repair.tcl)
 
 # routing

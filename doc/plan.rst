@@ -1294,12 +1294,7 @@ clk_core tree. The divided trees therefore start at the same point as the core
 tree, one gate delay later, and no divided clock passes through a core tree
 buffer.
 
-Each tree is built on its own with SLVT buffers on M5 to M7 and leaf clusters
-of up to 30 registers. The core tree is built first (flow/cts.tcl) with
-clusters of 60 um at most, and the divided and ring trees follow in a second
-session (flow/cts_divided.tcl) with clusters of 40 um, which keeps their
-sparser leaves short. The tree builder's own root buffer, the only load of
-the buffer at the root cells, is removed, and that buffer becomes a BUFx24.
+Each tree is built on its own (flow/cts.tcl) with SLVT buffers on M5 to M7.
 Macro clock pins and the bank and staging clock gates are taken off their
 nets before the tree is built, because the tree builder would otherwise give
 them a shallow tree of their own and clock them well ahead of the registers.

@@ -11,11 +11,12 @@ and put many more clock pins over the slew limit at TT, so flow/cts.tcl is
 unchanged. The last one is kept as runs/clock_own_tree.patch.
 
 Ten more changes (trials 8 to 17) were tried on the placement of run
-p64-17. Trial 17 beats the stock tree on every target it measures and is
-now the flow. It still misses clk_core insertion (403.8 ps against 350),
-and its setup TNS before the tree's repair is 4.0 ns larger.
-Trials 8 and 9 are kept as runs/clock_repeaters.patch and
-runs/clock_root_buffer.patch.
+p64-17. Trial 17 beat the stock tree there on every target it measures,
+and still missed clk_core insertion (403.8 ps against 350). On the
+placement of run p64-18 (the gate 1 netlist) it was worse than the stock
+tree on every domain (below), so flow/cts.tcl keeps the stock tree and
+trial 17 is kept as runs/clock_two_sessions.patch. Trials 8 and 9 are
+kept as runs/clock_repeaters.patch and runs/clock_root_buffer.patch.
 
 Commands
 --------
@@ -319,8 +320,7 @@ wire. These single loads are what trials 8, 9 and 14 remove.
      - 0 (69.6)
      - 103 (96.8)
 
-Trial 17 is better than the stock tree on every item of the table, and
-the flow now builds it. clk_core insertion stays over its limit in every
+Trial 17 is better than the stock tree on every item of the table. clk_core insertion stays over its limit in every
 trial, by 45.4 ps at best (trial 8) and by 53.8 ps in trial 17. clk_ring
 skew (17.9 ps) is unchanged.
 
@@ -388,7 +388,7 @@ trees stopped 11 to 13 ps ahead of the core and 20 cross-ratio pairs went
 over. Rounded to the nearest buffer (trial 17), they ended at 367.5 and
 365.5 ps mean against 364.4.
 
-The tree stage (``make cts``) now runs flow/cts.tcl, which builds the core
+With runs/clock_two_sessions.patch the tree stage (``make cts``) runs flow/cts.tcl, which builds the core
 tree and writes 4_core.odb and the list of detached pins, and then
 flow/cts_divided.tcl, which builds the other trees, removes the root
 buffer, joins the detached pins and balances the domains. The two
@@ -466,3 +466,36 @@ Not run
 * The tree stage's repair (flow/cts_repair.tcl) was not run on trial 17's
   tree, so its setup and hold after repair are not known, nor the cause of
   the larger setup TNS before it.
+
+Trial 17 on another placement
+-----------------------------
+
+The netlist of the gate 1 fixes (run p64-18) was placed and given both
+trees by ``make cts NUM_CORES=8``, first with the stock tree and then with
+trial 17, and each was measured with scripts/clock_report.tcl on
+placement parasitics (the stock tree after the stage's repair, trial 17
+before it; the repair adds no clock buffer).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree on p64-18's placement
+     - Skew core, half, quarter (ps)
+     - Insertion core, half, quarter (ps)
+     - Cross-ratio pairs over 80 ps (worst)
+   * - stock
+     - 61.2, 58.7, 76.4
+     - 409.1, 408.6, 410.7
+     - 0 of 25,967 (73.8)
+   * - trial 17
+     - 87.7, 52.8, 135.1
+     - 430.4, 398.9, 443.7
+     - 621 (112.9)
+
+Trial 17's clustering and rounded balance were chosen on p64-17's
+placement alone, and on this one clk_core's latest register
+(u_read_xbar/bank_data[1203]) and clk_quarter's
+(u_hbm_port/ret_beat_data[312]) arrive 20 to 30 ps later than on the
+stock tree. The cause was not traced in the session. The flow went back
+to the stock tree, which meets every target on this placement but clk_core
+insertion.

@@ -70,7 +70,7 @@ Open (each miss of a sign-off check stands in signoff/pending with its figure an
 - **Long loops.** The frozen RTL keeps less than a quarter period without wire at 1,406 endpoints. Five unit changes, each written into the specification and reviewed before its RTL (doc/design_review.rst, rows LL-1 to LL-11), take every loop to its margin but one: on cad9f43 two endpoints in the DRAM read engine (u_dram_read/step_release_group) keep +221.9 ps against +222.2. Three further changes (doc/design_review.rst, rows TG-1 to TG-3) move the engine's release choice onto registers and take the write queues' count and port b's room out of link_full. On the synthesis of 975c4d0 no endpoint is below its margin, and the worst, the lane's claim to the link macros' addr_in, keeps +223.6 ps, 1.4 ps over it (runs/link_loop.rst). That family moved by 22 ps between syntheses without a change to its RTL, so gate 1 must be measured again on every netlist. The netlist with the link read change alone was placed in runs p64-16 and p64-17; the netlist with the gate fixes has been placed but not yet measured after placement.
 - **Placed timing** is within 5% of the period on the netlist with the link read change: clk_core -4.2 ps, clk_half +16.7 ps, TNS -14.4 ps (p64-16). After its tree's repair clk_core reads -32.8 ps and clk_quarter -48.1 ps, beside a scan path into the ring registers (scan_in[15], -156.4 ps) that the constraints of 37949b5 now budget on clk_ring (+155.0 ps, clk_quarter -26.3 ps on the same tree). Its global route, the second half of gate 2, was not finished (runs/p64_16.rst).
 - **Global route.** No global route of the current netlist has finished. p64-15's tree, routed with the settings now in the flow, reached no overflow after 18 extra iterations at -93.8 ps before the stage's repairs, against -98.5 ps on placement parasitics; the stage was stopped in its repair (runs/p64_16.rst). On p64-12's tree the loss against placement is detours of the link store's nets over the link macros and the north staging row (2.5 to 3 times their span) and a later launch clock, not the layer mix or the wire model; holding nothing back on M6 and resistance-aware layer assignment read -440.8 ps with 125 overflow after 10 iterations, against -533.1 ps and 292 (runs/grt_gap.rst). These settings, and the clock trunk rule, are in flow/global_route.tcl.
-- **Clock trees.** On p64-16's tree with placement parasitics, clk_core and clk_half skew (60.2, 58.1 ps) and cross-ratio arrival (worst 75.4 ps) meet their limits, clk_quarter skew misses by 0.9 ps (80.9) and clk_core insertion by 59.1 ps (409.1 against 350). On p64-15's tree 124 clock pins exceed 60 ps of slew at TT on an ad hoc count. Seven trials, hand-built trees among them, did not beat the tool's own tree. Of ten more on p64-17's placement, trial 17 beats it on every clock target and is now the tree stage: the divided and ring trees are built in a session of their own with 40 um leaf clusters and the root buffer is merged, for skew 57.2, 55.0, 74.1 ps, insertion 403.8, 394.3, 404.5 ps and 103 clock pins over 60 ps at TT against 156; clk_core insertion still misses, and setup TNS before the tree's repair reads -40.9 ns against -36.9 (runs/clock_tree.rst). p64-6's extraction, the last one, misses every clock item. The planted late-macro-clock fault cannot be judged until the clean design passes.
+- **Clock trees.** On p64-16's tree with placement parasitics, clk_core and clk_half skew (60.2, 58.1 ps) and cross-ratio arrival (worst 75.4 ps) meet their limits, clk_quarter skew misses by 0.9 ps (80.9) and clk_core insertion by 59.1 ps (409.1 against 350). On p64-15's tree 124 clock pins exceed 60 ps of slew at TT on an ad hoc count. Seven trials, hand-built trees among them, did not beat the tool's own tree. Of ten more on p64-17's placement, trial 17 (divided and ring trees in a session of their own with 40 um leaf clusters, the root buffer merged) beat it on every clock target there, but on p64-18's placement it read skew 87.7 and 135.1 ps on clk_core and clk_quarter and 621 cross-ratio pairs over 80 ps, so the flow keeps the stock tree (runs/clock_tree.rst, runs/clock_two_sessions.patch). p64-6's extraction, the last one, misses every clock item. The planted late-macro-clock fault cannot be judged until the clean design passes.
 - **Detailed route, ECO, drc, lvs and electrical** are open on p64-6 (runs/p64_6.rst, runs/p64_7.rst). The detailed route needs more passes than a working session allows, so `make route` stores its database every three passes and a later `make route` goes on from the last stored chunk.
 - **Bank band.** Cells stay out of the band between the banks. Fences per pair channel were ignored by the placer or made it diverge (GPL-0304), and the crossbar's first stage held at the bank pins did not improve the placement after repair_design (runs/p64_14.rst, runs/bank_channel_first_stage.patch).
 - **Egress** reads 287.9 Gb/s against 288 with the link read change (287.7 before it, 287.8 on the frozen RTL): the status records lag the queue events, so the scheduler model is allowed no grant in a few clk_half cycles of the window (signoff/pending, runs/dram_lane.rst).
