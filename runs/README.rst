@@ -345,6 +345,26 @@ here is the detailed router's count of markers.
      -
      - 12 of 12 and 8 of 11 runs pass; the changed units equal the old ones
      - `gate1_review.rst`_
+   * - p64-17
+     - NUM_VOQ 64, link read change, synthesis of 3b293a2 (as p64-16)
+     - placement and clock tree stage (constraints of 37949b5); global route stopped in its design repair
+     - -4.2 placed; -8.4 after the tree's repair (clk_half -1.2, clk_quarter +13.5); -254.9 on the global route before repair
+     - -0.01 placed; -0.03 after the tree; -11.3 on the global route
+     - +3.5 after the tree; -15.4 on the global route
+     - 8 on M6 after 30 extra iterations
+     - not run
+     - 172,596 cells placed, 61.0%, SLVT 0.8%
+     - `p64_17.rst`_
+   * - p64-18
+     - NUM_VOQ 64, gate 1 fixes, synthesis of 975c4d0
+     - placement and clock tree stage (stock tree; trial 17 also built and dropped)
+     - -5.1 placed (in_ready output; every register path met); -14.4 after the tree's repair
+     - -0.005 placed; -0.34 after the tree
+     - +5.1, 3,077 hold buffers
+     - not run
+     - not run
+     - 172,253 cells placed, 60.9%, SLVT 0.7%
+     - `p64_18.rst`_
 
 .. _synth_size.rst: synth_size.rst
 .. _p64.rst: p64.rst
@@ -363,6 +383,8 @@ here is the detailed router's count of markers.
 .. _p64_14.rst: p64_14.rst
 .. _p64_15.rst: p64_15.rst
 .. _p64_16.rst: p64_16.rst
+.. _p64_17.rst: p64_17.rst
+.. _p64_18.rst: p64_18.rst
 .. _grt_gap.rst: grt_gap.rst
 .. _chase_loop.rst: chase_loop.rst
 .. _descriptor_flags.rst: descriptor_flags.rst

@@ -1,0 +1,93 @@
+p64-18: the gate 1 netlist placed, with its clock tree
+======================================================
+
+The RTL of 975c4d0 (the link read change and the gate 1 fixes TG-1 to
+TG-3), as merged on main, through placement and the clock tree stage
+(``make cts NUM_CORES=8``) with the flow and constraints of p64-17. The
+tree stage ran twice, with the stock tree and with trial 17 of
+runs/clock_tree.rst, and the flow keeps the stock tree.
+
+Placement
+---------
+
+Synthesis gave 171,528 cells. Global placement took 286 s and placement
+2,644 s::
+
+    cells 172253 (SLVT 1201, 0.7%), cell area 27598 um2, macro area 35051 um2
+    utilization 60.9% of a 102876 um2 core
+    setup WNS -5.1 ps, TNS -5.1 ps
+    clk_core     in_ready (output)                          -5.15 (VIOLATED)
+    clk_half     u_descriptor/head_other_cell[5]             17.72 (MET)
+    clk_quarter  u_resets/u_quarter_sync.close_stage (SI)     85.89 (MET)
+
+Every register-to-register path of the placement meets its period. The
+one failing endpoint is the in_ready output against its budget, by 5.1 ps.
+Gate 2's placed part (clk_core at -44 ps or better) is met.
+
+Clock tree stage
+----------------
+
+The stock tree took 205 s and its repair 1,126 s, with 3,077 hold
+buffers::
+
+    worst slack max -14.4     tns max -342.3
+    worst slack min 5.1       tns min 0.0
+    clk_core     scan_out[14] (output)                 -13.46 (VIOLATED)
+    clk_half     u_descriptor/settle_keep[58]          -14.42 (VIOLATED)
+    clk_quarter  u_resets/u_quarter_sync.close_stage   +15.39 (MET)
+
+scripts/clock_report.tcl on the stock tree, placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Limit
+     - clk_core
+     - clk_half
+     - clk_quarter
+     - clk_ring
+   * - skew (ps)
+     - 80
+     - 61.2
+     - 58.7
+     - 76.4
+     - 24.2
+   * - insertion (ps)
+     - 350 / 420
+     - 409.1 (fails)
+     - 408.6
+     - 410.7
+     -
+
+No pair of the 25,967 cross-ratio register pairs differs by more than
+80 ps (worst 73.8 ps). Trial 17 on the same placement read skew 87.7,
+52.8 and 135.1 ps and 621 pairs over 80 ps, so it was dropped
+(runs/clock_tree.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - SS, placement parasitics
+     - p64-17 (link read change)
+     - p64-18 (gate 1 fixes)
+   * - placed WNS, TNS
+     - -4.2 ps, -14.4 ps
+     - -5.1 ps, -5.1 ps
+   * - after the tree's repair, WNS, TNS
+     - -8.4 ps, -34.4 ps
+     - -14.4 ps, -342.3 ps
+   * - hold WNS after the tree's repair
+     - +3.5 ps
+     - +5.1 ps
+   * - cells placed, SLVT
+     - 172,596, 0.8%
+     - 172,253, 0.7%
+
+Not run
+-------
+
+The global route and every later stage. The global route of p64-17's
+tree needs more than a session for its design repair on global-route
+parasitics (runs/p64_17.rst), so the next step is a change to that stage
+before this database is routed.
