@@ -27,22 +27,22 @@ estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, func, SS | met | -1,133.4 ps at sign-off. Placed with the link read change: clk_core -4.2 ps, clk_half +16.7 ps, TNS -14.4 ps (p64-16), and -32.8 ps after its tree's repair; p64-15's tree -93.8 ps on a global route with no overflow, before the stage's repairs. Earlier, placed: clk_core -63.6 ps, clk_half +11.8 ps, TNS -2.2 ns on the merged pipeline changes (p64-15); after its tree's repair clk_core -98.5 ps, clk_half -82.2 ps, TNS -8.6 ns; p64-12's tree -533.1 ps on a 10-iteration global route, -440.8 ps with the route settings now in the flow (runs/grt_gap.rst) | p64-6; p64-16; p64-15; grt-gap |
+| Setup, func, SS | met | -1,133.4 ps at sign-off. Gate 1 netlist: -5.1 ps placed (in_ready output, every register path met), -14.4 ps and TNS -0.34 ns after its tree's repair (p64-18). Link read change alone: -8.4 ps after the tree with the scan ports on clk_ring, -254.9 ps on its global route before repair (p64-17). Placed with the link read change: clk_core -4.2 ps, clk_half +16.7 ps, TNS -14.4 ps (p64-16), and -32.8 ps after its tree's repair; p64-15's tree -93.8 ps on a global route with no overflow, before the stage's repairs. Earlier, placed: clk_core -63.6 ps, clk_half +11.8 ps, TNS -2.2 ns on the merged pipeline changes (p64-15); after its tree's repair clk_core -98.5 ps, clk_half -82.2 ps, TNS -8.6 ns; p64-12's tree -533.1 ps on a 10-iteration global route, -440.8 ps with the route settings now in the flow (runs/grt_gap.rst) | p64-6; p64-18; p64-17; p64-16; p64-15; grt-gap |
 | Setup without wire, quarter-period margin (`make timing-gate`) | every path | 1,406 endpoints below margin on the frozen RTL (worst -133.6 ps); 165, all in the link store's loop, worst +96.7 ps, with the four unit changes (runs/timing_gate.rst); 2, worst +221.9 ps against +222.2, in u_dram_read, with the link read change; none, worst +223.6 ps at the link macros' addr_in, with the gate fixes TG-1 to TG-3 (runs/link_loop.rst) | e4b056b; 24c7170; cad9f43; 975c4d0 |
 | Hold, func and test modes, SS and FF | met | func +2.7 ps at FF after the ECO; shift and capture -121.6 ps at SS and -114.5 ps at FF on the ring-to-register crossings; ring_out -30.6 ps in shift | p64-6 |
 | Clock pulse width | met | -131.8 ps at u_descriptor/link_write_desc_cell[2] (604.7 ps of clock slew) | p64-6 |
-| Skew within each domain | 80 ps | clk_core 120.9, clk_half 327.4, clk_quarter 153.0, clk_ring 11.2 ps extracted; 60.2, 58.1, 80.9, 17.9 ps on p64-16's tree with placement parasitics (58.7, 49.6, 66.1 ps on p64-15's) | p64-6; p64-16, scripts/clock_report.tcl |
-| Insertion delay | 350 ps clk_core, 420 ps divided | 458.6, 662.9, 476.6 ps extracted; 409.1, 407.4, 411.2 ps on p64-16's tree with placement parasitics | p64-6; p64-16 |
-| Arrival difference at cross-ratio pairs | 80 ps | 2,598 of 28,537 pairs over, worst 303.4 ps, extracted; none of 25,829 over on p64-16's tree at SS with placement parasitics (worst 75.4 ps) | p64-6; p64-16 |
+| Skew within each domain | 80 ps | clk_core 120.9, clk_half 327.4, clk_quarter 153.0, clk_ring 11.2 ps extracted; 61.2, 58.7, 76.4, 24.2 ps on p64-18's tree with placement parasitics (60.2, 58.1, 80.9 ps on p64-16's) | p64-6; p64-18, scripts/clock_report.tcl |
+| Insertion delay | 350 ps clk_core, 420 ps divided | 458.6, 662.9, 476.6 ps extracted; 409.1, 408.6, 410.7 ps on p64-18's tree with placement parasitics | p64-6; p64-18 |
+| Arrival difference at cross-ratio pairs | 80 ps | 2,598 of 28,537 pairs over, worst 303.4 ps, extracted; none of 25,967 over on p64-18's tree at SS with placement parasitics (worst 73.8 ps) | p64-6; p64-18 |
 | Starting utilization | 56% | 56.1% at the freeze, which fixed the outline; 57.0% with the four unit changes in the same outline (check_floorplan on the clean-clone CI run of dd89d7f) | p64-12; dd89d7f |
 | Outline and die area goal | 2:1, HBM port north; 105,835 um2 | core 453.6 x 226.8 um, die 457.92 x 231.12 um (105,834 um2), fixed in flow/floorplan.tcl | every run since p64-5 |
 | Routing layers | M1 to M7 | M2 to M7 | p64-6 |
-| Global route | no overflow | none after 18 extra iterations on p64-15's tree with the settings now in the flow (M3 47.5% of its tracks); p64-12's tree: 182 (M6 177) in p64-13; none after 30 iterations in a later route with the same settings, at -596.0 ps; 125 (M6 124) after 10 iterations with the route settings now in the flow | p64-16; p64-13; grt-gap |
+| Global route | no overflow | 8 on M6 after 30 extra iterations on p64-17's tree; none after 18 extra iterations on p64-15's tree with the settings now in the flow (M3 47.5% of its tracks); p64-12's tree: 182 (M6 177) in p64-13; none after 30 iterations in a later route with the same settings, at -596.0 ps; 125 (M6 124) after 10 iterations with the route settings now in the flow | p64-17; p64-16; p64-13; grt-gap |
 | Detailed route, DRC, LVS | clean | 82,013 router markers after two passes; 29,223 shorts, drc 18 of 21 items, lvs 2,219 shorts at sign-off | p64-6 |
 | Static IR drop | 3% per rail in all; block share 1.5% (doc/integration.rst) | 1.22% VDD, 1.12% VSS | p64-6 |
 | Power | reported | 206.3 mW at TT on the sustained workload | p64-6 |
-| SLVT share | 28% of cells | 0.8% placed with the link read change; 4.2% (7,141 of 170,286 cells) on p64-15; 2.3% at sign-off | p64-16; p64-15; p64-6 |
-| Cells | about 150,000 planned, ceiling 300,000 | 163,611 synthesized on the frozen RTL; 171,359 with the pipeline and link read changes; 172,596 placed on 3b293a2; 171,528 synthesized with the gate fixes | fb79c2b; cad9f43; p64-16; 975c4d0 |
+| SLVT share | 28% of cells | 0.7% placed on the gate 1 netlist (1,201 of 172,253 cells); 0.8% with the link read change; 4.2% (7,141 of 170,286 cells) on p64-15; 2.3% at sign-off | p64-18; p64-16; p64-15; p64-6 |
+| Cells | about 150,000 planned, ceiling 300,000 | 163,611 synthesized on the frozen RTL; 171,359 with the pipeline and link read changes; 172,596 placed on 3b293a2; 171,528 synthesized and 172,253 placed with the gate fixes | fb79c2b; cad9f43; p64-16; p64-18 |
 | Ingress, egress | 288 Gb/s | 288.0, 287.9 Gb/s (287.7 before the link read change) | 3b293a2 |
 | HBM write, read | 144 Gb/s | 144.0, 144.0 Gb/s | 3b293a2 |
 | Grant to first cell | 16 clk_core cycles | 13 | 3b293a2 |
@@ -67,9 +67,9 @@ Closed:
 Open (each miss of a sign-off check stands in signoff/pending with its figure and cause):
 
 - **Not signed off.** No database of the current netlist has been routed; the last final database (p64-6) fails setup, hold, clocks, routing, drc, lvs and electrical.
-- **Long loops.** The frozen RTL keeps less than a quarter period without wire at 1,406 endpoints. Five unit changes, each written into the specification and reviewed before its RTL (doc/design_review.rst, rows LL-1 to LL-11), take every loop to its margin but one: on cad9f43 two endpoints in the DRAM read engine (u_dram_read/step_release_group) keep +221.9 ps against +222.2. Three further changes (doc/design_review.rst, rows TG-1 to TG-3) move the engine's release choice onto registers and take the write queues' count and port b's room out of link_full. On the synthesis of 975c4d0 no endpoint is below its margin, and the worst, the lane's claim to the link macros' addr_in, keeps +223.6 ps, 1.4 ps over it (runs/link_loop.rst). That family moved by 22 ps between syntheses without a change to its RTL, so gate 1 must be measured again on every netlist. The netlist with the link read change alone was placed in runs p64-16 and p64-17; the netlist with the gate fixes has been placed but not yet measured after placement.
-- **Placed timing** is within 5% of the period on the netlist with the link read change: clk_core -4.2 ps, clk_half +16.7 ps, TNS -14.4 ps (p64-16). After its tree's repair clk_core reads -32.8 ps and clk_quarter -48.1 ps, beside a scan path into the ring registers (scan_in[15], -156.4 ps) that the constraints of 37949b5 now budget on clk_ring (+155.0 ps, clk_quarter -26.3 ps on the same tree). Its global route, the second half of gate 2, was not finished (runs/p64_16.rst).
-- **Global route.** No global route of the current netlist has finished. p64-15's tree, routed with the settings now in the flow, reached no overflow after 18 extra iterations at -93.8 ps before the stage's repairs, against -98.5 ps on placement parasitics; the stage was stopped in its repair (runs/p64_16.rst). On p64-12's tree the loss against placement is detours of the link store's nets over the link macros and the north staging row (2.5 to 3 times their span) and a later launch clock, not the layer mix or the wire model; holding nothing back on M6 and resistance-aware layer assignment read -440.8 ps with 125 overflow after 10 iterations, against -533.1 ps and 292 (runs/grt_gap.rst). These settings, and the clock trunk rule, are in flow/global_route.tcl.
+- **Long loops.** The frozen RTL keeps less than a quarter period without wire at 1,406 endpoints. Five unit changes, each written into the specification and reviewed before its RTL (doc/design_review.rst, rows LL-1 to LL-11), take every loop to its margin but one: on cad9f43 two endpoints in the DRAM read engine (u_dram_read/step_release_group) keep +221.9 ps against +222.2. Three further changes (doc/design_review.rst, rows TG-1 to TG-3) move the engine's release choice onto registers and take the write queues' count and port b's room out of link_full. On the synthesis of 975c4d0 no endpoint is below its margin, and the worst, the lane's claim to the link macros' addr_in, keeps +223.6 ps, 1.4 ps over it (runs/link_loop.rst). That family moved by 22 ps between syntheses without a change to its RTL, so gate 1 must be measured again on every netlist. The netlist with the gate fixes was placed in run p64-18 (below).
+- **Placed timing** is within 5% of the period. The gate 1 netlist placed at -5.1 ps, at the in_ready output, with every register path met, and read -14.4 ps (clk_core -13.5 ps at scan_out[14], clk_half -14.4 ps), TNS -0.34 ns and hold +5.1 ps after its tree's repair (runs/p64_18.rst). The netlist with the link read change alone read -4.2 ps placed and -8.4 ps after the tree, once the ring chain's scan ports were budgeted on clk_ring (runs/p64_17.rst). The global route, the second half of gate 2, has not been measured after its repairs.
+- **Global route.** No global route of the current netlist has finished. p64-17's tree (the link read change) kept 8 overflow on M6 after 30 extra iterations, in gcells crossed by clock trunks with the non-default rule, and read -254.9 ps and -11.3 ns before repair, 246 ps below its placement figure. Its design repair on global-route parasitics then ran at 4 to 18 nets a second and could not end within the session (runs/p64_17.rst). p64-15's tree, routed with the earlier trunk rule (twice the width on M5), reached no overflow after 18 iterations at -93.8 ps, no loss against placement (runs/p64_16.rst). On p64-12's tree the loss against placement was detours of the link store's nets over the link macros and the north staging row (runs/grt_gap.rst).
 - **Clock trees.** On p64-16's tree with placement parasitics, clk_core and clk_half skew (60.2, 58.1 ps) and cross-ratio arrival (worst 75.4 ps) meet their limits, clk_quarter skew misses by 0.9 ps (80.9) and clk_core insertion by 59.1 ps (409.1 against 350). On p64-15's tree 124 clock pins exceed 60 ps of slew at TT on an ad hoc count. Seven trials, hand-built trees among them, did not beat the tool's own tree. Of ten more on p64-17's placement, trial 17 (divided and ring trees in a session of their own with 40 um leaf clusters, the root buffer merged) beat it on every clock target there, but on p64-18's placement it read skew 87.7 and 135.1 ps on clk_core and clk_quarter and 621 cross-ratio pairs over 80 ps, so the flow keeps the stock tree (runs/clock_tree.rst, runs/clock_two_sessions.patch). p64-6's extraction, the last one, misses every clock item. The planted late-macro-clock fault cannot be judged until the clean design passes.
 - **Detailed route, ECO, drc, lvs and electrical** are open on p64-6 (runs/p64_6.rst, runs/p64_7.rst). The detailed route needs more passes than a working session allows, so `make route` stores its database every three passes and a later `make route` goes on from the last stored chunk.
 - **Bank band.** Cells stay out of the band between the banks. Fences per pair channel were ignored by the placer or made it diverge (GPL-0304), and the crossbar's first stage held at the bank pins did not improve the placement after repair_design (runs/p64_14.rst, runs/bank_channel_first_stage.patch).
