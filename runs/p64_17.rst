@@ -79,3 +79,27 @@ rule (twice the width on M5) and no overflow, lost nothing. The design
 repair on global-route parasitics then ran at 4 to 18 nets a second and
 had 82,000 of 184,433 nets left after 55 minutes, so the stage could not
 end within the session and was stopped. Its database was not written.
+
+Where the route loses
+---------------------
+
+The stage writes no path before its repairs end, so the same tree was
+routed again in a session of its own (4 threads, 5 extra iterations,
+otherwise the stage's settings) and its routes were read back with
+read_global_route_segments in a second session. On those parasitics setup
+read -201.8 ps and -11.6 ns. The worst path runs from the link store into
+the on-chip lane's owned-idle flags::
+
+    u_link_store/lane_link_word[11]/CLK        345.3  launch clock
+    fanout_1536/Y (BUFx12f, 20 loads, 82.7 fF)  776.8
+    u_dequeue/_21314_/Y (NAND2x1)              1030.6  slew 99.5, 253.8 ps with its wire
+    u_dequeue/u_onchip.owned_idle_unlinked/D   1365.4  required 1163.6, slack -201.8
+    capture clock                               292.1  (1181.0 - 888.9)
+
+One fanout buffer's net, 82.7 fF spread over 20 loads, gives a quarter of
+the path's delay on global-route parasitics, and the launch register's
+clock arrives 53 ps after the capture register's. The design repair on
+global-route parasitics is the step that would split that net, and it is
+the step that did not end. The routes read back this way carry no
+congestion into later incremental routes, so this session measured the
+path only.
