@@ -32,7 +32,7 @@ if {$resume} {
   # whatever name they are given, and each report covers the whole grid, so
   # that file holds the overflow of the last route. The other names are
   # read too in case a route does write them.
-  foreach step {congestion congestion_design congestion_hold} {
+  foreach step {congestion congestion_setup congestion_hold} {
     set report $build/reports/$step.rpt
     if {[file exists $report] && [file size $report] > 0} {
       error "global route left overflow, see $report"

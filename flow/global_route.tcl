@@ -34,20 +34,15 @@ proc report_repair {title} {
 }
 file delete $build/reports/global_route.txt
 
-# design rules on the route
 # The repairs run in the session that built the route, so that the
 # incremental route of the changed nets sees every other net's wires.
-# test_mode is held by case analysis, which repair leaves alone, so the
-# hold is lifted for this step and the net gets its buffer tree.
+# Design rules are not repaired here. On run p64-17's route repair_design
+# went through the nets at 4 to 18 a second, more than a session for all
+# 184,433, while setup repair on the same parasitics took the worst path
+# from -201.8 to -12.0 ps in six minutes. Slew, capacitance and the
+# test_mode tree are repaired on the extracted route by the ECO.
 estimate_parasitics -global_routing
 report_repair "global route"
-unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 160 -verbose
-set_case_analysis 0 [get_ports test_mode]
-global_route -start_incremental
-detailed_placement -max_displacement {1000 400}
-global_route -end_incremental -allow_congestion -resistance_aware \
-  -congestion_report_file $build/reports/congestion_design.rpt
 
 # setup on the route
 # scan_en is held low for setup repair, as in func sign-off.
@@ -55,7 +50,6 @@ global_route -end_incremental -allow_congestion -resistance_aware \
 # cluster by 300 to 400 ps (runs/p64_12.rst), so setup is repaired again on
 # the route's own parasitics before hold, as the platform's stage does.
 estimate_parasitics -global_routing
-report_repair "after design repair"
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100 -verbose
 unset_case_analysis [get_ports scan_en]
