@@ -101,5 +101,15 @@ the path's delay on global-route parasitics, and the launch register's
 clock arrives 53 ps after the capture register's. The design repair on
 global-route parasitics is the step that would split that net, and it is
 the step that did not end. The routes read back this way carry no
-congestion into later incremental routes, so this session measured the
+congestion into later incremental routes, so that session measured the
 path only.
+
+In a third session on the same routes, setup repair alone
+(``repair_timing -setup -repair_tns 100`` with scan_en held low, the
+stage's setup step) took the worst slack from -201.8 to -12.0 ps in six
+minutes (620 iterations; the worst endpoint is then
+u_descriptor/drop_region_valid in clk_half), without any design repair
+before it. The global-route stage now leaves out the whole-design rule
+repair and goes straight to setup and hold repair (flow/global_route.tcl);
+slew, capacitance and the test_mode net are left to the ECO's design
+session on the extracted route. That stage has not yet run as a whole.
