@@ -9,7 +9,7 @@ built from SystemVerilog RTL to an ASAP7 layout at 1.125 GHz, with four clocks
 (clk_core, clk_half, clk_quarter, clk_ring), two sign-off modes (func, shift)
 and 24 SRAM macros.
 
-![Placement of run p64-14: macros grey, each unit in its own colour](runs/p64_14_placement.png)
+![Placement of run p64-18 (`make picture`): macros grey, each unit in its own colour](runs/p64_18_placement.png)
 
 The design is **not signed off**. The status below names what is closed and
 what is open.
