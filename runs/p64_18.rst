@@ -27,7 +27,7 @@ Gate 2's placed part (clk_core at -44 ps or better) is met.
 .. image:: p64_18_placement.png
 
 The picture (``make picture``) shows the units' regions: the enqueue at
-the west pins, the link store around the link macros beside it, the
+the west pins, the link store east of it among the western small macros, the
 descriptor across the middle, the DRAM read engine under the north
 staging row and the dequeue at the east pins. The band between the banks
 holds no cells.
