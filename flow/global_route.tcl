@@ -39,7 +39,7 @@ file delete $build/reports/global_route.txt
 # Design rules are not repaired here. On run p64-17's route repair_design
 # went through the nets at 4 to 18 a second, more than a session for all
 # 184,433, while setup repair on the same parasitics took the worst path
-# from -201.8 to -12.0 ps in six minutes. Slew, capacitance and the
+# from -201.8 to +0.1 ps in eight minutes. Slew, capacitance and the
 # test_mode tree are repaired on the extracted route by the ECO.
 estimate_parasitics -global_routing
 report_repair "global route"

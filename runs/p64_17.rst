@@ -106,10 +106,10 @@ path only.
 
 In a third session on the same routes, setup repair alone
 (``repair_timing -setup -repair_tns 100`` with scan_en held low, the
-stage's setup step) took the worst slack from -201.8 to -12.0 ps in six
-minutes (620 iterations; the worst endpoint is then
-u_descriptor/drop_region_valid in clk_half), without any design repair
-before it. The global-route stage now leaves out the whole-design rule
+stage's setup step) took the worst slack from -201.8 ps to +0.1 ps and
+TNS from -11.6 ns to 0 in eight minutes (-12.0 ps after six), without any
+design repair before it. Its incremental routes saw no congestion, so the
+figure is an estimate of what the stage's own repair can reach. The global-route stage now leaves out the whole-design rule
 repair and goes straight to setup and hold repair (flow/global_route.tcl);
 slew, capacitance and the test_mode net are left to the ECO's design
 session on the extracted route. That stage has not yet run as a whole.
