@@ -48,8 +48,8 @@ estimate.
 | Grant to first cell | 16 clk_core cycles | 13 | 3b293a2 |
 | Bench runs | all pass | 12 of 12; `make sim-more` 9 of 11, its two misses listed below | 3c2bb75 |
 | Bench run time | 40 s for the twelve runs | 24.7 s in sign-off's bench check on a quiet machine; 59 s at a load average of 16 to 18; 40 s in the CI run beside a placement; `make sim` 27.2 s at a load average of about 4, 37.5 s at 11 to 14 | p64-6; 49807d2; dd5f1b2; 3c2bb75 |
-| Coverage | 90% of lines and branches | 99.3% lines, 99.2% branches; 99.5% lines, 99.2% branches with the gate fixes | 49807d2; 975c4d0 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 (one proved equivalent), 19 of 20 in sign-off's mutants check; survivors in the link queue's first index, the half reset's port close and the DRAM step's empty flag; 28 of 30, 18 of 20 with the gate fixes | 38eb2a2; dd5f1b2, CI; 975c4d0 |
+| Coverage | 90% of lines and branches | 99.5% lines, 99.2% branches | 75cf5e0, CI |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 (one proved equivalent), 18 of 20 on the gate 1 RTL and the current bench; survivors in the link queue's first index, the half reset's port close, the retry term's desc_retry and the DRAM step's empty flag (19 of 20 before the gate fixes) | 75cf5e0, CI; 38eb2a2 |
 
 ## Status
 
@@ -77,7 +77,7 @@ Open (each miss of a sign-off check stands in signoff/pending with its figure an
 - **Directed cases of the four unit changes** run in `make sim-more` (runs/directed_cases.rst). On 3c2bb75 every case of the four lists is written and 9 of the 11 runs pass. A follow read dropped as stale is reached in core_reset, from retained cells' words left from before a core reset, and dram_cases reaches the release for a continuation with no free slot. chase_cases misses six targets: three (the lane holding or starting from an unlinked word) cannot be reached within the specification, link_replay reaches neither its replay nor, since the link read change, its hold hit, and the replay before a last cell is not reached. release_time_zero shows that RELEASE_TIME 0, which the interface allows, keeps every DRAM bundle from being granted when more queues wait than there are returning slots.
 - **Mutants.** Sign-off's mutants check passes on 38eb2a2 with three survivors (runs/bench_limits.rst). No test within the specification can catch the two of the frozen RTL. The third, in the link store's write queue, only adds a replay of an unchanged word, which a test could see only in the lane's egress timing to the cycle; none is written. The pending list's nearly_full is now caught by directed_4. On 975c4d0 two more survive in the link store: one on the retry term's desc_retry, which no input can reach, and one in a write queue's bypass compare that only adds a slot whose word its macro already holds (runs/link_loop.rst).
 - **Bench run time** was over 40 s at a load average of 16 to 18 (49807d2). Sign-off's bench check in the CI run of dd5f1b2, beside a placement, read 40 s, at the limit.
-- **CI time.** `.ci/run` on a clean clone of dd5f1b2 passed in 28 min 30 s, at low priority beside a placement and three smaller jobs (load average 10 to 12), 8.5 minutes over the 20-minute aim; sign-off's mutants check is most of it. On dd89d7f it took 52 minutes on this machine beside two flow runs, with sign-off's mutants check alone at 2,201 s, against the 20-minute aim (21 min 18 s on 011bbb5 beside two flow runs). CI on 5c5859f passed in 2,610 s.
+- **CI time.** `.ci/run` on a clean clone of 75cf5e0 passed in 25 min 1 s beside a global route and smaller jobs, 5 minutes over the 20-minute aim, with sign-off's mutants check at 1,136 s of it (28 min 30 s on dd5f1b2 at low priority). On dd89d7f it took 52 minutes on this machine beside two flow runs, with sign-off's mutants check alone at 2,201 s, against the 20-minute aim (21 min 18 s on 011bbb5 beside two flow runs). CI on 5c5859f passed in 2,610 s.
 - **Size:** 171,359 cells synthesized with the pipeline and link read changes (163,611 on the frozen RTL), against the corrected plan of about 150,000 and the ceiling of 300,000.
 - **Hand-off views** have not been built from a final database, and the Liberty model overstates output hold slack (runs/views.rst).
 
