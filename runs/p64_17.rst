@@ -77,8 +77,9 @@ Against the tree's -8.4 ps on placement parasitics, the route costs 246 ps
 of setup before repair, where p64-15's tree, routed with the earlier trunk
 rule (twice the width on M5) and no overflow, lost nothing. The design
 repair on global-route parasitics then ran at 4 to 18 nets a second and
-had 82,000 of 184,433 nets left after 55 minutes, so the stage could not
-end within the session and was stopped. Its database was not written.
+still had 32,129 of 184,433 nets left after 2 h 40 min (1,551 buffers and
+97 resized cells by then), so the stage could not end within the session
+and was stopped. Its database was not written.
 
 Where the route loses
 ---------------------
