@@ -9,9 +9,34 @@ if {[info exists ::env(FLOW_SETTINGS)]} {
 
 set failures 0
 
-proc report {check passed detail} {
+# A miss that signoff/pending lists under floorplan_<check> stays open, not
+# failed, while the measured figure is no worse than the row's first
+# percentage. A row with nothing failing under it fails.
+set pending_file signoff/pending
+if {[info exists ::env(PENDING_FILE)]} {
+    set pending_file $::env(PENDING_FILE)
+}
+array set pending {}
+if {[file exists $pending_file]} {
+    set channel [open $pending_file]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^(floorplan_\S+)\s+(.*)$} $line -> key reason]} {
+            set pending($key) $reason
+        }
+    }
+    close $channel
+}
+set pending_used {}
+
+proc report {check passed detail {figure ""}} {
+    set key floorplan_$check
     if {$passed} {
         puts "PASS $check: $detail"
+    } elseif {[info exists ::pending($key)] && $figure ne ""
+              && [regexp {([0-9]+(\.[0-9]+)?)%} $::pending($key) -> listed]
+              && $figure <= $listed + 0.05} {
+        puts "OPEN $check: $detail, listed in $::pending_file as $key"
+        lappend ::pending_used $key
     } else {
         puts "FAIL $check: $detail"
         incr ::failures
@@ -62,9 +87,9 @@ foreach inst [$block getInsts] {
 }
 
 # utilization
-# The outline was fixed at the frozen netlist's 56%, and later netlists
-# must fit in it: the core keeps its size and the cells stay within the
-# global placer's density of 0.60. Welltaps and fill are left out.
+# The outline was fixed at the frozen netlist's 56%. Later netlists are
+# held to the same target in that outline, and separately to the global
+# placer's density of 0.60. Welltaps and fill are left out.
 set used 0.0
 foreach inst [concat $macros $cells] {
     set master [$inst getMaster]
@@ -76,8 +101,11 @@ foreach inst [concat $macros $cells] {
 set core_width [microns [$core dx]]
 set core_height [microns [$core dy]]
 set utilization [expr {100.0 * $used / ($core_width * $core_height)}]
+report utilization [expr {abs($utilization - 56.0) <= 1.0}] \
+    [format "%.1f%% of the core (56 +/- 1)" $utilization] [format "%.1f" $utilization]
+
 set fixed [expr {abs($core_width - 453.6) < 0.01 && abs($core_height - 226.8) < 0.01}]
-report utilization [expr {$fixed && $utilization <= 60.0}] \
+report density [expr {$fixed && $utilization <= 60.0}] \
     [format "%.1f%% of a %.2f x %.2f um core (the 453.6 x 226.8 um outline of the freeze, at most 60)" \
     $utilization $core_width $core_height]
 
@@ -446,6 +474,13 @@ if {$open_inputs == [llength $flops]} {
     }
     report scan_chains [expr {[llength $problems] == 0}] \
         "16 chains of [join $lengths /] flops[expr {[llength $problems] ? ": [some $problems]" : ""}]"
+}
+
+# stale rows
+foreach key [lsort [array names pending]] {
+    if {$key ni $pending_used} {
+        report pending_rows 0 "$key in $pending_file has no failing item under it"
+    }
 }
 
 exit [expr {$failures > 0}]

@@ -32,6 +32,10 @@ expect_failure moved_pin pins PLACED_DB="$work/moved_pin.odb"
 PLACED_DB=$placed_db FAULTY_DB=$work/grown_netlist.odb "${openroad[@]}" tests/faults/grown_netlist.tcl > "$work/grown_netlist_build.log" 2>&1
 expect_failure grown_netlist utilization PLACED_DB="$work/grown_netlist.odb"
 
+# a pending row with no failing item under it
+printf 'floorplan_outline     2.0%% off the 2:1 ratio\n' > "$work/stale_pending"
+expect_failure stale_row pending_rows PLACED_DB="$placed_db" PENDING_FILE="$work/stale_pending"
+
 # signals allowed up to M8
 sed 's/-signal M\([0-9]\)-M7/-signal M\1-M8/' flow/global_place.tcl > "$work/global_place.tcl"
 settings=$(ls flow/*.tcl flow/*.mk | grep -v global_place.tcl | tr '\n' ' ')

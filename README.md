@@ -34,7 +34,7 @@ estimate.
 | Skew within each domain | 80 ps | clk_core 120.9, clk_half 327.4, clk_quarter 153.0, clk_ring 11.2 ps extracted; 61.2, 58.7, 76.4, 24.2 ps on p64-18's tree with placement parasitics (60.2, 58.1, 80.9 ps on p64-16's) | p64-6; p64-18, scripts/clock_report.tcl |
 | Insertion delay | 350 ps clk_core, 420 ps divided | 458.6, 662.9, 476.6 ps extracted; 409.1, 408.6, 410.7 ps on p64-18's tree with placement parasitics | p64-6; p64-18 |
 | Arrival difference at cross-ratio pairs | 80 ps | 2,598 of 28,537 pairs over, worst 303.4 ps, extracted; none of 25,967 over on p64-18's tree at SS with placement parasitics (worst 73.8 ps) | p64-6; p64-18 |
-| Starting utilization | 56% | 56.1% at the freeze, which fixed the outline; 57.0% with the four unit changes in the same outline (check_floorplan on the clean-clone CI run of dd89d7f) | p64-12; dd89d7f |
+| Starting utilization | 56% | 56.1% at the freeze, which fixed the outline; 57.3% on the gate 1 netlist in the same outline, a listed miss (scripts/check_floorplan.tcl on p64-18's global placement); 57.0% on dd89d7f | p64-12; p64-18; dd89d7f |
 | Outline and die area goal | 2:1, HBM port north; 105,835 um2 | core 453.6 x 226.8 um, die 457.92 x 231.12 um (105,834 um2), fixed in flow/floorplan.tcl | every run since p64-5 |
 | Routing layers | M1 to M7 | M2 to M7 | p64-6 |
 | Global route | no overflow | 8 on M6 after 30 extra iterations on p64-17's tree; none after 18 extra iterations on p64-15's tree with the settings now in the flow (M3 47.5% of its tracks); p64-12's tree: 182 (M6 177) in p64-13; none after 30 iterations in a later route with the same settings, at -596.0 ps; 125 (M6 124) after 10 iterations with the route settings now in the flow | p64-17; p64-16; p64-13; grt-gap |
@@ -59,7 +59,7 @@ Closed:
 - The RTL of every unit at full size, NUM_VOQ 64, with the 24 macros behind wrappers, and the self-checking bench written from the specification: 12 runs in CI with coverage above 99%, and `make sim-more` for the counter limits and four further random seeds.
 - Constraints for func, shift and capture; the flow through global placement in CI, with scripts/check_floorplan.tcl and `signoff --early`.
 - The project's own checks (scan shift, four-state simulation, SLVT share, clock skew, insertion and cross-ratio arrival), each seen to fail on a planted fault, and `make timing-gate`, which fails on the frozen RTL. The four-state simulation passes on the merged RTL (`make four-state-sim` at ad07c56 and again at c6e4aed: no control output unknown in the 120 clk_core cycles after release).
-- scripts/check_floorplan.tcl's utilization item against the fixed outline, seen to fail on a netlist grown by three bank macros (64.4%, tests/check_floorplan_faults.sh).
+- scripts/check_floorplan.tcl, which holds utilization to 56 +/- 1 and to the global placer's density of 60% in the fixed outline. tests/check_floorplan_faults.sh sees it fail on a netlist grown by three bank macros (65.4%) and on a pending row with nothing failing under it.
 - One pass through every stage to GDS and a whole sign-off (run p64-6).
 - Hand-off view scripts (`make views`, `make views-read`), exercised on p64-12's tree (runs/views.rst).
 - The static IR-drop share between block and chip (1.5% each per rail, doc/integration.rst).
@@ -78,6 +78,7 @@ Open (each miss of a sign-off check stands in signoff/pending with its figure an
 - **Mutants.** Sign-off's mutants check passes on 38eb2a2 with three survivors (runs/bench_limits.rst). No test within the specification can catch the two of the frozen RTL. The third, in the link store's write queue, only adds a replay of an unchanged word, which a test could see only in the lane's egress timing to the cycle; none is written. The pending list's nearly_full is now caught by directed_4. On 975c4d0 two more survive in the link store: one on the retry term's desc_retry, which no input can reach, and one in a write queue's bypass compare that only adds a slot whose word its macro already holds (runs/link_loop.rst).
 - **Bench run time** was over 40 s at a load average of 16 to 18 (49807d2). Sign-off's bench check in the CI run of dd5f1b2, beside a placement, read 40 s, at the limit.
 - **CI time.** `.ci/run` on a clean clone of 75cf5e0 passed in 25 min 1 s beside a global route and smaller jobs, 5 minutes over the 20-minute aim, with sign-off's mutants check at 1,136 s of it (28 min 30 s on dd5f1b2 at low priority). On dd89d7f it took 52 minutes on this machine beside two flow runs, with sign-off's mutants check alone at 2,201 s, against the 20-minute aim (21 min 18 s on 011bbb5 beside two flow runs). CI on 5c5859f passed in 2,610 s.
+- **Starting utilization** is 57.3% against 56 +/- 1 on the gate 1 netlist in the outline fixed at the freeze, since later RTL added about 8,000 cells. The miss stands in signoff/pending as floorplan_utilization, which scripts/check_floorplan.tcl reads: a higher figure fails CI.
 - **Size:** 171,359 cells synthesized with the pipeline and link read changes (163,611 on the frozen RTL), against the corrected plan of about 150,000 and the ceiling of 300,000.
 - **Hand-off views** have not been built from a final database, and the Liberty model overstates output hold slack (runs/views.rst).
 
