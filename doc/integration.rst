@@ -173,9 +173,10 @@ and on, and the HBM controller clock on edges 4, 8, 12 and on. div_phase
 gives the phase of the current cycle at the boundary. A clk_half edge ends
 every cycle with an odd div_phase and a clk_quarter edge every cycle with
 div_phase 3, so a clk_core register of the chip can check its dividers
-against it. div_sync may pulse only while the north and south ports are
-idle or in reset, and it must pulse during every reset (specification,
-"Clocking"). The bench's directed_4 run raises div_sync at every phase
+against it. div_sync must pulse during every reset, and otherwise only while
+the north and south ports are idle. It may pulse at any time while rst_n is
+low, and after rst_n rises until the ports open (interface document,
+"Reset"). The bench's directed_4 run raises div_sync at every phase
 (Pottery-VQM design review, DR-12).
 
 Resets
@@ -194,8 +195,8 @@ At power-up the chip must apply the resets in this order:
 #. Pulse div_sync while rst_n is low, and restart the dividers of the chip
    with it.
 #. Raise rst_n, together with the resets of the slice's HBM channel and
-   scheduler state, no earlier than the minimum hold after div_sync falls
-   that the interface document gives ("Reset").
+   scheduler state, no earlier than the minimum hold after the last div_sync
+   pulse falls that the interface document gives ("Reset").
 
 ring_rst_n may rise before or after rst_n. Inside the block the core domain
 enters reset first and clk_quarter last, and the three leave reset together

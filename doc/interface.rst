@@ -307,7 +307,10 @@ Reset
 rst_n resets the clk_core, clk_half and clk_quarter domains and ring_rst_n the
 clk_ring domain. Both are asynchronous at the pins and pass through a
 synchronizer in each domain. The chip pulses div_sync during every reset, and
-rst_n must stay low for at least 9 clk_core cycles after div_sync falls.
+rst_n must stay low for at least 13 clk_core cycles after div_sync falls.
+div_sync may pulse at any time while rst_n is low, and after rst_n rises until
+the ports open. The minimum hold counts from the last pulse before rst_n
+rises.
 
 The three domains leave reset together on one clk_quarter edge, which is a
 phase 0 edge, even if div_sync pulses during the release. This is the fourth
@@ -317,12 +320,13 @@ leaves reset.
 
 On assertion each domain enters reset through its own synchronizer, so the
 core domain enters reset a few cycles after rst_n falls and the clk_quarter
-domain up to about 20 clk_core cycles after it. Each domain closes its ports
-one cycle of its own clock before its logic enters reset. While the ports are
-closed, in_ready, out_valid, hbm_cmd_valid, hbm_wr_valid, hbm_rd_ready and
-sch_req_valid are low, and grants and read returns are ignored. These outputs
-are gated after their registers, so they fall in the very cycle the ports
-close, also in the middle of a packet, a bundle or a handshake.
+domain last. The clk_quarter domain closes its ports on the third clk_quarter
+edge that samples rst_n low. Each domain closes its ports one cycle of its own
+clock before its logic enters reset. While the ports are closed, in_ready,
+out_valid, hbm_cmd_valid, hbm_wr_valid, hbm_rd_ready and sch_req_valid are
+low, and grants and read returns are ignored. These outputs are gated after
+their registers, so they fall in the very cycle the ports close, also in the
+middle of a packet, a bundle or a handshake.
 
 While test_mode is high every domain is out of reset and its ports are open.
 
@@ -373,7 +377,7 @@ cycle (one-cell packets with a bad length)      meanwhile, so in_ready can fall.
 Register write and an admission or threshold    The new value is used from the clk_half cycle after the write, and
 compare in the same cycle                       the order within that cycle is free.
 div_sync during traffic                         The divided clocks stretch. The chip must raise it only while the
-                                                north and south ports are idle or in reset.
+                                                north and south ports are idle, or as "Reset" allows.
 rst_n alone                                     Every queue empties and every cell is freed. The domains enter
                                                 reset at different times, see "Reset". The scheduler port resends
                                                 every queue's status and full credits after release.

@@ -1255,8 +1255,9 @@ boundary.
 
 div_sync is registered in clk_core. While the registered div_sync is high the
 counter loads 0 and both dividing gates stay closed, so a divided period can
-only lengthen. The chip raises div_sync only while the north and south ports
-are idle or in reset, and during every reset.
+only lengthen. The chip raises div_sync during every reset, and otherwise only
+while the north and south ports are idle. It may pulse at any time while rst_n
+is low, and after rst_n rises until the ports open.
 
 In shift mode test_mode holds both dividing gates open, scan_en opens every
 functional clock gate, and the ring clock mux gives the clk_ring registers
@@ -1326,7 +1327,8 @@ Release is decided by the clk_quarter synchronizer, which is the slowest. The
 clk_half close stage opens at the first clk_half edge after both the second
 flop and the close stage of the clk_quarter synchronizer have cleared (its busy
 output), and the core close stage (the hold register) opens in a phase 2 cycle
-after that. The second flop is included because a short rst_n pulse reaches the
+after that. With the minimum hold of rst_n every close stage is set before
+rst_n rises. The second flop is included because a shorter pulse reaches the
 clk_quarter close stage only after rst_n has risen. Every logic reset stage
 then falls only on a clk_quarter edge, so the core, clk_half and clk_quarter
 domains leave reset together on a phase 0 edge, even if div_sync pulses during
