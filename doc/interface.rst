@@ -83,9 +83,9 @@ between them), never interleaved with another packet's. The enqueue frames
 packets by its own count, max(1, ceil(L / 32)) cells from the length on the
 first cell, and uses the sideband marks and byte counts only to count framing
 errors (FRAME_ERRORS in "Registers"). out_data carries the cell data
-unchanged. out_side carries the queue and length of the packet's first cell
-and the marks and byte counts of the enqueue's count, which equal the ingress
-fields for a well-framed packet.
+unchanged. out_side carries the packet's queue on every cell and its length on
+the first cell (zero on others), and the marks and byte counts of the
+enqueue's count, which equal the ingress fields for a well-framed packet.
 
 Link word
 ---------
@@ -200,17 +200,18 @@ REFUSALS, its credit is returned and its queue's next record has refused set.
 An accepted grant is never refused later, and its credit is returned when the
 lane takes it from the FIFO, which can be before the previous packet has
 left. A grant that finds its lane's FIFO holding 8 entries is counted in
-GRANT_ERRORS and dropped without a credit, even when the lane takes an entry
-in the same cycle. The scheduler grants a lane of a queue only while its last
-reported count for that lane exceeds the grants it has sent since that
-record.
+GRANT_ERRORS and dropped without a credit and without marking its queue, even
+when the lane takes an entry in the same cycle. The scheduler grants a lane of
+a queue only while its last reported count for that lane exceeds the grants it
+has sent since that record.
 
 Register ring
 -------------
 
 The ring carries 7-byte frames in clk_ring. A frame's bytes are sent on
-consecutive cycles with ring_in_valid high, first byte first, and every idle
-cycle realigns the node to the start of a frame.
+consecutive cycles with ring_in_valid high, first byte first. Frames may follow
+one another without an idle cycle. Every idle input cycle, also during the ring
+reset, realigns the node, which counts 7-byte frames from there.
 
 =====  ===========================================================
 Byte   Content
@@ -239,12 +240,11 @@ clk_half logic reset, synchronized into clk_ring, is high.
 The ring master keeps at most one request outstanding to this node. A request
 for this node that arrives while an access is still open (from the last byte
 of a request for this node until the last byte of its response) is dropped
-without a response. The node takes a frame only after an idle input cycle, and
-idle cycles count during the ring reset as well, so a frame cut by the reset
-is dropped and a frame can start on the fifth clk_ring edge after ring_rst_n
-rises. ring_out_valid is gated by the clk_ring ports-open signal after its
-register, so it falls in the cycle the clk_ring ports close, also in the
-middle of a frame.
+without a response. A frame cut by the ring reset is dropped, because after
+the reset the node takes no byte before an idle input cycle, and a frame can
+start on the fifth clk_ring edge after ring_rst_n rises. ring_out_valid is
+gated by the clk_ring ports-open signal after its register, so it falls in
+the cycle the clk_ring ports close, also in the middle of a frame.
 
 Registers
 ---------
@@ -271,7 +271,7 @@ Address                  Type  Reset         Register
 0x001C                   RW    0x100         EVICT_RATE (8:0), tokens per clk_quarter cycle times 256
 0x0020                   RW    0x20          EVICT_BURST (5:0), token bucket depth in beats
 0x0024                   RW    0x400         RELEASE_TIME (15:0), clk_half cycles a staged bundle waits, from the time it is fully staged or the DRAM lane last read a cell of its queue, before it can be released
-0x0028                   RW    0             DRAM_BASE (31:23), base of the slice's DRAM area
+0x0028                   RW    0             DRAM_BASE (31:23), base of the slice's DRAM area, written only while every queue's VOQ_STATUS bits 17:12 are zero
 0x0040                   RO    0             DROP_LIMIT, packets dropped at the tail-drop limit
 0x0044                   RO    0             DROP_BUFFER, packets dropped for lack of cells
 0x0048                   RO    0             DROP_REGION, packets dropped for a full DRAM region

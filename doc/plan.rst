@@ -229,8 +229,8 @@ Lanes, grants and ordering
 
 The dequeue has two lanes. The on-chip lane reads banks through the read
 crossbar. The DRAM lane reads returning slots. The dequeue merge interleaves
-the lanes' cells on the east port, and never interleaves two packets within
-one lane. One queue is served by one lane at a time:
+the lanes' packets on the east port, each packet whole. One queue is served by
+one lane at a time:
 
 * an on-chip packet is eligible once its last cell is written and its link is
   written, and only while the queue is ONCHIP;
