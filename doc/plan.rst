@@ -1384,6 +1384,24 @@ the grant register, because head_rsp_cell is the regfile output through one
 the handover cycle. A following grant to the queue the lane owns skips the
 head request.
 
+The ingress, egress and HBM rates are measured on the testbench's sustained
+workload (run workload), which keeps four queues in DRAM and 32 on-chip:
+
+==========  ==================================================================
+Part        Setting
+==========  ==================================================================
+Ingress     64-byte packets back to back, with in_valid high in every cycle. Packet n (from 0) goes to a DRAM queue when floor((n + 1) * 31 / 64) exceeds floor(n * 31 / 64), 31 packets in 64, to queues 0, 8, 16 and 24 in turn, and otherwise to the on-chip queues 32, 33 and on to 63 in turn.
+Registers   DRAM_BASE 0x2A800000, EVICT_PKTS 8, EVICT_BYTES 0 and EVICT_AGE 0. The others keep their reset values.
+Scheduler   One grant in every clk_half cycle in which the rule of doc/interface.rst, "Scheduler port", allows one to a lane that holds a credit. The lane not granted last is tried first, and within a lane the queues are taken round robin from the one after the lane's last grant. An on-chip grant to queue 0, 8, 16 or 24 is sent only when no other grant is allowed, so those queues reach EVICT_PKTS and stay in DRAM.
+Egress      out_ready high in every cycle.
+HBM         hbm_cmd_ready and hbm_wr_ready high in every cycle. Reads are returned one at a time in command order, the first beat at the 40th clk_quarter edge after the edge that takes the command and the others back to back.
+Window      8,192 clk_core cycles, taken once the ingress, egress, HBM write and HBM read rates of two successive spans of 4,096 cycles agree within 2%.
+==========  ==================================================================
+
+In ``make sim`` on commit 6b6e8a4 the sustained workload reads 288.0 Gb/s at
+the ingress and 287.9 Gb/s at the egress, with 144.0 Gb/s each of HBM writes
+and reads.
+
 Three limits have been measured on the RTL. 64-byte packets that alternate
 between queues run at 2/3 of the line rate on one lane, because every queue
 switch adds the link read of the new queue's retained cell. This falls short
@@ -1391,19 +1409,18 @@ of the egress rate in the table above for that traffic. Jumbo packets from
 DRAM drain at about 59% of the HBM read rate, because the DRAM lane holds the
 east port while the packet's next bundle is fetched.
 
-The status records set the third limit, which the sustained workload shows
-(64-byte packets, 31 in 64 to four queues held in DRAM, the rest on-chip to 32
-queues). The scheduler may grant only what the last record of a queue
-reported, and the port sends one record per clk_half cycle, round robin over
-the marked queues, of which the workload keeps 13 to 31 marked. A DRAM queue
-therefore gets a record every 34 clk_half cycles (the median). Its bundle is
-staged one packet per beat, so a record reports fewer packets (a median of 6
-to 8) than the DRAM lane takes before the next one (about 17, one grant in
-two). When the reported DRAM packets and the on-chip packets run out in the
-same clk_half cycle, the scheduler sends no grant, and because ingress and
-grants run at the line rate, the egress loses that packet. The workload loses
-two clk_half cycles of grants and two cells in its window of 8,192 cycles, so
-egress reads 287.9 Gb/s (commit 0c81a1f, runs/dram_lane.rst).
+The status records set the third limit, which the sustained workload shows.
+The scheduler may grant only what the last record of a queue reported, and the
+port sends one record per clk_half cycle, round robin over the marked queues,
+of which the workload keeps 13 to 31 marked. A DRAM queue therefore gets a
+record every 34 clk_half cycles (the median). Its bundle is staged one packet
+per beat, so a record reports fewer packets (a median of 6 to 8) than the DRAM
+lane takes before the next one (about 17, one grant in two). When the reported
+DRAM packets and the on-chip packets run out in the same clk_half cycle, the
+scheduler sends no grant, and because ingress and grants run at the line rate,
+the egress loses that packet. The workload loses two clk_half cycles of grants
+and two cells in its window, which is its egress shortfall, on commit 6b6e8a4
+as on commit 0c81a1f, where the medians above were taken (runs/dram_lane.rst).
 
 The DRAM lane itself adds no cycle after a packet. In the window it started
 1,735 of its 1,983 packets in the cycle after the last read of the previous
@@ -1413,8 +1430,7 @@ which the DRAM lane held no grant, before the cell of its next grant reached
 the merge.
 
 Four returning slots sustain the full read rate while the HBM read latency
-plus the grant round trip stays within 80 clk_quarter cycles. The testbench's
-HBM model returns the first beat 40 clk_quarter cycles after the command.
+plus the grant round trip stays within 80 clk_quarter cycles.
 
 Size
 ----
