@@ -203,7 +203,10 @@ left. A grant that finds its lane's FIFO holding 8 entries is counted in
 GRANT_ERRORS and dropped without a credit and without marking its queue, even
 when the lane takes an entry in the same cycle. The scheduler grants a lane of
 a queue only while its last reported count for that lane exceeds the grants it
-has sent since that record.
+has sent since that record. Every record of a queue that appears on sch_req 2
+clk_half cycles or more after the edge that registers a grant for the queue
+counts that grant, so the grants registered at a record's edge or one clk_half
+cycle before it count as sent since that record.
 
 Register ring
 -------------
