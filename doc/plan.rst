@@ -1418,9 +1418,10 @@ per beat, so a record reports fewer packets (a median of 6 to 8) than the DRAM
 lane takes before the next one (about 17, one grant in two). When the reported
 DRAM packets and the on-chip packets run out in the same clk_half cycle, the
 scheduler sends no grant, and because ingress and grants run at the line rate,
-the egress loses that packet. The workload loses two clk_half cycles of grants
-and two cells in its window, which is its egress shortfall, on commit 6b6e8a4
-as on commit 0c81a1f, where the medians above were taken (runs/dram_lane.rst).
+the egress loses that packet. In its window the workload loses two clk_half
+cycles of grants and two cells, which is its egress shortfall (commit
+6b6e8a4). The medians above and the DRAM lane's counts below were traced on
+commit 0c81a1f (runs/dram_lane.rst).
 
 The DRAM lane itself adds no cycle after a packet. In the window it started
 1,735 of its 1,983 packets in the cycle after the last read of the previous
