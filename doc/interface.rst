@@ -83,9 +83,9 @@ between them), never interleaved with another packet's. The enqueue frames
 packets by its own count, max(1, ceil(L / 32)) cells from the length on the
 first cell, and uses the sideband marks and byte counts only to count framing
 errors (FRAME_ERRORS in "Registers"). out_data carries the cell data
-unchanged. out_side carries the queue and length of the packet's first cell
-and the marks and byte counts of the enqueue's count, which equal the ingress
-fields for a well-framed packet.
+unchanged. out_side carries the packet's queue on every cell and its length on
+the first cell (zero on others), and the marks and byte counts of the
+enqueue's count, which equal the ingress fields for a well-framed packet.
 
 Link word
 ---------
@@ -200,17 +200,21 @@ REFUSALS, its credit is returned and its queue's next record has refused set.
 An accepted grant is never refused later, and its credit is returned when the
 lane takes it from the FIFO, which can be before the previous packet has
 left. A grant that finds its lane's FIFO holding 8 entries is counted in
-GRANT_ERRORS and dropped without a credit, even when the lane takes an entry
-in the same cycle. The scheduler grants a lane of a queue only while its last
-reported count for that lane exceeds the grants it has sent since that
-record.
+GRANT_ERRORS and dropped without a credit and without marking its queue, even
+when the lane takes an entry in the same cycle. The scheduler grants a lane of
+a queue only while its last reported count for that lane exceeds the grants it
+has sent since that record. Every record of a queue that appears on sch_req 2
+clk_half cycles or more after the edge that registers a grant for the queue
+counts that grant, so the grants registered at a record's edge or one clk_half
+cycle before it count as sent since that record.
 
 Register ring
 -------------
 
 The ring carries 7-byte frames in clk_ring. A frame's bytes are sent on
-consecutive cycles with ring_in_valid high, first byte first, and every idle
-cycle realigns the node to the start of a frame.
+consecutive cycles with ring_in_valid high, first byte first. Frames may follow
+one another without an idle cycle. Every idle input cycle, also during the ring
+reset, realigns the node, which counts 7-byte frames from there.
 
 =====  ===========================================================
 Byte   Content
@@ -239,12 +243,11 @@ clk_half logic reset, synchronized into clk_ring, is high.
 The ring master keeps at most one request outstanding to this node. A request
 for this node that arrives while an access is still open (from the last byte
 of a request for this node until the last byte of its response) is dropped
-without a response. The node takes a frame only after an idle input cycle, and
-idle cycles count during the ring reset as well, so a frame cut by the reset
-is dropped and a frame can start on the fifth clk_ring edge after ring_rst_n
-rises. ring_out_valid is gated by the clk_ring ports-open signal after its
-register, so it falls in the cycle the clk_ring ports close, also in the
-middle of a frame.
+without a response. A frame cut by the ring reset is dropped, because after
+the reset the node takes no byte before an idle input cycle, and a frame can
+start on the fifth clk_ring edge after ring_rst_n rises. ring_out_valid is
+gated by the clk_ring ports-open signal after its register, so it falls in
+the cycle the clk_ring ports close, also in the middle of a frame.
 
 Registers
 ---------
@@ -271,7 +274,7 @@ Address                  Type  Reset         Register
 0x001C                   RW    0x100         EVICT_RATE (8:0), tokens per clk_quarter cycle times 256
 0x0020                   RW    0x20          EVICT_BURST (5:0), token bucket depth in beats
 0x0024                   RW    0x400         RELEASE_TIME (15:0), clk_half cycles a staged bundle waits, from the time it is fully staged or the DRAM lane last read a cell of its queue, before it can be released
-0x0028                   RW    0             DRAM_BASE (31:23), base of the slice's DRAM area
+0x0028                   RW    0             DRAM_BASE (31:23), base of the slice's DRAM area, written only while every queue's VOQ_STATUS bits 17:12 are zero
 0x0040                   RO    0             DROP_LIMIT, packets dropped at the tail-drop limit
 0x0044                   RO    0             DROP_BUFFER, packets dropped for lack of cells
 0x0048                   RO    0             DROP_REGION, packets dropped for a full DRAM region
@@ -307,7 +310,10 @@ Reset
 rst_n resets the clk_core, clk_half and clk_quarter domains and ring_rst_n the
 clk_ring domain. Both are asynchronous at the pins and pass through a
 synchronizer in each domain. The chip pulses div_sync during every reset, and
-rst_n must stay low for at least 9 clk_core cycles after div_sync falls.
+rst_n must stay low for at least 13 clk_core cycles after div_sync falls.
+div_sync may pulse at any time while rst_n is low, and after rst_n rises until
+the ports open. The minimum hold counts from the last pulse before rst_n
+rises.
 
 The three domains leave reset together on one clk_quarter edge, which is a
 phase 0 edge, even if div_sync pulses during the release. This is the fourth
@@ -317,12 +323,13 @@ leaves reset.
 
 On assertion each domain enters reset through its own synchronizer, so the
 core domain enters reset a few cycles after rst_n falls and the clk_quarter
-domain up to about 20 clk_core cycles after it. Each domain closes its ports
-one cycle of its own clock before its logic enters reset. While the ports are
-closed, in_ready, out_valid, hbm_cmd_valid, hbm_wr_valid, hbm_rd_ready and
-sch_req_valid are low, and grants and read returns are ignored. These outputs
-are gated after their registers, so they fall in the very cycle the ports
-close, also in the middle of a packet, a bundle or a handshake.
+domain last. The clk_quarter domain closes its ports on the third clk_quarter
+edge that samples rst_n low. Each domain closes its ports one cycle of its own
+clock before its logic enters reset. While the ports are closed, in_ready,
+out_valid, hbm_cmd_valid, hbm_wr_valid, hbm_rd_ready and sch_req_valid are
+low, and grants and read returns are ignored. These outputs are gated after
+their registers, so they fall in the very cycle the ports close, also in the
+middle of a packet, a bundle or a handshake.
 
 While test_mode is high every domain is out of reset and its ports are open.
 
@@ -373,7 +380,7 @@ cycle (one-cell packets with a bad length)      meanwhile, so in_ready can fall.
 Register write and an admission or threshold    The new value is used from the clk_half cycle after the write, and
 compare in the same cycle                       the order within that cycle is free.
 div_sync during traffic                         The divided clocks stretch. The chip must raise it only while the
-                                                north and south ports are idle or in reset.
+                                                north and south ports are idle, or as "Reset" allows.
 rst_n alone                                     Every queue empties and every cell is freed. The domains enter
                                                 reset at different times, see "Reset". The scheduler port resends
                                                 every queue's status and full credits after release.

@@ -229,8 +229,8 @@ Lanes, grants and ordering
 
 The dequeue has two lanes. The on-chip lane reads banks through the read
 crossbar. The DRAM lane reads returning slots. The dequeue merge interleaves
-the lanes' cells on the east port, and never interleaves two packets within
-one lane. One queue is served by one lane at a time:
+the lanes' packets on the east port, each packet whole. One queue is served by
+one lane at a time:
 
 * an on-chip packet is eligible once its last cell is written and its link is
   written, and only while the queue is ONCHIP;
@@ -1255,8 +1255,9 @@ boundary.
 
 div_sync is registered in clk_core. While the registered div_sync is high the
 counter loads 0 and both dividing gates stay closed, so a divided period can
-only lengthen. The chip raises div_sync only while the north and south ports
-are idle or in reset, and during every reset.
+only lengthen. The chip raises div_sync during every reset, and otherwise only
+while the north and south ports are idle. It may pulse at any time while rst_n
+is low, and after rst_n rises until the ports open.
 
 In shift mode test_mode holds both dividing gates open, scan_en opens every
 functional clock gate, and the ring clock mux gives the clk_ring registers
@@ -1326,7 +1327,8 @@ Release is decided by the clk_quarter synchronizer, which is the slowest. The
 clk_half close stage opens at the first clk_half edge after both the second
 flop and the close stage of the clk_quarter synchronizer have cleared (its busy
 output), and the core close stage (the hold register) opens in a phase 2 cycle
-after that. The second flop is included because a short rst_n pulse reaches the
+after that. With the minimum hold of rst_n every close stage is set before
+rst_n rises. The second flop is included because a shorter pulse reaches the
 clk_quarter close stage only after rst_n has risen. Every logic reset stage
 then falls only on a clk_quarter edge, so the core, clk_half and clk_quarter
 domains leave reset together on a phase 0 edge, even if div_sync pulses during
@@ -1382,6 +1384,24 @@ the grant register, because head_rsp_cell is the regfile output through one
 the handover cycle. A following grant to the queue the lane owns skips the
 head request.
 
+The ingress, egress and HBM rates are measured on the testbench's sustained
+workload (run workload), which keeps four queues in DRAM and 32 on-chip:
+
+==========  ==================================================================
+Part        Setting
+==========  ==================================================================
+Ingress     64-byte packets back to back, with in_valid high in every cycle. Packet n (from 0) goes to a DRAM queue when floor((n + 1) * 31 / 64) exceeds floor(n * 31 / 64), 31 packets in 64, to queues 0, 8, 16 and 24 in turn, and otherwise to the on-chip queues 32, 33 and on to 63 in turn.
+Registers   DRAM_BASE 0x2A800000, EVICT_PKTS 8, EVICT_BYTES 0 and EVICT_AGE 0. The others keep their reset values.
+Scheduler   One grant in every clk_half cycle in which the rule of doc/interface.rst, "Scheduler port", allows one to a lane that holds a credit. The lane not granted last is tried first, and within a lane the queues are taken round robin from the one after the lane's last grant. An on-chip grant to queue 0, 8, 16 or 24 is sent only when no other grant is allowed, so those queues reach EVICT_PKTS and stay in DRAM.
+Egress      out_ready high in every cycle.
+HBM         hbm_cmd_ready and hbm_wr_ready high in every cycle. Reads are returned one at a time in command order, the first beat at the 40th clk_quarter edge after the edge that takes the command and the others back to back.
+Window      8,192 clk_core cycles, taken once the ingress, egress, HBM write and HBM read rates of two successive spans of 4,096 cycles agree within 2%.
+==========  ==================================================================
+
+In ``make sim`` on commit 6b6e8a4 the sustained workload reads 288.0 Gb/s at
+the ingress and 287.9 Gb/s at the egress, with 144.0 Gb/s each of HBM writes
+and reads.
+
 Three limits have been measured on the RTL. 64-byte packets that alternate
 between queues run at 2/3 of the line rate on one lane, because every queue
 switch adds the link read of the new queue's retained cell. This falls short
@@ -1389,19 +1409,19 @@ of the egress rate in the table above for that traffic. Jumbo packets from
 DRAM drain at about 59% of the HBM read rate, because the DRAM lane holds the
 east port while the packet's next bundle is fetched.
 
-The status records set the third limit, which the sustained workload shows
-(64-byte packets, 31 in 64 to four queues held in DRAM, the rest on-chip to 32
-queues). The scheduler may grant only what the last record of a queue
-reported, and the port sends one record per clk_half cycle, round robin over
-the marked queues, of which the workload keeps 13 to 31 marked. A DRAM queue
-therefore gets a record every 34 clk_half cycles (the median). Its bundle is
-staged one packet per beat, so a record reports fewer packets (a median of 6
-to 8) than the DRAM lane takes before the next one (about 17, one grant in
-two). When the reported DRAM packets and the on-chip packets run out in the
-same clk_half cycle, the scheduler sends no grant, and because ingress and
-grants run at the line rate, the egress loses that packet. The workload loses
-two clk_half cycles of grants and two cells in its window of 8,192 cycles, so
-egress reads 287.9 Gb/s (commit 0c81a1f, runs/dram_lane.rst).
+The status records set the third limit, which the sustained workload shows.
+The scheduler may grant only what the last record of a queue reported, and the
+port sends one record per clk_half cycle, round robin over the marked queues,
+of which the workload keeps 13 to 31 marked. A DRAM queue therefore gets a
+record every 34 clk_half cycles (the median). Its bundle is staged one packet
+per beat, so a record reports fewer packets (a median of 6 to 8) than the DRAM
+lane takes before the next one (about 17, one grant in two). When the reported
+DRAM packets and the on-chip packets run out in the same clk_half cycle, the
+scheduler sends no grant, and because ingress and grants run at the line rate,
+the egress loses that packet. In its window the workload loses two clk_half
+cycles of grants and two cells, which is its egress shortfall (commit
+6b6e8a4). The medians above and the DRAM lane's counts below were traced on
+commit 0c81a1f (runs/dram_lane.rst).
 
 The DRAM lane itself adds no cycle after a packet. In the window it started
 1,735 of its 1,983 packets in the cycle after the last read of the previous
@@ -1411,8 +1431,7 @@ which the DRAM lane held no grant, before the cell of its next grant reached
 the merge.
 
 Four returning slots sustain the full read rate while the HBM read latency
-plus the grant round trip stays within 80 clk_quarter cycles. The testbench's
-HBM model returns the first beat 40 clk_quarter cycles after the command.
+plus the grant round trip stays within 80 clk_quarter cycles.
 
 Size
 ----
