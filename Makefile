@@ -300,7 +300,10 @@ sim:
 MORE_RUNS = "+test=random +seed=7" "+test=random +seed=12" "+test=random +seed=36" "+test=random +seed=52" \
   "+test=byte_count_limit" "+test=staged_count_limit" \
   "+test=chase_cases" "+test=dram_cases" "+test=enqueue_cases" "+test=descriptor_cases" \
-  "+test=release_time_zero"
+  "+test=release_time_zero" \
+  "+test=release_time_low +release_time=0" "+test=release_time_low +release_time=1" \
+  "+test=release_time_low +release_time=2" "+test=release_time_low +release_time=94" \
+  "+test=hbm_write_rate" "+test=reset_at_departure"
 
 sim-more:
 	bash tb/run.sh $(MORE_RUNS)

@@ -59,6 +59,13 @@
   longint read_command_at[MAX_VOQ];
   int read_command_index[MAX_VOQ];
 
+  // fetches of each bundle while a test counts them, and its cells that left
+  // since its last fetch
+  bit fetch_count_on = 1'b0;
+  int fetch_count[logic [31:0]];
+  int cells_since_fetch[logic [31:0]];
+  int fetches_without_cell = 0;
+
   // queues of the read commands while a test watches the fetch order
   bit fetch_watch = 1'b0;
   int fetch_queues[$];
@@ -142,6 +149,8 @@
     short_live.delete();
     bundle_queue.delete();
     early_fetches.delete();
+    fetch_count.delete();
+    cells_since_fetch.delete();
     command_shown = -1;
     continues_due = 0;
     for (int q = 0; q < MAX_VOQ; q++) begin
@@ -319,6 +328,16 @@
         fetch_queues.push_back(q);
       read_command_at[q] = cycle;
       read_command_index[q] = index;
+      if (fetch_count_on) begin
+        if (fetch_count.exists(bundle)) begin
+          if (cells_since_fetch[bundle] == 0)
+            fetches_without_cell++;
+          fetch_count[bundle]++;
+        end else begin
+          fetch_count[bundle] = 1;
+        end
+        cells_since_fetch[bundle] = 0;
+      end
       if (bundle_read.exists(bundle)) begin
         refetches_since_mark[q]++;
         released_from(q, bundle);
@@ -575,6 +594,8 @@
   endfunction
 
   function automatic void bundle_cell_left(logic [31:0] bundle);
+    if (cells_since_fetch.exists(bundle))
+      cells_since_fetch[bundle]++;
     if (bundle_pending.exists(bundle) && bundle_pending[bundle] > 0) begin
       bundle_pending[bundle]--;
       if (bundle_pending[bundle] == 0 && bundle_queue.exists(bundle)) begin

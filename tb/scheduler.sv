@@ -21,6 +21,7 @@
   int grant_percent = 100;
   int rr_queue[2] = '{0, 0};
   int rr_lane = 0;
+  bit dram_first = 1'b0;
 
   // grants at the pins, booked at the clk_half edge that registers them
   int grants_booked[MAX_VOQ];
@@ -253,7 +254,7 @@
   function automatic bit choose_grant(output int lane, output int q);
     for (int pass = 0; pass < (hold_soft ? 2 : 1); pass++)
       for (int l = 0; l < 2; l++) begin
-        lane = (rr_lane + l) % 2;
+        lane = dram_first ? 1 - l : (rr_lane + l) % 2;
         if (!lane_enable[lane] || credits[lane] == 0)
           continue;
         for (int i = 0; i < num_voq; i++) begin

@@ -7,6 +7,8 @@
   int traffic_backlog = 6;
   int traffic_gap_percent = 0;
   int traffic_gap_max = 20;
+  int traffic_gap = -1;
+  int traffic_length = 0;
   int traffic_big_percent = 0;
   int traffic_mid_percent = 0;
   int traffic_bad_percent = 0;
@@ -33,8 +35,15 @@
     while (ingress_queue.size() < traffic_backlog) begin
       int q;
       int length;
-      int gap = chance(traffic_gap_percent) ? 1 + random_below(traffic_gap_max) : 0;
-      if (traffic_pattern == 1) begin
+      int gap = traffic_gap >= 0 ? traffic_gap : chance(traffic_gap_percent) ? 1 + random_below(traffic_gap_max) : 0;
+      if (traffic_pattern == 2) begin
+        // as pattern 1, with each queue drawn at random from its list
+        if ((traffic_count + 1) * 31 / 64 != traffic_count * 31 / 64)
+          q = traffic_slow_queues[random_below(traffic_slow_queues.size())];
+        else
+          q = traffic_fast_queues[random_below(traffic_fast_queues.size())];
+        void'(send_packet(q, 64, gap, traffic_outcome));
+      end else if (traffic_pattern == 1) begin
         // 64-byte packets back to back, 31 in 64 to the held queues, which
         // fills the HBM write channel with headers counted and leaves the
         // rest of the egress to the on-chip lane
@@ -46,7 +55,7 @@
       end else begin
         int flaw = chance(traffic_flaw_percent) ? 1 + random_below(FLAWS) : 0;
         q = traffic_queues[random_below(traffic_queues.size())];
-        length = random_length();
+        length = traffic_length > 0 ? traffic_length : random_length();
         if (chance(traffic_bad_percent)) begin
           case (random_below(4))
             0: length = 48;
@@ -299,6 +308,10 @@
       "enqueue_cases": enqueue_cases();
       "descriptor_cases": descriptor_cases();
       "release_time_zero": release_time_zero();
+      "release_time_low": release_time_low();
+      "hbm_write_rate": hbm_write_rate();
+      "line_rate": line_rate();
+      "reset_at_departure": reset_at_departure();
       "byte_count_limit": onchip_bytes_peak();
       "staged_count_limit": staged_packets_peak();
       default: fail($sformatf("no test named %s", name));

@@ -90,6 +90,7 @@ module vqm_tb;
   `include "tests.sv"
   `include "cases_chase.sv"
   `include "cases_units.sv"
+  `include "cases_system.sv"
 
   // clocks
   initial begin
