@@ -1,13 +1,27 @@
+  // the write channel idle for 256 cycles
+  task automatic wait_write_idle();
+    longint beats = wr_beats_total;
+    longint since = cycle;
+    while (cycle - since < 256) begin
+      if (wr_beats_total != beats || write_commands.size() > 0) begin
+        beats = wr_beats_total;
+        since = cycle;
+      end
+      @(posedge clk_core);
+    end
+  endtask
+
   // DRAM tier drain at a short RELEASE_TIME
   // Eight queues of 100 two-cell packets go to DRAM with no grant, and are
   // then granted while on-chip traffic to the other queues, one packet every
   // four cycles, keeps the status records in their usual round robin. The
   // DRAM lane gets every second grant, one each 4 cycles, so the 800 packets
-  // need 3,200 cycles at the least.
+  // need 3,200 cycles at the least. A fetch of a bundle must let one of its
+  // packets leave before the bundle is fetched again, so a bundle of n
+  // packets is fetched at most n times once grants flow.
   localparam int TIER_QUEUES = 8;
   localparam int TIER_PACKETS = 100;
   localparam longint TIER_DRAIN_LIMIT = 8000;
-  localparam int TIER_FETCH_LIMIT = 3;
 
   task automatic release_time_low();
     int setting = 0;
@@ -19,8 +33,6 @@
     int most = 0;
     logic [31:0] worst_bundle = '0;
     longint start;
-    longint quiet_since;
-    longint beats;
     longint drained;
     logic [31:0] refusals_before;
     logic [31:0] refusals_after;
@@ -37,15 +49,7 @@
     for (int i = 0; i < TIER_QUEUES * TIER_PACKETS; i++)
       keys.push_back(send_packet(i % TIER_QUEUES, 64, 0, O_DELIVER));
     wait_ingress_done();
-    beats = wr_beats_total;
-    quiet_since = cycle;
-    while (cycle - quiet_since < 256) begin
-      if (wr_beats_total != beats || write_commands.size() > 0) begin
-        beats = wr_beats_total;
-        quiet_since = cycle;
-      end
-      @(posedge clk_core);
-    end
+    wait_write_idle();
     reg_write(R_EVICT_PKTS, 0);
     bundles = bundles_unfinished();
     foreach (keys[i])
@@ -98,10 +102,10 @@
     if (left > 0)
       fail($sformatf("RELEASE_TIME %0d: %0d of %0d DRAM packets still had not left %0d cycles after the grants began",
                      setting, left, keys.size(), TIER_DRAIN_LIMIT));
-    if (most > TIER_FETCH_LIMIT)
-      fail($sformatf("RELEASE_TIME %0d: queue %0d bundle %0d was fetched %0d times while granted, at most %0d allowed",
-                     setting, bundle_queue.exists(worst_bundle) ? bundle_queue[worst_bundle] : -1, worst_bundle[15:11],
-                     most, TIER_FETCH_LIMIT));
+    if (fetches_without_cell > 0)
+      fail($sformatf("RELEASE_TIME %0d: %0d fetches of a bundle came with no cell of it gone since its fetch before, the most for one bundle %0d fetches (queue %0d bundle %0d)",
+                     setting, fetches_without_cell, most, bundle_queue.exists(worst_bundle) ? bundle_queue[worst_bundle] : -1,
+                     worst_bundle[15:11]));
 
     // the tier is stuck, so nothing more can be judged
     if (left > 0)
@@ -208,7 +212,10 @@
     longint cells_in;
     longint cells_out;
     int lost_out = 0;
+    int lost_backed = 0;
     int stalls;
+    logic [31:0] refusals_before;
+    logic [31:0] refusals_after;
     note("case sustained line rate, 31 in 64 packets to four queues held in DRAM");
     reg_write(R_EVICT_BYTES, 0);
     reg_write(R_EVICT_PKTS, 8);
@@ -226,6 +233,7 @@
     for (int i = 0; i < 2000; i++)
       void'(send_packet(traffic_slow_queues[i % 4], 64, 0, O_ANY));
     wait_ingress_done();
+    wait_write_idle();
     foreach (traffic_slow_queues[i])
       wait_for($sformatf("queue %0d evicted", traffic_slow_queues[i]), 5000, 2, traffic_slow_queues[i], 1);
 
@@ -236,6 +244,7 @@
     traffic_on = 1'b1;
     wait_cycles(LINE_SETTLE);
 
+    reg_read(R_REFUSALS, refusals_before);
     @(posedge clk_core);
     start = cycle;
     ingress_stalls = 0;
@@ -243,20 +252,32 @@
     egress_start = egress_cells;
     write_start = wr_beats_total;
     read_start = rd_beats_total;
+    idle_steps = '{0, 0, 0, 0};
+    missed_steps = 0;
     while (cycle - start < LINE_WINDOW) begin
       @(posedge clk_core);
-      if (out_valid !== 1'b1)
+      // a refused grant counts as not started, so refusals are reported beside
+      if (out_valid !== 1'b1) begin
         lost_out++;
+        if (lane_grants[0] - lane_started[0] >= 2 && lane_grants[1] - lane_started[1] >= 2)
+          lost_backed++;
+      end
     end
     stalls = int'(ingress_stalls);
     cells_in = ingress_accepted - ingress_start;
     cells_out = egress_cells - egress_start;
     traffic_on = 1'b0;
+    reg_read(R_REFUSALS, refusals_after);
     $display("FIGURE line_ingress_gbps %0.2f", gbps(cells_in, 256, LINE_WINDOW));
     $display("FIGURE line_egress_gbps %0.2f", gbps(cells_out, 256, LINE_WINDOW));
     note($sformatf("window of %0d cycles: %0d cells in, %0d out, in_ready low with a cell waiting in %0d cycles, out_valid low in %0d; HBM write %0.1f and read %0.1f Gb/s",
                    LINE_WINDOW, cells_in, cells_out, stalls, lost_out, gbps(wr_beats_total - write_start, 512, LINE_WINDOW),
                    gbps(rd_beats_total - read_start, 512, LINE_WINDOW)));
+    note($sformatf("cycles without a cell out in which each lane had two or more grants sent and not started: %0d of %0d; clk_half cycles without a grant: %0d with no credit, %0d and %0d with credits of one lane, %0d with both, %0d of them with a grant allowed; %0d refusals",
+                   lost_backed, lost_out, idle_steps[0], idle_steps[1], idle_steps[2], idle_steps[3], missed_steps,
+                   refusals_after - refusals_before));
+    if (missed_steps != 0)
+      fail($sformatf("the scheduler model sent no grant in %0d clk_half cycles although the status allowed one", missed_steps));
     if (stalls > 0 || cells_in < LINE_WINDOW)
       fail($sformatf("ingress %0.2f Gb/s: in_ready was low with a cell waiting in %0d of %0d cycles, 288.0 required",
                      gbps(cells_in, 256, LINE_WINDOW), stalls, LINE_WINDOW));

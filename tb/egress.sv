@@ -10,6 +10,7 @@
   int egress_key = 0;
   int egress_index = 0;
   longint egress_cells = 0;
+  longint lane_started[2] = '{0, 0};
   longint last_egress_cycle = 0;
   int started_packets[MAX_VOQ];
   int delivered_since_mark[MAX_VOQ];
@@ -188,6 +189,10 @@
     if (packets_since_mark[queue] == 2)
       second_start_since_mark[queue] = cycle;
     started_packets[queue]++;
+    if (cell_bundle.exists(longint'(key) * 512))
+      lane_started[1]++;
+    else
+      lane_started[0]++;
     segment_started++;
     packet_start_at[key] = cycle;
     early_fetch_resolve(key);
