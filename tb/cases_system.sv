@@ -209,6 +209,8 @@
     longint egress_start;
     longint write_start;
     longint read_start;
+    longint beats_written;
+    longint beats_read;
     longint cells_in;
     longint cells_out;
     int lost_out = 0;
@@ -216,6 +218,10 @@
     int stalls;
     logic [31:0] refusals_before;
     logic [31:0] refusals_after;
+    logic [31:0] free_before;
+    logic [31:0] free_after;
+    int evicted_before = 0;
+    int evicted_after = 0;
     note("case sustained line rate, 31 in 64 packets to four queues held in DRAM");
     reg_write(R_EVICT_BYTES, 0);
     reg_write(R_EVICT_PKTS, 8);
@@ -245,6 +251,9 @@
     wait_cycles(LINE_SETTLE);
 
     reg_read(R_REFUSALS, refusals_before);
+    reg_read(R_FREE_CELLS, free_before);
+    foreach (traffic_fast_queues[i])
+      evicted_before += record_evicted[traffic_fast_queues[i]];
     @(posedge clk_core);
     start = cycle;
     ingress_stalls = 0;
@@ -266,16 +275,23 @@
     stalls = int'(ingress_stalls);
     cells_in = ingress_accepted - ingress_start;
     cells_out = egress_cells - egress_start;
+    beats_written = wr_beats_total - write_start;
+    beats_read = rd_beats_total - read_start;
+    foreach (traffic_fast_queues[i])
+      evicted_after += record_evicted[traffic_fast_queues[i]];
     traffic_on = 1'b0;
     reg_read(R_REFUSALS, refusals_after);
+    reg_read(R_FREE_CELLS, free_after);
     $display("FIGURE line_ingress_gbps %0.2f", gbps(cells_in, 256, LINE_WINDOW));
     $display("FIGURE line_egress_gbps %0.2f", gbps(cells_out, 256, LINE_WINDOW));
     note($sformatf("window of %0d cycles: %0d cells in, %0d out, in_ready low with a cell waiting in %0d cycles, out_valid low in %0d; HBM write %0.1f and read %0.1f Gb/s",
-                   LINE_WINDOW, cells_in, cells_out, stalls, lost_out, gbps(wr_beats_total - write_start, 512, LINE_WINDOW),
-                   gbps(rd_beats_total - read_start, 512, LINE_WINDOW)));
+                   LINE_WINDOW, cells_in, cells_out, stalls, lost_out, gbps(beats_written, 512, LINE_WINDOW),
+                   gbps(beats_read, 512, LINE_WINDOW)));
     note($sformatf("cycles without a cell out in which each lane had two or more grants sent and not started: %0d of %0d; clk_half cycles without a grant: %0d with no credit, %0d and %0d with credits of one lane, %0d with both, %0d of them with a grant allowed; %0d refusals",
                    lost_backed, lost_out, idle_steps[0], idle_steps[1], idle_steps[2], idle_steps[3], missed_steps,
                    refusals_after - refusals_before));
+    note($sformatf("on-chip queues reported evicted: %0d of 32 as the window opened, %0d as it closed; FREE_CELLS %0d before it and %0d after it",
+                   evicted_before, evicted_after, free_before, free_after));
     if (missed_steps != 0)
       fail($sformatf("the scheduler model sent no grant in %0d clk_half cycles although the status allowed one", missed_steps));
     if (stalls > 0 || cells_in < LINE_WINDOW)
