@@ -1,0 +1,210 @@
+Repair tests
+============
+
+Four bench tests check the DRAM tier's progress at short RELEASE_TIME
+values, the HBM write rate with several evicted queues, the ingress and
+egress rates of a sustained line-rate workload, and a core reset that meets
+two departures of the on-chip lane. They run in ``make sim-more`` as the
+runs in the table below, outside design.json, whose twelve runs are
+unchanged. Every run uses the bench's NUM_VOQ of 64, HBM reads that return
+40 clk_quarter cycles after their command, hbm_cmd_ready and hbm_wr_ready
+high and out_ready high. The scheduler model grants what the status records
+allow, one grant per clk_half cycle, and keeps the grant rule of the
+interface (Pottery-VQM interface, "Scheduler port"). Where a run asks for
+the DRAM lane first, the model tries that lane before the on-chip lane in
+every clk_half cycle, and otherwise it alternates between them.
+
+=========================================  ================================================  ===============================================
+Run                                        Input                                             Check
+=========================================  ================================================  ===============================================
+release_time_low, +release_time=0, 1, 2,   800 two-cell packets in DRAM for queues 0 to 7,   every DRAM packet leaves within 8,000 cycles of
+94 and 1024                                then granted beside on-chip traffic               the first grant, and no bundle is fetched again
+                                                                                             before one of its cells has left
+hbm_write_rate                             two-cell packets at line rate to 4, then 8        a write beat in every clk_quarter cycle of a
+                                           random queues, EVICT_PKTS 1                       2,000-cycle window (144.0 Gb/s)
+line_rate                                  31 in 64 two-cell packets to four queues with a   in_ready never low with a cell waiting, and a
+                                           DRAM backlog, the rest to 32 on-chip queues       cell out in every cycle of an 8,192-cycle window
+                                                                                             (288.0 Gb/s each way)
+reset_at_departure                         rst_n falls as the on-chip lane ends a 32-cell    no assertion fails, the ports are closed in
+                                           packet with grants of two 64-byte packets held,   reset, and the first cell after the release is
+                                           div_sync high for two cycles one cycle later      taken in the first open cycle
+=========================================  ================================================  ===============================================
+
+DRAM tier drain
+---------------
+
+After reset the run writes EVICT_BYTES 0, EVICT_PKTS 1 and the RELEASE_TIME
+of its plusarg. With no grant, 100 packets of 64 bytes go to each of queues
+0 to 7 in turn, back to back, and every queue is evicted at its first
+packet. Once the write channel has been idle for 256 cycles, EVICT_PKTS is
+written to 0, so the eight queues stay EVICTED until they drain. The 800
+packets then lie in 36 bundles. The scheduler model starts to grant on both
+lanes, and on-chip traffic begins: 64-byte packets to queues 8 to 63 drawn
+at random, each after two idle cycles, so one packet every four cycles. The
+traffic stops when the last DRAM packet has left or the bound has passed,
+and the bench's drain then checks every packet, the counters and
+FREE_CELLS.
+
+The scheduler model sends one grant per clk_half cycle and alternates the
+lanes, and the on-chip traffic needs every second grant, so the DRAM lane
+receives one grant each 4 clk_core cycles. The 800 DRAM packets need at
+least 3,200 cycles. At the reset value of RELEASE_TIME (0x400) the same
+input drains in 4,079 cycles with each of the 32 bundles not yet staged
+fetched once. The bound of 8,000 cycles is 2.5 times the grant-limited time.
+
+The tier makes progress only if a fetched bundle keeps its slot until a
+grant of its queue has been accepted and that packet has started. Rule 5 of
+Pottery-VQM protocol models ("Rules the models add to the specification")
+keeps the slot from the grant's acceptance on, and the time from the fetch
+until the grant arrives must be covered too. Every fetch of a bundle but its
+last then lets at least one of its packets leave, so a bundle of n packets
+is fetched at most n times once grants flow. The bench counts the fetches
+of each bundle from the first grant, and every fetch of a bundle that finds
+none of its cells gone at the egress since its previous fetch fails the
+run. The first fetch of a bundle after the first grant is not judged,
+because a bundle staged while no grant was sent may be released for another
+queue without loss.
+
+HBM write rate
+--------------
+
+After reset the run writes EVICT_PKTS 1 and EVICT_BYTES 0, leaves
+EVICT_RATE and EVICT_BURST at their reset values (0x100, 0x20), and
+draws four queues at random, whose VOQ_LIMIT it writes to 0xFFFFF. The
+other queues carry no traffic, so their limits are left at reset. The
+scheduler model grants the DRAM lane first. 64-byte packets go back to
+back to the four queues, each to one of them at random. After 3,000 cycles
+the bench counts write beats over 2,000 clk_quarter cycles, and the rate
+is 144.0 Gb/s times the beats over 2,000. The traffic then stops, the
+block drains, and the same is done with eight queues. Packets dropped for
+lack of cells are expected, since the ingress offers twice what the write
+channel takes.
+
+Sustained line rate
+-------------------
+
+After reset the run writes EVICT_BYTES 0 and EVICT_PKTS 8, and VOQ_LIMIT
+0xFFFFF for the 36 queues that carry traffic. With no grant, 500 packets
+of 64 bytes go to each of queues 0, 8, 16 and 24, which are evicted, and
+the run waits until the write channel has been idle for 256 cycles. The
+scheduler model then grants the DRAM lane first, and 64-byte packets go
+back to back: 31 of every 64, spread evenly, to one of the four queues at
+random and the rest to one of queues 32 to 63 at random. After 6,000
+cycles the bench counts over 8,192 cycles the cycles in which in_ready was
+low with a cell shown, the cells in and the cells out. The check is the
+requirement, 288 Gb/s each way. A run that reaches less stays in the list
+as a miss, whatever figure the README gives.
+
+Reset at a lane departure
+-------------------------
+
+The run writes EVICT_PKTS 4 and EVICT_BYTES 0, so eviction is on but none
+of the three queues reaches its threshold. A 1024-byte packet of queue 38
+and 64-byte packets of queues 34 and 12 are sent with their on-chip grants
+held back, and the three grants are then sent one after the other. With
+out_ready high the long packet's last cell shows on out_data 31 cycles
+after its first, and rst_n falls from 12 cycles before that cycle to 3
+cycles after it, one offset per round, which also takes the fall through
+every divider phase. div_sync is high for two cycles from the cycle after
+rst_n falls, and rst_n rises 26 cycles after div_sync falls. A 64-byte
+packet of queue 45 waits at the ingress through the reset, and it must be
+taken in the first cycle in_ready is high. The bench's reset checks hold
+throughout: every output is low once its domain has closed, and the ports
+open together on the fourth or fifth clk_quarter edge. After the status
+sweep the registers are read back and the three queues must each deliver a
+new packet. The assertions of the RTL are built into the bench, and a
+failed one ends the run.
+
+Results on the current RTL
+--------------------------
+
+The RTL is that of 6b6e8a4 throughout. The drain, write-rate and reset
+figures come from ``tb/run.sh`` on the bench of ffa24d6, and ``make
+sim-more`` on the bench of 7effc9b repeated them. The failing line of the
+drain run at RELEASE_TIME 0 with its present check comes from b46f732, and
+the line-rate figures from seeds 1 to 4 on 7effc9b. Every build and run
+used two cores of a loaded machine, so the run times are wall clock and
+vary by a factor of about two.
+
+=========================================  ==========================================================  ========  ======
+Run                                        Figures on the current RTL                                  Time (s)  Result
+=========================================  ==========================================================  ========  ======
+release_time_low +release_time=0           56 of 800 DRAM packets left in 8,000 cycles, 97 reads of    1.0-3.0   fail
+                                           36 bundles, queue 0 bundle 0 fetched 12 times, 60 fetches
+                                           with no cell gone since the one before, 40 refusals
+release_time_low +release_time=1           72 of 800 left, 96 reads, at most 12 fetches of a bundle,   2.0-2.2   fail
+                                           58 fetches with no cell gone, 47 refusals
+release_time_low +release_time=2           81 of 800 left, 118 reads, at most 16 fetches of a bundle,  1.6-2.2   fail
+                                           79 fetches with no cell gone, 76 refusals
+release_time_low +release_time=94          66 of 800 left, 77 reads, at most 11 fetches of a bundle,   1.0-1.5   fail
+                                           27 fetches with no cell gone, 10 refusals
+release_time_low +release_time=1024        800 of 800 left in 4,079 cycles, 32 reads, no bundle        1.3-3.3   pass
+                                           fetched twice, no refusal
+hbm_write_rate                             141.0 Gb/s with 4 queues (1,958 beats in 2,000 cycles,      5.9-6.0   fail
+                                           longest gap 23 cycles), 137.9 Gb/s with 8 (1,915 beats,
+                                           longest gap 21)
+line_rate                                  ingress 287.96 Gb/s (in_ready low with a cell waiting in 1  5.2-8.7   fail
+                                           cycle), egress 270.35 Gb/s (502 cycles without a cell out)
+reset_at_departure                         record_lost fails at 13,807 ns, in the round whose rst_n    1.1-2.8   fail
+                                           falls 2 cycles before the long packet's last cell shows
+=========================================  ==========================================================  ========  ======
+
+The failing lines of the runs::
+
+    release_time_low +release_time=0
+    ERROR cycle 12972: RELEASE_TIME 0: 744 of 800 DRAM packets still had not left 8000 cycles after the grants began
+    ERROR cycle 12972: RELEASE_TIME 0: 60 fetches of a bundle came with no cell of it gone since its fetch before, the most for one bundle 12 fetches (queue 0 bundle 0)
+    release_time_low +release_time=94
+    ERROR cycle 12972: RELEASE_TIME 94: 734 of 800 DRAM packets still had not left 8000 cycles after the grants began
+    hbm_write_rate
+    ERROR cycle 11803: 4 evicted queues: HBM write 141.0 Gb/s, 42 of 2000 clk_quarter cycles without a write beat, 144.0 required
+    ERROR cycle 30987: 8 evicted queues: HBM write 137.9 Gb/s, 85 of 2000 clk_quarter cycles without a write beat, 144.0 required
+    line_rate
+    ERROR cycle 27468: ingress 287.96 Gb/s: in_ready was low with a cell waiting in 1 of 8192 cycles, 288.0 required
+    ERROR cycle 27468: egress 270.35 Gb/s: 502 of 8192 cycles without a cell out, 288.0 required
+    reset_at_departure
+    [13807000] %Error: vqm_dequeue_onchip.sv:593: Assertion failed in vqm_tb.dut.u_dequeue.u_onchip.record_lost: 'assert' failed.
+
+Seeds 2 to 4 of the line-rate run give ingress 287.86, 287.86 and 287.82
+Gb/s (4, 4 and 5 stall cycles) and egress 272.00, 271.44 and 273.62 Gb/s.
+In every seed the scheduler model sent a grant in each clk_half cycle in
+which the status records allowed one. 234 to 289 clk_half cycles of the
+window had no grant because the records allowed none, 201 to 258 of them
+with credits in both lanes. A 64-byte packet is two cells, so these cycles
+account for about as many cells as the egress lost (409 to 502). In 176 to
+224 of the cycles without a cell out each lane had two or more grants sent
+and not started. No on-chip queue was evicted as the window closed, and
+FREE_CELLS stayed above 1,450.
+
+At RELEASE_TIME 1024 (0x400) the drain run passes on the current RTL, which
+shows that the bound can be met. It is in the list beside the four failing
+values. A run of a stuck DRAM tier ends after the bound without the bench's
+drain, since nothing after it can be judged.
+
+Not checked
+-----------
+
+* The drain runs use one read latency (40 clk_quarter cycles) and one
+  input. Mixed workloads at RELEASE_TIME 94 with read latencies of 10 to
+  100 clk_quarter cycles were not run.
+* The progress check reads a bundle's departures at out_data. A refetch
+  that reaches the HBM port before a cell read by the DRAM lane shows on
+  out_data would count as a fetch without progress. With out_ready high the
+  cell shows within a few cycles of its read, before a release and a new
+  fetch can reach the port, and no such case was seen at RELEASE_TIME 1024.
+* The write-rate run writes VOQ_LIMIT only for the queues that carry
+  traffic, and EVICT_RATE 511 with EVICT_BURST 63 was not run.
+* The line-rate run takes one seed a run. The ingress stalls are rare
+  (none to four cycles in the window), so a passing ingress figure in one
+  run does not show that the stall is gone.
+* Lane grants are not visible at the ports. The line-rate run counts, for
+  each lost egress cycle, the grants sent on each lane less the packets
+  started from it, and a refused grant stays in that count. The run
+  reports REFUSALS over the window beside it.
+* The reset run reaches the assertion through port timing alone, with
+  out_ready always high and no other traffic, at NUM_VOQ 64. On RTL with
+  a different lane pipeline the 16 offsets may not bring two departures
+  into one stretched clk_half period, so a pass there shows that no
+  assertion failed, not that the case was reached.
+* None of these runs is in design.json, so sign-off's bench, coverage and
+  mutant checks do not run them.
