@@ -174,7 +174,10 @@ with credits in both lanes. A 64-byte packet is two cells, so these cycles
 account for about as many cells as the egress lost (409 to 502). In 176 to
 224 of the cycles without a cell out each lane had two or more grants sent
 and not started. No on-chip queue was evicted as the window closed, and
-FREE_CELLS stayed above 1,450.
+FREE_CELLS stayed above 1,450. Over the window of seeds 1 and 2 the HBM
+write rate was 136.1 and 135.7 Gb/s and the read rate 141.7 and 140.9
+Gb/s, below the 144 Gb/s that the four queues' share needs with its
+headers, so their cells gathered on-chip.
 
 At RELEASE_TIME 1024 (0x400) the drain run passes on the current RTL, which
 shows that the bound can be met. It is in the list beside the four failing
