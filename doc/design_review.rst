@@ -81,7 +81,8 @@ Protocol model findings
 -----------------------
 
 The Murphi models (doc/protocol_models.rst) found five further cases in the
-plan as first written. Each counterexample is replayed by the bench.
+plan as first written. Each counterexample is replayed by the bench. M-6 is a
+case in which the RTL did not keep the rule of M-3, found on the bench.
 
 =====  =============================================  ========  ==============================================  ==========================================
 Item   Failing case                                   Severity  Fix                                             Covered by
@@ -101,6 +102,14 @@ M-4    Releasing a queue's oldest staged bundle       serious   A release takes 
 M-5    A queue that has just crossed a threshold      serious   A queue returns on-chip only while the          test=murphi (murphi_return_while_owned)
        returns on-chip while the eviction engine                eviction engine does not own its head
        owns its head
+M-6    With RELEASE_TIME 0 to 2 and more evicted      serious   A release withdraws the bundle's packets first  test=release_time_zero and
+       queues than returning slots, every staged                and frees the slot only if no grant of its      release_time_low at RELEASE_TIME 0, 1, 2
+       bundle is released before a grant for it is              queue is checked, queued, held or in service.   and 94 (sim-more); assertion
+       checked, and a bundle released with its grant            A bundle is releasable only after the record    release_past_grant in every run; tier
+       in the DRAM FIFO makes the engine release                that reports it, 16 clk_half cycles after that  model rerun
+       another at once, so no DRAM packet leaves.               record or the queue's last read, and 4096
+       The RTL kept M-3's rule only for a grant the             after a refused grant of its queue
+       lane holds
 =====  =============================================  ========  ==============================================  ==========================================
 
 Review of the long-loop changes

@@ -270,7 +270,7 @@ Address                  Type  Reset         Register
 0x0018                   RW    0             EVICT_AGE (13:0), in units of 1.024 us, 0 disables
 0x001C                   RW    0x100         EVICT_RATE (8:0), tokens per clk_quarter cycle times 256
 0x0020                   RW    0x20          EVICT_BURST (5:0), token bucket depth in beats
-0x0024                   RW    0x400         RELEASE_TIME (15:0), clk_half cycles a staged bundle waits, from the time it is fully staged or the DRAM lane last read a cell of its queue, before it can be released
+0x0024                   RW    0x400         RELEASE_TIME (15:0), clk_half cycles a staged bundle waits before it can be released for another queue, counted from 16 clk_half cycles after the later of the status record that reports its packets and the DRAM lane's last read of its queue (see "Where requests meet")
 0x0028                   RW    0             DRAM_BASE (31:23), base of the slice's DRAM area
 0x0040                   RO    0             DROP_LIMIT, packets dropped at the tail-drop limit
 0x0044                   RO    0             DROP_BUFFER, packets dropped for lack of cells
@@ -346,8 +346,21 @@ Grant to a queue with no eligible packet in     Refused at FIFO entry: the credi
 that lane                                       the queue's status is sent again with refused set.
 Grant arriving with the lane's FIFO full        Dropped and counted in GRANT_ERRORS, without a credit, even when
                                                 the lane takes an entry in the same cycle.
-DRAM grant whose bundle is released after       Not refused. The DRAM lane holds the grant, and the packets behind
-acceptance                                      it in the DRAM FIFO, until the bundle has been fetched again.
+DRAM grant and the release of its queue's       Never meet. A release first withdraws the bundle's packets from
+staged bundle                                   the grant check, and frees the slot only if no DRAM grant of the
+                                                queue is then being checked, in the DRAM FIFO, held by the DRAM
+                                                lane or in service. Otherwise the bundle stays and its packets
+                                                are reported again. A grant checked after the withdrawal is
+                                                refused.
+Staged bundle of a queue that the scheduler     Releasable once its packets have been reported in a status record,
+does not grant                                  no DRAM grant of its queue is checked, waiting, held or in service,
+                                                and 16 clk_half cycles have passed since the later of that record
+                                                and the DRAM lane's last read of the queue. A release for a
+                                                waiting queue also needs RELEASE_TIME beyond the 16, and after a
+                                                refused DRAM grant of the queue the next bundle fetched waits
+                                                4096 beyond the 16 whatever RELEASE_TIME is. A scheduler that
+                                                grants within 16 clk_half cycles of the record, or of the last
+                                                packet of the queue, finds the bundle staged.
 Write and read of one bank in one cycle         Never happens: the enqueue writes a bank that is not read.
 Two reads of one bank or link macro             The on-chip lane goes first, the eviction engine waits a cycle. At
                                                 a link macro the engine also waits in a cycle in which the lane

@@ -197,23 +197,51 @@ rules:
   packets never span bundles can stage four queues at a time;
 * when no other queue waits for a slot and the spare stays free, a free slot
   may fetch the next bundle of a queue that already has one staged;
-* a fully staged bundle is released when no slot other than the spare is free,
-  another queue waits for a slot and the bundle has waited RELEASE_TIME. The
-  freed slot then goes to the waiting queue. A release that would only refill
-  the spare is not made;
+* a staged bundle is released only when no slot other than the spare is free
+  and another queue waits for a slot, and the freed slot then goes to the
+  waiting queue. A release that would only refill the spare is not made;
 * a release takes a queue's newest staged bundle, so a queue never keeps a
   staged bundle without its oldest one. The bundle is fetched again later from
-  its first cell not yet sent, which is always the first cell of a packet;
-* a staged bundle is never released while the DRAM lane is inside a packet of
-  its queue, up to and including the cycle of the packet's last slot_done, or
-  holds a grant of its queue that it has not started (slot_hold). RELEASE_TIME
-  counts from the later of the time the bundle was fully staged and the last
-  cell the DRAM lane read from its queue, so from the end of the queue's last
-  DRAM packet.
+  its first cell not yet sent, which is always the first cell of a packet.
 
-A packet that continues into its next bundle and finds no free slot, because
-a grant reported on slot_wait took the spare, releases another queue's fully
-staged bundle at once, without waiting for RELEASE_TIME.
+A staged bundle is releasable when every one of these holds:
+
+1. it is fully staged and its packets have been announced on dram_eligible;
+2. no DRAM grant of its queue is being checked, waits in the DRAM FIFO, is
+   held by the DRAM lane or is in service, up to and including the cycle of
+   the packet's last slot_done;
+3. a status record of its queue has been built from a count that includes
+   its packets;
+4. 16 clk_half cycles have passed since the later of that record and the
+   last cell the DRAM lane read from its queue. This is the time a scheduler
+   needs to serve the four queues that can be staged in turn with the lanes
+   alternating, twice over;
+5. when a DRAM grant of its queue was refused after the queue's previous
+   fetch, a further 4096 clk_half cycles have passed. The refusal shows that
+   the scheduler grants the queue but answered after a release, so the next
+   fetch waits for its grant that long whatever RELEASE_TIME is.
+
+A release for a waiting queue also needs RELEASE_TIME clk_half cycles after
+the 16 of rule 4. A bundle whose queue the scheduler never grants therefore
+gives its slot up 16 + RELEASE_TIME clk_half cycles after its record, and
+16 cycles plus the larger of RELEASE_TIME and 4096 when it was fetched after a
+refused grant.
+
+A release is made in two steps, so that it never meets an accepted grant.
+The engine first withdraws the bundle: the slot stops being live, and the
+announced packets not yet started are removed on dram_eligible. The removal
+reaches the grant check at the second clk_half edge after its record, and a
+grant accepted before then is in the DRAM FIFO at that edge. In the last
+clk_core cycle of the following clk_half cycle the engine checks rule 2
+again. If it still holds, the slot is freed and the queue's ring is stepped.
+Otherwise the bundle stays, the slot is live again and its packets are
+announced again, so the grant finds them. One release is in progress at a
+time.
+
+A packet that continues into its next bundle and finds no free slot, which
+happens before the spare is first kept, releases a releasable bundle of
+another queue without waiting for RELEASE_TIME. When none is releasable, it
+waits until its own slot empties.
 
 A DRAM-tier packet is eligible once its first cell is staged. Releasing a
 bundle makes its packets ineligible again. The queue's read index advances
@@ -261,14 +289,16 @@ from a queue with an outstanding on-chip grant and the descriptor engine
 counts every accepted DRAM grant against a staged packet. Refusal therefore
 happens only when a grant reaches the descriptor engine, at FIFO entry.
 
-The staged-minus-granted count is one signed value per queue. A release
-subtracts the released bundle's unstarted packets, granted ones included, so
-the count goes negative while a released bundle holds grants that are still in
-the DRAM FIFO. The DRAM lane then holds the grant, reports the queue on
-slot_wait, and waits until the bundle has been fetched again. The DRAM read
-engine serves such a queue ahead of the round robin and, if no slot is free,
-releases the youngest fully staged bundle of another queue without waiting for
-RELEASE_TIME.
+The staged-minus-granted count is one signed value per queue. A withdrawal
+subtracts the bundle's unstarted packets, and a bundle kept after a
+withdrawal adds them back. Because a bundle is freed only with no grant of its
+queue accepted and not started, every accepted DRAM grant is served from a
+bundle that stays staged, and a grant that meets a withdrawal waits until its
+bundle is live again. The DRAM lane still holds a grant whose queue has no staged bundle and
+reports it on slot_wait, and the engine would serve such a queue ahead of the
+round robin and, with no free slot, release any idle bundle of another queue
+at once. The release rules leave no way to reach this, and the assertion
+release_past_grant fails if it is reached.
 
 The on-chip lane owns the head of the queue it is serving. It holds up to two
 grants taken from its FIFO and asks for the heads of both, oldest first, one
@@ -1023,9 +1053,9 @@ It rebuilds the sideband from the header and reports the departure. When a
 packet runs past the end of its bundle, the lane announces it on slot_continue
 with the packet's first cell read, so that the next bundle is fetched first. A
 start held back by the egress credits therefore never claims a slot ahead of
-other queues. When the queue has no staged bundle, because it was released
-after the grant was accepted, the lane holds the grant and reports the queue on
-slot_wait. Its pipeline is given in "DRAM lane and slot query".
+other queues. When the queue has no live bundle with a decoded header, because
+its bundle is being withdrawn or its header is still being decoded, the lane
+holds the grant and reports the queue on slot_wait. Its pipeline is given in "DRAM lane and slot query".
 
 The merge passes packets to the east port in the order their first cells
 reach it, and a lane keeps the east port until its packet's last cell.
@@ -1092,10 +1122,11 @@ handled as below.
 ==================================================  =============================================================
 Change in the query cycle                           Handling
 ==================================================  =============================================================
-The answered bundle is released                     slot_state shows the slot not live in the next cycle, and the
-                                                    lane waits for the next answer. Only a queue whose grant the
-                                                    lane takes in the query cycle can meet this, because the
-                                                    engine releases no bundle of a queue on slot_hold.
+The answered bundle is withdrawn                    slot_state shows the slot not live in the next cycle, and the
+                                                    lane waits for the next answer. The queue of a grant that the
+                                                    lane holds or takes cannot meet this, because the engine
+                                                    withdraws no bundle of a queue on slot_hold or in the DRAM
+                                                    FIFO.
 A header is decoded                                 The answer shows the bundle one cycle later. The lane starts
                                                     one cycle later, or reports the queue on slot_wait for one
                                                     cycle, which the engine ignores because the queue then has a
@@ -1149,10 +1180,11 @@ named on slot_query in the take cycle. A bundle whose header is marked while
 the lane holds a grant for its queue is started in the second cycle after the
 marking edge.
 
-The engine releases no bundle of a queue on slot_hold: the queue of the held
-grant, and the queue of the lane's packet from its start up to and including
-the cycle of its last slot_done. The lane's slot_done and a release therefore
-never meet on one slot at one edge.
+The engine withdraws no bundle of a queue on slot_hold, the queue of the held
+grant and the queue of the lane's packet from its start up to and including
+the cycle of its last slot_done, and frees a withdrawn bundle only when its
+queue is not on slot_hold. The lane's slot_done and a release therefore never
+meet on one slot at one edge.
 
 Eviction engine
 ~~~~~~~~~~~~~~~

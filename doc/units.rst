@@ -105,7 +105,7 @@ head_wb_evict      evict       descriptor  C2H   queue, cell; after the last tak
 depart_onchip      dequeue     descriptor  C2H   queue, bytes[13:0], time_valid, time; an on-chip packet has left (after its last cell)
 evict_take         evict       descriptor  C2H   queue, bytes[13:0], time_valid, time; an on-chip packet has been moved into a bundle; only for a queue whose head the engine owns
 depart_dram        dequeue     descriptor  C2H   queue, bytes[13:0]; a DRAM-tier packet has left; reported in east-port order with depart_onchip, at most four records behind
-dram_eligible      dram read   descriptor  C2H   queue, add[5:0], remove[5:0]; add counts packets whose first cell is staged, remove the announced packets of a released bundle not yet started, granted ones included
+dram_eligible      dram read   descriptor  C2H   queue, add[5:0], remove[5:0]; add counts packets whose first cell is staged, and again the packets of a bundle kept after its withdrawal; remove counts the announced packets not yet started of a bundle being withdrawn
 region_step        dram read   descriptor  C2H   write, write_queue, read, read_queue; write when a bundle of write_queue opens, read when the oldest bundle of read_queue has had all its cells leave; both may be set in one record, but no read follows a record with a write
 dram_idle          dram read   descriptor  LVL   mask[NUM_VOQ-1:0] (dram_idle_mask); the queue has no bundle from bundle_open until its cells have left; registered, two cycles behind the bundle state
 evict_ready        descriptor  evict       LVL   mask[NUM_VOQ-1:0] (evict_ready_mask); EVICTED, eviction enabled, a complete on-chip packet, no on-chip grant outstanding, head not owned by the lane, and backlog at or above a threshold
@@ -142,14 +142,17 @@ out_beat_read      hbm port    evict       Q2C   slot (1 bit), beat[4:0]; raised
 out_beat           evict       hbm port    C2Q   data[511:0] (out_beat_data), no valid; straight from the two outgoing macros, registered into hbm_wr_data at the clk_quarter edge
 fetch              dram read   hbm port    C2Q   slot[1:0], addr[31:11], beats[4:0] (beat count minus one, 31 for a short bundle missing from the short-bundle table)
 ret_beat           hbm port    dram read   Q2C   slot[1:0], beat[4:0], data[511:0], last; taken in the quarter_first cycle and written in the phase 3 cycle of the same clk_quarter period; the header beat is decoded into registers, not written
-slot_query         dequeue     dram read   CORE  valid, queue -> staged, slot[1:0], start_cell[5:0], length[13:0] (of the packet at start_cell), next_length[13:0] (of the packet after it), count[5:0] (cells in the bundle); valid and queue are combinational from registers of the lane and the DRAM FIFO outputs (the packet's queue while the lane waits to resume it, else the held grant's queue, else the FIFO entry taken next); the answer is registered in the engine at the next edge from the slot registers of the query cycle, for the queue's oldest bundle that is staged, decoded and not being released
-slot_state         dram read   dequeue     LVL   live[3:0] (busy, not released, not emptied), ready_cells[3:0][5:0] (cells written); engine registers, no valid; the lane checks live for the answered slot when it starts and compares its reads with ready_cells of the slot it reads
+slot_query         dequeue     dram read   CORE  valid, queue -> staged, slot[1:0], start_cell[5:0], length[13:0] (of the packet at start_cell), next_length[13:0] (of the packet after it), count[5:0] (cells in the bundle); valid and queue are combinational from registers of the lane and the DRAM FIFO outputs (the packet's queue while the lane waits to resume it, else the held grant's queue, else the FIFO entry taken next); the answer is registered in the engine at the next edge from the slot registers of the query cycle, for the queue's oldest bundle that is staged, decoded and not being withdrawn
+slot_state         dram read   dequeue     LVL   live[3:0] (busy, not withdrawn, not emptied), ready_cells[3:0][5:0] (cells written); engine registers, no valid; the lane checks live for the answered slot when it starts and compares its reads with ready_cells of the slot it reads
 slot_hold          dequeue     dram read   LVL   grant_valid, grant_queue, packet_valid, packet_queue; lane registers; the engine releases no bundle of a valid queue; packet_valid is high from the cycle after a start to the cycle of the packet's last slot_done; with take_queue (the FIFO entry that a take would load, combinational from the FIFO outputs and the lane's pop register), grant_loaded and packet_loaded (registers, a take or a start at the last edge), from which the engine registers its compares a cycle ahead
 slot_cell_read     dequeue     dram read   CORE  slot[1:0], cell[5:0]; never in a phase 3 cycle; the first read of a segment is registered in the cycle the lane finds its slot; data returns on slot_cell exactly 2 cycles later
 slot_cell          dram read   dequeue     CORE  data[255:0]
 slot_done          dequeue     dram read   CORE  slot[1:0], next_cell[5:0], started; the lane stops using the slot because the bundle emptied or the packet ended; started when the segment began with the packet's first cell
 slot_continue      dequeue     dram read   CORE  slot[1:0]; the packet in this slot runs past the end of its bundle, so its next bundle is fetched before any other; sent with the packet's first cell read, or when the lane resumes the packet in a bundle it also runs past
 slot_wait          dequeue     dram read   LVL   queue; valid while the DRAM lane holds a grant for a queue with no staged bundle
+dram_fifo          sched port  dram read   H2C   used[7:0], queue[7:0][6:0], check_valid, check_queue; every entry of the DRAM FIFO, and the DRAM grant of the grant input register that is checked in this clk_half cycle; registers, no valid; the engine registers their compare with each slot's queue at every clk_core edge
+record             sched port  dram read   H2C   valid, queue; a status record of the queue is built in this clk_half cycle (the port's pick registers); taken in the last clk_core cycle of the clk_half cycle
+refusal            sched port  dram read   H2C   valid, dram, queue; a grant of the queue was refused in the last clk_half cycle, dram when it was for the DRAM lane; registers, the same event that REFUSALS counts
 =================  ==========  ==========  ====  ==============================================================
 
 Register file

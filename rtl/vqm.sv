@@ -159,7 +159,15 @@ module vqm #(
   logic       dram_grant_next_valid;
   logic [6:0] dram_grant_next_queue;
   logic [6:0] status_query_queue;
+  logic [7:0] dram_fifo_used;
+  logic [7:0][6:0] dram_fifo_queue;
+  logic       dram_check_valid;
+  logic [6:0] dram_check_queue;
+  logic       record_valid;
+  logic [6:0] record_queue;
   logic       refusal_valid;
+  logic       refusal_dram;
+  logic [6:0] refusal_queue;
   logic       grant_error_valid;
 
   // dequeue
@@ -570,12 +578,20 @@ module vqm #(
     .dram_grant_next_valid    (dram_grant_next_valid),
     .dram_grant_next_queue    (dram_grant_next_queue),
     .dram_pop_valid           (dram_pop_valid),
+    .dram_fifo_used           (dram_fifo_used),
+    .dram_fifo_queue          (dram_fifo_queue),
+    .dram_check_valid         (dram_check_valid),
+    .dram_check_queue         (dram_check_queue),
+    .record_valid             (record_valid),
+    .record_queue             (record_queue),
     .status_mark_mask         (status_mark_mask),
     .status_query_queue       (status_query_queue),
     .status_query_evicted     (status_query_evicted),
     .status_query_onchip      (status_query_onchip),
     .status_query_dram        (status_query_dram),
     .refusal_valid            (refusal_valid),
+    .refusal_dram             (refusal_dram),
+    .refusal_queue            (refusal_queue),
     .grant_error_valid        (grant_error_valid)
   );
 
@@ -777,6 +793,15 @@ module vqm #(
     .slot_hold_take_queue      (slot_hold_take_queue),
     .slot_hold_grant_loaded    (slot_hold_grant_loaded),
     .slot_hold_packet_loaded   (slot_hold_packet_loaded),
+    .dram_fifo_used            (dram_fifo_used),
+    .dram_fifo_queue           (dram_fifo_queue),
+    .dram_check_valid          (dram_check_valid),
+    .dram_check_queue          (dram_check_queue),
+    .record_valid              (record_valid),
+    .record_queue              (record_queue),
+    .refusal_valid             (refusal_valid),
+    .refusal_dram              (refusal_dram),
+    .refusal_queue             (refusal_queue),
     .slot_cell_read_valid      (slot_cell_read_valid),
     .slot_cell_read_slot       (slot_cell_read_slot),
     .slot_cell_read_cell       (slot_cell_read_cell),

@@ -49,6 +49,15 @@ module vqm_dram_read #(
   input  logic [6:0]         slot_hold_take_queue,
   input  logic               slot_hold_grant_loaded,
   input  logic               slot_hold_packet_loaded,
+  input  logic [7:0]         dram_fifo_used,
+  input  logic [7:0][6:0]    dram_fifo_queue,
+  input  logic               dram_check_valid,
+  input  logic [6:0]         dram_check_queue,
+  input  logic               record_valid,
+  input  logic [6:0]         record_queue,
+  input  logic               refusal_valid,
+  input  logic               refusal_dram,
+  input  logic [6:0]         refusal_queue,
   input  logic               slot_cell_read_valid,
   input  logic [1:0]         slot_cell_read_slot,
   input  logic [5:0]         slot_cell_read_cell,
@@ -76,6 +85,8 @@ module vqm_dram_read #(
 );
 
   localparam int SHORT_ENTRIES = 8;
+  // four staged queues served in turn with the lanes alternating, twice over
+  localparam int ANSWER_TIME = 16;
   localparam int QUEUE_BITS = $clog2(NUM_VOQ);
 
   function automatic logic [3:0] popcount_8(input logic [7:0] bits);
@@ -103,6 +114,7 @@ module vqm_dram_read #(
   logic [1:0] unwritten [NUM_VOQ];
   logic [5:0] read_cell [NUM_VOQ];
   logic [1:0] staged    [NUM_VOQ];
+  logic       wanted    [NUM_VOQ];
 
   // Ring update events are registered as predecoded queue numbers (eight
   // groups of sixteen) and applied in the next cycle, so each entry's enable
@@ -215,6 +227,20 @@ module vqm_dram_read #(
 
   logic [3:0][5:0]       pending_add;
   logic [3:0][5:0]       eligible;
+  logic [3:0]            announced;
+  logic [3:0][1:0]       announce_count;
+  logic [3:0]            kept;
+  logic [3:0][4:0]       answer_wait;
+
+  logic       withdraw_sent;
+  logic [1:0] withdraw_count;
+  logic [1:0] withdraw_slot;
+  logic       withdraw_forced;
+  logic [5:0] withdraw_removed;
+  logic       release_settled;
+  logic       release_kept;
+  logic       release_free;
+  logic       release_restore;
 
   // Sibling order for release: at most two bundles of a queue are staged, the
   // older one first.
@@ -408,7 +434,7 @@ module vqm_dram_read #(
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      flush_want[s] = flushing[s] || pending_add[s] != 6'd0;
+      flush_want[s] = (flushing[s] && !withdraw_sent) || pending_add[s] != 6'd0;
     end
   end
 
@@ -482,11 +508,19 @@ module vqm_dram_read #(
     end
   end
 
+  logic [3:0] grant_queued;
+  logic [3:0] floor_met;
+
   logic [3:0] free;
   logic [2:0] free_count;
   logic [1:0] free_slot;
+  logic [3:0] candidate;
   logic [3:0] releasable;
   logic [3:0] expired;
+  logic       candidate_found;
+  logic [1:0] candidate_slot;
+  logic       release_clear_found;
+  logic [1:0] release_clear_slot;
   logic       release_any_found;
   logic [1:0] release_any_slot;
   logic       release_old_found;
@@ -495,8 +529,10 @@ module vqm_dram_read #(
   always_comb begin
     free_count = 3'd0;
     free_slot = 2'd0;
-    release_any_found = 1'b0;
-    release_any_slot = 2'd0;
+    candidate_found = 1'b0;
+    candidate_slot = 2'd0;
+    release_clear_found = 1'b0;
+    release_clear_slot = 2'd0;
     release_old_found = 1'b0;
     release_old_slot = 2'd0;
     for (int s = 3; s >= 0; s--) begin
@@ -507,14 +543,19 @@ module vqm_dram_read #(
       end
       // Slots of the lane's held grant and packet stay, and a slot answered to
       // a grant taken in the query cycle is checked by the lane on slot_state.
-      releasable[s] = busy[s] && full[s] && !flushing[s] && !emptied[s] && !younger_present[s]
+      candidate[s] = busy[s] && full[s] && !flushing[s] && !emptied[s] && !younger_present[s]
         && pending_add[s] == 6'd0
         && !(slot_hold_grant_valid && grant_held[s])
         && !(slot_hold_packet_valid && packet_held[s]);
+      releasable[s] = candidate[s] && !grant_queued[s] && announced[s] && floor_met[s];
       expired[s] = idle_time[s] >= release_time;
+      if (candidate[s]) begin
+        candidate_found = 1'b1;
+        candidate_slot = 2'(s);
+      end
       if (releasable[s]) begin
-        release_any_found = 1'b1;
-        release_any_slot = 2'(s);
+        release_clear_found = 1'b1;
+        release_clear_slot = 2'(s);
       end
       if (releasable[s] && expired[s]) begin
         release_old_found = 1'b1;
@@ -522,6 +563,25 @@ module vqm_dram_read #(
       end
     end
   end
+
+  // A grant that waits for its released bundle stops the lane, so the
+  // release it needs takes a releasable slot when there is one and any other
+  // idle slot otherwise.
+  assign release_any_found = candidate_found;
+  assign release_any_slot = release_clear_found ? release_clear_slot : candidate_slot;
+
+  // A release first withdraws the bundle's packets from the descriptor and
+  // frees the slot only once that count is applied and any grant accepted
+  // before it is in the FIFO. The slot is not live meanwhile. A grant of its
+  // queue found then keeps the bundle, and its packets are reported again.
+  // Releases the lane waits for are made in any case.
+
+  assign release_settled = half_tick && withdraw_sent && withdraw_count == 2'd0;
+  assign release_kept = !withdraw_forced && (grant_queued[withdraw_slot]
+    || (slot_hold_grant_valid && grant_held[withdraw_slot])
+    || (slot_hold_packet_valid && packet_held[withdraw_slot]));
+  assign release_free = release_settled && !release_kept;
+  assign release_restore = release_settled && release_kept;
 
   // A fetch is chosen in one cycle and committed in the next, and no other
   // choice is made until it has gone to the port.
@@ -532,6 +592,7 @@ module vqm_dram_read #(
   logic [6:0] assign_queue;
   logic [5:0] assign_index;
   logic [5:0] assign_base;
+  logic       assign_wanted;
   logic [1:0] assign_slot;
   logic       decide;
   logic       flush_busy;
@@ -549,6 +610,7 @@ module vqm_dram_read #(
   logic       do_release;
   logic [1:0] release_slot;
   logic       release_for_pick;
+  logic       release_forced;
   logic       advance_pointer;
 
   logic [2:0] settle;
@@ -573,6 +635,7 @@ module vqm_dram_read #(
   logic [5:0]         lookup_stored;
   logic [1:0]         lookup_staged;
   logic [5:0]         lookup_cell;
+  logic               lookup_wanted;
 
   assign lookup_select = commit_valid ? commit_select : continue_select;
 
@@ -581,11 +644,13 @@ module vqm_dram_read #(
     lookup_stored = 6'd0;
     lookup_staged = 2'd0;
     lookup_cell = 6'd0;
+    lookup_wanted = 1'b0;
     for (int q = 0; q < NUM_VOQ; q++) begin
       lookup_read = lookup_read | (read_index[q] & {6{lookup_select[q]}});
       lookup_stored = lookup_stored | (stored[q] & {6{lookup_select[q]}});
       lookup_staged = lookup_staged | (staged[q] & {2{lookup_select[q]}});
       lookup_cell = lookup_cell | (read_cell[q] & {6{lookup_select[q]}});
+      lookup_wanted = lookup_wanted | (wanted[q] && lookup_select[q]);
     end
   end
 
@@ -622,15 +687,17 @@ module vqm_dram_read #(
     do_release = 1'b0;
     release_slot = release_old_slot;
     release_for_pick = 1'b0;
+    release_forced = 1'b0;
     advance_pointer = 1'b0;
     if (decide) begin
       if (continue_ready) begin
         if (free_count != 3'd0) begin
           do_choose = 1'b1;
-        end else if (!flush_busy && release_any_found) begin
-          // a slot_wait grant can take the spare slot, so a continuation may find none left
+        end else if (!flush_busy && release_clear_found) begin
+          // Without a spare the continuation takes a slot whose queue has no
+          // grant waiting. With none, it gets its own slot when that empties.
           do_release = 1'b1;
-          release_slot = release_any_slot;
+          release_slot = release_clear_slot;
         end
       end else if (wait_need) begin
         choose_queue = wait_queue;
@@ -640,6 +707,7 @@ module vqm_dram_read #(
           // the lane holds a grant for this queue, so any idle slot gives way
           do_release = 1'b1;
           release_slot = release_any_slot;
+          release_forced = 1'b1;
         end
       end else if (rerun_need) begin
         choose_queue = rerun_queue;
@@ -670,6 +738,7 @@ module vqm_dram_read #(
     assign_slot <= commit_slot;
     assign_index <= lookup_read + 6'(lookup_staged);
     assign_base <= lookup_staged == 2'd0 ? lookup_cell : 6'd0;
+    assign_wanted <= lookup_wanted;
   end
 
   // hold compares, from the slot queues as they will be after this edge
@@ -686,6 +755,21 @@ module vqm_dram_read #(
       grant_kept_match[s] <= slot_queue_next[s] == slot_hold_grant_queue;
       grant_taken_match[s] <= slot_queue_next[s] == slot_hold_take_queue;
       packet_kept_match[s] <= slot_queue_next[s] == slot_hold_packet_queue;
+    end
+  end
+
+  // DRAM grants of each slot's queue in the grant FIFO or in its check,
+  // registered from the slot queues as the next edge leaves them
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      logic found;
+      found = dram_check_valid && dram_check_queue == slot_queue_next[s];
+      for (int k = 0; k < 8; k++) begin
+        if (dram_fifo_used[k] && dram_fifo_queue[k] == slot_queue_next[s]) begin
+          found = 1'b1;
+        end
+      end
+      grant_queued[s] <= found;
     end
   end
 
@@ -765,11 +849,11 @@ module vqm_dram_read #(
       end
       if (do_release && release_for_pick) begin
         rerun_valid <= 1'b1;
-      end else if (decide && !continue_ready && !wait_need && (do_choose || !rerun_need)) begin
+      end else if (release_restore || (decide && !continue_ready && !wait_need && (do_choose || !rerun_need))) begin
         rerun_valid <= 1'b0;
       end
       commit_valid <= do_choose;
-      if (do_assign || do_release || slot_continue_valid) begin
+      if (do_assign || do_release || release_settled || slot_continue_valid) begin
         settle <= 3'd5;
       end else if (settle != 3'd0) begin
         settle <= settle - 3'd1;
@@ -803,6 +887,30 @@ module vqm_dram_read #(
     end
   end
 
+  // The withdrawn count reaches the grant check at the second clk_half edge
+  // after the record, so a grant accepted before it is in the FIFO by then,
+  // and the registered compare shows it in the last cycle of the third.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      withdraw_sent <= 1'b0;
+      withdraw_count <= 2'd0;
+    end else if (half_tick && flush_found && flushing[flush_slot]) begin
+      withdraw_sent <= 1'b1;
+      withdraw_count <= 2'd2;
+    end else if (release_settled) begin
+      withdraw_sent <= 1'b0;
+    end else if (half_tick && withdraw_count != 2'd0) begin
+      withdraw_count <= withdraw_count - 2'd1;
+    end
+    if (half_tick && flush_found && flushing[flush_slot]) begin
+      withdraw_removed <= eligible[flush_slot];
+    end
+    if (do_release) begin
+      withdraw_slot <= release_slot;
+      withdraw_forced <= release_forced;
+    end
+  end
+
   // fetch command to the port, held for one clk_quarter cycle
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -833,19 +941,19 @@ module vqm_dram_read #(
       step_close_group <= group_of(bundle_close_valid, bundle_close_queue[6:4]);
       step_written_group <= group_of(bundle_written_valid, bundle_written_queue[6:4]);
       step_assign_group <= group_of(do_assign, assign_queue[6:4]);
-      step_release_group <= group_of(do_release, slot_queue[release_slot][6:4]);
+      step_release_group <= group_of(release_free, slot_queue[withdraw_slot][6:4]);
       step_empty_group <= group_of(done_empty, done_queue[6:4]);
     end
     step_close_member <= member_of(bundle_close_queue[3:0]);
     step_written_member <= member_of(bundle_written_queue[3:0]);
     step_assign_member <= member_of(assign_queue[3:0]);
-    step_release_member <= member_of(slot_queue[release_slot][3:0]);
+    step_release_member <= member_of(slot_queue[withdraw_slot][3:0]);
     step_empty_member <= member_of(done_queue[3:0]);
     step_close_queue <= bundle_close_queue;
     step_close_index <= bundle_close_index;
     step_close_cells <= bundle_close_cells;
-    step_release_oldest <= !older_present[release_slot];
-    step_release_start <= start_cell[release_slot];
+    step_release_oldest <= !older_present[withdraw_slot];
+    step_release_start <= start_cell[withdraw_slot];
     step_empty_queue <= done_queue;
     step_empty_index <= slot_index[slot_done_slot];
   end
@@ -865,17 +973,20 @@ module vqm_dram_read #(
       logic assign_here;
       logic release_here;
       logic empty_here;
+      logic refused_here;
       close_here = step_close_group[q / 16] && step_close_member[q % 16];
       written_here = step_written_group[q / 16] && step_written_member[q % 16];
       assign_here = step_assign_group[q / 16] && step_assign_member[q % 16];
       release_here = step_release_group[q / 16] && step_release_member[q % 16];
       empty_here = step_empty_group[q / 16] && step_empty_member[q % 16];
+      refused_here = refusal_valid && refusal_dram && refusal_queue == 7'(q);
       if (ring_reset) begin
         read_index[q] <= 6'd0;
         stored[q] <= 6'd0;
         unwritten[q] <= 2'd0;
         staged[q] <= 2'd0;
         read_cell[q] <= 6'd0;
+        wanted[q] <= 1'b0;
       end else begin
         unwritten[q] <= unwritten[q] + 2'(close_here) - 2'(written_here);
         stored[q] <= stored[q] + 6'(written_here) - 6'(empty_here);
@@ -885,6 +996,11 @@ module vqm_dram_read #(
           read_cell[q] <= 6'd0;
         end else if (release_here && step_release_oldest) begin
           read_cell[q] <= step_release_start;
+        end
+        if (refused_here) begin
+          wanted[q] <= 1'b1;
+        end else if (assign_here) begin
+          wanted[q] <= 1'b0;
         end
       end
     end
@@ -903,6 +1019,8 @@ module vqm_dram_read #(
     for (int s = 0; s < 4; s++) begin
       logic assigned;
       logic released;
+      logic freed;
+      logic restored;
       logic flushed;
       logic done_here;
       logic beat_here;
@@ -911,6 +1029,8 @@ module vqm_dram_read #(
       logic [5:0] added;
       assigned = do_assign && assign_slot == 2'(s);
       released = do_release && release_slot == 2'(s);
+      freed = release_free && withdraw_slot == 2'(s);
+      restored = release_restore && withdraw_slot == 2'(s);
       flushed = half_tick && flush_found && flush_slot == 2'(s);
       done_here = slot_done_valid && slot_done_slot == 2'(s);
       beat_here = quarter_tick && (header_hit[s] || data_hit[s]);
@@ -924,6 +1044,8 @@ module vqm_dram_read #(
         live[s] <= 1'b1;
       end else if (released || (done_empty && done_here)) begin
         live[s] <= 1'b0;
+      end else if (restored) begin
+        live[s] <= 1'b1;
       end
 
       if (reset) begin
@@ -946,12 +1068,12 @@ module vqm_dram_read #(
         // An emptied slot stays busy until its read has fully returned and its
         // packets have been announced. A grant accepted before a release can
         // start a packet of the refetched bundle ahead of that announcement.
-        if ((flushed && flushing[s]) || (emptied[s] && full[s] && pending_add[s] == 6'd0)) begin
+        if (freed || (emptied[s] && full[s] && pending_add[s] == 6'd0)) begin
           busy[s] <= 1'b0;
         end
         if (released) begin
           flushing[s] <= 1'b1;
-        end else if (flushed) begin
+        end else if (freed || restored) begin
           flushing[s] <= 1'b0;
         end
         if (done_empty && done_here) begin
@@ -965,10 +1087,16 @@ module vqm_dram_read #(
         end
         if (released) begin
           pending_add[s] <= 6'd0;
+        end else if (restored) begin
+          pending_add[s] <= withdraw_removed;
         end else begin
           pending_add[s] <= (flushed ? 6'd0 : pending_add[s]) + (beat_here ? 6'(beat_add_held) : 6'd0);
         end
-        eligible[s] <= eligible[s] + added - (done_here ? 6'(slot_done_started) : 6'd0);
+        if (flushed && flushing[s]) begin
+          eligible[s] <= 6'd0;
+        end else begin
+          eligible[s] <= eligible[s] + added - (done_here ? 6'(slot_done_started) : 6'd0);
+        end
       end
 
       if (assigned) begin
@@ -1009,9 +1137,43 @@ module vqm_dram_read #(
         packet_index[s] <= packet_index[s] + 5'd1;
       end
 
-      // the release time runs from the moment the whole bundle is staged
-      if (assigned || lane_touch[s] || !full[s]) begin
+      // A bundle's packets count as reported once a status record of its
+      // queue has been built from the count that includes them. The record
+      // of the third clk_half edge after the count left is the first for
+      // which that holds.
+      if (reset || assigned) begin
+        announced[s] <= 1'b1;
+        announce_count[s] <= 2'd0;
+      end else if (flushed && !flushing[s] && pending_add[s] != 6'd0) begin
+        announced[s] <= 1'b0;
+        announce_count[s] <= 2'd3;
+      end else if (half_tick && !announced[s]) begin
+        if (announce_count[s] != 2'd0) begin
+          announce_count[s] <= announce_count[s] - 2'd1;
+        end else if (record_valid && record_queue == slot_queue[s]) begin
+          announced[s] <= 1'b1;
+        end
+      end
+
+      // A bundle fetched for a queue whose DRAM grant was refused since its
+      // last fetch is kept until it has waited 4096 clk_half cycles, whatever
+      // RELEASE_TIME is. The refusal shows that the scheduler serves the queue
+      // but answered after the last release.
+      if (reset) begin
+        kept[s] <= 1'b0;
+      end else if (assigned) begin
+        kept[s] <= assign_wanted;
+      end
+      floor_met[s] <= answer_wait[s] == 5'd0 && (!kept[s] || idle_time[s][15:12] != 4'd0);
+
+      // The release time runs once the scheduler has had ANSWER_TIME to
+      // grant, from the record that reports the whole bundle or from the
+      // lane's last read of its queue.
+      if (assigned || lane_touch[s] || !full[s] || !announced[s]) begin
+        answer_wait[s] <= 5'(ANSWER_TIME);
         idle_time[s] <= 16'd0;
+      end else if (half_tick && answer_wait[s] != 5'd0) begin
+        answer_wait[s] <= answer_wait[s] - 5'd1;
       end else if (half_tick && idle_time[s] != 16'hFFFF) begin
         idle_time[s] <= idle_time[s] + 16'd1;
       end
@@ -1144,6 +1306,7 @@ module vqm_dram_read #(
       header_queue_mismatch: assert (!(header_event && ret_beat_data[510:504] != slot_queue[beat_slot]));
       staged_beyond_two: assert (!(do_assign && staged[assign_queue[QUEUE_BITS-1:0]] == 2'd2));
       ring_step_pending: assert (!(do_assign && step_assign_group != 8'd0));
+      release_past_grant: assert (!(do_release && release_forced));
       for (int s = 0; s < 4; s++) begin
         grant_hold_stale: assert (!(slot_hold_grant_valid && grant_held[s] != (slot_queue[s] == slot_hold_grant_queue)));
         packet_hold_stale: assert (!(slot_hold_packet_valid && packet_held[s] != (slot_queue[s] == slot_hold_packet_queue)));

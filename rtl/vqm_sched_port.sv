@@ -32,6 +32,12 @@ module vqm_sched_port #(
   output logic               dram_grant_next_valid,
   output logic [6:0]         dram_grant_next_queue,
   input  logic               dram_pop_valid,
+  output logic [7:0]         dram_fifo_used,
+  output logic [7:0][6:0]    dram_fifo_queue,
+  output logic               dram_check_valid,
+  output logic [6:0]         dram_check_queue,
+  output logic               record_valid,
+  output logic [6:0]         record_queue,
 
   input  logic [NUM_VOQ-1:0] status_mark_mask,
   output logic [6:0]         status_query_queue,
@@ -40,6 +46,8 @@ module vqm_sched_port #(
   input  logic [5:0]         status_query_dram,
 
   output logic               refusal_valid,
+  output logic               refusal_dram,
+  output logic [6:0]         refusal_queue,
   output logic               grant_error_valid
 );
 
@@ -105,6 +113,8 @@ module vqm_sched_port #(
       refusal_valid <= refused;
       grant_error_valid <= grant_overflow;
     end
+    refusal_dram <= grant_lane;
+    refusal_queue <= grant_queue;
   end
 
   // on-chip grant fifo, entry 0 at the head
@@ -180,6 +190,12 @@ module vqm_sched_port #(
   assign dram_grant_queue = dram_entry[0];
   assign dram_grant_next_valid = dram_used[1];
   assign dram_grant_next_queue = dram_entry[1];
+
+  // every DRAM grant accepted or being checked, for the read engine's release rule
+  assign dram_fifo_used = dram_used;
+  assign dram_fifo_queue = dram_entry;
+  assign dram_check_valid = grant_valid && grant_lane;
+  assign dram_check_queue = grant_queue;
 
   // credits to return, eight of each after reset
   logic       record_send;
@@ -266,6 +282,8 @@ module vqm_sched_port #(
   logic req_valid;
 
   assign status_query_queue = last_pick;
+  assign record_valid = pick_valid;
+  assign record_queue = last_pick;
   assign record_send = pick_valid || ((onchip_credits != 4'd0 || dram_credits != 4'd0) && !pick_found);
 
   always_ff @(posedge clk) begin
