@@ -30,19 +30,21 @@ Scheduler              a grant for any queue and lane at any time, pause of one
                        egress port for ever
 On-chip lane           start of a granted packet (with head request or follow),
                        departure, head write back
-DRAM lane              start of a granted packet or refusal at the FIFO head,
-                       one cell at a time, slot emptied
+DRAM lane              start of a granted packet, one cell at a time, slot
+                       emptied
 Eviction engine        head request, packet taken, bundle open, cells moved,
                        bundle closed, head write back
 DRAM read engine       fetch of the oldest bundle, fetch of the next bundle of a
-                       leaving packet, prefetch, release
+                       leaving packet, prefetch, release for a queue that needs
+                       a slot or for another queue's leaving packet
 =====================  ==========================================================
 
 The scheduler is left free, so that every stale status is covered: a grant
 that finds no eligible packet is refused and changes nothing. Grants are
 accepted or refused when they reach the descriptor engine, and an accepted
 grant binds the oldest unbound packet of its lane, as in the grant_in channel
-of the unit channels document. The eviction threshold is a free choice at
+of the unit channels document. A packet that the DRAM lane has started is no
+longer eligible, although its first cell is still staged. The eviction threshold is a free choice at
 every packet, which covers the packet, byte and age thresholds at once.
 
 ==================================  =====
@@ -71,18 +73,20 @@ loss at each departure. The checks are:
   bundle;
 * a bundle is fetched only after its write, and a released bundle is fetched
   again from the first cell of a packet;
+* a DRAM grant finds its packet's bundle staged when it reaches the head of
+  the DRAM FIFO;
 * from every reached state a state can be reached in which the eviction
   engine is idle, the DRAM lane is between packets and every queue that is
   not paused is empty (a rumur liveness property).
 
-Six covers make the check fail if a path is never reached: refusals in both
-lanes and at the FIFO head, a packet crossing a bundle end, a prefetch and a
-release.
+Five covers make the check fail if a path is never reached: refusals in both
+lanes, a packet crossing a bundle end, a prefetch and a release.
 
 The tier model leaves out cell data and the link list (the descriptor model
 has them), byte counts (a cell is the unit), tokens and rates, the time of a
 release (any staged bundle of a queue without a DRAM grant may be released),
-the HBM write and read latency (a bundle is written when it closes and staged
+the withdrawal that makes an RTL release one step against the grant check, as
+a release is in the model, the HBM write and read latency (a bundle is written when it closes and staged
 when it is fetched) and the status records. The grant FIFO depth was cut from
 2 to 1 to keep the run under five minutes. With depth 2 and 3 on-chip cells
 the state space is 10.2 million states and the liveness proof does not finish
@@ -255,17 +259,17 @@ states differently. Each is a rule switch or a fixed choice in the models.
 3. The limit compare uses the departed total before the departures of the
    same cycle, as the plan and the unit channels document state.
 4. A grant is accepted or refused when it reaches the descriptor engine, and
-   an accepted grant binds a packet, which is never evicted or released.
-   The model also lets the DRAM lane refuse a grant at the FIFO head when its
-   packet is no longer staged. The RTL does not refuse there: the DRAM lane
-   waits until the bundle is fetched again. The model was not rerun with that
-   behaviour.
+   an accepted grant binds a packet, which is never evicted or released. A
+   packet stops being eligible when the DRAM lane starts it. The DRAM lane
+   never refuses a grant at the FIFO head, and the model checks that the
+   grant's bundle is staged there.
 5. A staged bundle is never released while the DRAM lane is inside a packet
    of its queue or while a DRAM grant of its queue is accepted and not
-   started. RELEASE_TIME counts from the end of the queue's last DRAM-lane
-   packet. The RTL guards only a packet that the DRAM lane has taken from its
-   FIFO or is reading, so a bundle whose grant still waits in the FIFO can be
-   released and is then fetched again before the grant is served.
+   started. A release is made for a queue that needs a slot or for another
+   queue's leaving packet whose next bundle finds no free slot. The RTL keeps
+   the rule by withdrawing the bundle's packets from the grant check before
+   it frees the slot, and adds times that the model leaves free (the plan,
+   "DRAM read and returning slots").
 6. A release takes a queue's newest staged bundle first, so a queue never
    keeps a staged bundle without its oldest one.
 7. A queue returns to ONCHIP only while the eviction engine does not own its
@@ -287,12 +291,16 @@ Run times
 Run with rumur 2025.02.02, 4 threads and ``--pack-state off`` on the
 project's 15-core machine while other jobs used about half of it. On an idle
 machine the times were about 10% lower. ``run.sh`` takes about 6 minutes with
-compilation, and ``run.sh counterexamples`` about 17 minutes.
+compilation, and ``run.sh counterexamples`` about 17 minutes. The tier and
+tier_release_any rows come from the model with the release rule of the RTL
+(run record "DRAM release rule"), run with 2 threads on two cores shared with
+a Verilator build. The other tier counterexample runs were not made again
+with that model, and their rows are from the model before it.
 
 ============================  ============  =======  ==========================================
 Run                           States        Time     Result
 ============================  ============  =======  ==========================================
-tier                          5,677,777     174 s    pass, liveness proved
+tier                          3,658,126     465 s    pass, liveness proved
 descriptor                    13,143,323    53 s     pass
 descriptor_d1_bypass          20,149,266    69 s     pass
 descriptor_no_retained_cell   50,821        0 s      inter-packet link to a freed cell
@@ -300,7 +308,7 @@ descriptor_no_forward         103           0 s      totals differ from the refe
 descriptor_late_completion    306           0 s      totals differ from the reference
 tier_no_slot_reserve          2,846,353     85 s     liveness violated
 tier_no_region_reserve        6,790,969     208 s    liveness violated
-tier_release_any              105,169       1 s      released bundle fetched inside a packet
+tier_release_any              22,728        1 s      DRAM grant without its bundle staged
 tier_release_oldest           6,175,429     185 s    liveness violated
 tier_return_while_owned       123           0 s      packet of an ONCHIP queue evicted
 ============================  ============  =======  ==========================================

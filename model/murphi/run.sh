@@ -93,7 +93,7 @@ if [ "${1:-}" = counterexamples ]; then
         reserve_slot=false
     check tier_no_region_reserve tier 'liveness property "traffic drains" violated' \
         reserve_region=false
-    check tier_release_any tier "released bundle fetched again from inside a packet" \
+    check tier_release_any tier "DRAM grant without its bundle staged" \
         guard_release=false
     check tier_release_oldest tier 'liveness property "traffic drains" violated' \
         release_newest=false

@@ -190,6 +190,19 @@ begin
   return queues[q].bound_onchip > 0 | (onchip_lane.owns & onchip_lane.queue = q);
 end;
 
+-- the packet that the DRAM lane has started keeps its first cell until it is
+-- sent, and is no longer eligible
+function started_first(q: queue_t): boolean;
+begin
+  if !(dram_lane.busy & dram_lane.queue = q) | queues[q].used = 0 | !staged(q, 0) then
+    return false;
+  end;
+  if queues[q].bundles[0].sent >= queues[q].bundles[0].count then
+    return false;
+  end;
+  return queues[q].bundles[0].cells[queues[q].bundles[0].sent].index = 0;
+end;
+
 function eligible_dram(q: queue_t): count_t;
 var n: count_t;
 begin
@@ -197,6 +210,9 @@ begin
     return 0;
   end;
   n := staged_firsts(q);
+  if started_first(q) then
+    n := n - 1;
+  end;
   if n <= queues[q].bound_dram then
     return 0;
   end;
@@ -246,6 +262,14 @@ function any_next_wanted(): boolean;
 begin
   return exists q: queue_t do
     next_wanted(q) & queues[q].bundles[1].state = WRITTEN
+  end;
+end;
+
+-- another queue's leaving packet wants its next bundle
+function other_continues(q: queue_t): boolean;
+begin
+  return exists r: queue_t do
+    r != q & next_wanted(r) & queues[r].bundles[1].state = WRITTEN
   end;
 end;
 
@@ -545,14 +569,11 @@ begin
   pop(DRAM_LANE);
   assert queues[q].bound_dram > 0 "DRAM grant without a bound packet";
   queues[q].bound_dram := queues[q].bound_dram - 1;
-  if queues[q].used > 0 & staged(q, 0) then
-    b := queues[q].bundles[0];
-    assert b.cells[b.sent].index = 0 "staged bundle starts inside a packet";
-    dram_lane.busy := true;
-    dram_lane.queue := q;
-  else
-    cover "DRAM grant refused at the FIFO head" true;
-  end;
+  assert queues[q].used > 0 & staged(q, 0) "DRAM grant without its bundle staged";
+  b := queues[q].bundles[0];
+  assert b.cells[b.sent].index = 0 "staged bundle starts inside a packet";
+  dram_lane.busy := true;
+  dram_lane.queue := q;
 end;
 
 rule "DRAM lane send cell"
@@ -751,7 +772,8 @@ end;
 
 ruleset s: slot_t do
   rule "release idle bundle"
-    slots[s].state = STAGED & other_waits(slots[s].queue)
+    slots[s].state = STAGED
+    & (other_waits(slots[s].queue) | other_continues(slots[s].queue))
     & (release_newest -> !successor_staged(s))
     & (guard_release -> (queues[slots[s].queue].bound_dram = 0
                          & !(dram_lane.busy & dram_lane.queue = slots[s].queue)))
