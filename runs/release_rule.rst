@@ -1,0 +1,101 @@
+DRAM release rule
+=================
+
+The DRAM tier stopped making progress at RELEASE_TIME 0 to 2 and thrashed at
+larger values when more evicted queues waited than there were returning
+slots. This record gives the cause, the change to the DRAM read engine's
+release decision, and the runs on the changed RTL.
+
+Cause
+-----
+
+The engine's releasable[s] left out only a slot whose queue the DRAM lane
+held on slot_hold. A fully staged bundle could therefore be released while a
+DRAM grant of its queue waited in the DRAM FIFO, which the tier model's rule
+forbids, and as soon as its packets were staged, before the status record
+that reported them had been sent and the scheduler had answered. With the
+record-to-grant round trip longer than RELEASE_TIME every bundle went before
+its grant arrived. A released bundle whose grant was already in the FIFO then
+held the lane on slot_wait, and the engine released another queue's bundle at
+once to fetch it again, which passed the loss on to that queue.
+
+Change
+------
+
+A staged bundle is releasable only when its packets are announced, no DRAM
+grant of its queue is being checked, waits in the DRAM FIFO, is held or is in
+service, a status record of its queue has been built from a count that
+includes its packets, and 16 clk_half cycles have passed since that record or
+the lane's last read of the queue. RELEASE_TIME counts after those 16 cycles.
+A bundle fetched for a queue whose DRAM grant was refused since its previous
+fetch also waits 4096 clk_half cycles. A release withdraws the bundle's
+packets from the grant check first and frees the slot two clk_half edges
+after the withdrawal reaches the descriptor, only if no grant of the queue
+has appeared. Otherwise the bundle stays and is announced again. A
+continuation with no free slot takes only a releasable bundle and otherwise
+waits for its own slot. The scheduler port passes the DRAM FIFO entries, the
+grant being checked, the queue of each status record and each refusal to the
+engine.
+
+Results
+-------
+
+Bench runs are those of ``make sim`` and ``make sim-more`` with the bench of
+ffa24d6 merged, on the RTL of bf7b695 (``bash tb/run.sh`` with every run of
+both lists). The figures before the change are those of the bench's commit
+message, run on the RTL of 6b6e8a4, and the listed misses of
+runs/directed_cases.rst. They were not run again here.
+
+=======================================  ===============================  ===============================
+Run                                      Before (6b6e8a4)                 After (bf7b695)
+=======================================  ===============================  ===============================
+release_time_low, RELEASE_TIME 0         56 of 800 packets in 8,000       800 of 800 in 4,047 cycles,
+                                         cycles, a bundle fetched 12      33 reads, no bundle fetched
+                                         times                            twice
+release_time_low, RELEASE_TIME 1         72 of 800                        800 of 800 in 4,047, 33 reads
+release_time_low, RELEASE_TIME 2         81 of 800                        800 of 800 in 4,047, 33 reads
+release_time_low, RELEASE_TIME 94        66 of 800                        800 of 800 in 4,015, 32 reads
+release_time_zero                        miss                             pass
+make sim                                 12 of 12                         12 of 12, ingress 288.0, egress
+                                                                          287.9, HBM write and read 144.0,
+                                                                          grant latency 13
+make sim-more, its 11 runs before the    9 of 11 (chase_cases,            9 of 11 (chase_cases,
+bench merge                              release_time_zero)               dram_cases)
+tier model                               5,677,777 states, pass           3,658,126 states, pass
+=======================================  ===============================  ===============================
+
+The run at RELEASE_TIME 0 reported::
+
+  RELEASE_TIME 0: 800 of 800 DRAM packets left in 4047 cycles; 36 bundles,
+  33 reads, 0 bundles fetched more than once, at most 1 times (queue 0
+  bundle 1); 0 fetches found no cell gone since the one before; 2 refusals
+
+chase_cases fails on its six listed targets and on nothing else. dram_cases
+now misses three coverage targets: a DRAM grant taken in the cycle its bundle
+is released and a header marked while the lane holds a grant for its queue,
+which the rule makes unreachable, and a release within three cycles after a
+slot_done, which its churn no longer reaches because a release now waits 16
+clk_half cycles after the queue's last read. Of the bench's new runs,
+hbm_write_rate (141.0 and 137.9 Gb/s) and reset_at_departure (record_lost)
+fail as they do on 6b6e8a4. They belong to other repairs.
+
+The first tier model run with the DRAM lane's new assertion failed in 5,454
+states. After the lane started a queue's only packet, a second grant was
+accepted for it, because the model counted a staged first cell as eligible
+until it was sent. The RTL's count is taken by the grant at acceptance, so
+the model was corrected, and the counterexample is a case for the bench: a
+second DRAM grant for a queue whose only staged packet is in service must be
+refused. With guard_release cleared, the model now stops at the new
+assertion in 22,728 states.
+
+What went unchecked
+-------------------
+
+* The issue's input at NUM_VOQ 128, since the bench is built at 64.
+* A scheduler slower than 16 clk_half cycles. Its bound (a bundle kept 4096
+  cycles after a refusal) is argued, not run.
+* How often a withdrawal ended with the bundle kept, and the release for a
+  waiting grant, which the assertion release_past_grant shows was never
+  reached in the runs above.
+* The tier model's counterexample runs other than tier_release_any, the
+  four-state simulation, mutants and coverage.
