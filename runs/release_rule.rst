@@ -88,6 +88,43 @@ second DRAM grant for a queue whose only staged packet is in service must be
 refused. With guard_release cleared, the model now stops at the new
 assertion in 22,728 states.
 
+Gate 1
+------
+
+``make floorplan NUM_CORES=2 && make timing-gate TIMING_DB=2_scan NUM_CORES=2``
+on bf7b695 failed. Synthesis took 2,401 s (172,261 cells, 5.74E+04 um2), and
+seven endpoints keep less than their margin of 222.2 ps, all in the enqueue::
+
+  210.8  222.2  clk_core  clk_core  u_enqueue/bank_write_valid[0]$_SDFF_PP0_/D
+  210.8  222.2  clk_core  clk_core  u_enqueue/bank_write_valid[4]$_SDFF_PP0_/D
+  210.8  222.2  clk_core  clk_core  u_enqueue/bank_write_valid[2]$_SDFF_PP0_/D
+  211.7  222.2  clk_core  clk_core  u_enqueue/queue_head[1]$_SDFFE_PP0P_/D
+  217.1  222.2  clk_core  clk_core  u_enqueue/queue_head[2]$_SDFFE_PP0P_/D
+  218.8  222.2  clk_core  clk_core  u_enqueue/queue_count[0]$_SDFF_PP0_/D
+  220.1  222.2  clk_core  clk_core  u_enqueue/ready$_SDFF_PP1_/D
+
+The worst path runs from bank_write_valid[0] through the enqueue's write
+decode and the link store's compare back into the enqueue, 629.4 ps, with no
+cell of the DRAM read engine or the scheduler port on it. Neither the enqueue
+nor the link store changed. That family kept its margin on the synthesis of
+975c4d0 (design review, TG-3). On this database the worst endpoints of the
+changed units are:
+
+=====================  ==========================================  ========
+Unit                   Endpoint                                    Slack
+=====================  ==========================================  ========
+DRAM read engine       u_dram_read/continue_written                +262.5
+Release choice         u_dram_read/pick_pointer[0]                 +296.1
+Scheduler port         u_sched_port/onchip_entry[29] (clk_half)    +406.6
+=====================  ==========================================  ========
+
+The same gate script on a floorplan database of main's RTL (unchanged since
+975c4d0), synthesized the same day with the same constraints, finds no
+endpoint below its margin and a worst slack of +223.6 ps. The enqueue and
+link store modules of the two netlists differ although their RTL is the same,
+so the change moves that family through synthesis. The gate stands failed on
+bf7b695, and no change to move the family back was tried.
+
 What went unchecked
 -------------------
 
@@ -99,3 +136,4 @@ What went unchecked
   reached in the runs above.
 * The tier model's counterexample runs other than tier_release_any, the
   four-state simulation, mutants and coverage.
+* Gate 1 passing: it failed on the enqueue endpoints above.
