@@ -350,8 +350,8 @@ DRAM grant and the release of its queue's       Never meet. A release first with
 staged bundle                                   the grant check, and frees the slot only if no DRAM grant of the
                                                 queue is then being checked, in the DRAM FIFO, held by the DRAM
                                                 lane or in service. Otherwise the bundle stays and its packets
-                                                are reported again. A grant checked after the withdrawal is
-                                                refused.
+                                                are reported again. A grant checked after the withdrawal does
+                                                not count the bundle's packets.
 Staged bundle of a queue that the scheduler     Releasable once its packets have been reported in a status record,
 does not grant                                  no DRAM grant of its queue is checked, waiting, held or in service,
                                                 and 16 clk_half cycles have passed since the later of that record
