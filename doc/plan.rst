@@ -1165,8 +1165,8 @@ evict_ready_mask, and snapshots the queue's free bundles and next bundle index
 from region_query when its head request is granted. Because that snapshot
 must include the last bundle_close of the queue, the engine does not choose a
 queue whose closed bundle has not yet reached the DRAM read engine. It may
-choose any other queue meanwhile, so the next owner is usually ready when an
-outgoing slot frees.
+choose any other queue meanwhile, so the next owner is usually ready when the
+current one ends.
 
 The engine chases ahead of its decision. Every delivered word enters a word
 queue of 5 entries, and the engine asks the link store to follow while it
@@ -1198,7 +1198,21 @@ bundles overflowed the DRAM read engine's table and egress fell to
 one-cycle decision above 287.6 Gb/s ("Bench figures" of its record).
 
 A closed bundle is handed
-to the HBM port with its address and beat count. The token bucket adds
+to the HBM port with its address and beat count. The next bundle opens into
+the other outgoing slot as soon as that slot's previous bundle has been handed
+over, while the port may still be reading it. A cell is written only to a beat
+address that the port has already taken. out_beat_read names the slot and
+its next beat, and the port moves to the other slot when it takes a bundle's
+last beat, so every beat below the named one, or the whole slot once the port
+has left it, is free. The engine registers this room for the next cell. The
+new bundle is handed over only after write_done of the slot's previous bundle,
+because the port holds one bundle per slot. A bundle closed short is written
+in fewer clk_quarter cycles than a full one takes to pack, and this keeps the
+next bundle filling behind the port's reads meanwhile. Up to three bundles
+lie between bundle_close and bundle_written at a time, which the DRAM read
+engine's two-bit count of unwritten bundles holds.
+
+The token bucket adds
 EVICT_RATE / 256 tokens each clk_quarter cycle, up to EVICT_BURST, and each
 beat spends one token. The header beat's token is spent when a bundle opens,
 and the engine starts a data beat's cells only with a token available.

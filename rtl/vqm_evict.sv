@@ -202,6 +202,7 @@ module vqm_evict #(
   logic reread;
   logic finish_now;
   logic src_done;
+  logic room_ok;
 
   assign is_retained = src_valid && src_kind == RETAINED;
   assign is_decide = src_valid && src_kind == CELL && src_first && !head_committed;
@@ -210,7 +211,7 @@ module vqm_evict #(
   assign commit_now = is_decide && (head_waited || take_any) && decide_take && !retained_free;
   assign decline = is_decide && (head_waited || take_any) && !decide_take;
   assign cell_ready = is_cell || commit_now;
-  assign push_ok = open_valid && open_cells != 6'd62 && (open_cells[0] || token_ok) && bank_count != 2'd2;
+  assign push_ok = open_valid && open_cells != 6'd62 && (open_cells[0] || token_ok) && bank_count != 2'd2 && room_ok;
   assign push_now = cell_ready && push_ok;
   assign push_last = push_now && !commit_now && !src_first && packet_covered >= packet_length;
   // A packet's last word may have been read ahead, before the next packet was
@@ -308,14 +309,14 @@ module vqm_evict #(
   // bundle open and close
   logic       header_pending;
   logic       next_slot;
-  logic [1:0] slot_busy;
+  logic [1:0] write_waiting;
   logic       cell_wants;
   logic       do_close;
   logic       do_open;
 
   assign cell_wants = is_cell || commit_now;
   assign do_close = open_valid && ((cell_wants && open_cells == 6'd62) || finish_now);
-  assign do_open = cell_wants && !open_valid && !header_pending && !slot_busy[next_slot] && token_ok;
+  assign do_open = cell_wants && !open_valid && !header_pending && !write_waiting[next_slot] && token_ok;
 
   // header registers of the open bundle
   logic [61:0]       header_mask;
@@ -546,16 +547,36 @@ module vqm_evict #(
   assign hold_scan = (header_pending || settle != 2'd0) && pick_queue == header_queue;
 
   // outgoing slots
-  logic [1:0]      write_waiting;
+  // A slot takes its next bundle while the HBM port still reads the one
+  // before. A cell is written only to a beat that the port has taken, and
+  // the port moves to the other slot when it takes the last beat. The next
+  // bundle is handed over after write_done, since the port keeps one
+  // bundle per slot.
   logic [1:0][6:0] slot_queue;
   logic [1:0][5:0] slot_index;
   logic [1:0][5:0] slot_cells;
   logic            send_slot;
+  logic            hand_over;
+  logic [1:0]      slot_sent;
+  logic [1:0]      slot_reading;
+  logic [1:0][6:0] sent_queue;
+  logic [1:0]      slot_free;
+  logic [1:0]      slot_here;
+
+  assign hand_over = quarter_tick && write_waiting[send_slot] && !slot_sent[send_slot];
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      slot_here[s] = slot_reading[s] && out_beat_read_slot == 1'(s);
+      slot_free[s] = !slot_sent[s] || (slot_reading[s] && out_beat_read_slot != 1'(s));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      slot_busy <= 2'd0;
       write_waiting <= 2'd0;
+      slot_sent <= 2'd0;
+      slot_reading <= 2'd0;
       send_slot <= 1'b0;
       bundle_open_valid <= 1'b0;
       bundle_close_valid <= 1'b0;
@@ -563,22 +584,27 @@ module vqm_evict #(
       write_bundle_valid <= 1'b0;
     end else begin
       for (int s = 0; s < 2; s++) begin
-        if (do_open && next_slot == 1'(s)) begin
-          slot_busy[s] <= 1'b1;
-        end else if (quarter_first && write_done_valid && write_done_slot == 1'(s)) begin
-          slot_busy[s] <= 1'b0;
-        end
         if (header_write && header_slot == 1'(s)) begin
           write_waiting[s] <= 1'b1;
-        end else if (quarter_tick && send_slot == 1'(s)) begin
+        end else if (hand_over && send_slot == 1'(s)) begin
           write_waiting[s] <= 1'b0;
+        end
+        if (hand_over && send_slot == 1'(s)) begin
+          slot_sent[s] <= 1'b1;
+        end else if (quarter_first && write_done_valid && write_done_slot == 1'(s)) begin
+          slot_sent[s] <= 1'b0;
+        end
+        if (quarter_first && write_done_valid && write_done_slot == 1'(s)) begin
+          slot_reading[s] <= 1'b0;
+        end else if (slot_sent[s] && out_beat_read_slot == 1'(s)) begin
+          slot_reading[s] <= 1'b1;
         end
       end
       if (quarter_tick) begin
-        write_bundle_valid <= write_waiting[send_slot];
-        if (write_waiting[send_slot]) begin
-          send_slot <= !send_slot;
-        end
+        write_bundle_valid <= hand_over;
+      end
+      if (hand_over) begin
+        send_slot <= !send_slot;
       end
       bundle_open_valid <= do_open;
       bundle_close_valid <= header_write;
@@ -591,6 +617,9 @@ module vqm_evict #(
     if (header_write) begin
       slot_cells[header_slot] <= header_cells;
     end
+    if (hand_over) begin
+      sent_queue[send_slot] <= slot_queue[send_slot];
+    end
     if (quarter_tick) begin
       write_bundle_slot <= send_slot;
       write_bundle_addr <= {dram_base, slot_queue[send_slot], slot_index[send_slot][4:0]};
@@ -600,7 +629,21 @@ module vqm_evict #(
     bundle_close_queue <= header_queue;
     bundle_close_index <= slot_index[header_slot];
     bundle_close_cells <= header_cells;
-    bundle_written_queue <= slot_queue[write_done_slot];
+    bundle_written_queue <= sent_queue[write_done_slot];
+  end
+
+  // The room is registered for the cell after the current one, or for the
+  // first cell of the next bundle while none is open.
+  logic [5:0] room_cell;
+  logic       room_slot;
+  logic [5:0] room_beat;
+
+  assign room_cell = open_valid ? open_cells + 6'd1 : 6'd0;
+  assign room_slot = open_valid ? open_slot : next_slot;
+  assign room_beat = {1'b0, room_cell[5:1]} + 6'd1;
+
+  always_ff @(posedge clk) begin
+    room_ok <= slot_free[room_slot] || (slot_here[room_slot] && room_beat < {1'b0, out_beat_read_beat});
   end
 
   // staging macros: even cells in the low half, odd cells in the high half
@@ -767,6 +810,13 @@ module vqm_evict #(
       kept_cell_twice: assert (!(bank_count == 2'd2 && !bank_free[0] && !bank_free[1]));
       open_beyond_region: assert (!(do_open && own_free == 6'd0));
       write_in_beat_cycle: assert (!(phase_two && (header_write || cell_write != 2'd0)));
+      beat_overwritten: assert (!(cell_write != 2'd0 && !slot_free[write_slot[4]]
+                                  && !(slot_here[write_slot[4]] && {1'b0, write_position[4][5:1]} + 6'd1 < {1'b0, out_beat_read_beat})));
+      header_overwritten: assert (!(header_write && !slot_free[header_slot]
+                                    && !(slot_here[header_slot] && out_beat_read_beat != 5'd0)));
+      done_before_last_beat: assert (!(quarter_first && write_done_valid
+                                       && !(slot_reading[write_done_slot] && out_beat_read_slot != write_done_slot)));
+      unwritten_over_three: assert (!(write_waiting == 2'b11 && slot_sent == 2'b11));
     end
   end
 
