@@ -30,7 +30,7 @@ packet                  2 to 288    cells (64 to 9216 bytes)
 bundle                  2 KB        one header beat and up to 31 data beats of 64 bytes
 bundle cells            62          two cells per data beat
 DRAM region             32 bundles  64 KB of DRAM for each queue
-outgoing slots          2           bundles staged for writing
+outgoing staging        64 beats    bundles staged for writing, one after another
 returning slots         4           bundles staged for reading, one per HBM tag
 age unit                1152        clk_core cycles (1.024 us)
 ======================  ==========  =========================================
@@ -150,7 +150,7 @@ drains its DRAM tier at full rate and returns on-chip, instead of writing one
 short bundle per packet.
 
 A queue returns to ONCHIP when all of these hold: no bundle of it is open,
-in the outgoing slots, in flight, in DRAM or staged in a returning slot (the
+in outgoing staging, in flight, in DRAM or staged in a returning slot (the
 DRAM read engine's dram_idle mask), the eviction engine does not own its head,
 and its on-chip backlog is below every threshold or eviction is disabled. Its
 on-chip packets then become eligible for the on-chip lane. The return is also
@@ -294,7 +294,7 @@ Read crossbar (vqm_read_xbar)     clk_core       8 banks to the on-chip lane and
 Descriptor (vqm_descriptor)       clk_half       both regfiles, per-VOQ state, admission, tail drop, thresholds, age sweep, head ownership
 Scheduler port (vqm_sched_port)   clk_half       status records, grants, grant FIFOs and credits
 Dequeue (vqm_dequeue)             clk_core       on-chip lane, DRAM lane, merge, egress registers
-Eviction (vqm_evict)              clk_core       queue choice, chase, bundle packing, header, token bucket, outgoing slots
+Eviction (vqm_evict)              clk_core       queue choice, chase, bundle packing, header, token bucket, outgoing staging
 DRAM read (vqm_dram_read)         clk_core       fetch choice, returning slots, header decode, slot release
 HBM port (vqm_hbm_port)           clk_quarter    command arbitration, 512-bit beats, tags
 Ring node (vqm_ring_node)         clk_ring       ring frames, request and acknowledge handshake
@@ -747,8 +747,8 @@ decision at about 456 ps (run record "Chase loop").
 A link word that carried the cell after next was not chosen, because its 32
 bits are all in use and every cell would need a second link write on the
 enqueue's ports. Two chases in turn were not chosen either, because each would
-need its own head and open bundle, while the two outgoing slots take turns
-between filling and being written to the HBM port.
+need its own head and open bundle, while the outgoing staging fills one
+bundle at a time.
 
 A replay costs the chase one cycle, and so does a denied follow read of the
 eviction engine, which is made again from the open word. A core reset clears
@@ -1158,9 +1158,9 @@ Eviction engine
 ~~~~~~~~~~~~~~~
 
 The eviction engine chooses an evicted queue round robin, requests its head,
-and chases its packets as the on-chip lane does, writing cells into an
-outgoing slot (low half macro for even cells, high half macro for odd cells)
-and building the header in registers. It chooses among the queues of
+and chases its packets as the on-chip lane does, writing cells into the
+outgoing staging (low half macro for even cells, high half macro for odd
+cells) and building the header in registers. It chooses among the queues of
 evict_ready_mask, and snapshots the queue's free bundles and next bundle index
 from region_query when its head request is granted. Because that snapshot
 must include the last bundle_close of the queue, the engine does not choose a
@@ -1197,20 +1197,24 @@ bundles overflowed the DRAM read engine's table and egress fell to
 281.2 Gb/s. Deciding every first cell at once gave 285.5 Gb/s, and the
 one-cycle decision above 287.6 Gb/s ("Bench figures" of its record).
 
-A closed bundle is handed
-to the HBM port with its address and beat count. The next bundle opens into
-the other outgoing slot as soon as that slot's previous bundle has been handed
-over, while the port may still be reading it. A cell is written only to a beat
-address that the port has already taken. out_beat_read names the slot and
-its next beat, and the port moves to the other slot when it takes a bundle's
-last beat, so every beat below the named one, or the whole slot once the port
-has left it, is free. The engine registers this room for the next cell. The
-new bundle is handed over only after write_done of the slot's previous bundle,
-because the port holds one bundle per slot. A bundle closed short is written
-in fewer clk_quarter cycles than a full one takes to pack, and this keeps the
-next bundle filling behind the port's reads meanwhile. Up to three bundles
-lie between bundle_close and bundle_written at a time, which the DRAM read
-engine's two-bit count of unwritten bundles holds.
+The two outgoing macros hold a ring of 64 beat addresses. Each bundle starts
+at the address after the last beat of the bundle before it, with its header
+beat first and cell c in its beat 1 + c/2 (rounded down). The HBM port reads
+beats at a running address that counts every beat it takes
+(out_beat_read_addr). A cell is written only while its beat lies less than 64
+beats ahead of that address, so a beat is never overwritten before the port
+has taken it. The engine registers this check for the next cell. A bundle can
+therefore fill while the port still writes the two bundles before it. A
+bundle that closes short is written in fewer clk_quarter cycles than the next
+full bundle takes to pack, and the ring lets that packing start early enough.
+
+A closed bundle is handed to the HBM port with its address and beat count.
+The port holds two bundles, in alternate slots, and a slot's next bundle is
+handed over once the port has moved to the other slot, that is once it has
+taken the last beat of the slot's previous bundle. This is early enough for a
+bundle of two beats between them. A bundle opens only while at most two
+bundles lie between bundle_close and bundle_written, because the DRAM read
+engine counts at most three of a queue.
 
 The token bucket adds
 EVICT_RATE / 256 tokens each clk_quarter cycle, up to EVICT_BURST, and each
@@ -1228,7 +1232,7 @@ hbm_wr_valid are gated by the clk_quarter ports-open signal after their
 registers. hbm_rd_ready has no register and equals the ports-open signal,
 because every read goes into a reserved slot.
 
-Writes are pipelined across the two outgoing slots. A bundle handed over by
+Writes are pipelined across the port's two slots. A bundle handed over by
 the eviction engine can go straight into the command register, and the
 command of the next bundle is sent while the current bundle's beats are still
 going, so beats run back to back across bundles. The beat reads of a bundle

@@ -134,11 +134,11 @@ Channel            From        To          Kind  Fields and meaning
 =================  ==========  ==========  ====  ==============================================================
 region_query       evict       dram read   CORE  queue -> free_bundles[5:0], index[5:0] (the queue's next bundle index, modulo 64); registered, so the answer is for the queue presented two cycles earlier; no valid
 bundle_open        evict       dram read   CORE  queue; a bundle of the queue has been opened
-bundle_close       evict       dram read   CORE  queue, index[5:0], cells[5:0]; the open bundle is complete in its outgoing slot
+bundle_close       evict       dram read   CORE  queue, index[5:0], cells[5:0]; the open bundle is complete in the outgoing staging
 write_bundle       evict       hbm port    C2Q   slot (1 bit), addr[31:11], beats[4:0] (beat count minus one); a bundle ready to write; can be loaded into the command register at the edge that samples it, when its slot is the next to write
-write_done         hbm port    evict       Q2C   slot; the last beat was accepted, so the slot's next bundle can be handed over
+write_done         hbm port    evict       Q2C   slot; the last beat was accepted
 bundle_written     evict       dram read   CORE  queue; forwarded write_done
-out_beat_read      hbm port    evict       Q2C   slot (1 bit), beat[4:0]; raised from the edge that loads the bundle's command, and held until the beat is taken; the two outgoing macros are read in each phase 2 cycle and hold their output through phase 3; the eviction engine writes the slot's next bundle only into beats below the named one, or anywhere in the slot once the port has moved to the other slot
+out_beat_read      hbm port    evict       Q2C   valid, slot (1 bit), addr[6:0]; raised from the edge that loads the bundle's command, and held until the beat is taken; addr counts every beat taken and its low six bits address the two outgoing macros, which are read in each phase 2 cycle and hold their output through phase 3; the engine writes a beat only while it lies less than 64 beats ahead of addr, and hands a slot's next bundle over once slot names the other slot
 out_beat           evict       hbm port    C2Q   data[511:0] (out_beat_data), no valid; straight from the two outgoing macros, registered into hbm_wr_data at the clk_quarter edge
 fetch              dram read   hbm port    C2Q   slot[1:0], addr[31:11], beats[4:0] (beat count minus one, 31 for a short bundle missing from the short-bundle table)
 ret_beat           hbm port    dram read   Q2C   slot[1:0], beat[4:0], data[511:0], last; taken in the quarter_first cycle and written in the phase 3 cycle of the same clk_quarter period; the header beat is decoded into registers, not written

@@ -275,7 +275,7 @@ module vqm #(
   logic         write_done_slot;
   logic         out_beat_read_valid;
   logic         out_beat_read_slot;
-  logic [4:0]   out_beat_read_beat;
+  logic [6:0]   out_beat_read_addr;
   logic         ret_beat_valid;
   logic [1:0]   ret_beat_slot;
   logic [4:0]   ret_beat_beat;
@@ -726,7 +726,7 @@ module vqm #(
     .write_done_slot           (write_done_slot),
     .out_beat_read_valid       (out_beat_read_valid),
     .out_beat_read_slot        (out_beat_read_slot),
-    .out_beat_read_beat        (out_beat_read_beat),
+    .out_beat_read_addr        (out_beat_read_addr),
     .out_beat_data             (out_beat_data)
   );
 
@@ -828,7 +828,7 @@ module vqm #(
     .write_done_slot     (write_done_slot),
     .out_beat_read_valid (out_beat_read_valid),
     .out_beat_read_slot  (out_beat_read_slot),
-    .out_beat_read_beat  (out_beat_read_beat),
+    .out_beat_read_addr  (out_beat_read_addr),
     .out_beat_data       (out_beat_data),
     .fetch_valid         (fetch_valid),
     .fetch_slot          (fetch_slot),

@@ -63,7 +63,7 @@ module vqm_evict #(
   input  logic               write_done_slot,
   input  logic               out_beat_read_valid,
   input  logic               out_beat_read_slot,
-  input  logic [4:0]         out_beat_read_beat,
+  input  logic [6:0]         out_beat_read_addr,
   output logic [511:0]       out_beat_data
 );
 
@@ -157,6 +157,9 @@ module vqm_evict #(
   // open bundle
   logic        open_valid;
   logic        open_slot;
+  logic [6:0]  open_base;
+  logic [6:0]  next_base;
+  logic [6:0]  cell_addr;
   logic [5:0]  open_cells;
   logic [5:0]  open_room;
   logic [5:0]  own_index;
@@ -172,8 +175,8 @@ module vqm_evict #(
   // bank reads waiting for a grant
   logic [1:0]       bank_count;
   logic [1:0][10:0] bank_cell;
-  logic [1:0]       bank_slot;
-  logic [1:0][5:0]  bank_position;
+  logic [1:0][6:0]  bank_addr;
+  logic [1:0]       bank_odd;
   logic [1:0]       bank_free;
 
   // The first cell of a packet is decided from its queued word. The region
@@ -310,19 +313,21 @@ module vqm_evict #(
   logic       header_pending;
   logic       next_slot;
   logic [1:0] write_waiting;
+  logic       open_allowed;
   logic       cell_wants;
   logic       do_close;
   logic       do_open;
 
   assign cell_wants = is_cell || commit_now;
   assign do_close = open_valid && ((cell_wants && open_cells == 6'd62) || finish_now);
-  assign do_open = cell_wants && !open_valid && !header_pending && !write_waiting[next_slot] && token_ok;
+  assign do_open = cell_wants && !open_valid && !header_pending && !write_waiting[next_slot] && open_allowed && token_ok;
 
   // header registers of the open bundle
   logic [61:0]       header_mask;
   logic [30:0][13:0] header_lengths;
   logic [4:0]        header_packets;
   logic              header_slot;
+  logic [6:0]        header_base;
   logic [5:0]        header_cells;
   logic [6:0]        header_queue;
   logic [511:0]      header_beat;
@@ -347,6 +352,12 @@ module vqm_evict #(
       open_room <= open_room - 6'd1;
     end
     if (do_open) begin
+      open_base <= next_base;
+      cell_addr <= next_base + 7'd1;
+    end else if (push_now && open_cells[0]) begin
+      cell_addr <= cell_addr + 7'd1;
+    end
+    if (do_open) begin
       open_slot <= next_slot;
       open_cells <= 6'd0;
       header_mask <= '0;
@@ -362,6 +373,7 @@ module vqm_evict #(
     end
     if (do_close) begin
       header_slot <= open_slot;
+      header_base <= open_base;
       header_cells <= open_cells + 6'(push_now);
       header_queue <= own_queue;
     end
@@ -468,13 +480,13 @@ module vqm_evict #(
       place = bank_count - 2'(bank_pop);
       if (push_now && place == 2'(k)) begin
         bank_cell[k] <= src_cell;
-        bank_slot[k] <= open_slot;
-        bank_position[k] <= open_cells;
+        bank_addr[k] <= cell_addr;
+        bank_odd[k] <= open_cells[0];
         bank_free[k] <= !push_last;
       end else if (bank_pop && k == 0) begin
         bank_cell[0] <= bank_cell[1];
-        bank_slot[0] <= bank_slot[1];
-        bank_position[0] <= bank_position[1];
+        bank_addr[0] <= bank_addr[1];
+        bank_odd[0] <= bank_odd[1];
         bank_free[0] <= bank_free[1] || retained_queued[1];
       end else if (retained_queued[k]) begin
         bank_free[k] <= 1'b1;
@@ -504,8 +516,8 @@ module vqm_evict #(
 
   // cell writes land four cycles after the granted read
   logic [4:1]      write_valid;
-  logic [4:1]      write_slot;
-  logic [4:1][5:0] write_position;
+  logic [4:1][6:0] write_addr;
+  logic [4:1]      write_odd;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -513,8 +525,8 @@ module vqm_evict #(
     end else begin
       write_valid <= {write_valid[3:1], bank_pop};
     end
-    write_slot <= {write_slot[3:1], bank_slot[0]};
-    write_position <= {write_position[3:1], bank_position[0]};
+    write_addr <= {write_addr[3:1], bank_addr[0]};
+    write_odd <= {write_odd[3:1], bank_odd[0]};
   end
 
   // the header is written once every cell of its bundle is in the macros
@@ -546,12 +558,13 @@ module vqm_evict #(
   // Other queues are, so that the next owner is ready when a slot frees.
   assign hold_scan = (header_pending || settle != 2'd0) && pick_queue == header_queue;
 
-  // outgoing slots
-  // A slot takes its next bundle while the HBM port still reads the one
-  // before. A cell is written only to a beat that the port has taken, and
-  // the port moves to the other slot when it takes the last beat. The next
-  // bundle is handed over after write_done, since the port keeps one
-  // bundle per slot.
+  // outgoing bundles
+  // The two outgoing macros form a ring of 64 beat addresses, and each
+  // bundle starts where the one before it ends, so the HBM port reads at a
+  // running address. A cell is written only while its beat lies less than
+  // 64 beats ahead of the port's read address. The port keeps two bundles
+  // in alternate slots, and a slot's next bundle is handed over once the
+  // port has taken the last beat of the one before.
   logic [1:0][6:0] slot_queue;
   logic [1:0][5:0] slot_index;
   logic [1:0][5:0] slot_cells;
@@ -559,30 +572,35 @@ module vqm_evict #(
   logic            hand_over;
   logic [1:0]      slot_sent;
   logic [1:0]      slot_reading;
+  logic [1:0]      slot_finish;
+  logic [1:0]      done_due;
   logic [1:0][6:0] sent_queue;
-  logic [1:0]      slot_free;
-  logic [1:0]      slot_here;
+  logic [1:0][6:0] done_queue;
 
   assign hand_over = quarter_tick && write_waiting[send_slot] && !slot_sent[send_slot];
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      slot_here[s] = slot_reading[s] && out_beat_read_slot == 1'(s);
-      slot_free[s] = !slot_sent[s] || (slot_reading[s] && out_beat_read_slot != 1'(s));
+      slot_finish[s] = slot_reading[s] && out_beat_read_slot != 1'(s);
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      next_base <= 7'd0;
       write_waiting <= 2'd0;
       slot_sent <= 2'd0;
       slot_reading <= 2'd0;
+      done_due <= 2'd0;
       send_slot <= 1'b0;
       bundle_open_valid <= 1'b0;
       bundle_close_valid <= 1'b0;
       bundle_written_valid <= 1'b0;
       write_bundle_valid <= 1'b0;
     end else begin
+      if (header_write) begin
+        next_base <= header_base + 7'd1 + 7'((header_cells + 6'd1) >> 1);
+      end
       for (int s = 0; s < 2; s++) begin
         if (header_write && header_slot == 1'(s)) begin
           write_waiting[s] <= 1'b1;
@@ -591,13 +609,18 @@ module vqm_evict #(
         end
         if (hand_over && send_slot == 1'(s)) begin
           slot_sent[s] <= 1'b1;
-        end else if (quarter_first && write_done_valid && write_done_slot == 1'(s)) begin
+        end else if (slot_finish[s]) begin
           slot_sent[s] <= 1'b0;
         end
-        if (quarter_first && write_done_valid && write_done_slot == 1'(s)) begin
+        if (slot_finish[s]) begin
           slot_reading[s] <= 1'b0;
         end else if (slot_sent[s] && out_beat_read_slot == 1'(s)) begin
           slot_reading[s] <= 1'b1;
+        end
+        if (slot_finish[s]) begin
+          done_due[s] <= 1'b1;
+        end else if (quarter_first && write_done_valid && write_done_slot == 1'(s)) begin
+          done_due[s] <= 1'b0;
         end
       end
       if (quarter_tick) begin
@@ -617,8 +640,13 @@ module vqm_evict #(
     if (header_write) begin
       slot_cells[header_slot] <= header_cells;
     end
-    if (hand_over) begin
-      sent_queue[send_slot] <= slot_queue[send_slot];
+    for (int s = 0; s < 2; s++) begin
+      if (hand_over && send_slot == 1'(s)) begin
+        sent_queue[s] <= slot_queue[s];
+      end
+      if (slot_finish[s]) begin
+        done_queue[s] <= sent_queue[s];
+      end
     end
     if (quarter_tick) begin
       write_bundle_slot <= send_slot;
@@ -629,21 +657,31 @@ module vqm_evict #(
     bundle_close_queue <= header_queue;
     bundle_close_index <= slot_index[header_slot];
     bundle_close_cells <= header_cells;
-    bundle_written_queue <= sent_queue[write_done_slot];
+    bundle_written_queue <= done_queue[write_done_slot];
   end
 
   // The room is registered for the cell after the current one, or for the
   // first cell of the next bundle while none is open.
-  logic [5:0] room_cell;
-  logic       room_slot;
-  logic [5:0] room_beat;
+  logic [6:0] room_addr;
+  logic [6:0] room_ahead;
 
-  assign room_cell = open_valid ? open_cells + 6'd1 : 6'd0;
-  assign room_slot = open_valid ? open_slot : next_slot;
-  assign room_beat = {1'b0, room_cell[5:1]} + 6'd1;
+  assign room_addr = open_valid ? cell_addr + 7'(open_cells[0]) : next_base + 7'd1;
+  assign room_ahead = room_addr - out_beat_read_addr;
 
   always_ff @(posedge clk) begin
-    room_ok <= slot_free[room_slot] || (slot_here[room_slot] && room_beat < {1'b0, out_beat_read_beat});
+    room_ok <= !room_ahead[6];
+  end
+
+  // The DRAM read engine counts at most three bundles of a queue between
+  // bundle_close and bundle_written, so a bundle opens only while at most
+  // two are.
+  logic [2:0] unwritten;
+
+  assign unwritten = 3'(write_waiting[0]) + 3'(write_waiting[1]) + 3'(slot_sent[0]) + 3'(slot_sent[1])
+                   + 3'(done_due[0]) + 3'(done_due[1]);
+
+  always_ff @(posedge clk) begin
+    open_allowed <= unwritten + 3'(header_pending) <= 3'd2;
   end
 
   // staging macros: even cells in the low half, odd cells in the high half
@@ -660,15 +698,15 @@ module vqm_evict #(
 
   always_comb begin
     for (int m = 0; m < 2; m++) begin
-      cell_write[m] = write_valid[4] && evict_cell_valid && write_position[4][0] == 1'(m);
+      cell_write[m] = write_valid[4] && evict_cell_valid && write_odd[4] == 1'(m);
       macro_ce[m] = beat_read || header_write || cell_write[m];
       macro_we[m] = header_write || cell_write[m];
       if (beat_read) begin
-        macro_addr[m] = {out_beat_read_slot, out_beat_read_beat};
+        macro_addr[m] = out_beat_read_addr[5:0];
       end else if (header_write) begin
-        macro_addr[m] = {header_slot, 5'd0};
+        macro_addr[m] = header_base[5:0];
       end else begin
-        macro_addr[m] = {write_slot[4], write_position[4][5:1] + 5'd1};
+        macro_addr[m] = write_addr[4][5:0];
       end
       macro_wdata[m] = header_write ? header_beat[m * 256 +: 256] : evict_cell_data;
     end
@@ -810,13 +848,11 @@ module vqm_evict #(
       kept_cell_twice: assert (!(bank_count == 2'd2 && !bank_free[0] && !bank_free[1]));
       open_beyond_region: assert (!(do_open && own_free == 6'd0));
       write_in_beat_cycle: assert (!(phase_two && (header_write || cell_write != 2'd0)));
-      beat_overwritten: assert (!(cell_write != 2'd0 && !slot_free[write_slot[4]]
-                                  && !(slot_here[write_slot[4]] && {1'b0, write_position[4][5:1]} + 6'd1 < {1'b0, out_beat_read_beat})));
-      header_overwritten: assert (!(header_write && !slot_free[header_slot]
-                                    && !(slot_here[header_slot] && out_beat_read_beat != 5'd0)));
-      done_before_last_beat: assert (!(quarter_first && write_done_valid
-                                       && !(slot_reading[write_done_slot] && out_beat_read_slot != write_done_slot)));
-      unwritten_over_three: assert (!(write_waiting == 2'b11 && slot_sent == 2'b11));
+      beat_overwritten: assert (!(cell_write != 2'd0 && 7'(write_addr[4] - out_beat_read_addr) >= 7'd64));
+      header_overwritten: assert (!(header_write && 7'(header_base - out_beat_read_addr) >= 7'd64));
+      done_without_bundle: assert (!(quarter_first && write_done_valid && !done_due[write_done_slot]));
+      finish_before_done: assert (!(slot_finish != 2'd0 && (slot_finish & done_due) != 2'd0));
+      unwritten_over_three: assert (!(unwritten > 3'd3));
     end
   end
 

@@ -26,7 +26,7 @@ module vqm_hbm_port (
   output logic         write_done_slot,
   output logic         out_beat_read_valid,
   output logic         out_beat_read_slot,
-  output logic [4:0]   out_beat_read_beat,
+  output logic [6:0]   out_beat_read_addr,
   input  logic [511:0] out_beat_data,
 
   input  logic         fetch_valid,
@@ -151,6 +151,7 @@ module vqm_hbm_port (
   logic       beat_allowed;
   logic [1:0] due_next;
   logic       data_slot;
+  logic [4:0] out_beat_read_beat;
 
   assign beat_allowed = write_taken[out_beat_read_slot]
                      || (command_taken && hbm_cmd_write && hbm_cmd_tag[0] == out_beat_read_slot);
@@ -160,6 +161,16 @@ module vqm_hbm_port (
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       due_next[s] = beats_due[s] || (write_load && command_slot == 1'(s));
+    end
+  end
+
+  // Bundles lie one after another in the staging ring, so the beats are
+  // read at a running address that counts every beat taken.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_beat_read_addr <= 7'd0;
+    end else if (beat_take) begin
+      out_beat_read_addr <= out_beat_read_addr + 7'd1;
     end
   end
 
