@@ -1212,9 +1212,15 @@ A closed bundle is handed to the HBM port with its address and beat count.
 The port holds two bundles, in alternate slots, and a slot's next bundle is
 handed over once the port has moved to the other slot, that is once it has
 taken the last beat of the slot's previous bundle. This is early enough for a
-bundle of two beats between them. A bundle opens only while at most two
-bundles lie between bundle_close and bundle_written, because the DRAM read
-engine counts at most three of a queue.
+bundle of two beats between them. A bundle opens while at most one closed
+bundle waits for its write to end (bundle_close without bundle_written). A
+packet is then not taken into a bundle earlier than the port needs it, which
+keeps bundles full while eviction only just keeps pace with the queues'
+arrivals. Behind a short bundle the next one opens while two closed bundles
+wait and at most 28 closed beats wait for the port, which leaves the time
+that a full bundle takes to pack. The DRAM read engine counts at most three
+bundles of a queue between bundle_close and bundle_written, and the engine
+never has more than three.
 
 The token bucket adds
 EVICT_RATE / 256 tokens each clk_quarter cycle, up to EVICT_BURST, and each

@@ -313,14 +313,15 @@ module vqm_evict #(
   logic       header_pending;
   logic       next_slot;
   logic [1:0] write_waiting;
-  logic       open_allowed;
+  logic       open_early;
+  logic       unwritten_low;
   logic       cell_wants;
   logic       do_close;
   logic       do_open;
 
   assign cell_wants = is_cell || commit_now;
   assign do_close = open_valid && ((cell_wants && open_cells == 6'd62) || finish_now);
-  assign do_open = cell_wants && !open_valid && !header_pending && !write_waiting[next_slot] && open_allowed && token_ok;
+  assign do_open = cell_wants && !open_valid && !header_pending && !write_waiting[next_slot] && (open_early || unwritten_low) && token_ok;
 
   // header registers of the open bundle
   logic [61:0]       header_mask;
@@ -672,16 +673,23 @@ module vqm_evict #(
     room_ok <= !room_ahead[6];
   end
 
-  // The DRAM read engine counts at most three bundles of a queue between
-  // bundle_close and bundle_written, so a bundle opens only while at most
-  // two are.
+  // A bundle opens once at most one closed bundle waits for its write, as
+  // with two fixed slots, so packets are not taken earlier than the port
+  // needs them. Behind a short bundle it opens while two do and at most 28
+  // closed beats wait for the port, which leaves the time a full bundle
+  // takes to pack. The DRAM read engine counts at most three bundles of a
+  // queue between bundle_close and bundle_written, so no third one is
+  // waiting then.
   logic [2:0] unwritten;
+  logic [6:0] staged_beats;
 
   assign unwritten = 3'(write_waiting[0]) + 3'(write_waiting[1]) + 3'(slot_sent[0]) + 3'(slot_sent[1])
                    + 3'(done_due[0]) + 3'(done_due[1]);
+  assign unwritten_low = unwritten <= 3'd1;
+  assign staged_beats = next_base - out_beat_read_addr;
 
   always_ff @(posedge clk) begin
-    open_allowed <= unwritten + 3'(header_pending) <= 3'd2;
+    open_early <= !header_pending && unwritten <= 3'd2 && staged_beats <= 7'd28;
   end
 
   // staging macros: even cells in the low half, odd cells in the high half
