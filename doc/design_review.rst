@@ -297,3 +297,22 @@ they check changed.
        the DRAM FIFO outputs (clk_half) in every core cycle, and its result is
        used only after a take, which is made in a half_first cycle
      - power-on in every run, 33 resets in directed_3
+
+Rate findings
+-------------
+
+These rows come from bench runs that measure a rate named in the
+requirements. Each fix is in the specification and the RTL of the commits
+named.
+
+=====  =============================================  ========  ==============================================  ==========================================
+Item   Failing case                                   Severity  Fix                                             Covered by
+=====  =============================================  ========  ==============================================  ==========================================
+RF-1   4 or 8 evicted queues, 64-byte packets at      serious   The outgoing macros form a 64-beat ring, each   hbm_write_rate in make sim-more (2,000
+       line rate, EVICT_PKTS 1: HBM write 137.7 to              bundle after the one before. A cell is written  beats in 2,000 clk_quarter cycles with 4
+       142.9 Gb/s. A bundle opened only into an                 while its beat is under 64 beats ahead of the   and with 8 queues); assertions
+       outgoing slot freed by write_done, so a                  port's read address, a slot's next bundle is    beat_overwritten, header_overwritten,
+       bundle closed short was written before the               handed over once the port has left the slot,    done_without_bundle, finish_before_done
+       next full bundle could be packed                         and a bundle opens early only behind a short    and unwritten_over_three in every bench
+                                                                one (916347c, 3022359)                          run
+=====  =============================================  ========  ==============================================  ==========================================

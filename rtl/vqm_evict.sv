@@ -673,13 +673,12 @@ module vqm_evict #(
     room_ok <= !room_ahead[6];
   end
 
-  // A bundle opens once at most one closed bundle waits for its write, as
-  // with two fixed slots, so packets are not taken earlier than the port
-  // needs them. Behind a short bundle it opens while two do and at most 28
-  // closed beats wait for the port, which leaves the time a full bundle
-  // takes to pack. The DRAM read engine counts at most three bundles of a
-  // queue between bundle_close and bundle_written, so no third one is
-  // waiting then.
+  // A bundle opens once at most one closed bundle waits for its write, so
+  // packets are not taken into bundles long before the port needs them.
+  // Behind a short bundle it opens while two wait and at most 28 closed
+  // beats remain for the port, which leaves the time a full bundle takes to
+  // pack. The DRAM read engine counts at most three bundles of a queue
+  // between bundle_close and bundle_written.
   logic [2:0] unwritten;
   logic [6:0] staged_beats;
 
