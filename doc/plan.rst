@@ -1206,7 +1206,8 @@ beats ahead of that address, so a beat is never overwritten before the port
 has taken it. The engine registers this check for the next cell. A bundle can
 therefore fill while the port still writes the two bundles before it. A
 bundle that closes short is written in fewer clk_quarter cycles than the next
-full bundle takes to pack, and the ring lets that packing start early enough.
+full bundle takes to pack, and the ring lets that packing start while the
+port still writes the bundles before the short one.
 
 A closed bundle is handed to the HBM port with its address and beat count.
 The port holds two bundles, in alternate slots, and a slot's next bundle is
