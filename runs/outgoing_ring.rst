@@ -100,8 +100,9 @@ HBM read               144.0 Gb/s      144.0 Gb/s
 grant to first cell    13 cycles       13 cycles
 =====================  ==============  ==============
 
-In the workload window 8,186 cells left against 8,190 before (8,191 and
-8,192 arrived). Its eviction only just keeps pace with the held queues'
+In the workload window 8,186 cells left against 8,190 before, and 8,191
+cells arrived against 8,192, in_ready being low with a cell waiting in one
+cycle (none before), which the ingress figure rounds away. Its eviction only just keeps pace with the held queues'
 arrivals (62 cells in every 32 clk_quarter cycles, one full bundle), so the
 egress follows how full the bundles are. Before the change the window's 65 bundles
 held 60 or 62 cells (19 and 46 of them), after it 67 bundles held 58, 60 or
