@@ -396,8 +396,8 @@ not), because the mode register is loaded from the write stage. The cell
 stalls when any of these holds:
 
 * it is written and no bank can take it;
-* it is written, it is not a first cell, and link_full is high (its link
-  write on port a is refused);
+* it is written, it is not a first cell, and link_full stops port a (its
+  link write is refused, see "Link store");
 * it is pushed to the pending list (a first cell, or a cell of a packet still
   waiting for its verdict) and the list holds 16 entries, or 15 while the
   write stage pushes;
@@ -636,12 +636,16 @@ hold of 6 entries. The hold keeps writes in arrival order and moves the oldest
 into its queue as soon as that queue has room. While the hold is not empty, a
 new descriptor write goes straight to it.
 
-link_full stops port a only. It is high while any write queue holds three or
-more entries, while the hold holds a write, and in a half_first cycle whose
-descriptor write is retried in the next cycle on the macro of port a's cell,
-because that is where the registered port a write lands. A queue at two
-entries still has room for the registered write, since a macro's queue takes
-one write per cycle. The hold does not move a write into the queue that the
+link_full stops port a only. Its mask has a bit for each macro whose write
+queue holds three or more entries, and the enqueue applies only the bit of
+port a's macro, which is the bank of the previous cell (the bank write
+register while it is valid, else the bank it last held), so a queue that
+fills on another macro never stops the enqueue. The enqueue selects the bit
+with its own registers. link_full is also high while the hold holds a write,
+and in a half_first cycle whose descriptor write is retried in the next cycle
+on the macro of port a's cell, because that is where the registered port a
+write lands. A queue at two entries still has room for the registered write,
+since a macro's queue takes one write per cycle. The hold does not move a write into the queue that the
 registered port a write enters in the same cycle. Stopping port a
 for every macro while a write is held stops the enqueue from completing
 packets, so the hold takes at most the descriptor writes already on their

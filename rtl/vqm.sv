@@ -93,6 +93,7 @@ module vqm #(
 
   // link store
   logic        link_full_valid;
+  logic [7:0]  link_full_mask;
   logic        lane_link_word_valid;
   logic [10:0] lane_link_word_cell;
   logic        lane_link_word_kind;
@@ -363,6 +364,7 @@ module vqm #(
     .link_write_enq_b_cell     (link_write_enq_b_cell),
     .link_write_enq_b_word     (link_write_enq_b_word),
     .link_full_valid           (link_full_valid),
+    .link_full_mask            (link_full_mask),
     .free_lane_valid           (free_lane_valid),
     .free_lane_cell            (free_lane_cell),
     .free_evict_valid          (free_evict_valid),
@@ -413,6 +415,7 @@ module vqm #(
     .link_write_desc_cell   (link_write_desc_cell),
     .link_write_desc_word   (link_write_desc_word),
     .link_full_valid        (link_full_valid),
+    .link_full_mask         (link_full_mask),
     .lane_link_read_valid   (lane_link_read_valid),
     .lane_link_read_cell    (lane_link_read_cell),
     .lane_link_read_kind    (lane_link_read_kind),

@@ -26,6 +26,7 @@ module vqm_enqueue #(
   output logic [10:0]  link_write_enq_b_cell,
   output logic [31:0]  link_write_enq_b_word,
   input  logic         link_full_valid,
+  input  logic [7:0]   link_full_mask,
 
   input  logic         free_lane_valid,
   input  logic [10:0]  free_lane_cell,
@@ -438,6 +439,8 @@ module vqm_enqueue #(
   logic event_push;
   logic stall_early;
   logic link_wait;
+  logic [7:0] link_bank;
+  logic link_stop;
   logic take_ready;
 
   // a record takes one admission and one completion, and a taken cell is
@@ -447,9 +450,13 @@ module vqm_enqueue #(
                      | (cell_last & ~half_first & (held_complete | event_complete));
   assign link_wait = write & ~cell_first;
 
+  // port a writes the previous cell's macro, the bank of previous_cell
+  assign link_bank = write_in_flight ? bank_write_valid : last_onehot;
+  assign link_stop = link_full_valid | ((link_full_mask & link_bank) != 8'd0);
+
   // link_full arrives last and enters at the final gate
   assign take_ready = cell_valid & ~stall_early & (~write | bank_found);
-  assign advance = take_ready & ~(link_wait & link_full_valid);
+  assign advance = take_ready & ~(link_wait & link_stop);
   assign alloc = advance & write;
 
   always_ff @(posedge clk) begin
@@ -769,6 +776,7 @@ module vqm_enqueue #(
     if (!reset) begin
       queue_overflow: assert (queue_count != 2'd3 || !framed || advance);
       link_ports_together: assert (!(link_write_enq_a_valid && link_write_enq_b_valid));
+      link_bank_wrong: assert (!link_write_enq_a_valid || link_bank == 8'd1 << previous_cell[10:8]);
       bank_write_on_busy_bank: assert (!alloc || (pick_onehot & bank_busy_mask) == 8'd0);
       busy_banks_at_most_two: assert ((busy_rest & (busy_rest - 8'd1)) == 8'd0);
     end

@@ -13,6 +13,7 @@ module vqm_link_store (
   input  logic [10:0] link_write_desc_cell,
   input  logic [31:0] link_write_desc_word,
   output logic        link_full_valid,
+  output logic [7:0]  link_full_mask,
 
   input  logic        lane_link_read_valid,
   input  logic [10:0] lane_link_read_cell,
@@ -310,13 +311,15 @@ module vqm_link_store (
     hold_word <= kept_word;
   end
 
-  // Port a waits while a queue is nearly full, while anything is held, and
-  // when a descriptor retry is due to write its macro in the next cycle,
-  // where the registered port a write lands. A held write stops port a
-  // for every macro, so that the enqueue stops completing packets and the
-  // hold takes at most the descriptor writes already on their way.
-  assign link_full_valid = (queue_nearly_full != 8'd0)
-                         | held
+  // Port a waits while its own macro's queue is nearly full, while anything
+  // is held, and when a descriptor retry is due to write its macro in the
+  // next cycle, where the registered port a write lands. The enqueue selects
+  // the nearly full flag of its previous cell's bank from its own registers.
+  // A held write stops port a for every macro, so that the enqueue stops
+  // completing packets and the hold takes at most the descriptor writes
+  // already on their way.
+  assign link_full_mask = queue_nearly_full;
+  assign link_full_valid = held
                          | (desc_retry_next & (link_write_enq_a_cell[10:8] == desc_macro));
 
   // queues and macros
