@@ -297,3 +297,23 @@ they check changed.
        the DRAM FIFO outputs (clk_half) in every core cycle, and its result is
        used only after a take, which is made in a half_first cycle
      - power-on in every run, 33 resets in directed_3
+
+Sustained workload findings
+---------------------------
+
+This row comes from the sustained line-rate case of the requirements: 64-byte
+packets back to back, 31 in 64 of them to four queues that are EVICTED with a
+DRAM backlog and the rest to 32 on-chip queues, with DRAM grants first.
+
+=====  =============================================  ========  ==============================================  ==========================================
+Item   Failing case                                   Severity  Fix                                             Covered by
+=====  =============================================  ========  ==============================================  ==========================================
+SW-1   in_ready falls with a cell waiting in 1 to 5   minor     link_full carries a mask of the queues at five  assertions link_bank_wrong,
+       cycles of an 8,192-cycle window, about 1,000             or more entries, and the enqueue applies the    port_a_past_full, shared_past_room,
+       cells free, each time for a later cell of a              bit of its previous cell's bank from its own    nearly_full_wrong and full_wrong in every
+       packet: link_full stopped port a while any of            registers. Each write queue has six entries,    bench run; link_bank_wrong and
+       the eight write queues held three entries,               of which descriptor, port b and held writes     shared_past_room seen to fail on plants;
+       and a run of descriptor and port b writes to             take four                                       chase_cases keeps its hold targets
+       one macro that the lane claims every other                                                               (runs/port_a_room.rst)
+       cycle kept that macro's own queue at three
+=====  =============================================  ========  ==============================================  ==========================================

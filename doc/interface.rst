@@ -362,10 +362,10 @@ still queued or held                            from the delivered word one cycl
 On-chip lane, eviction engine and enqueue on    The lane reads, the eviction engine's read is denied and made
 one link macro in one cycle                     again in a later cycle, and the enqueue's registered write enters
                                                 the macro's queue and retires in the first cycle the lane does
-                                                not claim the macro. When the queue already holds 4 entries,
-                                                which only a port b write can meet, the write goes to the hold
-                                                instead and enters the queue in hold order once a retire has
-                                                left room.
+                                                not claim the macro. When the queue already holds 4 or more
+                                                entries, a port b write goes to the hold instead and enters the
+                                                queue in hold order once a retire has left room, and a port a
+                                                write takes one of the two entries that only port a uses.
 HBM beat and cell access of one staging macro   An outgoing beat uses the phase 2 cycle and a returning beat the
                                                 phase 3 cycle. Cell accesses use the other three cycles.
 Two admissions or completions in one clk_half   The second waits for the next record and the ingress stalls

@@ -605,7 +605,10 @@ second stage.
 Link store
 ~~~~~~~~~~
 
-Each link macro has a write queue of four entries. A queued write retires in a
+Each link macro has a write queue of six entries. Descriptor, port b and held
+writes enter it only while it holds fewer than four, and the last two entries
+are kept for port a, so that a burst of those writes to one macro, which the
+hold absorbs, does not stop the enqueue. A queued write retires in a
 cycle in which the lane does not claim its macro (see "Link reads"). The retire
 drives the macro's write enable in its own cycle, and the queue's head and count
 take it one cycle later from a register, so the retire ends at the macro pins
@@ -637,27 +640,27 @@ into its queue as soon as that queue has room. While the hold is not empty, a
 new descriptor write goes straight to it.
 
 link_full stops port a only. Its mask has a bit for each macro whose write
-queue holds three or more entries, and the enqueue applies only the bit of
+queue holds five or more entries, and the enqueue applies only the bit of
 port a's macro, which is the bank of the previous cell (the bank write
 register while it is valid, else the bank it last held), so a queue that
 fills on another macro never stops the enqueue. The enqueue selects the bit
 with its own registers. link_full is also high while the hold holds a write,
 and in a half_first cycle whose descriptor write is retried in the next cycle
 on the macro of port a's cell, because that is where the registered port a
-write lands. A queue at two entries still has room for the registered write,
+write lands. A queue at four entries still has room for the registered write,
 since a macro's queue takes one write per cycle. The hold does not move a write into the queue that the
 registered port a write enters in the same cycle. Stopping port a
 for every macro while a write is held stops the enqueue from completing
 packets, so the hold takes at most the descriptor writes already on their
-way. Each queue keeps its three-entry and four-entry flags in registers,
+way. Each queue keeps its five-entry and four-entry flags in registers,
 loaded from the count that the retire selects. The four-entry flag decides
-whether a write finds room. The retry term of link_full is taken from the
+whether a descriptor, port b or held write finds room. The retry term of link_full is taken from the
 four-entry flag of the descriptor write's own macro and from the macros of the
 registered port a and port b writes, and not from the descriptor write's
 push, which also waits for the room of port b's macro. link_full therefore
 leaves the link store a few gates after its registers. Port b is never refused. Its
-word goes to the hold when the hold is not empty, when its queue holds 4
-entries or when a descriptor retry writes the same macro in that cycle. A
+word goes to the hold when the hold is not empty, when its queue holds 4 or
+more entries or when a descriptor retry writes the same macro in that cycle. A
 held word is younger than any queued word for the
 bypass of both read ports, and no link write is ever dropped.
 

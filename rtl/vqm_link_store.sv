@@ -137,7 +137,7 @@ module vqm_link_store (
   logic [7:0]       queue_nearly_full;
   logic [7:0]       queue_busy;
   logic [7:0]       queue_room;
-  logic [7:0]       queue_full;
+  logic [7:0]       queue_shared_full;
   logic [7:0]       lane_read;
   logic [7:0]       lane_claim;
   logic [7:0]       evict_want;
@@ -251,7 +251,7 @@ module vqm_link_store (
   // Equal to desc_arrive & ~held & ~desc_push, but read from the descriptor
   // macro's own flag, so that port b's room select stays out of link_full.
   assign desc_retry_next = desc_arrive & ~held
-                         & (queue_full[desc_macro]
+                         & (queue_shared_full[desc_macro]
                             | (a_valid & (a_macro == desc_macro))
                             | (b_valid & ~desc_retry & (b_macro == desc_macro)));
 
@@ -342,7 +342,7 @@ module vqm_link_store (
     assign desc_here = (desc_push & (desc_macro == 3'(m))) | (hold_pop & (held_macro == 3'(m)));
     assign retire = ~lane_claim[m] & queue_busy[m];
     assign queue_busy[m] = queue_count[m] != 3'd0;
-    assign queue_room[m] = ~queue_full[m];
+    assign queue_room[m] = ~queue_shared_full[m];
 
     vqm_link_store_queue queue (
       .clk          (clk),
@@ -353,7 +353,7 @@ module vqm_link_store (
       .retire       (retire),
       .count        (queue_count[m]),
       .nearly_full  (queue_nearly_full[m]),
-      .full         (queue_full[m]),
+      .shared_full  (queue_shared_full[m]),
       .head_index   (head_index),
       .head_word    (head_word),
       .lookup_index (lookup_index),
@@ -386,6 +386,12 @@ module vqm_link_store (
       .wdata (head_word),
       .rdata (macro_word[m])
     );
+
+    always_ff @(posedge clk) begin
+      if (!reset) begin
+        shared_past_room: assert (!(desc_here || (b_push && b_macro == 3'(m))) || queue_count[m] <= 3'd3);
+      end
+    end
   end
 
   // read stages
@@ -489,8 +495,8 @@ module vqm_link_store (
   // checks
   always_ff @(posedge clk) begin
     if (!reset) begin
-      port_a_past_full: assert (!link_write_enq_a_valid || queue_count[link_write_enq_a_cell[10:8]] <= 3'd2);
-      port_a_without_room: assert (!a_valid || queue_count[a_macro] <= 3'd3);
+      port_a_past_full: assert (!link_write_enq_a_valid || queue_count[link_write_enq_a_cell[10:8]] <= 3'd4);
+      port_a_without_room: assert (!a_valid || queue_count[a_macro] <= 3'd5);
       ports_together: assert (!(a_valid && b_valid));
       port_a_while_held: assert (!(link_write_enq_a_valid && held));
       retry_next_wrong: assert (desc_retry_next == (desc_arrive && !held && !desc_push));

@@ -7,7 +7,7 @@ module vqm_link_store_queue (
   input  logic             retire,
   output logic [2:0]       count,
   output logic             nearly_full,
-  output logic             full,
+  output logic             shared_full,
   output logic [7:0]       head_index,
   output logic [31:0]      head_word,
   input  logic [1:0][7:0]  lookup_index,
@@ -15,20 +15,28 @@ module vqm_link_store_queue (
   output logic [1:0][31:0] lookup_word
 );
 
-  logic [3:0][7:0]  entry_index;
-  logic [3:0][31:0] entry_word;
-  logic [1:0]       head;
-  logic [2:0]       filled;
-  logic             retired;
-  logic [1:0]       first;
-  logic [1:0]       tail;
+  // Six entries, of which port a alone may take the last two, so that a
+  // burst of descriptor and port b writes to one macro does not stop the
+  // enqueue. Those writes find room below four entries and go to the hold
+  // otherwise.
+  localparam int DEPTH = 6;
+
+  logic [DEPTH-1:0][7:0]  entry_index;
+  logic [DEPTH-1:0][31:0] entry_word;
+  logic [2:0]             head;
+  logic [2:0]             filled;
+  logic                   retired;
+  logic [2:0]             first;
+  logic [3:0]             tail_sum;
+  logic [2:0]             tail;
 
   // The retire comes late in the cycle, with the lane's read, so it ends at
   // a register and the pointers take it one cycle later. head and filled
   // still count the entry retired in the previous cycle.
-  assign first = head + 2'(retired);
+  assign first = !retired ? head : (head == 3'(DEPTH - 1)) ? 3'd0 : head + 3'd1;
   assign count = filled - 3'(retired);
-  assign tail = head + filled[1:0];
+  assign tail_sum = 4'(head) + 4'(filled);
+  assign tail = (tail_sum >= 4'(DEPTH)) ? 3'(tail_sum - 4'(DEPTH)) : 3'(tail_sum);
   assign head_index = entry_index[first];
   assign head_word = entry_word[first];
 
@@ -51,7 +59,7 @@ module vqm_link_store_queue (
     end
   end
 
-  // Three or more entries, registered from the count that the retire
+  // Five or more entries, registered from the count that the retire
   // selects, because link_full reaches the enqueue's allocation in the
   // same cycle.
   logic [2:0] count_pushed;
@@ -62,22 +70,22 @@ module vqm_link_store_queue (
     if (reset) begin
       nearly_full <= 1'b0;
     end else if (retire) begin
-      nearly_full <= count_pushed >= 3'd4;
+      nearly_full <= count_pushed >= 3'd6;
     end else begin
-      nearly_full <= count_pushed >= 3'd3;
+      nearly_full <= count_pushed >= 3'd5;
     end
   end
 
-  // Four entries, registered in the same way, because a descriptor write
-  // that finds its queue full is retried and its retry also stops port a
+  // Four or more entries, registered in the same way, because a descriptor
+  // write that finds no room is retried and its retry also stops port a
   // through link_full.
   always_ff @(posedge clk) begin
     if (reset) begin
-      full <= 1'b0;
+      shared_full <= 1'b0;
     end else if (retire) begin
-      full <= count_pushed >= 3'd5;
+      shared_full <= count_pushed >= 3'd5;
     end else begin
-      full <= count_pushed >= 3'd4;
+      shared_full <= count_pushed >= 3'd4;
     end
   end
 
@@ -85,21 +93,25 @@ module vqm_link_store_queue (
   // up only while it is queued. A push takes the mark from an older entry of
   // the same index, so a lookup needs no age order, and the retire needs no
   // mark of its own.
-  logic [3:0] live;
-  logic [3:0] queued;
+  logic [DEPTH-1:0] live;
+  logic [DEPTH-1:0] queued;
 
   always_comb begin
-    for (int slot = 0; slot < 4; slot++) begin
-      queued[slot] = 3'(2'(slot) - first) < count;
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      if (3'(slot) >= first) begin
+        queued[slot] = 3'(slot) - first < count;
+      end else begin
+        queued[slot] = 3'(slot + DEPTH) - first < count;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      live <= 4'd0;
+      live <= '0;
     end else begin
-      for (int slot = 0; slot < 4; slot++) begin
-        if (push && tail == 2'(slot)) begin
+      for (int slot = 0; slot < DEPTH; slot++) begin
+        if (push && tail == 3'(slot)) begin
           live[slot] <= 1'b1;
         end else if (push && entry_index[slot] == push_index) begin
           live[slot] <= 1'b0;
@@ -109,26 +121,26 @@ module vqm_link_store_queue (
   end
 
   for (genvar p = 0; p < 2; p++) begin : lookups
-    logic [3:0] slot_hit;
+    logic [DEPTH-1:0] slot_hit;
 
     always_comb begin
       lookup_word[p] = '0;
-      for (int slot = 0; slot < 4; slot++) begin
+      for (int slot = 0; slot < DEPTH; slot++) begin
         slot_hit[slot] = live[slot] && queued[slot] && entry_index[slot] == lookup_index[p];
         lookup_word[p] |= slot_hit[slot] ? entry_word[slot] : '0;
       end
     end
 
-    assign lookup_hit[p] = slot_hit != 4'd0;
+    assign lookup_hit[p] = slot_hit != '0;
   end
 
   // checks
   always_ff @(posedge clk) begin
     if (!reset) begin
       retire_from_empty: assert (!retire || count != 3'd0);
-      nearly_full_wrong: assert (nearly_full == (count >= 3'd3));
-      full_wrong: assert (full == (count >= 3'd4));
-      queue_overflow: assert (!push || retire || count != 3'd4);
+      nearly_full_wrong: assert (nearly_full == (count >= 3'd5));
+      full_wrong: assert (shared_full == (count >= 3'd4));
+      queue_overflow: assert (!push || retire || count != 3'(DEPTH));
       live_hits_twice: assert ($onehot0(lookups[0].slot_hit) && $onehot0(lookups[1].slot_hit));
     end
   end
