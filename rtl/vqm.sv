@@ -92,7 +92,6 @@ module vqm #(
   logic [11:0]  free_cells_count;
 
   // link store
-  logic        link_full_valid;
   logic [7:0]  link_full_mask;
   logic        lane_link_word_valid;
   logic [10:0] lane_link_word_cell;
@@ -363,7 +362,6 @@ module vqm #(
     .link_write_enq_b_valid    (link_write_enq_b_valid),
     .link_write_enq_b_cell     (link_write_enq_b_cell),
     .link_write_enq_b_word     (link_write_enq_b_word),
-    .link_full_valid           (link_full_valid),
     .link_full_mask            (link_full_mask),
     .free_lane_valid           (free_lane_valid),
     .free_lane_cell            (free_lane_cell),
@@ -414,7 +412,6 @@ module vqm #(
     .link_write_desc_valid  (link_write_desc_valid),
     .link_write_desc_cell   (link_write_desc_cell),
     .link_write_desc_word   (link_write_desc_word),
-    .link_full_valid        (link_full_valid),
     .link_full_mask         (link_full_mask),
     .lane_link_read_valid   (lane_link_read_valid),
     .lane_link_read_cell    (lane_link_read_cell),

@@ -12,7 +12,6 @@ module vqm_link_store (
   input  logic        link_write_desc_valid,
   input  logic [10:0] link_write_desc_cell,
   input  logic [31:0] link_write_desc_word,
-  output logic        link_full_valid,
   output logic [7:0]  link_full_mask,
 
   input  logic        lane_link_read_valid,
@@ -313,14 +312,16 @@ module vqm_link_store (
 
   // Port a waits while its own macro's queue is nearly full, while anything
   // is held, and when a descriptor retry is due to write its macro in the
-  // next cycle, where the registered port a write lands. The enqueue selects
-  // the nearly full flag of its previous cell's bank from its own registers.
-  // A held write stops port a for every macro, so that the enqueue stops
-  // completing packets and the hold takes at most the descriptor writes
-  // already on their way.
-  assign link_full_mask = queue_nearly_full;
-  assign link_full_valid = held
-                         | (desc_retry_next & (link_write_enq_a_cell[10:8] == desc_macro));
+  // next cycle, where the registered port a write lands. The enqueue picks
+  // the bit of its previous cell's bank with its own registers. A held write
+  // stops port a for every macro, so that the enqueue stops completing
+  // packets and the hold takes at most the descriptor writes already on
+  // their way.
+  always_comb begin
+    for (int m = 0; m < 8; m++) begin
+      link_full_mask[m] = queue_nearly_full[m] | held | (desc_retry_next & desc_macro == 3'(m));
+    end
+  end
 
   // queues and macros
   logic [7:0]       lane_hit;
@@ -499,6 +500,7 @@ module vqm_link_store (
       port_a_without_room: assert (!a_valid || queue_count[a_macro] <= 3'd5);
       ports_together: assert (!(a_valid && b_valid));
       port_a_while_held: assert (!(link_write_enq_a_valid && held));
+      port_a_meets_retry: assert (!(link_write_enq_a_valid && desc_retry_next && link_write_enq_a_cell[10:8] == desc_macro));
       retry_next_wrong: assert (desc_retry_next == (desc_arrive && !held && !desc_push));
       hold_overflow: assert (!(hold_valid[HOLD_DEPTH - 1] && !hold_pop && (b_wait || desc_wait)));
       fresh_with_follow: assert (!(read_valid[0] && follow[0]) && !(read_valid[1] && follow[1]));

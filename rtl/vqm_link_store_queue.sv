@@ -27,27 +27,36 @@ module vqm_link_store_queue (
   logic [2:0]             filled;
   logic                   retired;
   logic [2:0]             first;
-  logic [3:0]             tail_sum;
   logic [2:0]             tail;
+  logic [DEPTH-1:0]       occupied;
+  logic [DEPTH-1:0]       queued;
+
+  function automatic logic [2:0] after(input logic [2:0] slot);
+    after = (slot == 3'(DEPTH - 1)) ? 3'd0 : slot + 3'd1;
+  endfunction
 
   // The retire comes late in the cycle, with the lane's read, so it ends at
-  // a register and the pointers take it one cycle later. head and filled
-  // still count the entry retired in the previous cycle.
-  assign first = !retired ? head : (head == 3'(DEPTH - 1)) ? 3'd0 : head + 3'd1;
+  // a register and the pointers take it one cycle later. head, filled and
+  // occupied still count the entry retired in the previous cycle. The tail
+  // moves with pushes alone and is a register of its own.
+  assign first = retired ? after(head) : head;
   assign count = filled - 3'(retired);
-  assign tail_sum = 4'(head) + 4'(filled);
-  assign tail = (tail_sum >= 4'(DEPTH)) ? 3'(tail_sum - 4'(DEPTH)) : 3'(tail_sum);
+  assign queued = occupied & ~(retired ? DEPTH'(1) << head : '0);
   assign head_index = entry_index[first];
   assign head_word = entry_word[first];
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      head <= 2'd0;
+      head <= 3'd0;
+      tail <= 3'd0;
       filled <= 3'd0;
+      occupied <= '0;
       retired <= 1'b0;
     end else begin
       head <= first;
+      tail <= push ? after(tail) : tail;
       filled <= filled + 3'(push) - 3'(retired);
+      occupied <= queued | (push ? DEPTH'(1) << tail : '0);
       retired <= retire;
     end
   end
@@ -94,17 +103,6 @@ module vqm_link_store_queue (
   // the same index, so a lookup needs no age order, and the retire needs no
   // mark of its own.
   logic [DEPTH-1:0] live;
-  logic [DEPTH-1:0] queued;
-
-  always_comb begin
-    for (int slot = 0; slot < DEPTH; slot++) begin
-      if (3'(slot) >= first) begin
-        queued[slot] = 3'(slot) - first < count;
-      end else begin
-        queued[slot] = 3'(slot + DEPTH) - first < count;
-      end
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -141,6 +139,7 @@ module vqm_link_store_queue (
       nearly_full_wrong: assert (nearly_full == (count >= 3'd5));
       full_wrong: assert (shared_full == (count >= 3'd4));
       queue_overflow: assert (!push || retire || count != 3'(DEPTH));
+      occupied_wrong: assert ($countones(queued) == 32'(count));
       live_hits_twice: assert ($onehot0(lookups[0].slot_hit) && $onehot0(lookups[1].slot_hit));
     end
   end
