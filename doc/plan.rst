@@ -639,15 +639,16 @@ hold of 6 entries. The hold keeps writes in arrival order and moves the oldest
 into its queue as soon as that queue has room. While the hold is not empty, a
 new descriptor write goes straight to it.
 
-link_full stops port a only. It is a mask with a bit for each macro, set
-while that macro's write queue holds five or more entries, while the hold
-holds a write (every bit), and in a half_first cycle whose descriptor write
-is retried in the next cycle on that macro, because that is where a
-registered port a write would meet it. The enqueue applies only the bit of
-port a's macro, which is the bank of the previous cell (the bank write
-register while it is valid, else the bank it last held), so a queue that
-fills on another macro never stops the enqueue. It selects the bit with its
-own registers, and the port a cell does not enter link_full. A queue at four
+link_full stops port a only. Its mask has a bit for each macro, set while
+that macro's write queue holds five or more entries and, for every macro,
+while the hold holds a write. Its retry level is high in a half_first cycle
+whose descriptor write is retried in the next cycle, and a second mask names
+that write's macro, because that is where a registered port a write would
+meet the retry. The enqueue applies only the bits of port a's macro, which is
+the bank of the previous cell (the bank write register while it is valid,
+else the bank it last held), so a queue that fills on another macro never
+stops the enqueue. It selects the bits with its own registers, and the retry
+level, which arrives last, enters at the final gate. A queue at four
 entries still has room for the registered write, since a macro's queue takes
 one write per cycle. The hold does not move a write into the queue that the
 registered port a write enters in the same cycle. Stopping port a

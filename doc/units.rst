@@ -68,7 +68,7 @@ evict_cell         xbar        evict       CORE  data[255:0]
 link_write_enq_a   enqueue     link store  CORE  cell, word[31:0]; the previous cell's word, combinational from the allocation of the next cell of the packet; registered in the link store, so it enters its macro's queue one cycle later; never valid with port b, and never while link_full stops it
 link_write_enq_b   enqueue     link store  CORE  cell, word[31:0]; the last cell's own word (next zero, linked clear), from a register one cycle after the last cell; registered again in the link store like port a; never refused, and placed in the hold instead of its macro's queue when the hold is not empty, the queue holds 4 or more entries or a descriptor retry writes the same macro in that cycle
 link_write_desc    descriptor  link store  H2C   cell, word[31:0]; the inter-packet link; tried in the half_first cycle behind an enqueue write to the same macro, tried again in the half_tick cycle ahead of the enqueue, and placed in the hold if its queue is still full; goes straight to the hold while the hold is not empty; never dropped
-link_full          link store  enqueue     CORE  mask[7:0] (link_full_mask), no valid; stops port a only; a macro's bit is high while its write queue holds five or more of its six entries, while the hold holds a write, and in a half_first cycle whose descriptor write is retried in the next cycle on that macro, so that the registered port a write never meets the retry; the enqueue applies the bit of its previous cell's bank, which it takes from its own registers; each queue's five-entry and four-entry flags are registers, and the retry term reads the four-entry flag of the descriptor write's macro only
+link_full          link store  enqueue     CORE  mask[7:0] (link_full_mask), retry, retry_mask[7:0], no valid; stops port a only; a macro's mask bit is high while its write queue holds five or more of its six entries or the hold holds a write; retry is high in a half_first cycle whose descriptor write is retried in the next cycle, and retry_mask names that write's macro, so that the registered port a write never meets the retry; the enqueue applies the bits of its previous cell's bank, which it takes from its own registers; each queue's five-entry and four-entry flags are registers, and the retry term reads the four-entry flag of the descriptor write's macro only
 lane_link_read     dequeue     link store  CORE  cell, kind (0 retained cell, 1 packet cell); a fresh read; a few gates from registers of the lane, the delivered word's valid, kind and bits 12:11, lane_link_word_short, lane_link_open and head_rsp (the specification, "Dequeue"); never denied; with lane_link_follow (follow from the newest word, never with a fresh read; a few gates further) and lane_link_cross (follow past a packet's last cell; registers)
 lane_link_word     link store  dequeue     CORE  cell, kind, word[31:0]; registers, bypass applied; the word of a read delivered in the second cycle after it, in read order, a dropped follow read delivering nothing; with lane_link_word_short (a register, the word's bits 31:18 are 64 or less, which on a first cell means a packet of two cells) and three levels from registers, lane_link_made (a follow read was made in the previous cycle), lane_link_open (the delivered word's next cell has not been read) and lane_link_drop (the follow read of the previous cycle is dropped as stale and its bank read taken back)
 evict_link_read    evict       link store  CORE  cell, kind; a fresh read, asked for until it is made; registers; with the level evict_link_follow from registers; the read is not made while the lane claims the same macro (the specification, "Link reads") or while that macro's write queue holds a write, and the engine learns of each read made one cycle later (evict_link_made, evict_link_made_fresh, registers); no combinational grant

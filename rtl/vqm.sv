@@ -93,6 +93,8 @@ module vqm #(
 
   // link store
   logic [7:0]  link_full_mask;
+  logic        link_full_retry;
+  logic [7:0]  link_full_retry_mask;
   logic        lane_link_word_valid;
   logic [10:0] lane_link_word_cell;
   logic        lane_link_word_kind;
@@ -363,6 +365,8 @@ module vqm #(
     .link_write_enq_b_cell     (link_write_enq_b_cell),
     .link_write_enq_b_word     (link_write_enq_b_word),
     .link_full_mask            (link_full_mask),
+    .link_full_retry           (link_full_retry),
+    .link_full_retry_mask      (link_full_retry_mask),
     .free_lane_valid           (free_lane_valid),
     .free_lane_cell            (free_lane_cell),
     .free_evict_valid          (free_evict_valid),
@@ -413,6 +417,8 @@ module vqm #(
     .link_write_desc_cell   (link_write_desc_cell),
     .link_write_desc_word   (link_write_desc_word),
     .link_full_mask         (link_full_mask),
+    .link_full_retry        (link_full_retry),
+    .link_full_retry_mask   (link_full_retry_mask),
     .lane_link_read_valid   (lane_link_read_valid),
     .lane_link_read_cell    (lane_link_read_cell),
     .lane_link_read_kind    (lane_link_read_kind),

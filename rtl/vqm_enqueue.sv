@@ -26,6 +26,8 @@ module vqm_enqueue #(
   output logic [10:0]  link_write_enq_b_cell,
   output logic [31:0]  link_write_enq_b_word,
   input  logic [7:0]   link_full_mask,
+  input  logic         link_full_retry,
+  input  logic [7:0]   link_full_retry_mask,
 
   input  logic         free_lane_valid,
   input  logic [10:0]  free_lane_cell,
@@ -451,7 +453,8 @@ module vqm_enqueue #(
 
   // port a writes the previous cell's macro, the bank of previous_cell
   assign link_bank = write_in_flight ? bank_write_valid : last_onehot;
-  assign link_stop = (link_full_mask & link_bank) != 8'd0;
+  assign link_stop = ((link_full_mask & link_bank) != 8'd0)
+                   | (link_full_retry & ((link_full_retry_mask & link_bank) != 8'd0));
 
   // link_full arrives last and enters at the final gate
   assign take_ready = cell_valid & ~stall_early & (~write | bank_found);

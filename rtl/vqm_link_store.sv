@@ -13,6 +13,8 @@ module vqm_link_store (
   input  logic [10:0] link_write_desc_cell,
   input  logic [31:0] link_write_desc_word,
   output logic [7:0]  link_full_mask,
+  output logic        link_full_retry,
+  output logic [7:0]  link_full_retry_mask,
 
   input  logic        lane_link_read_valid,
   input  logic [10:0] lane_link_read_cell,
@@ -313,15 +315,13 @@ module vqm_link_store (
   // Port a waits while its own macro's queue is nearly full, while anything
   // is held, and when a descriptor retry is due to write its macro in the
   // next cycle, where the registered port a write lands. The enqueue picks
-  // the bit of its previous cell's bank with its own registers. A held write
-  // stops port a for every macro, so that the enqueue stops completing
-  // packets and the hold takes at most the descriptor writes already on
-  // their way.
-  always_comb begin
-    for (int m = 0; m < 8; m++) begin
-      link_full_mask[m] = queue_nearly_full[m] | held | (desc_retry_next & desc_macro == 3'(m));
-    end
-  end
+  // the bits of its previous cell's bank with its own registers, and the
+  // retry, which comes last, enters at its final gate. A held write stops
+  // port a for every macro, so that the enqueue stops completing packets and
+  // the hold takes at most the descriptor writes already on their way.
+  assign link_full_mask = queue_nearly_full | {8{held}};
+  assign link_full_retry = desc_retry_next;
+  assign link_full_retry_mask = 8'd1 << desc_macro;
 
   // queues and macros
   logic [7:0]       lane_hit;
