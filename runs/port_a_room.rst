@@ -72,7 +72,7 @@ case (``+test=line_rate``), whose scheduler model and traffic differ in detail.
    * - line_rate, seeds 1 to 4
      - 0, 0, 0, 3
      - not run
-     - 0 (seed 1, 68ef298)
+     - 0, 0, 0, 0 (68ef298); 0 for seeds 1 and 4 on 17df126
 
 The stall of seed 2 on cbe564e held port a for five cycles at cycle 50,853
 while macro 5's queue stayed at three entries: the lane claimed macro 5 in
@@ -105,9 +105,9 @@ NUM_CORES=2``):
        u_link_store/a_push, launched from clk_half through the retry term
        inside the mask
    * - 17df126
-     - see below
-     - 
-     - 
+     - +238.3 ps
+     - 0
+     - none below the margin
 
 On 68ef298 the link macros' addr_in kept +247.9 ps and the queue flags
 +271.4 ps.
@@ -118,6 +118,15 @@ Unchecked
 * The equivalence runs and the proof of the four-entry flag in the review
   of TG-1 to TG-3 were not repeated for the six-entry queue, and the Murphi
   models, which have no link write queues, were not run.
+* ``make sim`` ran on the RTL of 67f4e25: 12 of 12 pass with ingress
+  288.0, egress 287.9, HBM 144.0 and 144.0 Gb/s and a grant latency of 13
+  cycles, in 73.6 s on the shared machine. 17df126 changes only how the
+  same stop condition is split between the link store and the enqueue, and
+  its ``make sim`` was not run. Its further runs and line_rate ran on an
+  -O0 build of the bench.
+* link_bank_wrong and occupied_wrong were seen to fail on planted RTL (the
+  select without the bank write register, and occupied slots that a retire
+  never clears).
 * Mutants and coverage (``signoff run ... --only mutants,coverage``) were
   not run. No bench run fills a queue to six entries; directed_3 reaches
   five.
