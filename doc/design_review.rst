@@ -324,4 +324,12 @@ RF-1   4 or 8 evicted queues, 64-byte packets at      serious   The outgoing mac
        bundle closed short was written before the               handed over once the port has left the slot,    done_without_bundle, finish_before_done
        next full bundle could be packed                         and a bundle opens early only behind a short    and unwritten_over_three in every bench
                                                                 one (916347c, 3022359)                          run
+SW-1   in_ready falls with a cell waiting in 1 to 5   minor     link_full carries a mask of the queues at five  assertions link_bank_wrong,
+       cycles of an 8,192-cycle window, about 1,000             or more entries, and the enqueue applies the    port_a_past_full, shared_past_room,
+       cells free, each time for a later cell of a              bit of its previous cell's bank from its own    nearly_full_wrong and full_wrong in every
+       packet: link_full stopped port a while any of            registers. Each write queue has six entries,    bench run; link_bank_wrong and
+       the eight write queues held three entries,               of which descriptor, port b and held writes     shared_past_room seen to fail on plants;
+       and a run of descriptor and port b writes to             take four                                       chase_cases keeps its hold targets
+       one macro that the lane claims every other                                                               (runs/port_a_room.rst)
+       cycle kept that macro's own queue at three
 =====  =============================================  ========  ==============================================  ==========================================

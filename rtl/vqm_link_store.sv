@@ -12,7 +12,9 @@ module vqm_link_store (
   input  logic        link_write_desc_valid,
   input  logic [10:0] link_write_desc_cell,
   input  logic [31:0] link_write_desc_word,
-  output logic        link_full_valid,
+  output logic [7:0]  link_full_mask,
+  output logic        link_full_retry,
+  output logic [7:0]  link_full_retry_mask,
 
   input  logic        lane_link_read_valid,
   input  logic [10:0] lane_link_read_cell,
@@ -136,7 +138,7 @@ module vqm_link_store (
   logic [7:0]       queue_nearly_full;
   logic [7:0]       queue_busy;
   logic [7:0]       queue_room;
-  logic [7:0]       queue_full;
+  logic [7:0]       queue_shared_full;
   logic [7:0]       lane_read;
   logic [7:0]       lane_claim;
   logic [7:0]       evict_want;
@@ -250,7 +252,7 @@ module vqm_link_store (
   // Equal to desc_arrive & ~held & ~desc_push, but read from the descriptor
   // macro's own flag, so that port b's room select stays out of link_full.
   assign desc_retry_next = desc_arrive & ~held
-                         & (queue_full[desc_macro]
+                         & (queue_shared_full[desc_macro]
                             | (a_valid & (a_macro == desc_macro))
                             | (b_valid & ~desc_retry & (b_macro == desc_macro)));
 
@@ -310,14 +312,16 @@ module vqm_link_store (
     hold_word <= kept_word;
   end
 
-  // Port a waits while a queue is nearly full, while anything is held, and
-  // when a descriptor retry is due to write its macro in the next cycle,
-  // where the registered port a write lands. A held write stops port a
-  // for every macro, so that the enqueue stops completing packets and the
-  // hold takes at most the descriptor writes already on their way.
-  assign link_full_valid = (queue_nearly_full != 8'd0)
-                         | held
-                         | (desc_retry_next & (link_write_enq_a_cell[10:8] == desc_macro));
+  // Port a waits while its own macro's queue is nearly full, while anything
+  // is held, and when a descriptor retry is due to write its macro in the
+  // next cycle, where the registered port a write lands. The enqueue picks
+  // the bits of its previous cell's bank with its own registers, and the
+  // retry, which comes last, enters at its final gate. A held write stops
+  // port a for every macro, so that the enqueue stops completing packets and
+  // the hold takes at most the descriptor writes already on their way.
+  assign link_full_mask = queue_nearly_full | {8{held}};
+  assign link_full_retry = desc_retry_next;
+  assign link_full_retry_mask = 8'd1 << desc_macro;
 
   // queues and macros
   logic [7:0]       lane_hit;
@@ -339,7 +343,7 @@ module vqm_link_store (
     assign desc_here = (desc_push & (desc_macro == 3'(m))) | (hold_pop & (held_macro == 3'(m)));
     assign retire = ~lane_claim[m] & queue_busy[m];
     assign queue_busy[m] = queue_count[m] != 3'd0;
-    assign queue_room[m] = ~queue_full[m];
+    assign queue_room[m] = ~queue_shared_full[m];
 
     vqm_link_store_queue queue (
       .clk          (clk),
@@ -350,7 +354,7 @@ module vqm_link_store (
       .retire       (retire),
       .count        (queue_count[m]),
       .nearly_full  (queue_nearly_full[m]),
-      .full         (queue_full[m]),
+      .shared_full  (queue_shared_full[m]),
       .head_index   (head_index),
       .head_word    (head_word),
       .lookup_index (lookup_index),
@@ -383,6 +387,12 @@ module vqm_link_store (
       .wdata (head_word),
       .rdata (macro_word[m])
     );
+
+    always_ff @(posedge clk) begin
+      if (!reset) begin
+        shared_past_room: assert (!(desc_here || (b_push && b_macro == 3'(m))) || queue_count[m] <= 3'd3);
+      end
+    end
   end
 
   // read stages
@@ -486,10 +496,11 @@ module vqm_link_store (
   // checks
   always_ff @(posedge clk) begin
     if (!reset) begin
-      port_a_past_full: assert (!link_write_enq_a_valid || queue_count[link_write_enq_a_cell[10:8]] <= 3'd2);
-      port_a_without_room: assert (!a_valid || queue_count[a_macro] <= 3'd3);
+      port_a_past_full: assert (!link_write_enq_a_valid || queue_count[link_write_enq_a_cell[10:8]] <= 3'd4);
+      port_a_without_room: assert (!a_valid || queue_count[a_macro] <= 3'd5);
       ports_together: assert (!(a_valid && b_valid));
       port_a_while_held: assert (!(link_write_enq_a_valid && held));
+      port_a_meets_retry: assert (!(link_write_enq_a_valid && desc_retry_next && link_write_enq_a_cell[10:8] == desc_macro));
       retry_next_wrong: assert (desc_retry_next == (desc_arrive && !held && !desc_push));
       hold_overflow: assert (!(hold_valid[HOLD_DEPTH - 1] && !hold_pop && (b_wait || desc_wait)));
       fresh_with_follow: assert (!(read_valid[0] && follow[0]) && !(read_valid[1] && follow[1]));
