@@ -1281,6 +1281,19 @@ enables of the dividing gates. The first core cycle after a divided-clock edge
 (half_first, quarter_first) is marked by a register of each unit that needs
 it, loaded from the tick, so that no one register reaches every unit.
 
+A core unit's event for a clk_half record (an on-chip or DRAM departure, a
+head write-back, an eviction take, a bundle's region step) waits in one
+pending register until the next half_tick. Packets of two or more cells keep
+these events at least two core cycles apart, so a clk_half period of normal
+length holds at most one of each kind. A period that div_sync stretches can
+hold two, and the second then overwrites the first. The chip pulses div_sync
+during every reset, also in mid-traffic, and the reset then clears every count
+that the lost event would have changed. The checks on these registers allow
+the loss only once the core reset synchronizer's first flop has sampled rst_n
+low, which it has done by the first cycle that a div_sync pulse in reset can
+stretch. Outside reset a stretch is allowed only while the north and south
+ports are idle, and a lost event then fails the checks.
+
 clk_ring crossings use vqm_sync two-flop synchronizers and a four-phase
 request and acknowledge handshake, with set_max_delay bounds.
 

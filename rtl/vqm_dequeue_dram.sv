@@ -3,6 +3,7 @@ module vqm_dequeue_dram #(
 ) (
   input  logic        clk,
   input  logic        reset,
+  input  logic        reset_seen,
   input  logic        half_tick,
   input  logic        half_first,
   input  logic        quarter_first,
@@ -377,7 +378,8 @@ module vqm_dequeue_dram #(
       cell_misaligned: assert (slot_cell_valid == side_stage_valid[3]);
       forward_off_slot: assert (!(forward && !(slot_query_staged && slot_query_slot == slot)));
       continuation_not_at_start: assert (!(resume && slot_query_start_cell != 6'd0));
-      depart_record_lost: assert (!(read_last && depart_pending && !half_tick));
+      // only a clk_half period that div_sync stretches during reset holds two events
+      depart_record_lost: assert (!(read_last && depart_pending && !half_tick) || reset_seen);
     end
   end
 

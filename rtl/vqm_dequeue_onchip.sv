@@ -3,6 +3,7 @@ module vqm_dequeue_onchip #(
 ) (
   input  logic        clk,
   input  logic        reset,
+  input  logic        reset_seen,
   input  logic        half_tick,
   input  logic        half_first,
 
@@ -590,7 +591,8 @@ module vqm_dequeue_onchip #(
                            && credits_one == (credits == CREDIT_BITS'(1)));
       last_mark_mismatch: assert (!word_cell || lane_link_word[12] == cell_last);
       follow_after_other_queue: assert (!(take && effective_follow && last_taken != effective_queue));
-      record_lost: assert (!((cell_last && depart_pending && !half_tick) || (wb_now && wb_pending && !half_tick)));
+      // only a clk_half period that div_sync stretches during reset holds two events
+      record_lost: assert (!((cell_last && depart_pending && !half_tick) || (wb_now && wb_pending && !half_tick)) || reset_seen);
       credit_overflow: assert (credits <= CREDIT_BITS'(CREDITS));
     end
   end

@@ -3,6 +3,7 @@ module vqm_dram_read #(
 ) (
   input  logic               clk,
   input  logic               reset,
+  input  logic               reset_seen,
   input  logic               half_tick,
   input  logic               quarter_tick,
   input  logic               scan_enable,
@@ -1148,8 +1149,9 @@ module vqm_dram_read #(
         grant_hold_stale: assert (!(slot_hold_grant_valid && grant_held[s] != (slot_queue[s] == slot_hold_grant_queue)));
         packet_hold_stale: assert (!(slot_hold_packet_valid && packet_held[s] != (slot_queue[s] == slot_hold_packet_queue)));
       end
+      // only a clk_half period that div_sync stretches during reset holds two events
       region_step_lost: assert (!((bundle_open_valid && step_write_pending && !half_tick)
-                                  || (step_empty && read_steps_count == 3'd4 && !read_step_send)));
+                                  || (step_empty && read_steps_count == 3'd4 && !read_step_send)) || reset_seen);
     end
   end
 

@@ -10,6 +10,7 @@ module vqm_resets (
   input  logic quarter_tick,
   output logic core_reset,
   output logic core_ports_open,
+  output logic core_reset_seen,
   output logic half_reset,
   output logic half_ports_open,
   output logic quarter_reset,
@@ -45,7 +46,8 @@ module vqm_resets (
     .reset_release (1'b1),
     .close         (quarter_close),
     .reset         (quarter_reset),
-    .busy          (quarter_busy)
+    .busy          (quarter_busy),
+    .seen          ()
   );
 
   vqm_reset_sync u_half_sync (
@@ -56,7 +58,8 @@ module vqm_resets (
     .reset_release (quarter_tick),
     .close         (half_close),
     .reset         (half_reset),
-    .busy          (half_busy)
+    .busy          (half_busy),
+    .seen          ()
   );
 
   always_ff @(posedge clk_core) begin
@@ -71,7 +74,8 @@ module vqm_resets (
     .reset_release (quarter_tick),
     .close         (core_close),
     .reset         (core_reset),
-    .busy          (core_busy)
+    .busy          (core_busy),
+    .seen          (core_reset_seen)
   );
 
   vqm_reset_sync u_ring_sync (
@@ -82,7 +86,8 @@ module vqm_resets (
     .reset_release (1'b1),
     .close         (ring_close),
     .reset         (ring_reset),
-    .busy          (ring_busy)
+    .busy          (ring_busy),
+    .seen          ()
   );
 
   // ports
