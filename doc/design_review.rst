@@ -307,16 +307,11 @@ row.
 =====  =============================================  ========  ==============================================  ==========================================
 Item   Failing case                                   Severity  Fix                                             Covered by
 =====  =============================================  ========  ==============================================  ==========================================
-BF-1   rst_n falls in mid-traffic and div_sync is     minor     The checks on the one-entry records to          planned; the reset stimulus of
-       high for two cycles one cycle later: two                 clk_half (record_lost, depart_record_lost,      runs/dequeue_repairs.rst did not reach
-       on-chip departures meet in one stretched                 take_record_lost, region_step_lost) allow a     the case in 60 resets
+BF-1   rst_n falls in mid-traffic and div_sync is     minor     The checks on the one-entry records to          test=reset_at_departure in make
+       high for two cycles one cycle later: two                 clk_half (record_lost, depart_record_lost,      sim-more (16 offsets of rst_n around the
+       on-chip departures meet in one stretched                 take_record_lost, region_step_lost) allow a     last cell of a long on-chip packet)
        clk_half period and record_lost fails before             lost event once the core reset synchronizer's
        the core domain is in reset                              first flop has sampled rst_n low, as the
                                                                 plan's "Crossings between clk_core and
                                                                 clk_half" states
-BF-2   In the sustained workload with random queues   minor     A DRAM packet starts at the merge only when     test=workload (egress_gbps); the random
-       egress reads 285.5 to 286.4 Gb/s, and 13 to              its second cell reaches it in the next cycle,   queue workload of runs/dequeue_repairs.rst
-       26 of the 8,192 cycles are lost to a DRAM                and its first cell waits in the buffer          on three seeds; an on-chip queue switch
-       packet that holds the east port across the                                                               still loses a cycle there
-       lane's phase 2 read gap
 =====  =============================================  ========  ==============================================  ==========================================

@@ -1027,16 +1027,8 @@ other queues. When the queue has no staged bundle, because it was released
 after the grant was accepted, the lane holds the grant and reports the queue on
 slot_wait. Its pipeline is given in "DRAM lane and slot query".
 
-The merge passes packets to the east port in the order they start, and a
-lane keeps the east port until its packet's last cell. An on-chip packet
-starts when its first cell reaches the merge. A DRAM packet starts when its
-second cell will reach the merge in the next cycle, or with its first cell if
-that is also its last. Until then its first cell waits in the merge's DRAM
-buffer, so that the packet never holds the east port across the DRAM lane's
-phase 2 gap or the fetch of a next bundle between its first two cells. A
-queue's on-chip packets are granted only after its DRAM-tier packets have been
-read to their last cells, so an on-chip packet never starts ahead of an older
-DRAM-tier packet of its queue.
+The merge passes packets to the east port in the order their first cells
+reach it, and a lane keeps the east port until its packet's last cell.
 out_valid holds its data until out_ready is high. out_valid is gated by the
 core ports-open signal after its register.
 

@@ -105,7 +105,6 @@ module vqm_dequeue (
   logic        onchip_credit;
   logic        dram_side_valid;
   logic [27:0] dram_side;
-  logic        dram_side_next_valid;
   logic        dram_credit;
 
   vqm_dequeue_onchip u_onchip (
@@ -201,27 +200,25 @@ module vqm_dequeue (
     .slot_wait_queue        (slot_wait_queue),
     .side_valid             (dram_side_valid),
     .side                   (dram_side),
-    .side_next_valid        (dram_side_next_valid),
     .credit_return          (dram_credit)
   );
 
   vqm_dequeue_merge u_merge (
-    .clk             (clk),
-    .reset           (reset),
-    .ports_open      (ports_open),
-    .out_valid       (out_valid),
-    .out_ready       (out_ready),
-    .out_data        (out_data),
-    .out_side        (out_side),
-    .onchip_valid    (onchip_side_valid),
-    .onchip_data     (lane_cell_data),
-    .onchip_side     (onchip_side),
-    .onchip_credit   (onchip_credit),
-    .dram_valid      (dram_side_valid),
-    .dram_data       (slot_cell_data),
-    .dram_side       (dram_side),
-    .dram_next_valid (dram_side_next_valid),
-    .dram_credit     (dram_credit)
+    .clk           (clk),
+    .reset         (reset),
+    .ports_open    (ports_open),
+    .out_valid     (out_valid),
+    .out_ready     (out_ready),
+    .out_data      (out_data),
+    .out_side      (out_side),
+    .onchip_valid  (onchip_side_valid),
+    .onchip_data   (lane_cell_data),
+    .onchip_side   (onchip_side),
+    .onchip_credit (onchip_credit),
+    .dram_valid    (dram_side_valid),
+    .dram_data     (slot_cell_data),
+    .dram_side     (dram_side),
+    .dram_credit   (dram_credit)
   );
 
 endmodule

@@ -49,7 +49,6 @@ module vqm_dequeue_dram #(
 
   output logic        side_valid,
   output logic [27:0] side,
-  output logic        side_next_valid,
   input  logic        credit_return
 );
 
@@ -335,7 +334,6 @@ module vqm_dequeue_dram #(
 
   assign side_valid = side_stage_valid[3];
   assign side = side_stage[3];
-  assign side_next_valid = side_stage_valid[2];
 
   // records to the clk_half side
   logic       depart_pending;

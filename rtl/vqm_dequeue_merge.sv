@@ -18,7 +18,6 @@ module vqm_dequeue_merge #(
   input  logic         dram_valid,
   input  logic [255:0] dram_data,
   input  logic [27:0]  dram_side,
-  input  logic         dram_next_valid,
   output logic         dram_credit
 );
 
@@ -63,24 +62,8 @@ module vqm_dequeue_merge #(
   logic                   onchip_starts;
   logic                   dram_starts;
 
-  // A DRAM packet joins the order only once its second cell is due in the
-  // next cycle, since the lane skips phase 2 and a packet can also continue
-  // in a bundle not yet fetched. Its first cell waits in the buffer until
-  // then and does not hold the east port across the gap.
-  logic dram_first;
-  logic dram_deferred;
-
   assign onchip_starts = onchip_valid && onchip_side[7];
-  assign dram_first = dram_valid && dram_side[7];
-  assign dram_starts = (dram_first && (dram_side[8] || dram_next_valid)) || (dram_deferred && dram_next_valid);
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      dram_deferred <= 1'b0;
-    end else begin
-      dram_deferred <= (dram_first && !dram_side[8] && !dram_next_valid) || (dram_deferred && !dram_next_valid);
-    end
-  end
+  assign dram_starts = dram_valid && dram_side[7];
 
   // a lane keeps the port until the last cell of its packet
   logic owner;
@@ -188,7 +171,6 @@ module vqm_dequeue_merge #(
     if (!reset) begin
       order_overflow: assert (32'(order_count) + 32'(order_pushes) <= ORDER_DEPTH + 32'(order_pop));
       end_without_start: assert (!(order_pop && order_count == 4'd0 && !(onchip_starts || dram_starts)));
-      deferred_twice: assert (!(dram_deferred && dram_first));
     end
   end
 

@@ -1,19 +1,18 @@
-Dequeue repairs: records in a stretched clk_half period, DRAM packet start at the merge
-======================================================================================
+Dequeue repairs: records in a stretched clk_half period, egress hand-over
+=========================================================================
 
-Two changes to the dequeue and its neighbours. The first makes the checks on
-the one-entry records to clk_half true of the design during reset (commit
-f39b2ed). The second starts a DRAM packet at the merge only when its first two
-cells can leave back to back. The egress target of 288.0 Gb/s in the
-sustained workload with random queues was not reached, and the section
-"Remaining loss" names the hand-over that still loses cycles.
+The checks on the one-entry records to clk_half are now true of the design
+during reset (commit f39b2ed). The egress target of 288.0 Gb/s in the
+sustained workload with random queues was not reached. One change at the
+dequeue merge was tried, committed as 0c7595d and withdrawn, and the section
+"Remaining loss" names the hand-overs that still lose cycles.
 
 Records lost in a stretched period
 ----------------------------------
 
 The on-chip lane keeps its departure and its head write-back each in one
 pending register until the next half_tick. A div_sync pulse keeps half_tick
-low for three more core cycles, so a lane sending 64-byte packets can end two
+low for three more core cycles, so a lane sending short packets can end two
 packets inside one stretched clk_half period, and the second departure
 overwrites the first. The chip pulses div_sync in every reset, also in
 mid-traffic, and the reset then clears every count that the lost record would
@@ -21,124 +20,114 @@ have changed. record_lost nevertheless failed before the core domain was in
 reset. The DRAM lane's departure (depart_record_lost), the eviction engine's
 take (take_record_lost) and the DRAM read engine's region step
 (region_step_lost) have the same one-entry record and the same hazard. The
-pop records and the head request are made only once per clk_half period, and
-the enqueue's record stalls the ingress instead of losing an event.
+pop records and the head request are made at most once per clk_half period,
+and the enqueue's admission record stalls the ingress instead of losing an
+event.
 
 Fix. vqm_reset_sync has a seen output (any of its four stages set), and the
 core one reaches the four checks as core_reset_seen. Each check holds unless
 it is high. The first flop is included because a div_sync pulse that starts
 in reset can stretch the period from the cycle after the one in which the
-first flop has sampled rst_n low, and only checks read the signal. The plan's
-"Crossings between clk_core and clk_half" gives the rule. Only checks read the new port, so synthesis
-removes it.
+first flop has sampled rst_n low. Only checks read the new port, so
+synthesis removes it. The plan's "Crossings between clk_core and clk_half"
+gives the rule.
 
-Test. Stimulus kept outside the repository ran 60 resets in traffic of
-mostly short packets, with div_sync one or two cycles after rst_n and
-out_ready high in 3 of 4 cycles, on NUM_VOQ 64. A monitor of the old check
-conditions found no overlap in any of them, so the failing case was not
-reproduced here and the change is not seen to fail before the fix. The
-committed test is left to the testbench's author.
+Test. reset_at_departure (make sim-more, from the testbench's author) lowers
+rst_n at 16 offsets around the last cell of a 32-cell on-chip packet with
+grants of two 64-byte packets held, and raises div_sync for two cycles one
+cycle later. Its commit records record_lost failing at 13,807 ns (offset 10)
+on the RTL before the fix, which was not rerun here. It passes on f39b2ed.
+Stimulus of 60 resets in short-packet traffic, kept outside the repository,
+never reached the overlap.
 
-DRAM packet start at the merge
-------------------------------
+Egress in the sustained workload
+--------------------------------
 
-The item workload (four EVICTED queues with 500 packets each in DRAM, then
-64-byte packets back to back, 31 in 64 to one of the four at random and the
-rest to one of 32 on-chip queues at random, DRAM lane granted first, HBM
-reads in 40 clk_quarter cycles, out_ready high, 8,192 cycles measured after
-6,000) was run by stimulus kept outside the repository on a bench built at
--O0. Each lost cycle was classed by the cells around it on out_data (D or O
-for the lane, F and L for a packet's first and last cell).
+The workload of the report (four EVICTED queues with 500 packets each in
+DRAM, then 64-byte packets back to back, 31 in 64 to one of the four at
+random and the rest to one of 32 on-chip queues at random, DRAM lane granted
+first, HBM reads in 40 clk_quarter cycles, out_ready high, 8,192 cycles
+measured after 6,000) was run by stimulus kept outside the repository on a
+bench built at -O0. Each lost cycle was classed by the cells around it on
+out_data (D or O for the lane, F and L for a packet's first and last cell).
 
-On f39b2ed the largest class was a DRAM packet holding the east port between
-its first and last cell (DF>DL): the lane reads no cell in a phase 2 cycle,
-so a two-cell packet begun in phase 1 sends its second cell two cycles after
-its first. The merge passed packets in the order their first cells arrived,
-so the port waited although other packets were ready.
-
-Fix. The DRAM lane gives the merge its second side register's valid
-(side_next_valid), a cell that reaches the merge in the next cycle. A DRAM
-packet joins the merge's order only when its second cell is due next cycle,
-or with its first cell when that is also its last, and its first cell waits
-in the DRAM buffer meanwhile. A packet of the same queue from the on-chip
-lane cannot be granted before the DRAM packet's last cell has been read, so
-the deferral cannot let it pass. The grant-to-first-cell limit is unaffected,
-because on-chip starts are unchanged.
-
-.. list-table:: Item workload, egress Gb/s (lost cycles in the window)
-   :header-rows: 1
-
-   * - Bench seed
-     - f39b2ed
-     - with the deferral
-   * - 1
-     - 286.35 (47)
-     - 279.63 (238)
-   * - 2
-     - 285.47 (72)
-     - 286.84 (33)
-   * - 3
-     - 285.54 (70)
-     - 286.38 (46)
-
-.. list-table:: Lost cycles by class
+.. list-table:: Lost cycles on f39b2ed by class
    :header-rows: 1
 
    * - Class
-     - f39b2ed, seeds 1, 2, 3
-     - deferral, seeds 2, 3
-   * - DF>DL, DRAM packet across the phase 2 gap
-     - 13, 26, 22
-     - 0, 0
+     - Seed 1
+     - Seed 2
+     - Seed 3
+   * - DF>DL, a DRAM packet across the lane's phase 2 gap
+     - 13
+     - 26
+     - 22
    * - DL>DF, between DRAM packets
-     - 6, 11, 9
-     - 16, 13
-   * - DL>OF, DRAM packet before an on-chip one
-     - 6, 12, 12
-     - 6, 4
-   * - OL>OF, between on-chip packets of different queues
-     - 22, 23, 26
-     - 11, 29
+     - 6
+     - 11
+     - 9
+   * - DL>OF, a DRAM packet before an on-chip one
+     - 6
+     - 12
+     - 12
+   * - OL>OF, on-chip packets of different queues
+     - 22
+     - 23
+     - 26
    * - other
-     - 0, 0, 1
-     - 0, 0
+     - 0
+     - 0
+     - 1
+   * - egress Gb/s
+     - 286.35
+     - 285.47
+     - 285.54
 
-Seed 1 with the deferral lost most of its cycles in 116 clk_half cycles in
-which the scheduler model had credits in both lanes and no queue whose
-records allowed a grant (10 and 14 such cycles on f39b2ed), and in 238 lost
-cycles no grant was held by either lane in only 3. The cause of that run of
-empty records was not traced, and the change may have moved the workload into
-it.
+At all lost cycles but two the on-chip lane held two or more grants (local
+entries and FIFO) that it had not started, and at 25, 56 and 52 of them the
+DRAM lane held two or more. In no cycle of any window did the DRAM lane hold a grant that it
+could start and leave it unstarted.
+
+Withdrawn change. Commit 0c7595d started a DRAM packet at the merge only
+when its second cell would reach the merge in the next cycle, so that the
+first cell waited in the DRAM buffer instead of holding the east port across
+the phase 2 gap. The DF>DL class vanished and seeds 2 and 3 read 286.84 and
+286.38 Gb/s, but seed 1 fell to 279.63 in a run of 116 clk_half cycles whose
+records allowed no grant (10 and 14 on f39b2ed), and the bench's own workload
+read HBM write and read 143.9 Gb/s against 144.0. The cause of either was not
+traced, and the change was reverted.
+
+Two other trials were dropped: asking for the on-chip lane's next head also
+in a cycle that starts a grant lowered seed 1 to 282.62, and a DRAM buffer
+of 8 entries overflowed the descriptor's four-entry queue of DRAM departures
+(its assertion at vqm_descriptor.sv line 1189).
 
 Remaining loss
 --------------
-
-Every lost cycle of seeds 2 and 3 with the deferral fell at a packet boundary,
-and at all but one of them the on-chip lane held two or more grants.
 
 * Between on-chip packets of different queues the on-chip lane loses one
   cycle of bank reads. Its link port makes one read per cycle, and the first
   cell of a queue's head packet is known only from the link word of the
   queue's retained cell, which the head response names. The read ahead
   already reads that word in the cycle after the last cell's follow read, so
-  a two-cell packet of a new queue takes three port cycles. While the DRAM
-  lane has no cell at the merge this shows on out_data. Removing it needs the
-  next queue's first cell before the switch, from a second read or from the
-  descriptor's head record, which was not done.
-* After a DRAM packet the DRAM lane's next cell is late by the phase 2 gap or
-  by its egress credits. Its four credits cover its four-cycle round trip only
-  while the east port takes every DRAM cell on arrival. The lane added no
-  cycle of its own in any window (no cycle with a held grant that it could
-  start and did not).
-
-Making the request of the on-chip lane's next head in a cycle that starts a
-grant (it is skipped today) was tried and lowered seed 1 to 282.62, and a
-DRAM buffer of 8 entries stopped the descriptor's four-entry DRAM departure
-queue (assertion at vqm_descriptor.sv line 1189). Neither is in the tree.
+  a two-cell packet of a new queue takes three port cycles, and the lane
+  gives two thirds of the line rate. While the DRAM lane has no cell at the
+  merge this shows on out_data (OL>OF). Removing it needs the next queue's
+  first cell before the switch, from a read made while the lane waits for
+  credits or from the descriptor's head record.
+* The DRAM lane reads no cell in phase 2, so a two-cell packet begun in phase
+  1 holds the east port for three cycles (DF>DL), and a DRAM packet that
+  follows another one or precedes an on-chip packet arrives a cycle late when
+  the gap falls between them (DL>DF, DL>OF). Its four egress credits cover its
+  four-cycle round trip only while the east port takes every DRAM cell on
+  arrival, so it cannot read ahead of the gap.
 
 Checks
 ------
 
-The figures of make sim and sim-more on the final commit, and gate 1, are in
-the table below. The item workload and the reset stimulus are not in the
-repository, and the item workload was run on three seeds only.
+On f39b2ed the bench's workload gives ingress 288.0, egress 287.9, HBM write
+and read 144.0 and 144.0 Gb/s and grant latency 13 cycles (bench build at -O0
+of the same sources). Gate 1 and the remaining runs of make sim and sim-more
+on the final commit are given in its commit message. The random-queue
+workload and the reset stimulus are not in the repository, and the workload
+was run on three seeds only.
