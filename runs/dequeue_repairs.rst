@@ -125,9 +125,29 @@ Remaining loss
 Checks
 ------
 
-On f39b2ed the bench's workload gives ingress 288.0, egress 287.9, HBM write
-and read 144.0 and 144.0 Gb/s and grant latency 13 cycles (bench build at -O0
-of the same sources). Gate 1 and the remaining runs of make sim and sim-more
-on the final commit are given in its commit message. The random-queue
-workload and the reset stimulus are not in the repository, and the workload
-was run on three seeds only.
+All figures are on the RTL of f39b2ed, which 9136cc8 keeps, with the
+testbench author's runs merged (8be2b5f). The bench was built at -O0 from
+the same sources, because two builds at -O2 did not finish in the time left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - The 12 runs of design.json
+     - 12 passed; ingress 288.0, egress 287.9, HBM write 144.0, read 144.0
+       Gb/s, grant latency 13 cycles
+   * - reset_at_departure
+     - passed
+   * - random seeds 7, 12 and 36 of sim-more
+     - passed
+   * - the other 14 runs of sim-more
+     - not run on this RTL
+   * - gate 1 (make floorplan and make timing-gate TIMING_DB=2_scan,
+       NUM_CORES=2)
+     - 0 endpoints below their margin, worst setup slack +227.6 ps against
+       the margin of 222.2 ps
+
+The random-queue workload and the reset stimulus are not in the repository,
+and the workload was run on three seeds only. The failure of
+reset_at_departure before the fix is taken from its commit and was not rerun.
