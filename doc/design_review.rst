@@ -333,3 +333,21 @@ SW-1   in_ready falls with a cell waiting in 1 to 5   minor     link_full carrie
        one macro that the lane claims every other                                                               (runs/port_a_room.rst)
        cycle kept that macro's own queue at three
 =====  =============================================  ========  ==============================================  ==========================================
+
+Bench findings
+--------------
+
+These rows come from bench stimulus on the RTL before the fix named in each
+row.
+
+=====  =============================================  ========  ==============================================  ==========================================
+Item   Failing case                                   Severity  Fix                                             Covered by
+=====  =============================================  ========  ==============================================  ==========================================
+BF-1   rst_n falls in mid-traffic and div_sync is     minor     The checks on the one-entry records to          test=reset_at_departure in make
+       high for two cycles one cycle later: two                 clk_half (record_lost, depart_record_lost,      sim-more (16 offsets of rst_n around the
+       on-chip departures meet in one stretched                 take_record_lost, region_step_lost) allow a     last cell of a long on-chip packet)
+       clk_half period and record_lost fails before             lost event once the core reset synchronizer's
+       the core domain is in reset                              first flop has sampled rst_n low, as the
+                                                                plan's "Crossings between clk_core and
+                                                                clk_half" states
+=====  =============================================  ========  ==============================================  ==========================================
