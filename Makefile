@@ -122,7 +122,7 @@ eco_run = rm -f $(BUILD)/eco_changed.txt && \
 	ECO_MODE=design ECO_IN=5_route ECO_OUT=5_eco_design $(OPENROAD) flow/eco.tcl && \
 	ECO_MODE=func ECO_IN=5_eco_design ECO_OUT=5_eco_func $(OPENROAD) flow/eco.tcl && \
 	ECO_MODE=shift $(test_mode_env) ECO_IN=5_eco_func ECO_OUT=5_eco_shift $(OPENROAD) flow/eco.tcl && \
-	ECO_MODE=capture SCAN_ENABLE=0 $(test_mode_env) ECO_IN=5_eco_shift ECO_OUT=5_eco_hold $(OPENROAD) flow/eco.tcl && \
+	ECO_MODE=capture SCAN_ENABLE=free $(test_mode_env) ECO_IN=5_eco_shift ECO_OUT=5_eco_hold $(OPENROAD) flow/eco.tcl && \
 	ECO_IN=5_eco_hold openroad -no_init -exit -threads $(ECO_ROUTE_CORES) flow/eco_route.tcl
 
 eco: route

@@ -14,13 +14,18 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # through the ring mux, so every register runs on the test clock
 set_case_analysis 1 [get_ports test_mode]
 
+# Shift holds scan_en high, which selects every scan input and opens every
+# functional clock gate. Capture (SCAN_ENABLE free) leaves it unset, so that
+# its paths to the SE pins and the clock gates' test enables are timed
+# against the 3 ns budget of the other scan ports below. That covers the
+# time it takes to settle between the last shift pulse and the capture pulse.
 set scan_enable 1
 if {[info exists ::env(SCAN_ENABLE)]} {
     set scan_enable $::env(SCAN_ENABLE)
 }
-# Shift holds scan_en high, which selects every scan input and opens every
-# functional clock gate. The capture mode holds it low.
-set_case_analysis $scan_enable [get_ports scan_en]
+if {$scan_enable ne "free"} {
+    set_case_analysis $scan_enable [get_ports scan_en]
+}
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

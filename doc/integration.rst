@@ -269,7 +269,10 @@ follow their functional enables. Capture is clocked by clk_core pulses at
 the test period, and it is timed at that period only, so at-speed capture
 is not supported. In both test modes every port is budgeted 3 ns (30% of
 the test period) against clk_core, with the drivers and loads of the
-function.
+function. The capture constraints put no case analysis on scan_en, so its
+paths to every scan flop and clock gate are timed with that budget: scan_en
+may change up to 3 ns after the clk_core edge of the last shift pulse and
+reaches every pin in time for the next edge.
 
 Every register is a positive-edge scan flop (SDFH), and the chains are
 stitched by location after global placement. A chain holds one clock domain

@@ -9,7 +9,8 @@
 # In the two test modes (constraints/vqm_shift.sdc) the ring and core
 # registers share the test clock, so their crossings are timed for hold
 # there alone. Shift times the scan inputs, and capture the data inputs,
-# which the scan flops' hold checks leave out while scan_en is high.
+# which the scan flops' hold checks leave out while scan_en is high, and
+# scan_en itself, which capture leaves free.
 #
 # Each session legalizes the new and resized cells alone and adds the
 # cells it placed or changed to $build/eco_changed.txt. It routes nothing:

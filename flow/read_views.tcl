@@ -29,9 +29,7 @@ report_parasitic_annotation
 if {[info exists ::env(VIEW_SDC)] && $::env(VIEW_SDC) eq "constraints"} {
   set sdc [dict get {func constraints/vqm_func.sdc shift constraints/vqm_shift.sdc capture constraints/vqm_shift.sdc} $mode]
   set ::clock_tree_built 1
-  if {$mode ne "shift"} {
-    set ::env(SCAN_ENABLE) 0
-  }
+  set ::env(SCAN_ENABLE) [dict get {func 0 shift 1 capture free} $mode]
 } else {
   set sdc $views/vqm_$mode.sdc
 }

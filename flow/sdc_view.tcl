@@ -16,11 +16,7 @@ set parasitics [read_view_parasitics]
 
 # mode settings as sign-off has them
 set ::clock_tree_built 1
-if {$mode eq "shift"} {
-  unset -nocomplain ::env(SCAN_ENABLE)
-} else {
-  set ::env(SCAN_ENABLE) 0
-}
+set ::env(SCAN_ENABLE) [dict get {func 0 shift 1 capture free} $mode]
 read_sdc $source
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -142,7 +138,7 @@ puts $out "\n# case analysis"
 puts $out [dict get {
   func "# test_mode low runs both dividers and gives the ring registers clk_ring.\n# scan_en low gives every register its functional input."
   shift "# test_mode high opens both dividing gates and gives the ring registers\n# clk_core. scan_en high selects every scan input and opens every\n# functional clock gate."
-  capture "# test_mode high as in shift, scan_en low: every register captures its\n# functional input on the test clock."
+  capture "# test_mode high as in shift. scan_en has no case analysis, so its own\n# paths to the scan flops and clock gates are timed as an input."
 } $mode]
 foreach line [pick {^set_case_analysis }] {
   puts $out $line

@@ -47,9 +47,10 @@ proc read_constraints {} {
   }
 
   # The constraints leave scan_en free so that shift paths get their hold
-  # repair at the functional clocks. Its setup paths are judged in shift
-  # mode at 10 ns, and sign-off holds it at 0 in func, so the flow drops
-  # them here rather than buffer 27,000 SE pins for speed.
+  # repair at the functional clocks. Its setup paths are timed in capture
+  # mode at the 10 ns test clock with the 3 ns budget of the scan ports,
+  # and sign-off holds it at 0 in func, so the flow drops them here rather
+  # than buffer 27,000 SE pins for the functional period.
   set_false_path -setup -from [get_ports scan_en]
 
   source $::platform/setRC.tcl

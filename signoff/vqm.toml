@@ -23,13 +23,13 @@ name = "shift"
 sdc = ["constraints/vqm_shift.sdc"]
 corners = ["SS", "FF"]
 
-# Capture runs on the shift clock with scan_en low. Ring and core registers
-# then share clk_core, so their crossings are timed for hold here and in no
-# other mode.
+# Capture runs on the shift clock. Ring and core registers then share
+# clk_core, so their crossings are timed for hold here and in no other mode.
+# scan_en is left free, so that its own paths are timed here as an input.
 [[mode]]
 name = "capture"
 sdc = ["constraints/vqm_shift.sdc"]
-vars = { SCAN_ENABLE = "0" }
+vars = { SCAN_ENABLE = "free" }
 corners = ["SS", "FF"]
 
 [[timing.clock]]
