@@ -26,9 +26,9 @@ Database                    Setup, SS (ps)  Hold, FF (ps)     Worst endpoint
 4_cts, propagated clocks    +5,701.1        +49.6             setup at u_dram_read/g_ret[2] clock gate SE, hold at u_hbm_port/hbm_wr_data[33] SE
 ==========================  ==============  ================  =======================================
 
-The worst setup path at SS after the tree runs from the port through the
-input buffer and six buffers of the design-rule tree (about 1.3 ns). Hold at
-FF is held by the same tree's delay against the register clocks' arrival.
+After the tree the worst setup path at SS arrives at 4,266.0 ps against a
+required time of 9,967.1 ps, with the 3 ns input delay counted from the mean
+clock arrival. The worst hold path at FF arrives at 500.9 ps against 451.3 ps.
 
 Not yet run: the capture mode of sign-off's timing check on an extracted
 route, which gives the figure that counts.
