@@ -1,15 +1,10 @@
 # non-default rule of the clock trunks
-# Trunk wires get twice the spacing on M5 and M7, so that they need no
-# detour around their neighbours, and keep the default width on every
-# layer. A wire of twice the minimum width is illegal on M5 (M5.W.3 of the
-# kit's deck, and the width table of 0.024 um then 0.12 um), and M6 and M7
-# allow 0.032 um and then 0.16 um only. The default width also keeps the
-# resistance that the tree's wire estimate assumes on M5.
-# M6 keeps the default spacing. It is the clock's only horizontal layer, and
-# the global router's 2D stage counts a double-spaced wire against the
-# horizontal tracks of M2, M4 and M6 together, so that its layer assignment
-# found no room on M6 alone (8 overflow on M6 in run p64-17, all in gcells
-# crossed by trunk nets).
+# Trunk wires get twice the spacing, so that they need no detour around
+# their neighbours, and keep the default width on every layer. A wire of
+# twice the minimum width is illegal on M5 (M5.W.3 of the kit's deck, and
+# the width table of 0.024 um then 0.12 um), and M6 and M7 allow 0.032 um
+# and then 0.16 um only. The default width also keeps the resistance that
+# the tree's wire estimate assumes on M5.
 set tech [ord::get_db_tech]
 set tech_dbu [$tech getDbUnitsPerMicron]
 set widths {}
@@ -17,8 +12,7 @@ set spacings {}
 foreach name {M5 M6 M7} {
   set layer [$tech findLayer $name]
   lappend widths $name [expr {double([$layer getWidth]) / $tech_dbu}]
-  set factor [expr {$name eq "M6" ? 1.0 : 2.0}]
-  lappend spacings $name [expr {$factor * [$layer getSpacing] / $tech_dbu}]
+  lappend spacings $name [expr {2.0 * [$layer getSpacing] / $tech_dbu}]
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings
 
