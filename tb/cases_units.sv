@@ -38,6 +38,7 @@
     int mixed[$] = '{64, 1500, 96, 64};
     int exact[$];
     int continued[$];
+    watchdog_cycles = 400000;
     note("case DRAM lane forwarding between packets of lengths 64, 1500, 96 and 64 in one bundle");
     wait_quiet("DRAM forward");
     set_mark();
@@ -80,6 +81,7 @@
     grant_at_release();
     release_for_continuation();
     refetch_inside_bundle();
+    grant_during_service();
   endtask
 
   // enqueue: bank order of one jumbo packet into an empty buffer, then a
@@ -423,16 +425,55 @@
     eviction_defaults();
   endtask
 
-  // DRAM 4 and 7: DRAM grants taken as their bundle is released, and
-  // bundles fetched again while the lane holds a grant for their queue
+  // DRAM 4 and 7: grants meeting the release of their queue's bundle under
+  // churn, then a grant swept over one release
   task automatic grant_at_release();
     int queues[$] = '{33, 34, 35, 36, 37};
     int lengths[$] = '{64, 96, 64, 128, 64, 64};
     note("case DRAM grants meeting the release of their queue's only staged bundle, short RELEASE_TIME");
     event_reset();
     slot_churn("grant at release", queues, lengths, 8);
-    expect_event(E_TAKE_AT_RELEASE, "grant at release");
-    expect_event(E_HEADER_WHILE_HELD, "grant at release");
+    grant_at_withdrawal();
+    expect_event(E_GRANT_AT_WITHDRAWAL, "grant at release");
+    expect_event(E_HELD_AT_WITHDRAWAL, "grant at release");
+    expect_event(E_RELEASE_AT_FLOOR, "grant at release");
+  endtask
+
+  // A grant can no longer be taken in the cycle its bundle is released, nor
+  // held while its bundle is fetched again, because a release first withdraws
+  // the bundle and keeps it for a grant that turns up. Queues 33 to 36 each
+  // send one of their two packets, then queue 37 waits for a slot, so queue
+  // 33's bundle is released 16 + RELEASE_TIME clk_half cycles after the lane's
+  // last read of it. A second grant of queue 33 is swept over that release.
+  task automatic grant_at_withdrawal();
+    int staged[$] = '{33, 34, 35, 36};
+    int waiting[$] = '{37};
+    int lengths[$] = '{64, 64};
+    int release_time = 1024;
+    note("case DRAM grant swept over the release of its queue's bundle, RELEASE_TIME 1024");
+    for (int offset = -16; offset <= 14; offset += 2) begin
+      longint ended;
+      wait_quiet("grant at withdrawal");
+      set_mark();
+      reg_write(R_RELEASE_TIME, release_time);
+      evict_queues(staged, lengths);
+      foreach (staged[k])
+        wait_for($sformatf("a DRAM-tier packet of queue %0d", staged[k]), 20000, 5, staged[k], 0);
+      wait_cycles(100);
+      foreach (staged[k])
+        grant_once(staged[k], 1);
+      wait_for("the first packet of queue 33", 3000, 3, 33, 1);
+      ended = cycle;
+      evict_queues(waiting, lengths);
+      if (cycle - ended > 2 * release_time)
+        fail($sformatf("grant at withdrawal: queue 37 evicted %0d cycles after queue 33's read, after its release was due",
+                       cycle - ended));
+      grant_once(33, 1, 1'b0, ended + 2 * (16 + release_time) + offset);
+      wait_cycles(200);
+      clear_holds();
+      drain("grant at withdrawal");
+    end
+    eviction_defaults();
   endtask
 
   // DRAM 5: packets run into their next bundle while seven queues churn
@@ -446,42 +487,53 @@
     slot_churn("release for a continuation", queues, lengths, 10);
     continuation_without_slot();
     expect_event(E_CONTINUE_RELEASE, "release for a continuation");
-    expect_event(E_DONE_NEAR_RELEASE, "release for a continuation");
+    expect_event(E_RELEASE_AT_FLOOR, "release for a continuation");
   endtask
 
   // No spare slot is kept until a packet is seen to run past the end of its
-  // bundle. Three queues of one short packet each and queue 33 with a
-  // 4096-byte packet fill the four slots, and none is granted. The grant for
-  // queue 33 then starts a packet whose next bundle finds no free slot, so
-  // the engine must release another queue's bundle at once, although
-  // RELEASE_TIME has not passed.
+  // bundle. Three queues of short packets and queue 33 with a 4096-byte
+  // packet fill the four slots, and none is granted. The grant for queue 33
+  // then starts a packet whose next bundle finds no free slot, so the engine
+  // must release another queue's bundle although RELEASE_TIME has not
+  // passed. In the second round queues 34 to 36 each send one of two packets
+  // just before queue 33's, so the release waits 16 clk_half cycles after the
+  // lane's read of queue 34.
   task automatic continuation_without_slot();
     int others[$] = '{34, 35, 36};
     int single[$] = '{33};
-    int short_packet[$] = '{64};
     int long_packet[$] = '{4096};
-    int refetched = 0;
-    note("case first continuation with the four slots staged and RELEASE_TIME 0xFFFF");
-    wait_quiet("continuation without a slot");
-    set_mark();
-    reg_write(R_RELEASE_TIME, 32'hFFFF);
-    evict_queues(others, short_packet);
-    foreach (others[k])
-      wait_for($sformatf("a DRAM-tier packet of queue %0d", others[k]), 20000, 5, others[k], 0);
-    evict_queues(single, long_packet);
-    wait_for("a DRAM-tier packet of queue 33", 20000, 5, 33, 0);
-    wait_cycles(200);
-    grant_once(33, 1);
-    wait_for("the packet of queue 33", 20000, 3, 33, 1);
-    clear_holds();
-    drain("continuation without a slot");
-    eviction_defaults();
+    for (int round = 0; round < 2; round++) begin
+      int short_packets[$] = '{64};
+      int refetched = 0;
+      if (round == 1)
+        short_packets.push_back(64);
+      note($sformatf("case first continuation with the four slots staged and RELEASE_TIME 0xFFFF, %0s",
+                     round == 0 ? "no grant before" : "one packet of each other queue just before"));
+      wait_quiet("continuation without a slot");
+      set_mark();
+      reg_write(R_RELEASE_TIME, 32'hFFFF);
+      evict_queues(others, short_packets);
+      foreach (others[k])
+        wait_for($sformatf("a DRAM-tier packet of queue %0d", others[k]), 20000, 5, others[k], 0);
+      evict_queues(single, long_packet);
+      wait_for("a DRAM-tier packet of queue 33", 20000, 5, 33, 0);
+      wait_cycles(200);
+      if (round == 1)
+        foreach (others[k])
+          grant_once(others[k], 1);
+      grant_once(33, 1);
+      wait_for("the packet of queue 33", 20000, 3, 33, 1);
+      clear_holds();
+      drain("continuation without a slot");
 
-    // the released bundle is fetched again
-    foreach (others[k])
-      refetched += refetches_since_mark[others[k]];
-    if (refetched != 1)
-      fail($sformatf("continuation without a slot: %0d bundles of queues 34 to 36 fetched again, 1 expected", refetched));
+      // the released bundle is fetched again
+      foreach (others[k])
+        refetched += refetches_since_mark[others[k]];
+      if (refetched != 1)
+        fail($sformatf("continuation without a slot, round %0d: %0d bundles of queues 34 to 36 fetched again, 1 expected",
+                       round, refetched));
+    end
+    eviction_defaults();
   endtask
 
   // DRAM 6: a queue's only staged bundle is released after 0, 1 and 30 of its
@@ -525,6 +577,44 @@
       clear_holds();
       wait_for($sformatf("the packets of queue %0d", queue), 20000, 3, queue, lengths.size());
       drain("refetch inside a bundle");
+    end
+    eviction_defaults();
+  endtask
+
+  // tier model counterexample: the DRAM lane reads a queue's only staged
+  // packet, and a second grant of the queue must find no packet to count
+  task automatic grant_during_service();
+    int queue = 47;
+    int single[$] = '{queue};
+    int long_packet[$] = '{1500};
+    int delays[3] = '{0, 16, 36};
+    note("case second DRAM grant while the lane reads its queue's only staged packet");
+    foreach (delays[i]) begin
+      logic [31:0] refusals_before;
+      logic [31:0] refusals_after;
+      int records_before;
+      wait_quiet("grant during service");
+      set_mark();
+      reg_write(R_RELEASE_TIME, 32'hFFFF);
+      evict_queues(single, long_packet);
+      wait_for($sformatf("a DRAM-tier packet of queue %0d", queue), 20000, 5, queue, 0);
+      wait_cycles(200);
+      reg_read(R_REFUSALS, refusals_before);
+      records_before = refused_of[queue];
+      grant_once(queue, 1);
+      wait_for($sformatf("the first cell of queue %0d", queue), 3000, 6, queue, 0);
+      wait_cycles(delays[i]);
+      if (delivered_since_mark[queue] != 0)
+        fail($sformatf("grant during service: the packet of queue %0d ended before the second grant", queue));
+      grant_once(queue, 1);
+      wait_for($sformatf("the packet of queue %0d", queue), 3000, 3, queue, 1);
+      wait_cycles(100);
+      reg_read(R_REFUSALS, refusals_after);
+      if (refusals_after - refusals_before != 1 || refused_of[queue] != records_before + 1)
+        fail($sformatf("grant during service, %0d cycles into the packet: REFUSALS rose by %0d and %0d records of queue %0d had refused set, 1 expected",
+                       delays[i], refusals_after - refusals_before, refused_of[queue] - records_before, queue));
+      clear_holds();
+      drain("grant during service");
     end
     eviction_defaults();
   endtask

@@ -20,10 +20,10 @@
   localparam int E_FREE_TO_EMPTY_BANK = 16;
   localparam int E_RECORD_STRETCHED = 17;
   localparam int E_GRANT_AT_ELIGIBLE = 18;
-  localparam int E_TAKE_AT_RELEASE = 19;
+  localparam int E_GRANT_AT_WITHDRAWAL = 19;
   localparam int E_CONTINUE_RELEASE = 20;
-  localparam int E_DONE_NEAR_RELEASE = 21;
-  localparam int E_HEADER_WHILE_HELD = 22;
+  localparam int E_RELEASE_AT_FLOOR = 21;
+  localparam int E_HELD_AT_WITHDRAWAL = 22;
   localparam int E_RETIRE_AT_STOP = 23;
   localparam int E_RETIRE_AT_FRESH = 24;
   localparam int E_RETIRE_AT_CREDIT = 25;
@@ -40,9 +40,10 @@
     "take of a re-read last word", "stale word before the last cell, other queue next",
     "enqueue bank write", "pending list at 15 entries while the write stage pushes",
     "free into a bank with no found cell", "admission record across a div_sync stretch",
-    "DRAM grant checked with an eligibility update of its queue", "DRAM grant taken as its bundle is released",
-    "release for a continuation with no free slot", "release within three cycles after a slot_done",
-    "header marked while the DRAM lane holds a grant for its queue",
+    "DRAM grant checked with an eligibility update of its queue", "DRAM grant met a withdrawal, bundle kept",
+    "release for a continuation with no free slot",
+    "release within three clk_half cycles of its earliest time after the lane's last read",
+    "DRAM lane holds a grant while its queue's bundle is withdrawn",
     "retire held back by a claim at a chase stop", "retire held back by a claim beside a fresh read",
     "retire held back by a claim while the lane waits for a credit", "eviction read denied by a claim without a read"};
   longint event_count[EVENTS];
@@ -68,7 +69,7 @@
       return bank_write_rtl;
     if (kind == E_GRANT_AT_ELIGIBLE)
       return grant_rows_rtl;
-    if (kind inside {E_TAKE_AT_RELEASE, E_CONTINUE_RELEASE, E_DONE_NEAR_RELEASE, E_HEADER_WHILE_HELD})
+    if (kind inside {E_GRANT_AT_WITHDRAWAL, E_CONTINUE_RELEASE, E_RELEASE_AT_FLOOR, E_HELD_AT_WITHDRAWAL})
       return slot_query_rtl;
     return link_follow_rtl;
   endfunction
@@ -314,9 +315,10 @@
 `ifdef VQM_SLOT_QUERY
   initial slot_query_rtl = 1'b1;
 
-  int header_wait_queue = -1;
-  longint header_mark_cycle = 0;
-  int done_since = 100;
+  int held_wait_queue = -1;
+  longint half_ticks = 0;
+  longint read_tick[MAX_VOQ];
+  bit read_seen[MAX_VOQ];
   bit slot_debug = 1'b0;
   initial slot_debug = $test$plusargs("slot_debug");
 
@@ -324,53 +326,71 @@
     if (rst_n === 1'b1 && !dut.u_dram_read.reset) begin
       // releases against the lane's own queues
       if (dut.u_dram_read.do_release) begin
-        if (dut.u_dequeue.u_dram.take &&
-            dut.u_dram_read.slot_queue[dut.u_dram_read.release_slot] == dut.u_dequeue.u_dram.effective_queue)
-          event_count[E_TAKE_AT_RELEASE]++;
+        int queue;
+        longint floor;
+        queue = int'(dut.u_dram_read.slot_queue[dut.u_dram_read.release_slot]);
+        floor = 16 + (dut.u_dram_read.release_for_pick ? longint'(dut.u_dram_read.release_time) : 0);
         if (dut.u_dram_read.continue_ready && dut.u_dram_read.free_count == 3'd0)
           event_count[E_CONTINUE_RELEASE]++;
         if (dut.u_dequeue.u_dram.slot_hold_packet_valid &&
-            dut.u_dram_read.slot_queue[dut.u_dram_read.release_slot] == dut.u_dequeue.u_dram.slot_hold_packet_queue)
+            queue == int'(dut.u_dequeue.u_dram.slot_hold_packet_queue))
           probe_fail($sformatf("slot %0d of queue %0d released while the DRAM lane is in a packet of that queue",
-                               dut.u_dram_read.release_slot, dut.u_dequeue.u_dram.slot_hold_packet_queue));
+                               dut.u_dram_read.release_slot, queue));
         if (dut.u_dequeue.u_dram.slot_hold_grant_valid &&
-            dut.u_dram_read.slot_queue[dut.u_dram_read.release_slot] == dut.u_dequeue.u_dram.slot_hold_grant_queue)
+            queue == int'(dut.u_dequeue.u_dram.slot_hold_grant_queue))
           probe_fail($sformatf("slot %0d of queue %0d released while the DRAM lane holds a grant for that queue",
-                               dut.u_dram_read.release_slot, dut.u_dequeue.u_dram.slot_hold_grant_queue));
-        if (done_since < 3)
-          event_count[E_DONE_NEAR_RELEASE]++;
+                               dut.u_dram_read.release_slot, queue));
+        if (read_seen[queue]) begin
+          if (half_ticks - read_tick[queue] < floor)
+            probe_fail($sformatf("slot %0d of queue %0d released %0d clk_half cycles after the lane's last read of the queue, at least %0d expected",
+                                 dut.u_dram_read.release_slot, queue, half_ticks - read_tick[queue], floor));
+          else if (half_ticks - read_tick[queue] <= floor + 3)
+            event_count[E_RELEASE_AT_FLOOR]++;
+        end
+        if (slot_debug)
+          note($sformatf("slot: release of slot %0d, queue %0d, %0d clk_half cycles after its last read, floor %0d",
+                         dut.u_dram_read.release_slot, queue, read_seen[queue] ? half_ticks - read_tick[queue] : -1, floor));
       end
 
-      // A bundle whose header is marked while the lane holds a grant for its
-      // queue starts in the second cycle after the marking edge. The queue is
-      // not fetched again, and its slot_wait, which stays up until the lane
-      // starts, never makes the engine fetch or release for it.
-      if (dut.u_dram_read.mark_valid && dut.u_dequeue.u_dram.grant_valid && !dut.u_dequeue.u_dram.active &&
-          dut.u_dram_read.slot_queue[dut.u_dram_read.mark_slot] == dut.u_dequeue.u_dram.grant_queue) begin
-        event_count[E_HEADER_WHILE_HELD]++;
-        header_wait_queue = int'(dut.u_dequeue.u_dram.grant_queue);
-        header_mark_cycle = cycle;
-        if (slot_debug)
-          note($sformatf("slot: header of queue %0d marked in slot %0d under a held grant", header_wait_queue,
-                         dut.u_dram_read.mark_slot));
-      end else if (header_wait_queue >= 0) begin
-        if (slot_debug)
-          note($sformatf("slot: queue %0d, %0d cycles after the mark: slot_wait %b for %0d, active %b, assign %b for %0d",
-                         header_wait_queue, cycle - header_mark_cycle, dut.u_dequeue.u_dram.slot_wait_valid,
-                         dut.u_dequeue.u_dram.slot_wait_queue, dut.u_dequeue.u_dram.active,
-                         dut.u_dram_read.do_assign, dut.u_dram_read.assign_queue));
-        if (dut.u_dram_read.do_assign && int'(dut.u_dram_read.assign_queue) == header_wait_queue)
-          probe_fail($sformatf("queue %0d fetched again after its header was marked under a held grant", header_wait_queue));
-        if (dut.u_dram_read.wait_need && int'(dut.u_dram_read.wait_queue) == header_wait_queue)
-          probe_fail($sformatf("the engine acted on slot_wait of queue %0d after its header was marked", header_wait_queue));
-        if (dut.u_dequeue.u_dram.active || !dut.u_dequeue.u_dram.grant_valid) begin
-          if (dut.u_dequeue.u_dram.active && cycle - header_mark_cycle > 3)
-            probe_fail($sformatf("queue %0d started %0d cycles after the cycle its header was marked under a held grant, at most 2 expected",
-                                 header_wait_queue, cycle - header_mark_cycle - 1));
-          header_wait_queue = -1;
-        end
+      // a withdrawn bundle is freed only with no grant of its queue held or in service
+      if (dut.u_dram_read.release_free) begin
+        int queue;
+        queue = int'(dut.u_dram_read.slot_queue[dut.u_dram_read.withdraw_slot]);
+        if ((dut.u_dequeue.u_dram.slot_hold_grant_valid && queue == int'(dut.u_dequeue.u_dram.slot_hold_grant_queue)) ||
+            (dut.u_dequeue.u_dram.slot_hold_packet_valid && queue == int'(dut.u_dequeue.u_dram.slot_hold_packet_queue)))
+          probe_fail($sformatf("slot %0d of queue %0d freed after its withdrawal while the DRAM lane holds a grant or packet of that queue",
+                               dut.u_dram_read.withdraw_slot, queue));
       end
-      done_since = dut.u_dram_read.slot_done_valid ? 0 : done_since + 1;
+      if (dut.u_dram_read.release_restore) begin
+        event_count[E_GRANT_AT_WITHDRAWAL]++;
+        if (slot_debug)
+          note($sformatf("slot: withdrawal of slot %0d, queue %0d, kept for a grant", dut.u_dram_read.withdraw_slot,
+                         dut.u_dram_read.slot_queue[dut.u_dram_read.withdraw_slot]));
+      end
+
+      // A grant that the lane holds while its bundle is withdrawn waits until
+      // the bundle is live again. Its queue is not fetched again meanwhile.
+      if (dut.u_dram_read.withdraw_sent && dut.u_dequeue.u_dram.grant_valid && !dut.u_dequeue.u_dram.active &&
+          dut.u_dram_read.slot_queue[dut.u_dram_read.withdraw_slot] == dut.u_dequeue.u_dram.grant_queue) begin
+        if (held_wait_queue < 0)
+          event_count[E_HELD_AT_WITHDRAWAL]++;
+        held_wait_queue = int'(dut.u_dequeue.u_dram.grant_queue);
+      end else if (held_wait_queue >= 0) begin
+        if (dut.u_dram_read.do_assign && int'(dut.u_dram_read.assign_queue) == held_wait_queue)
+          probe_fail($sformatf("queue %0d fetched again while the DRAM lane held its grant through a withdrawal", held_wait_queue));
+        if (dut.u_dequeue.u_dram.active || !dut.u_dequeue.u_dram.grant_valid)
+          held_wait_queue = -1;
+      end
+
+      // clk_half cycles are counted after the cycle of a read
+      if (dut.u_dram_read.half_tick)
+        half_ticks++;
+      if (dut.u_dram_read.slot_cell_read_valid) begin
+        int queue;
+        queue = int'(dut.u_dram_read.slot_queue[dut.u_dram_read.slot_cell_read_slot]);
+        read_tick[queue] = half_ticks;
+        read_seen[queue] = 1'b1;
+      end
     end
   end
 `endif

@@ -39,6 +39,7 @@
   longint record_edge_of[MAX_VOQ];
   longint mark_due[MAX_VOQ];
   int refused_records = 0;
+  int refused_of[MAX_VOQ];
 
   // one grant on request, outside the policy
   bit force_pending = 1'b0;
@@ -202,6 +203,7 @@
     if (record[33]) begin
       bit checked = 1'b0;
       refused_records++;
+      refused_of[q]++;
       for (int l = 0; l < 2; l++)
         for (int i = 0; i < 2; i++)
           if (recent_grant_edge[q][l][i] <= registered - 2 && recent_grant_edge[q][l][i] >= record_edge_of[q] - 4)

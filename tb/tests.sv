@@ -622,8 +622,8 @@
               repeat (5) @(posedge clk_ring);
               core_reset(0.3, 300);
             end
-            2: core_reset(0.4, 9, 0, -1, period_ns / 2.0 - 0.02);
-            default: core_reset(0.7, 12, 3, 3);
+            2: core_reset(0.4, RESET_HOLD_MIN, 0, -1, period_ns / 2.0 - 0.02);
+            default: core_reset(0.7, RESET_HOLD_MIN, 3, 3);
           endcase
           first_open_check(round);
           stray_grant = 1'b0;
@@ -904,7 +904,7 @@
         end
         // o = 0 falls 300 ps before a clk_core edge, as in the review's case,
         // and every other reset holds rst_n for the minimum
-        core_reset(o == 0 ? period_ns / 2.0 - 0.3 : 0.05, k % 2 == 1 ? 9 : 26);
+        core_reset(o == 0 ? period_ns / 2.0 - 0.3 : 0.05, k % 2 == 1 ? RESET_HOLD_MIN : 26);
         wait_sweep();
         set_mark();
         void'(send_packet(3, 96, 0, O_DELIVER));
@@ -1059,7 +1059,7 @@
         note($sformatf("rst_n falls in a phase %0d cycle and rises a quarter cycle after a falling edge", p));
       else
         note($sformatf("rst_n falls in a phase %0d cycle and rises 20 ps before a rising edge", p - 4));
-      core_reset(0.1, 9, 0, -1, p < 4 ? period_ns / 4.0 : period_ns / 2.0 - 0.02);
+      core_reset(0.1, RESET_HOLD_MIN, 0, -1, p < 4 ? period_ns / 4.0 : period_ns / 2.0 - 0.02);
       wait_sweep();
       set_mark();
       void'(send_packet(6, 100 + 32 * p, 0, O_DELIVER));

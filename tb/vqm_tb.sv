@@ -8,9 +8,13 @@ module vqm_tb;
   localparam int HBM_LATENCY = 40;
   localparam int AGE_UNIT = 1152;
 
-  // the clk_quarter domain closes up to about 20 cycles after rst_n falls,
-  // later still when the div_sync pulse stretches clk_quarter
+  // The clk_quarter domain closes on the third clk_quarter edge that samples
+  // rst_n low, so within 12 cycles of the fall, and later when a div_sync
+  // pulse stretches clk_quarter.
   localparam int CLOSE_CYCLES = 24;
+
+  // clk_core cycles rst_n stays low after the last div_sync pulse
+  localparam int RESET_HOLD_MIN = 13;
   localparam int POWER_ON_CYCLES = 32;
 
   // the ring synchronizer's two flops, close stage and logic reset stage take
