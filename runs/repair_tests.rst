@@ -211,3 +211,116 @@ Not checked
   assertion failed, not that the case was reached.
 * None of these runs is in design.json, so sign-off's bench, coverage and
   mutant checks do not run them.
+
+Release rule targets and reset hold
+-----------------------------------
+
+On the RTL of 4fa5e9d, dram_cases missed three coverage targets that the
+release rule of the DRAM read engine (Pottery-VQM interface, "Where requests
+meet") no longer allows. A DRAM grant cannot be taken in the cycle its
+bundle is released, because a release first withdraws the bundle and keeps
+it when a grant turns up. The DRAM lane cannot hold a grant while its
+queue's released bundle is fetched again and its header marked, because the
+bundle is freed only with no grant of the queue checked, queued, held or in
+service. A release can no longer follow the lane's slot_done within three
+cycles for the lane's own queue, because it waits 16 clk_half cycles after
+the lane's last read. Each target was replaced by the case the rule now
+specifies at the same meeting point:
+
+==========================================  ==========================================================  ======
+Former target                               Target now                                                  Seen
+==========================================  ==========================================================  ======
+DRAM grant taken as its bundle is released  DRAM grant met a withdrawal, bundle kept                    4
+header marked while the lane holds a grant  DRAM lane holds a grant while its queue's bundle is         3
+for its queue                               withdrawn
+release within three cycles after a         release within three clk_half cycles of its earliest time   13 and 1
+slot_done                                   after the lane's last read
+==========================================  ==========================================================  ======
+
+The first two are reached by grant_at_withdrawal. Queues 33 to 36 each
+hold two 64-byte packets in one staged bundle at RELEASE_TIME 1024, each
+sends one packet, and queue 37 is then evicted and waits for a slot. Queue
+33's bundle is released 16 + 1024 clk_half cycles after the lane's last read
+of it, and a second grant of queue 33 is swept over that release in 16
+rounds, from 16 cycles before to 14 cycles after it in steps of one clk_half
+cycle. Early grants keep the bundle staged, four met the withdrawal, and the
+last seven were refused because the withdrawn packets were no longer
+counted. The third target is counted in both grant_at_withdrawal (13) and a
+second round of continuation_without_slot (1), in which queues 34 to 36
+each send one of two packets just before queue 33's continued packet, so
+its release for the continuation waits 16 clk_half cycles after the read of
+queue 34. The probe fails a release made fewer than 16 clk_half cycles
+(16 + RELEASE_TIME for a waiting queue) after the lane's last read of the
+queue, and a withdrawn slot freed while the lane holds a grant or a packet
+of its queue.
+
+grant_during_service comes from the tier model's counterexample (run
+record "DRAM release rule"): a 1500-byte packet of queue 47 is the only
+staged packet, and a second DRAM grant of the queue is sent 0, 16 and 36
+cycles after the packet's first cell shows on out_data. Each time REFUSALS
+rose by one and one record of queue 47 had refused set.
+
+The interface now requires rst_n to stay low for at least 13 clk_core
+cycles after the last div_sync pulse (Pottery-VQM interface, "Reset").
+shortest_resets, rounds 2 and 3 of test_core_reset and the odd phases of
+DR-8 held it for 9 or 12, and now hold it for 13.
+
+======================================  ===================================  =========================================
+Run (bench of c767a84, RTL of 4fa5e9d)  Before                               After
+======================================  ===================================  =========================================
+dram_cases                              fail, 3 targets never seen           pass, 211,170 cycles, 25.1 s
+grant_during_service (in dram_cases)    not in the bench                     pass, 3 of 3 refused
+======================================  ===================================  =========================================
+
+The dram_cases run needs 211,170 cycles with the sweep and the new case,
+so the case raises its watchdog to 400,000 cycles. The figures above come
+from the bench of c767a84 with the run's ``+watchdog_cycles=400000``,
+which the case now sets itself.
+
+Not checked
+~~~~~~~~~~~
+
+* The new probe checks and the refusal check of grant_during_service were
+  not seen to fail on a bad input. No mutant of the DRAM read engine was
+  run.
+* The withdrawal sweep uses one RELEASE_TIME and one read latency. Which
+  of the 16 offsets met the withdrawal was not logged per round.
+* grant_during_service shows the refusal, but the RTL's count is taken at
+  acceptance, so a second grant is refused whether or not the lane has
+  started. The case does not tell the two apart.
+
+Line rate on the merged RTL
+---------------------------
+
+line_rate (seed 1) reads egress 261.39 Gb/s on the RTL of 4fa5e9d, with
+757 of 8,192 cycles without a cell out, against 270.35 (502 cycles) on
+6b6e8a4. The bench's window figures, and HBM commands from ``+hbm_debug``
+counted over the same window:
+
+=========================================================  ==============  ==============
+Window figure (seed 1)                                     6b6e8a4         4fa5e9d
+=========================================================  ==============  ==============
+egress                                                     270.35 Gb/s     261.39 Gb/s
+clk_half cycles without a grant, credits in both lanes     201 to 258      364
+... of them with a grant allowed                           0               0
+HBM write / read                                           136.1 / 141.7   143.2 / 141.3
+read commands (beats), four held queues                    not counted     66 (2,005)
+read commands of on-chip queues evicted for a while        not counted     2 (22), queues 42 and 56
+bundles read twice in the window                           not counted     0
+refusals in the window                                     not counted     1
+on-chip queues evicted as the window opened                0               2 of 32
+FREE_CELLS before / after the window                       above 1,450     1,738 / 1,821
+=========================================================  ==============  ==============
+
+The scheduler model sent a grant in every clk_half cycle in which the
+records allowed one, so the loss is in cycles where no queue of either lane
+was eligible (364 clk_half cycles, about 728 cells against 757 lost). The
+DRAM lane read no bundle twice and saw one refusal, so the release rule
+neither refetched bundles nor wasted grants in this window. The HBM write
+rate rose from 136.1 to 143.2 Gb/s while the read rate stayed at 141.3,
+which points at the eviction side (the outgoing staging ring) moving the
+held queues' cells to DRAM faster than before, instead of leaving them
+on-chip. Which of the merged changes causes the lower egress was not found:
+the branch RTLs were not built here (one build takes 15 to 20 minutes on
+this machine), and the time from a DRAM grant to its first cell was not
+measured.
