@@ -297,20 +297,22 @@ line_rate (seed 1) reads egress 261.39 Gb/s on the RTL of 4fa5e9d, with
 6b6e8a4. The bench's window figures, and HBM commands from ``+hbm_debug``
 counted over the same window:
 
-=========================================================  ==============  ==============
-Window figure (seed 1)                                     6b6e8a4         4fa5e9d
-=========================================================  ==============  ==============
-egress                                                     270.35 Gb/s     261.39 Gb/s
-clk_half cycles without a grant, credits in both lanes     201 to 258      364
-... of them with a grant allowed                           0               0
-HBM write / read                                           136.1 / 141.7   143.2 / 141.3
-read commands (beats), four held queues                    not counted     66 (2,005)
-read commands of on-chip queues evicted for a while        not counted     2 (22), queues 42 and 56
-bundles read twice in the window                           not counted     0
-refusals in the window                                     not counted     1
-on-chip queues evicted as the window opened                0               2 of 32
-FREE_CELLS before / after the window                       above 1,450     1,738 / 1,821
-=========================================================  ==============  ==============
+=========================================================  ================  ================
+Window figure (seed 1)                                     6b6e8a4           4fa5e9d
+=========================================================  ================  ================
+egress                                                     270.35 Gb/s       261.39 Gb/s
+clk_half cycles without a grant, credits in both lanes     201 to 258 (1)    364
+... of them with a grant allowed                           0                 0
+HBM write / read (Gb/s)                                    136.1 / 141.7     143.2 / 141.3
+read commands (beats) of the four held queues              not counted       66 (2,005)
+read commands of on-chip queues 42 and 56, evicted         not counted       2 (22)
+bundles read twice in the window                           not counted       0
+refusals in the window                                     not counted       1
+on-chip queues evicted as the window opened / closed       not counted / 0   2 / 0
+FREE_CELLS before / after the window                       above 1,450       1,738 / 1,821
+=========================================================  ================  ================
+
+(1) seeds 1 to 4, from "Results on the current RTL".
 
 The scheduler model sent a grant in every clk_half cycle in which the
 records allowed one, so the loss is in cycles where no queue of either lane
