@@ -315,14 +315,27 @@ FREE_CELLS before / after the window                       above 1,450       1,7
 (1) seeds 1 to 4, from "Results on the current RTL".
 
 The scheduler model sent a grant in every clk_half cycle in which the
-records allowed one, so the loss is in cycles where no queue of either lane
-was eligible (364 clk_half cycles, about 728 cells against 757 lost). The
-DRAM lane read no bundle twice and saw one refusal, so the release rule
-neither refetched bundles nor wasted grants in this window. The HBM write
-rate rose from 136.1 to 143.2 Gb/s while the read rate stayed at 141.3,
-which points at the eviction side (the outgoing staging ring) moving the
-held queues' cells to DRAM faster than before, instead of leaving them
-on-chip. Which of the merged changes causes the lower egress was not found:
-the branch RTLs were not built here (one build takes 15 to 20 minutes on
-this machine), and the time from a DRAM grant to its first cell was not
-measured.
+records allowed one, so the loss lies in cycles where no queue of either
+lane was eligible (364 clk_half cycles, about 728 cells against 757 lost).
+The DRAM lane read no bundle twice and saw one refusal, so the release rule
+neither refetched bundles nor wasted grants in this window.
+
+The loss is in the HBM read channel. 25 of the window's 74 bundle writes
+were short (9 to 30 beats), and the block keeps the cell count of only 8
+short bundles at a time, so 42 of the 68 reads asked for 32 beats of a
+bundle written with fewer. These reads carried 353 beats without cells,
+17 % of the window's 2,027 read beats. The remaining 1,674 beats less 68
+headers hold about 3,212 cells, against the 3,968 cells (31 in 64 of 8,192)
+sent to the four held queues. The difference of 756 cells matches the 757
+cycles without a cell out. The run reports 65 short bundles read as 32
+beats over its whole length. The HBM write rate rose from 136.1 to 143.2
+Gb/s, so the eviction engine now keeps pace with the held queues and closes
+a bundle with whatever backlog the queue has, where before the cells
+gathered on-chip and the bundles left full.
+
+Short bundles come from the eviction engine's opening rule, which the
+outgoing staging ring changed (commits e0a3d05, 916347c and 3022359,
+merged with evict4). Which merged change, alone or together with another,
+makes the window's bundles short was not traced: the branch RTLs were not
+built and run here, and the time from a DRAM grant to its first cell was
+not measured. The check was not changed.
