@@ -265,17 +265,21 @@ cycles after the last div_sync pulse (Pottery-VQM interface, "Reset").
 shortest_resets, rounds 2 and 3 of test_core_reset and the odd phases of
 DR-8 held it for 9 or 12, and now hold it for 13.
 
-======================================  ===================================  =========================================
-Run (bench of c767a84, RTL of 4fa5e9d)  Before                               After
-======================================  ===================================  =========================================
-dram_cases                              fail, 3 targets never seen           pass, 211,170 cycles, 25.1 s
-grant_during_service (in dram_cases)    not in the bench                     pass, 3 of 3 refused
-======================================  ===================================  =========================================
+=====================================  ====================================  ==========================================
+Run (RTL of 4fa5e9d)                   Before (bench of 4fa5e9d)             After (bench of c767a84 with the watchdog)
+=====================================  ====================================  ==========================================
+dram_cases                             fail, 3 targets never seen            pass, 211,170 cycles, 26.1 s
+grant_during_service (in dram_cases)   not in the bench                      pass, 3 of 3 grants refused
+make sim                               12 of 12                              12 of 12 in 76.7 s: ingress 288.0, egress
+                                                                             287.8, HBM write and read 144.0 Gb/s,
+                                                                             grant latency 13 cycles
+=====================================  ====================================  ==========================================
 
-The dram_cases run needs 211,170 cycles with the sweep and the new case,
-so the case raises its watchdog to 400,000 cycles. The figures above come
-from the bench of c767a84 with the run's ``+watchdog_cycles=400000``,
-which the case now sets itself.
+dram_cases needs 211,170 cycles with the sweep and the new case, so the
+case raises its watchdog to 400,000 cycles. The after figures come from
+``make sim`` and ``build/tb/obj/vqm_tb +test=dram_cases`` on the bench of
+the commit that adds this section, on two cores of a loaded machine, so
+the times are wall clock. The other sim-more runs were not run again.
 
 Not checked
 ~~~~~~~~~~~
