@@ -266,11 +266,11 @@ shortest_resets, rounds 2 and 3 of test_core_reset and the odd phases of
 DR-8 held it for 9 or 12, and now hold it for 13.
 
 =====================================  ====================================  ==========================================
-Run (RTL of 4fa5e9d)                   Before (bench of 4fa5e9d)             After (bench of c767a84)                 
+Run (RTL of 4fa5e9d)                   Before (bench of 4fa5e9d)             After (bench of c767a84)
 =====================================  ====================================  ==========================================
 dram_cases                             fail, 3 targets never seen            pass, 211,170 cycles, 26.1 s
 grant_during_service (in dram_cases)   not in the bench                      pass, 3 of 3 grants refused
-make sim                               12 of 12                              12 of 12 in 76.7 s: ingress 288.0, egress
+make sim                               12 of 12 (earlier runs)               12 of 12 in 76.7 s: ingress 288.0, egress
                                                                              287.8, HBM write and read 144.0 Gb/s,
                                                                              grant latency 13 cycles
 =====================================  ====================================  ==========================================
@@ -278,8 +278,7 @@ make sim                               12 of 12                              12 
 dram_cases needs 211,170 cycles with the sweep and the new case, so the
 case raises its watchdog to 400,000 cycles. The after figures come from
 ``make sim`` and ``build/tb/obj/vqm_tb +test=dram_cases`` on the bench of
-c767a84, on two cores of a loaded machine, so
-the times are wall clock. The other sim-more runs were not run again.
+c767a84, on two cores of a loaded machine, so the times are wall clock. The other sim-more runs were not run again.
 
 Not checked
 ~~~~~~~~~~~
