@@ -430,6 +430,7 @@ module vqm_dram_read #(
   // eligibility records, one slot per clk_half cycle
   logic [1:0] flush_rotate;
   logic [3:0] flush_want;
+  logic [3:0] flush_pick;
   logic       flush_found;
   logic [1:0] flush_slot;
 
@@ -439,15 +440,23 @@ module vqm_dram_read #(
     end
   end
 
+  // The pick is one-hot per slot, so each slot's count update decodes no
+  // slot number.
   always_comb begin
     flush_found = 1'b0;
     flush_slot = 2'd0;
-    for (int k = 3; k >= 0; k--) begin
-      logic [1:0] s;
-      s = flush_rotate + 2'(k);
-      if (flush_want[s]) begin
+    for (int s = 0; s < 4; s++) begin
+      logic ahead;
+      ahead = 1'b0;
+      for (int t = 0; t < 4; t++) begin
+        if (t != s && 2'(t - flush_rotate) < 2'(s - flush_rotate) && flush_want[t]) begin
+          ahead = 1'b1;
+        end
+      end
+      flush_pick[s] = flush_want[s] && !ahead;
+      if (flush_pick[s]) begin
         flush_found = 1'b1;
-        flush_slot = s;
+        flush_slot = 2'(s);
       end
     end
   end
@@ -549,7 +558,6 @@ module vqm_dram_read #(
         && !(slot_hold_grant_valid && grant_held[s])
         && !(slot_hold_packet_valid && packet_held[s]);
       releasable[s] = candidate[s] && !grant_queued[s] && announced[s] && floor_met[s];
-      expired[s] = idle_time[s] >= release_time;
       if (candidate[s]) begin
         candidate_found = 1'b1;
         candidate_slot = 2'(s);
@@ -627,39 +635,49 @@ module vqm_dram_read #(
   logic       pick_lookup_prefetch;
   logic [6:0] pick_chosen;
 
-  // The commit and the continuation share one lookup. The commit takes it in
-  // its own cycle, and the continuation result of the next cycle is ignored.
+  // The commit and the continuation have a lookup each, so the continuation
+  // compare selects no lookup on commit_valid.
   logic [NUM_VOQ-1:0] continue_select;
   logic [NUM_VOQ-1:0] commit_select;
-  logic [NUM_VOQ-1:0] lookup_select;
   logic [5:0]         lookup_read;
-  logic [5:0]         lookup_stored;
   logic [1:0]         lookup_staged;
   logic [5:0]         lookup_cell;
   logic               lookup_wanted;
+  logic [5:0]         continue_read;
+  logic [5:0]         continue_stored;
+  logic [1:0]         continue_staged;
 
-  assign lookup_select = commit_valid ? commit_select : continue_select;
-
+  // commit lookup
   always_comb begin
     lookup_read = 6'd0;
-    lookup_stored = 6'd0;
     lookup_staged = 2'd0;
     lookup_cell = 6'd0;
     lookup_wanted = 1'b0;
     for (int q = 0; q < NUM_VOQ; q++) begin
-      lookup_read = lookup_read | (read_index[q] & {6{lookup_select[q]}});
-      lookup_stored = lookup_stored | (stored[q] & {6{lookup_select[q]}});
-      lookup_staged = lookup_staged | (staged[q] & {2{lookup_select[q]}});
-      lookup_cell = lookup_cell | (read_cell[q] & {6{lookup_select[q]}});
-      lookup_wanted = lookup_wanted | (wanted[q] && lookup_select[q]);
+      lookup_read = lookup_read | (read_index[q] & {6{commit_select[q]}});
+      lookup_staged = lookup_staged | (staged[q] & {2{commit_select[q]}});
+      lookup_cell = lookup_cell | (read_cell[q] & {6{commit_select[q]}});
+      lookup_wanted = lookup_wanted | (wanted[q] && commit_select[q]);
     end
   end
 
-  assign continue_next = lookup_read + 6'(lookup_staged);
+  // continuation lookup
+  always_comb begin
+    continue_read = 6'd0;
+    continue_stored = 6'd0;
+    continue_staged = 2'd0;
+    for (int q = 0; q < NUM_VOQ; q++) begin
+      continue_read = continue_read | (read_index[q] & {6{continue_select[q]}});
+      continue_stored = continue_stored | (stored[q] & {6{continue_select[q]}});
+      continue_staged = continue_staged | (staged[q] & {2{continue_select[q]}});
+    end
+  end
+
+  assign continue_next = continue_read + 6'(continue_staged);
 
   always_ff @(posedge clk) begin
     continue_match <= continue_next == continue_index;
-    continue_written <= continue_index - lookup_read != lookup_stored;
+    continue_written <= continue_index - continue_read != continue_stored;
     wait_lookup <= slot_wait_valid && need[slot_wait_queue[QUEUE_BITS-1:0]];
     wait_queue <= slot_wait_queue;
     rerun_lookup <= need[rerun_queue[QUEUE_BITS-1:0]];
@@ -1027,17 +1045,19 @@ module vqm_dram_read #(
       logic beat_here;
       logic marked;
       logic packet_step;
-      logic [5:0] added;
+      logic [5:0] count_held;
+      logic [5:0] count_added;
       assigned = do_assign && assign_slot == 2'(s);
       released = do_release && release_slot == 2'(s);
       freed = release_free && withdraw_slot == 2'(s);
       restored = release_restore && withdraw_slot == 2'(s);
-      flushed = half_tick && flush_found && flush_slot == 2'(s);
+      flushed = half_tick && flush_pick[s];
       done_here = slot_done_valid && slot_done_slot == 2'(s);
       beat_here = quarter_tick && (header_hit[s] || data_hit[s]);
       marked = mark_valid && mark_slot == 2'(s);
       packet_step = (length_valid && length_slot == 2'(s)) || marked || (done_here && slot_done_started);
-      added = flushed && !flushing[s] ? pending_add[s] : 6'd0;
+      count_held = eligible[s] - (done_here ? 6'(slot_done_started) : 6'd0);
+      count_added = count_held + pending_add[s];
 
       if (reset) begin
         live[s] <= 1'b0;
@@ -1093,10 +1113,13 @@ module vqm_dram_read #(
         end else begin
           pending_add[s] <= (flushed ? 6'd0 : pending_add[s]) + (beat_here ? 6'(beat_add_held) : 6'd0);
         end
+        // both counts are formed before the flush pick selects one
         if (flushed && flushing[s]) begin
           eligible[s] <= 6'd0;
+        end else if (flushed) begin
+          eligible[s] <= count_added;
         end else begin
-          eligible[s] <= eligible[s] + added - (done_here ? 6'(slot_done_started) : 6'd0);
+          eligible[s] <= count_held;
         end
       end
 
@@ -1177,6 +1200,18 @@ module vqm_dram_read #(
         answer_wait[s] <= answer_wait[s] - 5'd1;
       end else if (half_tick && idle_time[s] != 16'hFFFF) begin
         idle_time[s] <= idle_time[s] + 16'd1;
+      end
+
+      // The expiry compare is registered from the idle time this edge
+      // leaves, because RELEASE_TIME comes from a clk_half register and the
+      // compare in the release cycle left no room for the timing margin. A
+      // write of RELEASE_TIME shows one core cycle later.
+      if (assigned || lane_touch[s] || !full[s] || !announced[s]) begin
+        expired[s] <= release_time == 16'd0;
+      end else if (half_tick && answer_wait[s] == 5'd0 && idle_time[s] != 16'hFFFF) begin
+        expired[s] <= 17'(idle_time[s]) + 17'd1 >= 17'(release_time);
+      end else begin
+        expired[s] <= idle_time[s] >= release_time;
       end
     end
   end
