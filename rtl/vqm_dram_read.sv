@@ -1057,7 +1057,7 @@ module vqm_dram_read #(
       marked = mark_valid && mark_slot == 2'(s);
       packet_step = (length_valid && length_slot == 2'(s)) || marked || (done_here && slot_done_started);
       count_held = eligible[s] - (done_here ? 6'(slot_done_started) : 6'd0);
-      count_added = count_held + pending_add[s];
+      count_added = eligible[s] + pending_add[s] - (done_here ? 6'(slot_done_started) : 6'd0);
 
       if (reset) begin
         live[s] <= 1'b0;
