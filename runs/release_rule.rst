@@ -125,6 +125,64 @@ link store modules of the two netlists differ although their RTL is the same,
 so the change moves that family through synthesis. The gate stands failed on
 bf7b695, and no change to move the family back was tried.
 
+Gate 1 on the integrated netlist
+--------------------------------
+
+On the scan database of the integrated RTL (4fa5e9d) gate 1 failed with 15
+endpoints, all in the release logic of the DRAM read engine::
+
+  185.8  222.2  clk_core  clk_core  u_dram_read/eligible[11]$_SDFF_PP0_/D
+  199.3  222.2  clk_half  clk_core  u_dram_read/rerun_queue[4]$_DFFE_PP_/D
+  206.9  222.2  clk_core  clk_core  u_dram_read/continue_written$_DFF_P_/D
+
+Three paths were too deep. The eligible counts decoded the rotating flush
+pick into a slot number, compared it with each slot and only then added the
+flushed count (flush_rotate to eligible, 648.7 ps). The release choice
+compared idle_time with RELEASE_TIME, which comes from a clk_half register,
+in the cycle of the release (a 16-bit compare of about 290 ps ahead of
+do_release, which loads rerun_queue, withdraw_slot and withdraw_forced).
+The continuation compare shared the queue lookup with the commit, so it
+began at commit_valid and its fanout to the 64-way select.
+
+The flush pick is now one-hot per slot, and each slot forms both of its
+eligible sums before the pick selects one. expired[s] is a register loaded
+from the idle time that the same edge leaves, so it equals the compare
+exactly and only a write of RELEASE_TIME shows one core cycle later. The
+continuation has a lookup of its own. No release moves by a cycle, so the
+rule above is unchanged. The bench runs gave the same figures on both RTLs.
+
+``make floorplan NUM_CORES=4 && make timing-gate TIMING_DB=2_scan NUM_CORES=4``
+on e5e09df passes with no endpoint below its margin. Synthesis took about 18
+minutes (5.80E+04 um2). The worst endpoint is u_dram_read/slot_query_count[5] at
++233.5 ps, a path that did not change.
+
+==================================  =================  =================
+Endpoint                            Before (4fa5e9d)   After (e5e09df)
+==================================  =================  =================
+u_dram_read/eligible[11]            +185.8             +352.6
+u_dram_read/eligible[17]            +196.5             +354.2
+u_dram_read/rerun_queue[4]          +199.3             +410.4
+u_dram_read/continue_written        +206.9             +349.9
+u_dram_read/continue_match          +212.2             +364.2
+u_dram_read/withdraw_slot[0]        +212.7             +392.8
+u_dram_read/withdraw_forced         +217.0             +450.0
+u_dram_read/expired[3] (new)        none               +259.6
+Endpoints below 222.2 ps            15                 0
+release_time_low, RELEASE_TIME 0    4,223 cycles,      4,223 cycles,
+                                    33 reads           33 reads
+release_time_low, RELEASE_TIME 94   4,127, 33 reads    4,127, 33 reads
+release_time_zero                   pass               pass
+hbm_write_rate                      144.0 and 144.0    144.0 and 144.0
+dram_cases                          miss at cycle      miss at cycle
+                                    30670              30670
+==================================  =================  =================
+
+The bench runs of the after column were made on 466cbc6, which differs from
+e5e09df only in the order of the 6-bit additions of one eligible sum.
+dram_cases fails on both RTLs with the same first message ('DRAM grant taken
+as its bundle is released' never seen), one of the three targets listed
+above.
+
 What went unchecked
 -------------------
 
@@ -136,4 +194,6 @@ What went unchecked
   reached in the runs above.
 * The tier model's counterexample runs other than tier_release_any, the
   four-state simulation, mutants and coverage.
-* Gate 1 passing: it failed on the enqueue endpoints above.
+* Gate 1 passing on bf7b695: it failed on the enqueue endpoints above.
+* Gate 1 at NUM_CORES 2 on e5e09df, which was run at NUM_CORES 4 only.
+* make sim-more and the tier model on e5e09df.
