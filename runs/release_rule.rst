@@ -179,6 +179,8 @@ dram_cases                          miss at cycle      miss at cycle
 
 The bench runs of the after column were made on 466cbc6, which differs from
 e5e09df only in the order of the 6-bit additions of one eligible sum.
+``make sim`` on e5e09df passes 12 of 12 with ingress 288.0, egress 287.8, HBM
+write and read 144.0 and grant latency 13, the figures of the integrated RTL.
 dram_cases fails on both RTLs with the same first message ('DRAM grant taken
 as its bundle is released' never seen), one of the three targets listed
 above.
