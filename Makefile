@@ -294,9 +294,8 @@ sim:
 # sign-off's design check allows twelve runs in design.json, so these run
 # here only. The seeds once failed the staged-bundle check of the random
 # run, and the two counter cases also run inside directed_3 and directed_5.
-# release_time_zero is a listed miss: with RELEASE_TIME 0 and more evicted
-# queues than returning slots, bundles are released before any grant for
-# them is checked (runs/directed_cases.rst).
+# chase_cases (six targets) and line_rate (egress below 288 Gb/s) are
+# listed misses (runs/directed_cases.rst, runs/repair_tests.rst).
 MORE_RUNS = "+test=random +seed=7" "+test=random +seed=12" "+test=random +seed=36" "+test=random +seed=52" \
   "+test=byte_count_limit" "+test=staged_count_limit" \
   "+test=chase_cases" "+test=dram_cases" "+test=enqueue_cases" "+test=descriptor_cases" \

@@ -357,14 +357,24 @@ here is the detailed router's count of markers.
      - `p64_17.rst`_
    * - p64-18
      - NUM_VOQ 64, gate 1 fixes, synthesis of 975c4d0
-     - placement and clock tree stage (stock tree; trial 17 also built and dropped)
-     - -5.1 placed (in_ready output; every register path met); -14.4 after the tree's repair
-     - -0.005 placed; -0.34 after the tree
-     - +5.1, 3,077 hold buffers
-     - not run
+     - placement and clock tree stage (stock tree; trial 17 also built and dropped); rebuilt with equal figures, then global route and its setup repair
+     - -5.1 placed (in_ready output; every register path met); -14.4 after the tree's repair; -33.6 on the global route, +0.1 after its setup repair
+     - -0.005 placed; -0.34 after the tree; -1.6 on the global route, 0 after its setup repair
+     - +5.1, 3,077 hold buffers; -8.4 on the global route before hold repair
+     - 0 after 30 extra iterations
      - not run
      - 172,253 cells placed, 60.9%, SLVT 0.7%
      - `p64_18.rst`_
+   * - p64-19
+     - NUM_VOQ 64, DRAM tier, HBM write, ingress and reset repairs, synthesis of f26b3a1 (gate 1 fails by 36.4 ps in u_dram_read)
+     - placement; clock tree stage stopped with the session
+     - -15.5 placed (u_enqueue/free_list.map[844])
+     - -0.80 placed
+     - not run
+     - not run
+     - not run
+     - 175,360 cells synthesized, 176,496 placed, 61.6%, SLVT 1.3%
+     - `p64_19.rst`_
 
 .. _synth_size.rst: synth_size.rst
 .. _p64.rst: p64.rst
@@ -385,6 +395,7 @@ here is the detailed router's count of markers.
 .. _p64_16.rst: p64_16.rst
 .. _p64_17.rst: p64_17.rst
 .. _p64_18.rst: p64_18.rst
+.. _p64_19.rst: p64_19.rst
 .. _grt_gap.rst: grt_gap.rst
 .. _chase_loop.rst: chase_loop.rst
 .. _descriptor_flags.rst: descriptor_flags.rst

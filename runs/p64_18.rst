@@ -92,10 +92,45 @@ No pair of the 25,967 cross-ratio register pairs differs by more than
      - 172,596, 0.8%
      - 172,253, 0.7%
 
+Global route
+------------
+
+The same RTL, flow and constraints were built again on a new machine, from
+synthesis to the tree, at 8 threads: every stage gave the figures above
+(171,528 cells synthesized, -5.15 ps at in_ready placed, -13.5 and -14.4 ps
+and hold +5.1 ps after the tree's repair), so the stages repeat exactly at
+a fixed thread count. ``make grt-repair`` then ran the changed stage of
+flow/global_route.tcl (route, setup repair with an incremental route, hold
+repair with an incremental route) for the first time. Pin access, the
+route with 30 extra iterations and the setup repair took about two hours
+beside other jobs::
+
+    M2 37.73%  M3 48.57%  M4 37.30%  M5 27.19%  M6 29.74%  M7 10.65%
+    overflow 0 on every layer
+    Total wirelength: 3158274 um, routed nets: 184060
+
+    global route (before repair)
+    worst slack max -33.6      tns max -1624.2
+    worst slack min -8.4       tns min -24.5
+    pins over the slew and capacitance limits: 2381 9
+
+This tree, routed with twice the spacing on M5 to M7 for its trunks, has
+no overflow, where p64-17's tree kept 8 on M6 with the same rule, so that
+overflow belonged to p64-17's tree. The route costs 19 ps of setup against
+the tree's -14.4 ps, where p64-17's cost 246 ps. Setup repair on the
+route's parasitics took the block to +0.1 ps with no failing endpoint
+(54 cells resized, 4 buffers inserted, 1 removed)::
+
+    final | 1 | 54 | 4 | 0 | 1 | +0.0% | 0.081 | -79226.4 | 0.0 | 0 | u_link_store/evict_link_word[3]
+
+Gate 2's global-route part (clk_core at -44 ps or better after the
+stage's repairs) is met at this point of the stage. The incremental route
+after the repair, hold repair and the stage's final report had not ended
+when the session's work was written down.
+
 Not run
 -------
 
-The global route and every later stage. The global route of p64-17's
-tree needs more than a session for its design repair on global-route
-parasitics (runs/p64_17.rst), so the next step is a change to that stage
-before this database is routed.
+The end of the global-route stage, the detailed route and every later
+stage. The netlist has since changed (run p64-19), so this database will
+not be routed further.
