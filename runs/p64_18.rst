@@ -123,10 +123,24 @@ route's parasitics took the block to +0.1 ps with no failing endpoint
 
     final | 1 | 54 | 4 | 0 | 1 | +0.0% | 0.081 | -79226.4 | 0.0 | 0 | u_link_store/evict_link_word[3]
 
-Gate 2's global-route part (clk_core at -44 ps or better after the
-stage's repairs) is met at this point of the stage. The incremental route
-after the repair, hold repair and the stage's final report had not ended
-when the session's work was written down.
+The stage then routed the changed nets again (global_route
+-start_incremental, detailed_placement with a displacement of up to
+1000 by 400 sites, global_route -end_incremental) and read the timing on
+the new routes::
+
+    after setup repair
+    worst slack max -237.0     tns max -9679.6
+    worst slack min -8.3       tns min -146.6
+    pins over the slew and capacitance limits: 2499 20
+
+The incremental route and legalization took back 237 ps of the repair,
+close to the 246 ps that p64-17 lost from its tree to its global route.
+Gate 2's global-route part (clk_core at -44 ps or better after the stage's
+repairs) is therefore missed. Which of the two steps lost the time (cells
+moved by the legalizer, or the changed nets' new routes) was not traced:
+the stage's session writes no path before its end. The hold repair and
+the stage's final report had not ended when the session's work was
+written down.
 
 Not run
 -------
