@@ -351,3 +351,46 @@ BF-1   rst_n falls in mid-traffic and div_sync is     minor     The checks on th
                                                                 plan's "Crossings between clk_core and
                                                                 clk_half" states
 =====  =============================================  ========  ==============================================  ==========================================
+
+Review of the repairs
+---------------------
+
+These rows come from cases worked by hand through the RTL of 56fb5c0 for the
+repairs M-6, RF-1, SW-1 and BF-1 and the gate 1 change to the DRAM read
+engine. No bench run, proof or model run was made for them. Every fault found
+is in the documents, and the RTL does what the plan states in each case.
+
+=====  =============================================  ========  ==============================================  ==========================================
+Item   Failing case                                   Severity  Fix                                             Covered by
+=====  =============================================  ========  ==============================================  ==========================================
+RR-1   RELEASE_TIME is written from 0x400 to 0xFFFF   minor     open. The interface's row should say that       none; worked from the RTL of 56fb5c0 only
+       while a fully staged bundle has idled 0x500              RELEASE_TIME reaches the release decision one
+       clk_half cycles past its 16. The register                clk_core cycle later, in the second core cycle
+       loads at a clk_half edge, but expired was                of that clk_half cycle. The registered compare
+       registered at that edge from the old value,              is the gate 1 repair, so the RTL stays
+       so a pick in the first clk_core cycle after
+       the edge still releases the bundle. The
+       interface's row for a register write and a
+       compare says the new value is used from the
+       clk_half cycle after the write
+RR-2   RELEASE_TIME 0xFFFF, four slots busy before    minor     open. The RELEASE_TIME row should name the      none; worked from the RTL of 56fb5c0 only
+       the spare is first kept, and a packet of                 release for a queue waiting for its first
+       another queue runs into its next bundle. A               bundle, and the row on a queue that the
+       bundle with no grant of its queue is released            scheduler does not grant should add the
+       for the continuation 16 clk_half cycles after            continuation's release without RELEASE_TIME
+       its record, as the plan's "DRAM read and                 and the count of a bundle that holds no first
+       returning slots" says. The RELEASE_TIME row              cell
+       of the register table says every release for
+       another queue waits RELEASE_TIME, and neither
+       it nor the row on a queue that the scheduler
+       does not grant gives the case, nor the start
+       of the count for a bundle in which no packet
+       starts (no record, counted from the cycle it
+       is fully staged)
+RR-3   The worked cases of TG-1 to TG-3 above still   minor     open. Those two rows should name c6e4aed's      assertions port_a_past_full and
+       say that port a cannot be present at a queue             queue of four entries, or point to SW-1 for     port_a_without_room hold the new limits
+       of 4 entries because link_full is high from              the six-entry queue
+       3. Since SW-1 a macro's bit is set from 5
+       entries, and port a writes at 4 and 5 entries
+       into the two entries that only it uses
+=====  =============================================  ========  ==============================================  ==========================================
