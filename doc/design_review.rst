@@ -357,8 +357,8 @@ Review of the repairs
 
 These rows come from cases worked by hand through the RTL of 56fb5c0 for the
 repairs M-6, RF-1, SW-1 and BF-1 and the gate 1 change to the DRAM read
-engine. No bench run, proof or model run was made for them. Every fault found
-is in the documents, and the RTL does what the plan states in each case.
+engine. No bench run, proof or model run was made for them. RR-4 is a fault of
+the RTL, and the other rows are faults of the documents.
 
 =====  =============================================  ========  ==============================================  ==========================================
 Item   Failing case                                   Severity  Fix                                             Covered by
@@ -393,4 +393,22 @@ RR-3   The worked cases of TG-1 to TG-3 above still   minor     open. Those two 
        3. Since SW-1 a macro's bit is set from 5
        entries, and port a writes at 4 and 5 entries
        into the two entries that only it uses
+RR-4   A DRAM packet P1 of 5 cells waits behind an    minor     open. Clear floor_met in every cycle that       none; worked from the RTL of 56fb5c0 only.
+       on-chip packet of 33 or more cells, so the               restarts the count (assigned, lane_touch, not
+       DRAM lane reads 4 cells and stalls 16                    full, not announced), as expired already does.
+       clk_half cycles or more with 4 credits out,              The refused grant returns its credit and no
+       and answer_wait of the slot that holds the               data is lost, but the next bundle of the queue
+       queue's next packet P2 reaches 0. The last               is then kept 4096 clk_half cycles
+       read of P1 reloads answer_wait, but floor_met
+       is registered from the old 0, and the packet
+       hold ends with slot_done, so the slot is
+       releasable in the next clk_core cycle. A
+       continuation without a free slot, or a pick
+       at RELEASE_TIME 0 (expired restarts at
+       RELEASE_TIME == 0), releases it one cycle
+       after the queue's last read instead of 16
+       clk_half cycles later, and a grant of P2
+       checked after the withdrawal is refused
+       although the interface promises the bundle
+       for 16 clk_half cycles
 =====  =============================================  ========  ==============================================  ==========================================
