@@ -363,11 +363,11 @@ the RTL, and the other rows are faults of the documents.
 =====  =============================================  ========  ==============================================  ==========================================
 Item   Failing case                                   Severity  Fix                                             Covered by
 =====  =============================================  ========  ==============================================  ==========================================
-RR-1   RELEASE_TIME is written from 0x400 to 0xFFFF   minor     open. The interface's row should say that       none; worked from the RTL of 56fb5c0 only
-       while a fully staged bundle has idled 0x500              RELEASE_TIME reaches the release decision one
-       clk_half cycles past its 16. The register                clk_core cycle later, in the second core cycle
-       loads at a clk_half edge, but expired was                of that clk_half cycle. The registered compare
-       registered at that edge from the old value,              is the gate 1 repair, so the RTL stays
+RR-1   RELEASE_TIME is written from 0x400 to 0xFFFF   minor     The interface's row for a register write and a  none; worked from the RTL of 56fb5c0 only
+       while a fully staged bundle has idled 0x500              compare says that RELEASE_TIME reaches the
+       clk_half cycles past its 16. The register                release decision one clk_core cycle later. The
+       loads at a clk_half edge, but expired was                registered compare is the gate 1 repair, so
+       registered at that edge from the old value,              the RTL stays
        so a pick in the first clk_core cycle after
        the edge still releases the bundle. The
        interface's row for a register write and a

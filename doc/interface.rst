@@ -391,7 +391,8 @@ HBM beat and cell access of one staging macro   An outgoing beat uses the phase 
 Two admissions or completions in one clk_half   The second waits for the next record and the ingress stalls
 cycle (one-cell packets with a bad length)      meanwhile, so in_ready can fall.
 Register write and an admission or threshold    The new value is used from the clk_half cycle after the write, and
-compare in the same cycle                       the order within that cycle is free.
+compare in the same cycle                       the order within that cycle is free. A RELEASE_TIME write reaches
+                                                the release decision one clk_core cycle later.
 div_sync during traffic                         The divided clocks stretch. The chip must raise it only while the
                                                 north and south ports are idle, or as "Reset" allows.
 rst_n alone                                     Every queue empties and every cell is freed. The domains enter
