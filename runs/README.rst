@@ -375,6 +375,16 @@ here is the detailed router's count of markers.
      - not run
      - 175,360 cells synthesized, 176,496 placed, 61.6%, SLVT 1.3%
      - `p64_19.rst`_
+   * - p64-20
+     - NUM_VOQ 64, the repairs with the DRAM read engine's gate 1 fix, synthesis of b5b806c (gate 1 met, worst +233.5 ps)
+     - global placement; placement stopped with the session
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 176,129 cells synthesized, 58.0% at global placement
+     - `p64_19.rst`_
 
 .. _synth_size.rst: synth_size.rst
 .. _p64.rst: p64.rst

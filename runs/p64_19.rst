@@ -78,4 +78,7 @@ Not run
 
 The clock tree stage had started when the session's work was written
 down, and no later stage ran. The netlist with the gate 1 fix in the DRAM
-read engine (b5b806c) is the one to lay out next.
+read engine (b5b806c) is the one to lay out next. Its run, p64-20, gave
+176,129 synthesized cells, no gate 1 endpoint below its margin (worst
++233.5 ps at u_dram_read/slot_query_count[5]) and 58.0% utilization at
+global placement, and its placement was stopped with the session.
