@@ -360,7 +360,7 @@ here is the detailed router's count of markers.
      - placement and clock tree stage (stock tree; trial 17 also built and dropped); rebuilt with equal figures, then global route and its setup repair
      - -5.1 placed (in_ready output; every register path met); -14.4 after the tree's repair; -33.6 on the global route, +0.1 after its setup repair, -237.0 after the incremental route of the repaired nets
      - -0.005 placed; -0.34 after the tree; -1.6 on the global route, 0 after its setup repair, -9.7 after the incremental route
-     - +5.1, 3,077 hold buffers; -8.4 on the global route before hold repair
+     - +5.1, 3,077 hold buffers; -8.4 on the global route before hold repair, +0.7 after it
      - 0 after 30 extra iterations
      - not run
      - 172,253 cells placed, 60.9%, SLVT 0.7%

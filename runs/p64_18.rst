@@ -138,13 +138,32 @@ close to the 246 ps that p64-17 lost from its tree to its global route.
 Gate 2's global-route part (clk_core at -44 ps or better after the stage's
 repairs) is therefore missed. Which of the two steps lost the time (cells
 moved by the legalizer, or the changed nets' new routes) was not traced:
-the stage's session writes no path before its end. The hold repair and
-the stage's final report had not ended when the session's work was
-written down.
+the stage's session writes no path before its end. Hold repair then took hold to +0.7 ps at the fast corner, and the stage
+ended after 12,427 s::
+
+    after hold repair
+    worst slack max -237.0     tns max -10172.1
+    worst slack min 0.7        tns min 0.0
+    pins over the slew and capacitance limits: 2507 20
+
+The worst path is the one that led p64-17's route, from the descriptor's
+head response (clk_half) into the on-chip lane's owned_idle (clk_core)::
+
+    clock network delay, launch (clk_half)               351.9
+    fanout_1537/Y (BUFx12f, 18 loads, 86.4 fF)     39.1   767.1
+    u_dequeue/_36834_/Y (OA211x2, 0.9 fF load)    259.3  1026.4
+    clock network delay, capture (clk_core)              285.5
+    slack                                               -237.0
+
+The OA211 cell drives 0.9 fF with an output slew of 39.5 ps, so nearly all
+of its 259.3 ps is the wire from fanout_1537 to its input, and the launch
+clock arrives 66.4 ps after the capture clock. Both were also seen on
+p64-17 (fanout_1536, 82.7 fF, 53 ps late). The next step is to find that
+net's route in the database and the placement of the fanout buffer's 18
+loads, and to compare the path before and after the stage's legalization.
 
 Not run
 -------
 
-The end of the global-route stage, the detailed route and every later
-stage. The netlist has since changed (run p64-19), so this database will
+The detailed route and every later stage. The netlist has since changed (run p64-19), so this database will
 not be routed further.
