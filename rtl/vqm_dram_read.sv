@@ -1045,6 +1045,7 @@ module vqm_dram_read #(
       logic beat_here;
       logic marked;
       logic packet_step;
+      logic restart;
       logic [5:0] count_held;
       logic [5:0] count_added;
       assigned = do_assign && assign_slot == 2'(s);
@@ -1056,6 +1057,7 @@ module vqm_dram_read #(
       beat_here = quarter_tick && (header_hit[s] || data_hit[s]);
       marked = mark_valid && mark_slot == 2'(s);
       packet_step = (length_valid && length_slot == 2'(s)) || marked || (done_here && slot_done_started);
+      restart = assigned || lane_touch[s] || !full[s] || !announced[s];
       count_held = eligible[s] - (done_here ? 6'(slot_done_started) : 6'd0);
       count_added = eligible[s] + pending_add[s] - (done_here ? 6'(slot_done_started) : 6'd0);
 
@@ -1188,25 +1190,29 @@ module vqm_dram_read #(
       end else if (assigned) begin
         kept[s] <= assign_wanted;
       end
-      floor_met[s] <= answer_wait[s] == 5'd0 && (!kept[s] || idle_time[s][15:12] != 4'd0);
 
       // The release time runs once the scheduler has had ANSWER_TIME to
       // grant, from the record that reports the whole bundle or from the
-      // lane's last read of its queue.
-      if (assigned || lane_touch[s] || !full[s] || !announced[s]) begin
+      // lane's last read of its queue. The floor is registered from the old
+      // count, so it is cleared in the cycle that restarts the count.
+      if (restart) begin
+        floor_met[s] <= 1'b0;
         answer_wait[s] <= 5'(ANSWER_TIME);
         idle_time[s] <= 16'd0;
-      end else if (half_tick && answer_wait[s] != 5'd0) begin
-        answer_wait[s] <= answer_wait[s] - 5'd1;
-      end else if (half_tick && idle_time[s] != 16'hFFFF) begin
-        idle_time[s] <= idle_time[s] + 16'd1;
+      end else begin
+        floor_met[s] <= answer_wait[s] == 5'd0 && (!kept[s] || idle_time[s][15:12] != 4'd0);
+        if (half_tick && answer_wait[s] != 5'd0) begin
+          answer_wait[s] <= answer_wait[s] - 5'd1;
+        end else if (half_tick && idle_time[s] != 16'hFFFF) begin
+          idle_time[s] <= idle_time[s] + 16'd1;
+        end
       end
 
       // The expiry compare is registered from the idle time this edge
       // leaves, because RELEASE_TIME comes from a clk_half register and the
       // compare in the release cycle left no room for the timing margin. A
       // write of RELEASE_TIME shows one core cycle later.
-      if (assigned || lane_touch[s] || !full[s] || !announced[s]) begin
+      if (restart) begin
         expired[s] <= release_time == 16'd0;
       end else if (half_tick && answer_wait[s] == 5'd0 && idle_time[s] != 16'hFFFF) begin
         expired[s] <= 17'(idle_time[s]) + 17'd1 >= 17'(release_time);
