@@ -237,6 +237,9 @@ TG-R1  The lane's claim, an engine read and a port    minor     The row of doc/i
 
 The review of TG-1 to TG-3 worked the cases below through the changed RTL
 of c6e4aed, cycle by cycle, against the plan and doc/interface.rst. Each
+link write queue of c6e4aed held four entries with link_full set from
+three, and the counts in the cases are of that queue. Repair SW-1 later
+gave the queues six entries. Each
 changed unit was also proven equivalent to its RTL before the change (yosys
 equiv_make, equiv_simple and equiv_induct, with every input free), and the
 link store's four-entry flag was proven equal to its count from reset under
@@ -373,13 +376,13 @@ RR-1   RELEASE_TIME is written from 0x400 to 0xFFFF   minor     The interface's 
        interface's row for a register write and a
        compare says the new value is used from the
        clk_half cycle after the write
-RR-2   RELEASE_TIME 0xFFFF, four slots busy before    minor     open. The RELEASE_TIME row should name the      none; worked from the RTL of 56fb5c0 only
-       the spare is first kept, and a packet of                 release for a queue waiting for its first
-       another queue runs into its next bundle. A               bundle, and the row on a queue that the
-       bundle with no grant of its queue is released            scheduler does not grant should add the
-       for the continuation 16 clk_half cycles after            continuation's release without RELEASE_TIME
-       its record, as the plan's "DRAM read and                 and the count of a bundle that holds no first
-       returning slots" says. The RELEASE_TIME row              cell
+RR-2   RELEASE_TIME 0xFFFF, four slots busy before    minor     The RELEASE_TIME row names the wait for a       none; worked from the RTL of 56fb5c0 only
+       the spare is first kept, and a packet of                 waiting queue, the continuation's release
+       another queue runs into its next bundle. A               without it and the count of a bundle in which
+       bundle with no grant of its queue is released            no packet starts. The row on a queue that the
+       for the continuation 16 clk_half cycles after            scheduler does not grant names the
+       its record, as the plan's "DRAM read and                 continuation, and the plan's rule 3 the
+       returning slots" says. The RELEASE_TIME row              bundle in which no packet starts
        of the register table says every release for
        another queue waits RELEASE_TIME, and neither
        it nor the row on a queue that the scheduler
@@ -387,15 +390,15 @@ RR-2   RELEASE_TIME 0xFFFF, four slots busy before    minor     open. The RELEAS
        of the count for a bundle in which no packet
        starts (no record, counted from the cycle it
        is fully staged)
-RR-3   The worked cases of TG-1 to TG-3 above still   minor     open. Those two rows should name c6e4aed's      assertions port_a_past_full and
-       say that port a cannot be present at a queue             queue of four entries, or point to SW-1 for     port_a_without_room hold the new limits
-       of 4 entries because link_full is high from              the six-entry queue
+RR-3   The worked cases of TG-1 to TG-3 above still   minor     The text before those cases gives c6e4aed's     assertions port_a_past_full and
+       say that port a cannot be present at a queue             four-entry queue and points to SW-1 for the     port_a_without_room hold the new limits
+       of 4 entries because link_full is high from              six-entry queue
        3. Since SW-1 a macro's bit is set from 5
        entries, and port a writes at 4 and 5 entries
        into the two entries that only it uses
-RR-4   A DRAM packet P1 of 5 cells waits behind an    minor     open. Clear floor_met in every cycle that       none; worked from the RTL of 56fb5c0 only.
+RR-4   A DRAM packet P1 of 5 cells waits behind an    minor     floor_met is cleared in every cycle that        none; worked from the RTL of 56fb5c0 only.
        on-chip packet of 33 or more cells, so the               restarts the count (assigned, lane_touch, not
-       DRAM lane reads 4 cells and stalls 16                    full, not announced), as expired already does.
+       DRAM lane reads 4 cells and stalls 16                    full, not announced), as expired is (a4f06e3).
        clk_half cycles or more with 4 credits out,              The refused grant returns its credit and no
        and answer_wait of the slot that holds the               data is lost, but the next bundle of the queue
        queue's next packet P2 reaches 0. The last               is then kept 4096 clk_half cycles

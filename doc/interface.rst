@@ -273,7 +273,7 @@ Address                  Type  Reset         Register
 0x0018                   RW    0             EVICT_AGE (13:0), in units of 1.024 us, 0 disables
 0x001C                   RW    0x100         EVICT_RATE (8:0), tokens per clk_quarter cycle times 256
 0x0020                   RW    0x20          EVICT_BURST (5:0), token bucket depth in beats
-0x0024                   RW    0x400         RELEASE_TIME (15:0), clk_half cycles a staged bundle waits before it can be released for another queue, counted from 16 clk_half cycles after the later of the status record that reports its packets and the DRAM lane's last read of its queue (see "Where requests meet")
+0x0024                   RW    0x400         RELEASE_TIME (15:0), clk_half cycles a staged bundle waits before it can be released for a waiting queue, counted from 16 clk_half cycles after the later of the status record that reports its packets and the DRAM lane's last read of its queue. A bundle in which no packet starts counts from the cycle it is fully staged. A packet that continues into its next bundle and finds no free slot releases a bundle without this wait (see "Where requests meet")
 0x0028                   RW    0             DRAM_BASE (31:23), base of the slice's DRAM area, written only while every queue's VOQ_STATUS bits 17:12 are zero
 0x0040                   RO    0             DROP_LIMIT, packets dropped at the tail-drop limit
 0x0044                   RO    0             DROP_BUFFER, packets dropped for lack of cells
@@ -365,9 +365,11 @@ does not grant                                  no DRAM grant of its queue is ch
                                                 and the DRAM lane's last read of the queue. A release for a
                                                 waiting queue also needs RELEASE_TIME beyond the 16, and after a
                                                 refused DRAM grant of the queue the next bundle fetched waits
-                                                4096 beyond the 16 whatever RELEASE_TIME is. A scheduler that
-                                                grants within 16 clk_half cycles of the record, or of the last
-                                                packet of the queue, finds the bundle staged.
+                                                4096 beyond the 16 whatever RELEASE_TIME is. A packet that
+                                                continues into its next bundle and finds no free slot takes a
+                                                releasable bundle without RELEASE_TIME. A scheduler that grants
+                                                within 16 clk_half cycles of the record, or of the last packet
+                                                of the queue, finds the bundle staged.
 Write and read of one bank in one cycle         Never happens: the enqueue writes a bank that is not read.
 Two reads of one bank or link macro             The on-chip lane goes first, the eviction engine waits a cycle. At
                                                 a link macro the engine also waits in a cycle in which the lane

@@ -211,7 +211,8 @@ A staged bundle is releasable when every one of these holds:
    held by the DRAM lane or is in service, up to and including the cycle of
    the packet's last slot_done;
 3. a status record of its queue has been built from a count that includes
-   its packets;
+   its packets. A bundle in which no packet starts has none to report, and
+   meets this rule once it is fully staged;
 4. 16 clk_half cycles have passed since the later of that record and the
    last cell the DRAM lane read from its queue. This is the time a scheduler
    needs to serve the four queues that can be staged in turn with the lanes
