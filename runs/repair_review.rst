@@ -7,7 +7,9 @@ record checks were worked by hand through the RTL of 56fb5c0 and compared
 with the interface's "Where requests meet" and register rows and with the
 plan. No bench run was made (the machine was loaded and one Verilator build
 takes 5 to 25 minutes), and no proof or model run. The findings are RR-1 to
-RR-4 in the design review's "Review of the repairs". All four are open.
+RR-4 in the design review's "Review of the repairs". RR-1 was fixed in the
+interface (696fed1), RR-2 and RR-3 in the documents (3d428f4), and RR-4 in
+the RTL (a4f06e3).
 
 Faults
 ------
