@@ -138,7 +138,7 @@ hbm_wr_valid never falls inside a bundle unless hbm_wr_ready is low or the
 ports close (see "Reset").
 
 A read command asks for the bundle's exact beat count when the block has kept
-the bundle's cell count, which holds for every full bundle and for up to 8
+the bundle's cell count, which holds for every full bundle and for up to 64
 short bundles at a time. Any other short bundle is read as 32 beats (bits 10:6
 equal to 31), and the beats past its end carry no cells.
 

@@ -247,10 +247,20 @@ A DRAM-tier packet is eligible once its first cell is staged. Releasing a
 bundle makes its packets ineligible again. The queue's read index advances
 when every cell of its oldest bundle has left.
 
-The DRAM read engine records the cell count of every short bundle in an
-8-entry table when the bundle closes, and reads a short bundle found there
-with its exact beat count. A short bundle that found the table full is read as
-32 beats, and its header still gives the cell count.
+The DRAM read engine records the cell count of every short bundle in a
+64-entry table when the bundle closes, and reads a short bundle found there
+with its exact beat count. The returning slot that receives the bundle keeps
+the entry's number and frees the entry when it empties. A short bundle that
+found the table full is read as 32 beats, and its header still gives the cell
+count.
+
+An entry is held while the bundles of its queue ahead of it are read, so the
+table must cover the short bundles of the whole DRAM backlog. In the
+testbench's sustained line-rate run four queues keep about 16 bundles each in
+DRAM, about one bundle in three closes short, and up to 55 short bundles are
+in DRAM at once (run record "Short bundle table"). With 8 entries, 42 of the
+68 reads in that run's window asked for 32 beats of a short bundle and 17% of
+the read beats carried no cell.
 
 Lanes, grants and ordering
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -85,7 +85,8 @@ module vqm_dram_read #(
   output logic [NUM_VOQ-1:0] dram_idle_mask
 );
 
-  localparam int SHORT_ENTRIES = 8;
+  localparam int SHORT_ENTRIES = 64;
+  localparam int ENTRY_BITS = $clog2(SHORT_ENTRIES);
   // four staged queues served in turn with the lanes alternating, twice over
   localparam int ANSWER_TIME = 16;
   localparam int QUEUE_BITS = $clog2(NUM_VOQ);
@@ -138,7 +139,6 @@ module vqm_dram_read #(
   logic [15:0] step_empty_member;
   logic        step_empty;
   logic [6:0]  step_empty_queue;
-  logic [5:0]  step_empty_index;
 
   function automatic logic [7:0] group_of(input logic valid, input logic [2:0] group);
     return valid ? 8'd1 << group : 8'd0;
@@ -797,27 +797,32 @@ module vqm_dram_read #(
   logic [SHORT_ENTRIES-1:0][6:0] short_queue;
   logic [SHORT_ENTRIES-1:0][5:0] short_index;
   logic [SHORT_ENTRIES-1:0][5:0] short_cells;
+  logic [SHORT_ENTRIES-1:0]      short_match;
   logic                          short_found;
   logic [5:0]                    short_match_cells;
-  logic [2:0]                    short_free;
+  logic [ENTRY_BITS-1:0]         short_match_entry;
+  logic [ENTRY_BITS-1:0]         short_free;
   logic                          short_room;
 
+  // A bundle has at most one entry, so the match is one-hot and the count
+  // and entry number are or-ed from it.
   always_comb begin
-    short_found = 1'b0;
-    short_match_cells = 6'd62;
+    short_match_cells = 6'd0;
+    short_match_entry = '0;
     short_room = 1'b0;
-    short_free = 3'd0;
+    short_free = '0;
     for (int e = SHORT_ENTRIES - 1; e >= 0; e--) begin
-      if (short_valid[e] && short_queue[e] == assign_queue && short_index[e] == assign_index) begin
-        short_found = 1'b1;
-        short_match_cells = short_cells[e];
-      end
+      short_match[e] = short_valid[e] && short_queue[e] == assign_queue && short_index[e] == assign_index;
+      short_match_cells = short_match_cells | (short_cells[e] & {6{short_match[e]}});
+      short_match_entry = short_match_entry | (ENTRY_BITS'(e) & {ENTRY_BITS{short_match[e]}});
       if (!short_valid[e]) begin
         short_room = 1'b1;
-        short_free = 3'(e);
+        short_free = ENTRY_BITS'(e);
       end
     end
   end
+
+  assign short_found = short_match != '0;
 
   // A short bundle that found the table full is read as a whole bundle, and
   // its header still gives the cell count.
@@ -834,16 +839,41 @@ module vqm_dram_read #(
   assign done_empty = slot_done_valid && slot_done_next_cell == cell_count[slot_done_slot];
   assign done_queue = slot_queue[slot_done_slot];
 
+  // each slot keeps the entry its bundle was found in, which is freed when the slot empties
+  logic [3:0]                 slot_short;
+  logic [3:0][ENTRY_BITS-1:0] slot_short_entry;
+  logic                       empty_short;
+  logic [ENTRY_BITS-1:0]      empty_short_entry;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      if (reset) begin
+        slot_short[s] <= 1'b0;
+      end else if (do_assign && assign_slot == 2'(s)) begin
+        slot_short[s] <= short_found;
+      end
+      if (do_assign && assign_slot == 2'(s)) begin
+        slot_short_entry[s] <= short_match_entry;
+      end
+    end
+    if (reset) begin
+      empty_short <= 1'b0;
+    end else begin
+      empty_short <= done_empty && slot_short[slot_done_slot];
+    end
+    empty_short_entry <= slot_short_entry[slot_done_slot];
+  end
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < SHORT_ENTRIES; e++) begin
       if (reset) begin
         short_valid[e] <= 1'b0;
-      end else if (short_insert && short_free == 3'(e)) begin
+      end else if (short_insert && short_free == ENTRY_BITS'(e)) begin
         short_valid[e] <= 1'b1;
-      end else if (step_empty && short_queue[e] == step_empty_queue && short_index[e] == step_empty_index) begin
+      end else if (empty_short && empty_short_entry == ENTRY_BITS'(e)) begin
         short_valid[e] <= 1'b0;
       end
-      if (short_insert && short_free == 3'(e)) begin
+      if (short_insert && short_free == ENTRY_BITS'(e)) begin
         short_queue[e] <= step_close_queue;
         short_index[e] <= step_close_index;
         short_cells[e] <= step_close_cells;
@@ -974,7 +1004,6 @@ module vqm_dram_read #(
     step_release_oldest <= !older_present[withdraw_slot];
     step_release_start <= start_cell[withdraw_slot];
     step_empty_queue <= done_queue;
-    step_empty_index <= slot_index[slot_done_slot];
   end
 
   // The ring takes a registered copy of reset, since no ring step can be
