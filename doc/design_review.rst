@@ -324,6 +324,13 @@ RF-1   4 or 8 evicted queues, 64-byte packets at      serious   The outgoing mac
        bundle closed short was written before the               handed over once the port has left the slot,    done_without_bundle, finish_before_done
        next full bundle could be packed                         and a bundle opens early only behind a short    and unwritten_over_three in every bench
                                                                 one (916347c, 3022359)                          run
+RF-2   line_rate (four queues with about 16 bundles   serious   The table has 64 entries. The slot that         line_rate in make sim-more (no short
+       each in DRAM, 31 in 64 packets to them at                reads a bundle found in it keeps the entry's    bundle read as 32 beats, egress 281.7
+       random): egress 261.4 Gb/s. One bundle in                number and frees the entry when it empties      Gb/s, still a listed miss); the bench
+       three closed short, the DRAM read engine kept            (c184054)                                       checks the beat count of every other
+       the cell count of only 8 short bundles, and                                                              read against the bundle's write
+       353 of 2,027 read beats in the window carried
+       no cell
 SW-1   in_ready falls with a cell waiting in 1 to 5   minor     link_full carries a mask of the queues at five  assertions link_bank_wrong,
        cycles of an 8,192-cycle window, about 1,000             or more entries, and the enqueue applies the    port_a_past_full, shared_past_room,
        cells free, each time for a later cell of a              bit of its previous cell's bank from its own    nearly_full_wrong and full_wrong in every
