@@ -20,7 +20,7 @@ Window figure (seed 1)                          line_rate         workload
 ==============================================  ================  ================
 cycles without a cell out                       757 of 8,192      5 of 8,192
 bundles written / of them short                 74 / 25           66 / 57
-cells in a short bundle                         16 to 58          58 or 60
+cells in a short bundle                         15 to 58          58 or 60
 reads / 32-beat reads of a short bundle         68 / 42           66 / 0
 read beats / beats without a cell               2,027 / 353       2,045 / 0
 clk_half cycles with no grant allowed           364               not counted
@@ -67,8 +67,8 @@ Results
 
 Table sizes were tried with a copy of the RTL whose usable entries were set
 by a plusarg (Verilator -O0 build, stimulus and RTL copy kept outside the
-repository). The 8 and 64 rows match the committed RTL of a4f06e3 and of this
-change.
+repository). The seed 1 figures of the 8 and 64 rows match the bench of
+a4f06e3 and of c184054.
 
 ========  ====================  ====================  ====================  ======================
 Entries   line_rate seed 1      seed 2                seed 3                32-beat reads (seed 1)
@@ -109,23 +109,28 @@ One trial aimed at that cause and was dropped. The eviction engine kept an
 unfull bundle open while the HBM port still had more than a set number of
 closed beats to write, reading the retained cell's link word again every 8
 cycles, so packets that arrived meanwhile went into it. With the 64-entry
-table it gave:
+table it gave, against the table alone:
 
-========================  ==============  ==============  ==============
-Close at beats left       12              10              8
-========================  ==============  ==============  ==============
-line_rate, seed 1         284.84 Gb/s     285.89          not run
-line_rate, seed 2         not run         285.57          not run
-line_rate, seed 3         not run         284.03          not run
-workload egress           287.8           287.9           287.6
-workload HBM write/read   144.0 / 144.0   144.0 / 144.0   143.9 / 143.9
-========================  ==============  ==============  ==============
+==================  ============  ==============  ==============  ==============
+Run                 table alone   close at 12     close at 10     close at 8
+==================  ============  ==============  ==============  ==============
+line_rate seed 1    281.67 Gb/s   284.84          285.89          not run
+seed 2              282.27        not run         285.57          not run
+seed 3              284.66        not run         284.03          not run
+seed 4              283.22        not run         283.54          not run
+seed 5              282.55        not run         283.96          not run
+seed 6              284.17        not run         283.50          not run
+workload egress     287.8         287.8           287.9           287.6
+workload HBM w/r    144.0/144.0   144.0/144.0     144.0/144.0     143.9/143.9
+==================  ============  ==============  ==============  ==============
 
-Seed 3 lost against the table alone (284.66), and at 8 beats the port ran
-dry between bundles in the workload. At 6 beats the workload read 288.0 with
-every bundle full, and line_rate lost HBM write rate (136.0 Gb/s). The
-result depends on the close margin in a way that was not understood, so the
-change is not part of the RTL.
+At 10 beats line_rate gained 1.3 Gb/s on average over six seeds but lost on
+two of them, and at 8 beats the port ran dry between bundles in the
+workload. At 6 beats the workload read 288.0 with every bundle full, while
+line_rate's HBM write rate fell to 136.0 Gb/s. How the result depends on the
+close margin was not worked out, so the change is not part of the RTL. The
+line_rate figures of the table alone for seeds 4 to 6 come from the bench
+of c184054, those of the trial from a -O0 build of its RTL with the change.
 
 Checks
 ------
@@ -135,15 +140,42 @@ Checks
 
    * - Check (RTL of c184054)
      - Result
-   * - The 12 runs of design.json, tb/run.sh copy at -O0
-     - 12 passed, 806.9 s; figures as in the table above
-   * - make sim-more, tb/run.sh copy at -O0
-     - 17 of 19 passed, 1,323.5 s. chase_cases misses the same six targets
-       as on a4f06e3 (checked on the a4f06e3 bench), and line_rate misses
-       288 Gb/s as above. hbm_write_rate reads 144.0 with 4 and with 8
-       queues
-   * - gate 1
-     - not yet run
+   * - make sim
+     - 12 of 12 passed in 66.5 s of runs, figures as in the table above
+   * - make sim-more
+     - 17 of 19 passed in 136.3 s of runs. chase_cases misses the same six
+       targets as on a4f06e3 (the a4f06e3 bench run alone gave the same
+       six lines), and line_rate reads 281.67 Gb/s. hbm_write_rate reads
+       144.0 with 4 and with 8 queues
+   * - gate 1 (make floorplan NUM_CORES=2, make timing-gate
+       TIMING_DB=2_scan NUM_CORES=2)
+     - passes, 0 endpoints below their margin. Worst setup slack +240.1 ps
+       at u_dram_read/expired[2] against the margin of 222.2 ps
+
+The same gate was run on a4f06e3 for comparison:
+
+=============================================  ==============  ==============
+Figure                                         a4f06e3         c184054
+=============================================  ==============  ==============
+synthesized cells                              175,880         181,472
+cells of the DRAM read engine                  33,773          38,984
+synthesized area (um2)                         57,960          58,788
+floorplan effective utilization                0.570           0.578
+worst setup slack (ps)                         +243.7          +240.1
+u_dram_read/expired[*]                         +274.1          +240.1
+u_dram_read/slot_query_count[*]                +245.6          +292.2
+link macros' addr_in                           +253.6          +249.9
+u_link_store nearly_full                       +243.7          +252.9
+u_dram_read/fetch_pending_beats[*]             +305.1          +268.5
+u_dram_read/short_valid[*]                     +348.2          +287.5
+=============================================  ==============  ==============
+
+The worst endpoint before was u_link_store/macros[6].queue.nearly_full.
+The expired compare (idle_time against RELEASE_TIME) and the link store are
+not changed, so their moves come from synthesis of a different netlist. The
+table adds 5,211 cells to the DRAM read engine, about 830 um2, or 0.8% of
+the core. The layout's utilization check, which reads a placed database, was
+not run. The pending figure of 58.0% on p64-20 would rise by about that much.
 
 Not checked
 -----------
