@@ -97,13 +97,15 @@ Remaining loss in line_rate
 
 With 64 entries the window of seed 1 has 180 cycles without a cell out. No
 read is wasted, but the read channel carries 1,965 of 2,048 beats (138.3
-Gb/s), and 24 of the 75 bundles written are short. A short bundle fills its
-returning slot for fewer beats, so four slots no longer keep 40 clk_quarter
-cycles of reads in flight while two of them wait for the lane. This was
-inferred from the figures and not traced. The headers of the extra bundles
-take about 11 beats more than 64 full bundles would. Both losses come from
-short bundles, which the eviction engine closes whenever its chase reaches
-the queue's retained cell before the link of the next packet is written.
+Gb/s), and 24 of the 75 bundles written are short. A probe in the RTL copy
+counted the clk_quarter cycles of the window without a returning beat: 81,
+and in 75 of them all four returning slots were busy (in 6 one was free).
+Every read holds its slot through the 40-cycle read latency whatever its
+size, so short bundles bring fewer beats for each slot, and four slots no
+longer keep the channel busy. The headers of the extra bundles take about
+11 beats more than 64 full bundles would. Both losses come from short
+bundles, which the eviction engine closes whenever its chase reaches the
+queue's retained cell before the link of the next packet is written.
 
 One trial aimed at that cause and was dropped. The eviction engine kept an
 unfull bundle open while the HBM port still had more than a set number of
