@@ -302,7 +302,8 @@ MORE_RUNS = "+test=random +seed=7" "+test=random +seed=12" "+test=random +seed=3
   "+test=release_time_zero" \
   "+test=release_time_low +release_time=0" "+test=release_time_low +release_time=1" \
   "+test=release_time_low +release_time=2" "+test=release_time_low +release_time=94" \
-  "+test=release_time_low +release_time=1024" "+test=hbm_write_rate" "+test=line_rate" "+test=reset_at_departure"
+  "+test=release_time_low +release_time=1024" "+test=hbm_write_rate" "+test=line_rate" "+test=reset_at_departure" \
+  "+test=grant_after_last_read"
 
 sim-more:
 	bash tb/run.sh $(MORE_RUNS)

@@ -679,3 +679,139 @@
     eviction_defaults();
     expect_event(E_GRANT_AT_ELIGIBLE, "grant at eligibility");
   endtask
+
+  // The DRAM lane reads four cells of queue 33's five-cell packet and waits
+  // behind a long on-chip packet, so the bundle's answer time has run out
+  // when the fifth cell is read. The bundle still holds the queue's second
+  // packet, and a grant of it sent within 16 clk_half cycles of that read
+  // must find the bundle staged. The other three slots hold granted bundles
+  // while another queue needs a slot: queue 37 waits for one at RELEASE_TIME
+  // 0, or queue 34's 4096-byte packet runs past its bundle. The second grant
+  // is swept over the window, and the on-chip packet's length moves the last
+  // read through the four divider phases.
+  localparam int LAST_READ_WINDOW = 16;
+
+  task automatic grant_after_last_read();
+    int queue = 33;
+    int long_queue = 40;
+    int waiting = 37;
+    int pair[$] = '{160, 64};
+    int short_packet[$] = '{64};
+    int jumbo[$] = '{4096};
+    int single[$] = '{queue};
+    int jumbo_queue[$] = '{34};
+    int waiting_queue[$] = '{waiting};
+    int granted[$] = '{34, 35, 36};
+    int rounds = 0;
+    int refused_rounds = 0;
+    int refetched_rounds = 0;
+    int nearest = 1000;
+    int farthest = -1000;
+    watchdog_cycles = 1000000;
+    note("case DRAM grant of a queue's next packet within 16 clk_half cycles of the lane's last read after a stall");
+    for (int variant = 0; variant < 2; variant++)
+      for (int length_step = 0; length_step < 4; length_step++)
+        for (int offset = 0; offset <= 24; offset += variant == 0 ? 2 : 8) begin
+          string what;
+          int shorts[$];
+          longint written;
+          longint first_out;
+          longint grant_edge;
+          logic [31:0] refusals_before;
+          logic [31:0] refusals_after;
+          int refused_before;
+          int since_read = 0;
+
+          what = $sformatf("%s, on-chip packet of %0d cells, grant %0d cycles after the first cell",
+                           variant == 0 ? "RELEASE_TIME 0 with queue 37 waiting" : "continuation of queue 34",
+                           288 - length_step, offset);
+          wait_quiet("grant after the last read");
+          set_mark();
+          reg_write(R_RELEASE_TIME, 32'hFFFF);
+
+          // Queue 34's packet goes to DRAM last, so its second bundle finds
+          // no free slot to be fetched into ahead of the others.
+          for (int q = variant == 0 ? 34 : 35; q <= 36; q++)
+            shorts.push_back(q);
+          evict_queues(single, pair);
+          for (int t = 0; t < 20000 && record_dram[queue] < 2; t++)
+            @(posedge clk_core);
+          if (record_dram[queue] != 2)
+            fail($sformatf("grant after the last read: queue %0d reports %0d DRAM-tier packets, its two packets in one bundle expected",
+                           queue, record_dram[queue]));
+          evict_queues(shorts, short_packet);
+          if (variant == 1)
+            evict_queues(jumbo_queue, jumbo);
+          foreach (granted[k])
+            wait_for($sformatf("a DRAM-tier packet of queue %0d", granted[k]), 20000, 5, granted[k], 0);
+          if (variant == 0) begin
+            evict_queues(waiting_queue, short_packet);
+            wait_for($sformatf("the bundle of queue %0d", waiting), 20000, 0, waiting, 1);
+          end
+          reg_write(R_EVICT_PKTS, 0);
+          hold_onchip[long_queue] = 1'b1;
+          void'(send_packet(long_queue, 9216 - 32 * length_step, 0, O_DELIVER));
+          wait_ingress_done();
+          wait_for($sformatf("queue %0d on-chip", long_queue), 5000, 1, long_queue, 1);
+          reg_read(R_REFUSALS, refusals_before);
+          refused_before = refused_of[queue];
+
+          // the lane fills its four egress credits while the on-chip packet holds the east port
+          grant_once(long_queue, 0);
+          wait_for($sformatf("a cell of queue %0d", long_queue), 3000, 6, long_queue, 0);
+          grant_once(queue, 1);
+          foreach (granted[k])
+            grant_once(granted[k], 1);
+          if (variant == 0)
+            reg_write(R_RELEASE_TIME, 0);
+          written = cycle;
+          wait_for($sformatf("the first cell of queue %0d", queue), 3000, 6, queue, 0);
+          first_out = first_cell_since_mark[queue];
+          if (written >= first_out)
+            fail($sformatf("grant after the last read, %s: the grants and register write ended at cycle %0d, after the first cell at %0d",
+                           what, written, first_out));
+          grant_once(queue, 1, 1'b0, first_out + offset);
+          wait_cycles(4);
+          grant_edge = last_grant_edge;
+
+          // The window is judged against the cycle in which the lane's read
+          // of the fifth cell shows, where the RTL lets a probe see it.
+          if (slot_query_rtl) begin
+            since_read = int'((grant_edge - last_read_cycle[queue]) / 2);
+            if (since_read < nearest)
+              nearest = since_read;
+            if (since_read > farthest)
+              farthest = since_read;
+            if (since_read >= LAST_READ_WINDOW)
+              fail($sformatf("grant after the last read, %s: the grant was registered %0d cycles after the lane's last read of queue %0d, outside the case's window",
+                             what, grant_edge - last_read_cycle[queue], queue));
+          end
+          wait_cycles(400);
+          reg_read(R_REFUSALS, refusals_after);
+          clear_holds();
+          wait_for($sformatf("the packets of queue %0d", queue), 20000, 3, queue, 2);
+          foreach (granted[k])
+            wait_for($sformatf("the packet of queue %0d", granted[k]), 20000, 3, granted[k], 1);
+          if (variant == 0)
+            wait_for($sformatf("the packet of queue %0d", waiting), 20000, 3, waiting, 1);
+          rounds++;
+          if (refusals_after != refusals_before || refused_of[queue] != refused_before) begin
+            refused_rounds++;
+            fail($sformatf("grant after the last read, %s: REFUSALS rose by %0d and %0d records of queue %0d had refused set, for a grant %0d clk_half cycles after the lane's last read",
+                           what, refusals_after - refusals_before, refused_of[queue] - refused_before, queue, since_read));
+          end
+          if (refetches_since_mark[queue] != 0) begin
+            refetched_rounds++;
+            fail($sformatf("grant after the last read, %s: the bundle of queue %0d was fetched again %0d times before its second packet left",
+                           what, queue, refetches_since_mark[queue]));
+          end
+          reg_write(R_RELEASE_TIME, 32'hFFFF);
+          drain("grant after the last read");
+        end
+    note($sformatf("grant after the last read: %0d rounds, %0d with a refusal, %0d with the bundle fetched again",
+                   rounds, refused_rounds, refetched_rounds));
+    if (slot_query_rtl)
+      note($sformatf("grant after the last read: grants registered %0d to %0d clk_half cycles after the lane's last read",
+                     nearest, farthest));
+    eviction_defaults();
+  endtask

@@ -51,6 +51,7 @@
   bit bank_write_rtl = 1'b0;
   bit grant_rows_rtl = 1'b0;
   bit slot_query_rtl = 1'b0;
+  longint last_read_cycle[MAX_VOQ];
   int probe_errors = 0;
 
   function automatic void event_reset();
@@ -390,6 +391,7 @@
         queue = int'(dut.u_dram_read.slot_queue[dut.u_dram_read.slot_cell_read_slot]);
         read_tick[queue] = half_ticks;
         read_seen[queue] = 1'b1;
+        last_read_cycle[queue] = cycle;
       end
     end
   end

@@ -309,6 +309,7 @@
       "descriptor_cases": descriptor_cases();
       "release_time_zero": release_time_zero();
       "release_time_low": release_time_low();
+      "grant_after_last_read": grant_after_last_read();
       "hbm_write_rate": hbm_write_rate();
       "line_rate": line_rate();
       "reset_at_departure": reset_at_departure();
