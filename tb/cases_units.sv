@@ -680,7 +680,7 @@
     expect_event(E_GRANT_AT_ELIGIBLE, "grant at eligibility");
   endtask
 
-  // The DRAM lane reads four cells of queue 33's five-cell packet and waits
+  // The DRAM lane reads four cells of a queue's five-cell packet and waits
   // behind a long on-chip packet, so the bundle's answer time has run out
   // when the fifth cell is read. The bundle still holds the queue's second
   // packet, and a grant of it sent within 16 clk_half cycles of that read
@@ -692,13 +692,14 @@
   localparam int LAST_READ_WINDOW = 16;
 
   task automatic grant_after_last_read();
-    int queue = 33;
+    int queue;
     int long_queue = 40;
     int waiting = 37;
     int pair[$] = '{160, 64};
     int short_packet[$] = '{64};
     int jumbo[$] = '{4096};
-    int single[$] = '{queue};
+    int single[$];
+    int fresh[$];
     int jumbo_queue[$] = '{34};
     int waiting_queue[$] = '{waiting};
     int granted[$] = '{34, 35, 36};
@@ -708,6 +709,13 @@
     int nearest = 1000;
     int farthest = -1000;
     watchdog_cycles = 1000000;
+
+    // A refusal makes the queue's next fetch wait 4096 clk_half cycles, so
+    // each round at RELEASE_TIME 0 takes a queue of its own. Otherwise a
+    // round that failed would keep the next one from reaching the case.
+    for (int q = 0; q < 64; q++)
+      if (!(q inside {[33:37], long_queue}))
+        fresh.push_back(q);
     note("case DRAM grant of a queue's next packet within 16 clk_half cycles of the lane's last read after a stall");
     for (int variant = 0; variant < 2; variant++)
       for (int length_step = 0; length_step < 4; length_step++)
@@ -722,9 +730,11 @@
           int refused_before;
           int since_read = 0;
 
-          what = $sformatf("%s, on-chip packet of %0d cells, grant %0d cycles after the first cell",
+          queue = variant == 0 ? fresh[rounds % fresh.size()] : 33;
+          single = '{queue};
+          what = $sformatf("%s, queue %0d, on-chip packet of %0d cells, grant %0d cycles after the first cell",
                            variant == 0 ? "RELEASE_TIME 0 with queue 37 waiting" : "continuation of queue 34",
-                           288 - length_step, offset);
+                           queue, 288 - length_step, offset);
           wait_quiet("grant after the last read");
           set_mark();
           reg_write(R_RELEASE_TIME, 32'hFFFF);
