@@ -1,10 +1,11 @@
 Repair tests
 ============
 
-Four bench tests check the DRAM tier's progress at short RELEASE_TIME
+Five bench tests check the DRAM tier's progress at short RELEASE_TIME
 values, the HBM write rate with several evicted queues, the ingress and
-egress rates of a sustained line-rate workload, and a core reset that meets
-two departures of the on-chip lane. They run in ``make sim-more`` as the
+egress rates of a sustained line-rate workload, a core reset that meets
+two departures of the on-chip lane, and the time a staged bundle is kept
+after the DRAM lane's last read of its queue. They run in ``make sim-more`` as the
 runs in the table below, outside design.json, whose twelve runs are
 unchanged. Every run uses the bench's NUM_VOQ of 64, HBM reads that return
 40 clk_quarter cycles after their command, hbm_cmd_ready and hbm_wr_ready
@@ -28,6 +29,9 @@ line_rate                                  31 in 64 two-cell packets to four que
 reset_at_departure                         rst_n falls as the on-chip lane ends a 32-cell    no assertion fails, the ports are closed in
                                            packet with grants of two 64-byte packets held,   reset, and the first cell after the release is
                                            div_sync high for two cycles one cycle later      taken in the first open cycle
+grant_after_last_read                      a five-cell DRAM packet read behind a 9,216-byte  the grant of the queue's next packet, 1 to 13
+                                           on-chip packet, with every slot held and another  clk_half cycles after the lane's last read, is
+                                           queue needing one, 68 rounds                      not refused and its bundle not fetched again
 =========================================  ================================================  ===============================================
 
 DRAM tier drain
@@ -342,3 +346,105 @@ merged with evict4). Which merged change, alone or together with another,
 makes the window's bundles short was not traced: the branch RTLs were not
 built and run here, and the time from a DRAM grant to its first cell was
 not measured. The check was not changed.
+
+Grant after a queue's last read
+-------------------------------
+
+A staged bundle must stay staged for 16 clk_half cycles after the later of
+the status record that reports its packets and the DRAM lane's last read of
+its queue, so that a scheduler which grants the queue's next packet within
+that time finds it (Pottery-VQM interface, "Where requests meet"). On the
+RTL of b5b806c the DRAM read engine could release such a bundle one clk_core
+cycle after the lane's last read. The release floor was registered from the
+slot's answer count as it stood before the edge at which the lane's read
+reloaded the count, so a read that ended a stall of 16 clk_half cycles or
+more left the floor set for one more cycle. a4f06e3 clears the floor in
+every cycle that restarts the count.
+
+grant_after_last_read builds that stall. With RELEASE_TIME 0xFFFF, packets
+of 160 and 64 bytes (five and two cells) of one queue are staged in one
+bundle and queues 34 to 36 stage one bundle each, so the four returning
+slots are full. An on-chip packet of queue 40 is granted, and once its
+first cell shows on out_data the five-cell packet and queues 34 to 36 are
+granted on the DRAM lane. The lane reads four cells into the merge's DRAM
+buffer and waits about 270 cycles for the on-chip packet to end. The grant
+of the queue's second packet is sent 0 to 24 cycles after the first
+packet's first cell shows on out_data, which the bench's probe of the
+lane's reads puts 1 to 13 clk_half cycles after the lane's last read of the
+queue. On-chip packets of 285 to 288 cells move the last read by one cycle
+each.
+
+Another queue must need a slot in the cycle after that read. In 52 rounds
+queue 37 is written to DRAM before the grants and waits for a slot, and
+RELEASE_TIME is written to 0 after them, so the grants hold the bundles of
+queues 34 to 36 and only the five-cell packet's bundle can be released for
+queue 37. The grant is swept in steps of 2 cycles. Each of these rounds
+uses a queue of its own, because a refused grant makes the queue's next
+fetch wait 4096 clk_half cycles (Pottery-VQM specification, "DRAM read and
+returning slots", rule 5), which on the faulty RTL kept the round after a
+failing one from reaching the case. In 16 more rounds queue 34 holds a
+4096-byte packet that runs past its bundle with no slot free, at
+RELEASE_TIME 0xFFFF and with queue 33, and the grant is sent 0, 8, 16 and
+24 cycles after the first cell.
+
+Each round checks that REFUSALS did not rise and that no status record of
+the queue had refused set, that the queue's bundle was not fetched again
+before its second packet left, and that every packet left, and the bench's
+drain then checks the counters, FREE_CELLS and VOQ_STATUS. On RTL that has
+the DRAM read engine's slot signals, the bench's existing probe also fails
+a release made fewer than 16 clk_half cycles after the lane's last read of
+the queue, and the run fails a round whose grant was registered 16 clk_half
+cycles or more after that read, since the promise does not cover it.
+
+On b5b806c every one of the 52 RELEASE_TIME 0 rounds released the bundle in
+the cycle after the lane's last read (run with ``+slot_debug``). In 39 of
+them the grant was refused, and in 35 the bundle was fetched again. In the
+13 rounds with the earliest grants, 0 to 4 or 6 cycles after the first
+cell, the grant reached the check before the withdrawal did and the bundle
+was kept. In 4 more the bundle was kept but the grant was refused. The
+first lines of the run on b5b806c::
+
+    ERROR cycle 3174: slot 0 of queue 0 released 0 clk_half cycles after the lane's last read of the queue, at least 16 expected
+    ERROR cycle 18334: grant after the last read, RELEASE_TIME 0 with queue 37 waiting, queue 3, on-chip packet of 288 cells, grant 6 cycles after the first cell: REFUSALS rose by 1 and 1 records of queue 3 had refused set, for a grant 4 clk_half cycles after the lane's last read
+    ERROR cycle 23212: grant after the last read, RELEASE_TIME 0 with queue 37 waiting, queue 4, on-chip packet of 288 cells, grant 8 cycles after the first cell: the bundle of queue 4 was fetched again 1 times before its second packet left
+    cycle 337810: grant after the last read: 68 rounds, 39 with a refusal, 35 with the bundle fetched again
+
+The continuation rounds passed on both RTLs. They cannot meet the faulty
+cycle, because the continuation is announced with the first read of queue
+34's packet, which the lane makes after its last read of the other queue,
+and the engine makes no release decision for five cycles after an
+announcement. They check the same promise where the continuation's release
+is decided at the end of the 16 clk_half cycles.
+
+=====================================  ==============================================  ==============================================
+Run                                    Before (RTL of b5b806c)                         After (RTL of a4f06e3)
+=====================================  ==============================================  ==============================================
+grant_after_last_read                  fail, 39 of 68 rounds refused and 35 fetched    pass, 68 rounds, no refusal, no bundle fetched
+                                       again, 338,224 cycles, 29.9 s                   again, 337,715 cycles, 29.2 s
+make sim-more                          not run                                         18 of 20 in 145.4 s, chase_cases (six
+                                                                                       targets) and line_rate (egress 261.39 Gb/s)
+                                                                                       fail as listed
+=====================================  ==============================================  ==============================================
+
+The bench of 5e0726e was built with ``tb/run.sh`` on the RTL of b5b806c, in
+a copy of the tree that differs in rtl/vqm_dram_read.sv alone, and with
+``make sim-more`` on that of a4f06e3. Both used two to four cores of a
+loaded machine, so the times are wall clock. The other sim-more runs pass
+as before, with the DRAM tier drained in 4,127 to 4,223 cycles with 33
+reads at every RELEASE_TIME and an HBM write rate of 144.0 Gb/s.
+
+Not checked
+~~~~~~~~~~~
+
+* The grants reach 13 clk_half cycles after the lane's last read. The last
+  two clk_half cycles of the window were not swept, and no grant was sent
+  at the edge of the window.
+* The window is measured from the cycle in which the probe sees the lane's
+  read. On RTL without those signals the rounds run and are judged at the
+  ports, but the window itself is not checked.
+* Every round uses one read latency (40 clk_quarter cycles), out_ready high
+  and one stall of about 270 cycles. A stall just over 16 clk_half cycles,
+  and a release decided by RELEASE_TIME 1 or more for a queue that waits,
+  were not run.
+* The run is in ``make sim-more`` only, so sign-off's coverage and mutant
+  checks do not run it.
