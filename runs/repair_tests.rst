@@ -367,7 +367,7 @@ bundle and queues 34 to 36 stage one bundle each, so the four returning
 slots are full. An on-chip packet of queue 40 is granted, and once its
 first cell shows on out_data the five-cell packet and queues 34 to 36 are
 granted on the DRAM lane. The lane reads four cells into the merge's DRAM
-buffer and waits about 270 cycles for the on-chip packet to end. The grant
+buffer and waits about 275 cycles for the on-chip packet to end. The grant
 of the queue's second packet is sent 0 to 24 cycles after the first
 packet's first cell shows on out_data, which the bench's probe of the
 lane's reads puts 1 to 13 clk_half cycles after the lane's last read of the
@@ -426,12 +426,13 @@ make sim-more                          not run                                  
                                                                                        fail as listed
 =====================================  ==============================================  ==============================================
 
-The bench of 5e0726e was built with ``tb/run.sh`` on the RTL of b5b806c, in
-a copy of the tree that differs in rtl/vqm_dram_read.sv alone, and with
-``make sim-more`` on that of a4f06e3. Both used two to four cores of a
-loaded machine, so the times are wall clock. The other sim-more runs pass
-as before, with the DRAM tier drained in 4,127 to 4,223 cycles with 33
-reads at every RELEASE_TIME and an HBM write rate of 144.0 Gb/s.
+The bench of 5e0726e was built with the commands of ``tb/run.sh`` on the
+RTL of b5b806c, in a copy of the tree that differs in rtl/vqm_dram_read.sv
+alone, and with ``make sim-more`` on that of a4f06e3. Both used two to four
+cores of a loaded machine, so the times are wall clock. In the same sim-more
+run the release_time_low runs drain the DRAM tier in 4,127 to 4,223 cycles
+with 33 reads at every RELEASE_TIME, and hbm_write_rate reads 144.0 Gb/s
+with 4 and 8 queues.
 
 Not checked
 ~~~~~~~~~~~
@@ -443,8 +444,7 @@ Not checked
   read. On RTL without those signals the rounds run and are judged at the
   ports, but the window itself is not checked.
 * Every round uses one read latency (40 clk_quarter cycles), out_ready high
-  and one stall of about 270 cycles. A stall just over 16 clk_half cycles,
-  and a release decided by RELEASE_TIME 1 or more for a queue that waits,
-  were not run.
+  and one stall of about 275 cycles. A stall just over 16 clk_half cycles,
+  and RELEASE_TIME values other than 0 and 0xFFFF, were not run.
 * The run is in ``make sim-more`` only, so sign-off's coverage and mutant
   checks do not run it.
