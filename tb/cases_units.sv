@@ -688,7 +688,7 @@
   // while another queue needs a slot: queue 37 waits for one at RELEASE_TIME
   // 0, or queue 34's 4096-byte packet runs past its bundle. The second grant
   // is swept over the window, and the on-chip packet's length moves the last
-  // read through the four divider phases.
+  // read by one cycle at a time.
   localparam int LAST_READ_WINDOW = 16;
 
   task automatic grant_after_last_read();
@@ -739,8 +739,9 @@
           set_mark();
           reg_write(R_RELEASE_TIME, 32'hFFFF);
 
-          // Queue 34's packet goes to DRAM last, so its second bundle finds
-          // no free slot to be fetched into ahead of the others.
+          // In the continuation rounds queue 34's packet goes to DRAM last,
+          // so its second bundle finds no free slot to be fetched into ahead
+          // of the others.
           for (int q = variant == 0 ? 34 : 35; q <= 36; q++)
             shorts.push_back(q);
           evict_queues(single, pair);
