@@ -403,9 +403,9 @@ RR-3   The worked cases of TG-1 to TG-3 above still   minor     The text before 
        3. Since SW-1 a macro's bit is set from 5
        entries, and port a writes at 4 and 5 entries
        into the two entries that only it uses
-RR-4   A DRAM packet P1 of 5 cells waits behind an    minor     floor_met is cleared in every cycle that        none; worked from the RTL of 56fb5c0 only.
-       on-chip packet of 33 or more cells, so the               restarts the count (assigned, lane_touch, not
-       DRAM lane reads 4 cells and stalls 16                    full, not announced), as expired is (a4f06e3).
+RR-4   A DRAM packet P1 of 5 cells waits behind an    minor     floor_met is cleared in every cycle that        grant_after_last_read (make sim-more):
+       on-chip packet of 33 or more cells, so the               restarts the count (assigned, lane_touch, not   39 of 68 rounds refused on b5b806c, none
+       DRAM lane reads 4 cells and stalls 16                    full, not announced), as expired is (a4f06e3).  on a4f06e3 (runs/repair_tests.rst)
        clk_half cycles or more with 4 credits out,              The refused grant returns its credit and no
        and answer_wait of the slot that holds the               data is lost, but the next bundle of the queue
        queue's next packet P2 reaches 0. The last               is then kept 4096 clk_half cycles
