@@ -511,12 +511,17 @@ Run                                     Mutant of line 1148 (bench of 281e643)  
 ======================================  ==========================================  ==========================================
 directed_5                              fail at cycle 38,509, queue 33's last       pass, 108,801 cycles, 13.7 s, both events
                                         packet never granted, 5.4 s                 seen once
-make sim                                not run                                     not run
+make sim                                not run                                     12 of 12 in 56.6 s (directed_5 9.3 s):
+                                                                                    ingress 288.0, egress 287.8, HBM write
+                                                                                    and read 144.0 Gb/s, grant latency 13
+                                                                                    cycles
 ======================================  ==========================================  ==========================================
 
 The case runs from cycle 28,499 to 32,053 of directed_5, 3,554 of its
-108,801 cycles (3.3%), so it adds about 0.5 s to the run. The times are
-wall clock on two cores of a loaded machine.
+108,801 cycles (3.3%), so it adds about 0.3 to 0.5 s to the run. The
+directed_5 figures come from ``tb/run.sh "+test=directed_5"`` and the
+``make sim`` figures from a later build of the same tree, run on two cores
+of a loaded machine, so the times are wall clock.
 
 Not checked
 ~~~~~~~~~~~
