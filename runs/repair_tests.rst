@@ -448,90 +448,3 @@ Not checked
   and RELEASE_TIME values other than 0 and 0xFFFF, were not run.
 * The run is in ``make sim-more`` only, so sign-off's coverage and mutant
   checks do not run it.
-
-A bundle kept at its withdrawal and released again
---------------------------------------------------
-
-Sign-off's mutants check, which runs only the twelve runs of design.json,
-left one mutant of the DRAM read engine alive on the RTL of 0202a17:
-rtl/vqm_dram_read.sv line 1148, ``if (flushed && flushing[s])`` held at 0
-in the update of a slot's eligible count. The slot then keeps its count at
-the flush of a withdrawal. When a grant of the queue meets the withdrawal,
-the bundle is kept and its packets are announced again, and the slot adds
-them to the count it kept, so the count is doubled. A later withdrawal of
-the same bundle removes too many packets on dram_eligible. No run of
-design.json withdrew a kept bundle a second time.
-
-release_after_kept, in directed_5 after release_race, reaches that second
-withdrawal. With RELEASE_TIME 0xFFFF, queues 33 to 36 each stage three
-64-byte packets in one bundle, and one packet of each is granted, queue 33
-first. RELEASE_TIME is then written to 64 and queue 37 is evicted, so it
-waits for a slot. The bench's probe of the engine reports the queue of the
-first release, and the scheduler model grants that queue at its next
-clk_half step, which puts the grant inside the withdrawal. Its bundle is kept, and its second packet
-leaves. The other three bundles are released in turn for the waiting
-queues, so queue 37 and the released queues take the slots, and the kept
-bundle, still staged with one packet, is released again 16 + 64 clk_half
-cycles after its last read and freed. RELEASE_TIME then goes back to
-0xFFFF, the holds are cleared, and each of the five queues must deliver its
-three packets within 8,000 cycles, the last packet of the kept queue after
-its bundle is fetched again. The scheduler model grants only what the
-status records report, so a queue whose records show no DRAM-tier packet
-is never granted. The bench's drain then checks the counters, REFUSALS
-against the grants sent, FREE_CELLS and VOQ_STATUS. A new probe event
-counts a slot freed at a withdrawal after an earlier withdrawal of the same
-bundle was kept, and the case fails when that event or the kept withdrawal
-is not seen.
-
-On the RTL of 0202a17 with ``+slot_debug`` the engine's releases in the
-case were::
-
-    cycle 30218: slot: release of slot 0, queue 33, 337 clk_half cycles after its last read, floor 80
-    cycle 30226: slot: withdrawal of slot 0, queue 33, kept for a grant
-    cycle 30232: slot: release of slot 1, queue 34, 343 clk_half cycles after its last read, floor 80
-    cycle 30254: slot: release of slot 2, queue 35, 352 clk_half cycles after its last read, floor 80
-    cycle 30276: slot: release of slot 3, queue 36, 362 clk_half cycles after its last read, floor 80
-    cycle 30397: slot: release of slot 0, queue 33, 83 clk_half cycles after its last read, floor 80
-
-With the mutant, the RTL's arithmetic gives queue 33's slot a count of
-four after the kept withdrawal, three once the granted packet has left,
-where one packet is staged. The second withdrawal therefore takes the
-staged-minus-granted count from 1 to -2, and the refetched bundle brings it
-to -1, so every record of queue 33 shows zero DRAM-tier packets and its last
-packet stays. The counts themselves were not probed. The mutant was planted
-in a copy of the tree that differs from 281e643 in that line alone and built
-with the commands of ``tb/run.sh``. Its directed_5 fails::
-
-    ERROR cycle 38509: the packets of queue 33: still waiting after 8000 cycles
-      queue 33: evicted 1 on-chip 0 DRAM 0
-    ERROR cycle 58518: release after a kept bundle: the queues did not drain within 20000 cycles
-
-======================================  ==========================================  ==========================================
-Run                                     Mutant of line 1148 (bench of 281e643)      RTL of 0202a17 (bench of 281e643)
-======================================  ==========================================  ==========================================
-directed_5                              fail at cycle 38,509, queue 33's last       pass, 108,801 cycles, 13.7 s, both events
-                                        packet never granted, 5.4 s                 seen once
-make sim                                not run                                     12 of 12 in 56.6 s (directed_5 9.3 s):
-                                                                                    ingress 288.0, egress 287.8, HBM write
-                                                                                    and read 144.0 Gb/s, grant latency 13
-                                                                                    cycles
-======================================  ==========================================  ==========================================
-
-The case runs from cycle 28,499 to 32,053 of directed_5, 3,554 of its
-108,801 cycles (3.3%), so it adds about 0.3 to 0.5 s to the run. The
-directed_5 figures come from ``tb/run.sh "+test=directed_5"`` and the
-``make sim`` figures from a later build of the same tree, run on two cores
-of a loaded machine, so the times are wall clock.
-
-Not checked
-~~~~~~~~~~~
-
-* Sign-off's mutants check was not run again on 281e643, so whether its
-  draw now catches the mutant was not seen there.
-* The grant is timed from the probe's view of the release. On RTL without
-  the engine's slot signals no release is reported, and the case fails
-  with "no bundle was released for queue 37" instead of being left
-  unjudged.
-* The case uses one RELEASE_TIME (64), one read latency (40 clk_quarter
-  cycles) and 64-byte packets. A kept bundle released again while the lane
-  holds a grant of another queue, or for a continuation, was not run.

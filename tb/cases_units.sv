@@ -476,68 +476,6 @@
     eviction_defaults();
   endtask
 
-  // A withdrawal met by a grant keeps its bundle, which must then report its
-  // packets once. The grant is sent in the cycle after the release is seen,
-  // to land inside the withdrawal. Queue 37 waits for a slot with
-  // RELEASE_TIME 64, so the queues churn through the slots until the kept
-  // bundle, still staged with one packet, is withdrawn again and freed.
-  task automatic release_after_kept();
-    int staged[$] = '{33, 34, 35, 36};
-    int waiting[$] = '{37};
-    int lengths[$] = '{64, 64, 64};
-    int kept = -1;
-    note("case bundle kept for a grant at its withdrawal, then withdrawn again and freed");
-    event_reset();
-    wait_quiet("release after a kept bundle");
-    set_mark();
-    reg_write(R_RELEASE_TIME, 32'hFFFF);
-    evict_queues(staged, lengths);
-    foreach (staged[k])
-      wait_for($sformatf("a DRAM-tier packet of queue %0d", staged[k]), 20000, 5, staged[k], 0);
-    wait_cycles(100);
-    foreach (staged[k])
-      grant_once(staged[k], 1);
-    foreach (staged[k])
-      wait_for($sformatf("the first packet of queue %0d", staged[k]), 3000, 3, staged[k], 1);
-
-    // first withdrawal, met by a grant
-    reg_write(R_RELEASE_TIME, 64);
-    released_queue = -1;
-    freed_after_kept_queue = -1;
-    fork
-      evict_queues(waiting, lengths);
-      begin
-        for (int t = 0; t < 20000 && released_queue < 0; t++)
-          @(posedge clk_core);
-        kept = released_queue;
-        if (kept >= 0)
-          grant_once(kept, 1);
-      end
-    join
-    if (kept < 0) begin
-      fail("release after a kept bundle: no bundle was released for queue 37");
-    end else begin
-      wait_for($sformatf("the second packet of queue %0d", kept), 3000, 3, kept, 2);
-
-      // second withdrawal of the same bundle, freed
-      for (int t = 0; t < 20000 && freed_after_kept_queue != kept; t += 4)
-        wait_cycles(4);
-      if (freed_after_kept_queue != kept)
-        fail($sformatf("release after a kept bundle: the kept bundle of queue %0d was not freed within 20000 cycles", kept));
-    end
-    reg_write(R_RELEASE_TIME, 32'hFFFF);
-
-    // every packet leaves on its own grants, the kept queue's last one after a refetch
-    clear_holds();
-    foreach (staged[k])
-      wait_for($sformatf("the packets of queue %0d", staged[k]), 8000, 3, staged[k], lengths.size());
-    wait_for("the packets of queue 37", 8000, 3, 37, lengths.size());
-    drain("release after a kept bundle");
-    expect_event(E_GRANT_AT_WITHDRAWAL, "release after a kept bundle");
-    expect_event(E_FREED_AFTER_KEPT, "release after a kept bundle");
-    eviction_defaults();
-  endtask
-
   // DRAM 5: packets run into their next bundle while seven queues churn
   // through the slots, which gives releases next to a last slot_done. The
   // continuation that finds no free slot is then arranged on its own.

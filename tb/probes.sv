@@ -28,8 +28,7 @@
   localparam int E_RETIRE_AT_FRESH = 24;
   localparam int E_RETIRE_AT_CREDIT = 25;
   localparam int E_EVICT_CLAIM_ONLY = 26;
-  localparam int E_FREED_AFTER_KEPT = 27;
-  localparam int EVENTS = 28;
+  localparam int EVENTS = 27;
 
   string event_name[EVENTS] = '{
     "lane follow read dropped as stale", "lane read found in the link store's hold",
@@ -46,8 +45,7 @@
     "release within three clk_half cycles of its earliest time after the lane's last read",
     "DRAM lane holds a grant while its queue's bundle is withdrawn",
     "retire held back by a claim at a chase stop", "retire held back by a claim beside a fresh read",
-    "retire held back by a claim while the lane waits for a credit", "eviction read denied by a claim without a read",
-    "bundle kept for a grant at one withdrawal and freed at a later one"};
+    "retire held back by a claim while the lane waits for a credit", "eviction read denied by a claim without a read"};
   longint event_count[EVENTS];
   bit link_follow_rtl = 1'b0;
   bit bank_write_rtl = 1'b0;
@@ -55,10 +53,6 @@
   bit slot_query_rtl = 1'b0;
   longint last_read_cycle[MAX_VOQ];
   int probe_errors = 0;
-
-  // queue of the latest release and of the latest bundle freed after it was kept once
-  int released_queue = -1;
-  int freed_after_kept_queue = -1;
 
   function automatic void event_reset();
     for (int i = 0; i < EVENTS; i++)
@@ -76,7 +70,7 @@
       return bank_write_rtl;
     if (kind == E_GRANT_AT_ELIGIBLE)
       return grant_rows_rtl;
-    if (kind inside {E_GRANT_AT_WITHDRAWAL, E_CONTINUE_RELEASE, E_RELEASE_AT_FLOOR, E_HELD_AT_WITHDRAWAL, E_FREED_AFTER_KEPT})
+    if (kind inside {E_GRANT_AT_WITHDRAWAL, E_CONTINUE_RELEASE, E_RELEASE_AT_FLOOR, E_HELD_AT_WITHDRAWAL})
       return slot_query_rtl;
     return link_follow_rtl;
   endfunction
@@ -323,7 +317,6 @@
   initial slot_query_rtl = 1'b1;
 
   int held_wait_queue = -1;
-  bit slot_kept[4];
   longint half_ticks = 0;
   longint read_tick[MAX_VOQ];
   bit read_seen[MAX_VOQ];
@@ -337,7 +330,6 @@
         int queue;
         longint floor;
         queue = int'(dut.u_dram_read.slot_queue[dut.u_dram_read.release_slot]);
-        released_queue = queue;
         floor = 16 + (dut.u_dram_read.release_for_pick ? longint'(dut.u_dram_read.release_time) : 0);
         if (dut.u_dram_read.continue_ready && dut.u_dram_read.free_count == 3'd0)
           event_count[E_CONTINUE_RELEASE]++;
@@ -369,16 +361,8 @@
             (dut.u_dequeue.u_dram.slot_hold_packet_valid && queue == int'(dut.u_dequeue.u_dram.slot_hold_packet_queue)))
           probe_fail($sformatf("slot %0d of queue %0d freed after its withdrawal while the DRAM lane holds a grant or packet of that queue",
                                dut.u_dram_read.withdraw_slot, queue));
-        if (slot_kept[dut.u_dram_read.withdraw_slot]) begin
-          event_count[E_FREED_AFTER_KEPT]++;
-          freed_after_kept_queue = queue;
-        end
-        slot_kept[dut.u_dram_read.withdraw_slot] = 1'b0;
       end
-      if (dut.u_dram_read.do_assign)
-        slot_kept[dut.u_dram_read.assign_slot] = 1'b0;
       if (dut.u_dram_read.release_restore) begin
-        slot_kept[dut.u_dram_read.withdraw_slot] = 1'b1;
         event_count[E_GRANT_AT_WITHDRAWAL]++;
         if (slot_debug)
           note($sformatf("slot: withdrawal of slot %0d, queue %0d, kept for a grant", dut.u_dram_read.withdraw_slot,

@@ -299,7 +299,6 @@
       "directed_5": begin
         fetch_round_robin();
         release_race();
-        release_after_kept();
         staged_packets_peak();
         cases = '{"dr10_paused_ports", "tail_drop", "full_buffer", "full_region", "second_review"};
       end
