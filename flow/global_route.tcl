@@ -48,15 +48,17 @@ report_repair "global route"
 # scan_en is held low for setup repair, as in func sign-off.
 # Placement parasitics miss the detours of the long nets in the link
 # cluster by 300 to 400 ps (runs/p64_12.rst), so setup is repaired again on
-# the route's own parasitics before hold, as the platform's stage does.
+# the route's own parasitics before hold. Only threshold swaps are made
+# here. They keep every cell's outline and pins, so no net is routed
+# again. The few cells that the repair's last pass sizes up are legalized
+# with the hold buffers. On run p64-18 sizing and buffering reached +0.1 ps,
+# but the legalization and incremental route that they need ended with
+# congestion, and a net of the worst path went down to the die's edge and
+# back, to -237 ps (runs/p64_22.rst).
 estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -repair_tns 100 -verbose
+repair_timing -setup -sequence vt_swap -repair_tns 100 -verbose
 unset_case_analysis [get_ports scan_en]
-global_route -start_incremental
-detailed_placement -max_displacement {1000 400}
-global_route -end_incremental -allow_congestion -resistance_aware \
-  -congestion_report_file $build/reports/congestion_setup.rpt
 
 # hold
 # The platform bars the HB delay cells with every xp cell. They are freed

@@ -375,16 +375,46 @@ here is the detailed router's count of markers.
      - not run
      - 175,360 cells synthesized, 176,496 placed, 61.6%, SLVT 1.3%
      - `p64_19.rst`_
+   * - p64-18, second global-route stage
+     - NUM_VOQ 64, gate 1 fixes, synthesis of 975c4d0 (p64-18's tree)
+     - global-route stage with setup repaired by threshold swaps only, 4 threads
+     - -33.6 on the global route (as p64-18), +0.1 after its setup repair; -117.1 after the hold repair's incremental route
+     - -1.6 on the global route, 0 after its setup repair; -0.51 after the hold repair's incremental route
+     - -8.4 before hold repair; 0.0 after it
+     - 0 after 30 extra iterations (route repeated exactly)
+     - not run
+     - 74 hold buffers
+     - `p64_22.rst`_
    * - p64-20
      - NUM_VOQ 64, the repairs with the DRAM read engine's gate 1 fix, synthesis of b5b806c (gate 1 met, worst +233.5 ps)
-     - global placement; placement stopped with the session
+     - placement and clock tree stage; global route stopped with the session in its second round of 30 extra iterations
+     - +1.4 placed; -7.2 after the tree's repair
+     - 0 placed; -0.08 after the tree
+     - +4.6 after the tree
+     - left after 30 extra iterations (not counted)
+     - not run
+     - 176,129 cells synthesized, 177,057 placed, 61.7%, SLVT 1.0%; 58.0% at global placement
+     - `p64_22.rst`_
+   * - p64-21
+     - NUM_VOQ 64, release floor fix (RR-4), synthesis of a4f06e3 (gate 1 met, worst +243.7 ps)
+     - placement and clock tree stage
+     - -16.1 placed; -13.3 after the tree's repair
+     - -0.02 placed; -1.27 after the tree
+     - -2.4 after the tree
      - not run
      - not run
+     - 175,880 cells synthesized, 176,995 placed, 61.7%, SLVT 0.9%
+     - `p64_22.rst`_
+   * - p64-22
+     - NUM_VOQ 64, release floor fix and 64-entry short bundle table, synthesis of 58a9c1c (gate 1 met, worst +240.1 ps), the current RTL
+     - placement and clock tree stage
+     - +2.6 placed; -17.2 after the tree's repair
+     - 0 placed; -0.35 after the tree
+     - +1.2 after the tree
      - not run
      - not run
-     - not run
-     - 176,129 cells synthesized, 58.0% at global placement
-     - `p64_19.rst`_
+     - 181,472 cells synthesized, 182,295 placed, 62.6%, SLVT 0.8%; 58.8% at global placement
+     - `p64_22.rst`_
 
 .. _synth_size.rst: synth_size.rst
 .. _p64.rst: p64.rst
@@ -406,6 +436,7 @@ here is the detailed router's count of markers.
 .. _p64_17.rst: p64_17.rst
 .. _p64_18.rst: p64_18.rst
 .. _p64_19.rst: p64_19.rst
+.. _p64_22.rst: p64_22.rst
 .. _grt_gap.rst: grt_gap.rst
 .. _chase_loop.rst: chase_loop.rst
 .. _descriptor_flags.rst: descriptor_flags.rst

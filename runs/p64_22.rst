@@ -1,0 +1,149 @@
+p64-20 to p64-22: the repaired netlists placed, and setup repair on the route by threshold swaps
+================================================================================================
+
+Three netlists of the repairs were placed and given their trees with the
+flow of c14f2b8, all at 8 threads: b5b806c (run p64-20), a4f06e3 with the
+release floor fix of review row RR-4 (p64-21) and 58a9c1c, which adds the
+DRAM read engine's 64-entry short bundle table (p64-22, the current RTL).
+The global-route stage was changed to repair setup by threshold swaps
+only, and run again on p64-18's tree to compare with that run's own stage.
+
+The global-route stage on p64-18's tree
+---------------------------------------
+
+On p64-18 the stage's setup repair on the route's parasitics reached
++0.1 ps by resizing 54 cells, inserting 4 buffers and removing one, and the
+legalization and incremental route that followed ended with congestion
+(GRT-0115) at -237.0 ps. In that database the worst path's net,
+fanout_net_1537, runs from its driver at (226.0, 105.6) um to 18 loads at
+x = 309 to 317 um by way of the die's south edge::
+
+    net fanout_net_1537 hpwl 190.242 um guides 271 span per layer (um) M4 7 M5 8 M6 188 M7 259
+    guide M7 233.7 0.57 234.27 81.51
+    guide M6 233.7 0.57 269.04 1.14
+
+Its wire to u_dequeue/_36834_/B took 131.4 ps with a slew of 392 ps, and
+the OA211 itself 127.9 ps at that slew. The repair's own estimate had the
+net short, so the detour was made by the incremental route.
+
+flow/global_route.tcl now repairs setup on the route with
+``repair_timing -sequence vt_swap``, with no legalization or incremental
+route after it. The same tree was routed again with the changed stage, at
+4 threads in a build folder of its own (/var/cache/vqm-ab, not kept). The
+route repeated p64-18's exactly (3,158,274 um, 0 overflow, -33.6 ps before
+repair).
+
+.. list-table:: Global-route stage on p64-18's tree, SS, route parasitics
+   :header-rows: 1
+
+   * - Step
+     - p64-18 (sizing and buffering)
+     - p64-18 again (threshold swaps)
+   * - before repair
+     - -33.6 ps, TNS -1.62 ns
+     - -33.6 ps, TNS -1.62 ns
+   * - setup repair
+     - 54 resized (37 threshold, 17 up), 4 inserted, 1 removed
+     - 65 resized (62 threshold, 3 up)
+   * - after setup repair
+     - -237.0 ps, TNS -9.68 ns (after the incremental route)
+     - +0.1 ps, TNS 0
+   * - hold repair
+     - 163 endpoints, buffers to +0.7 ps
+     - 74 endpoints, 74 buffers to +5.0 ps on the repair's estimate
+   * - after hold repair
+     - -237.0 ps, TNS -10.17 ns, hold +0.7 ps
+     - -117.1 ps, TNS -0.51 ns, hold 0.0 ps
+
+The last pass of the repair sized up three cells as well. They change
+width, so they are legalized with the hold buffers in the hold step.
+
+The hold step's legalization and incremental route ended without
+congestion this time, but setup fell from +0.1 to -117.1 ps. Both group
+leaders carry a hold buffer that the hold repair placed on a path with
+little setup slack (it runs with -allow_setup_violations)::
+
+    clk_core  u_enqueue/write_data_inverted[42] to g_bank[7] wd_in[42]   -117.1
+        hold18366/Y (HB4xp67)                         116.6
+        load_slew10817/Y (BUFx12f, 35.5 fF)           403.3
+    clk_half  u_dequeue/u_onchip.head_wb_queue[4] to
+              u_descriptor/head_other_cell[0]                             -21.9
+        u_dequeue/hold18214/Y (HB4xp67)                84.3
+
+The 403.3 ps stage on the bank's write data was not traced to its route.
+The incremental route after the hold repair took about two hours at 4
+threads, most of the stage. The next change to the stage is to let hold
+repair keep setup (no -allow_setup_violations) and to repair setup by
+threshold swaps again after it, since those need no route.
+
+Placement and tree of the three netlists
+----------------------------------------
+
+.. list-table:: SS, placement parasitics
+   :header-rows: 1
+
+   * - 
+     - p64-20 (b5b806c)
+     - p64-21 (a4f06e3)
+     - p64-22 (58a9c1c)
+   * - cells synthesized
+     - 176,129
+     - 175,880
+     - 181,472
+   * - gate 1, worst setup without wire
+     - +233.5 ps
+     - +243.7 ps
+     - +240.1 ps (u_dram_read/expired[2])
+   * - utilization at global placement
+     - 58.0%
+     - not measured
+     - 58.8%
+   * - placed WNS, TNS
+     - +1.4 ps, 0
+     - -16.1 ps, -0.02 ns
+     - +2.6 ps, 0
+   * - cells placed, utilization, SLVT
+     - 177,057, 61.7%, 1.0%
+     - 176,995, 61.7%, 0.9%
+     - 182,295, 62.6%, 0.8%
+   * - after the tree's repair, setup
+     - -7.2 ps, TNS -0.08 ns
+     - -13.3 ps, TNS -1.27 ns
+     - -17.2 ps, TNS -0.35 ns
+   * - after the tree's repair, hold
+     - +4.6 ps
+     - -2.4 ps, TNS -3.8 ps
+     - +1.2 ps
+
+On p64-22 the tree stage leaves clk_core at -17.2 ps
+(u_evict/ready_queue), clk_half at -3.1 ps (a scan input of
+u_descriptor/departed[46]) and clk_quarter at +9.1 ps. Gate 2's placed
+part (clk_core at -44 ps or better) is met on all three.
+
+scripts/clock_report.tcl on p64-22's tree with placement parasitics
+(``make clock-report FINAL_DB=build/flow/4_cts.odb``)::
+
+    PASS skew clk_core: 69.7 ps ... (at most 80)
+    FAIL insertion clk_core: 418.7 ps at u_read_xbar/bank_data[1552]$_DFF_P_/CLK (at most 350)
+    PASS skew clk_half: 45.3 ps ... (at most 80)
+    PASS insertion clk_half: 394.0 ps at u_descriptor/u_tail_rf.u_macro/rclk (at most 420)
+    FAIL skew clk_quarter: 104.8 ps over 1267 register and 0 macro clock pins (at most 80)
+    FAIL insertion clk_quarter: 425.0 ps at u_hbm_port/hbm_wr_data[143]$_DFFE_PP_/CLK (at most 420)
+    PASS skew clk_ring: 25.2 ps ... (at most 80)
+    FAIL cross_ratio_skew: 29394 pairs, 10 over 80 ps, worst 94.9 ps
+
+Against p64-18's tree (61.2, 58.7, 76.4 ps of skew, no cross-ratio pair
+over 80 ps) clk_quarter's skew and the cross-ratio pairs between the DRAM
+read engine and the HBM port are worse.
+
+p64-20's global-route stage, with the changed stage, ran the first 30
+extra iterations without removing the overflow, then dropped the
+non-default rule of clknet_3_6_1_clk_core_tree (GRT-0273) and began 30
+more. It was stopped with the session, so its overflow was not reported.
+
+Not run
+-------
+
+No global route of p64-21 or p64-22, and no detailed route, ECO or
+sign-off of any of the three. p64-21's netlist was replaced by p64-22's
+before its tree was done, and its utilization was not measured.
