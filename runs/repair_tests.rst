@@ -466,72 +466,91 @@ release_after_kept, in directed_5 after release_race, reaches that second
 withdrawal. With RELEASE_TIME 0xFFFF, queues 33 to 36 each stage three
 64-byte packets in one bundle, and one packet of each is granted, queue 33
 first. RELEASE_TIME is then written to 64 and queue 37 is evicted, so it
-waits for a slot. The bench's probe of the engine reports the queue of the
-first release, and the scheduler model grants that queue at its next
-clk_half step, which puts the grant inside the withdrawal. Its bundle is kept, and its second packet
-leaves. The other three bundles are released in turn for the waiting
-queues, so queue 37 and the released queues take the slots, and the kept
-bundle, still staged with one packet, is released again 16 + 64 clk_half
-cycles after its last read and freed. RELEASE_TIME then goes back to
-0xFFFF, the holds are cleared, and each of the five queues must deliver its
-three packets within 8,000 cycles, the last packet of the kept queue after
-its bundle is fetched again. The scheduler model grants only what the
-status records report, so a queue whose records show no DRAM-tier packet
-is never granted. The bench's drain then checks the counters, REFUSALS
-against the grants sent, FREE_CELLS and VOQ_STATUS. A new probe event
-counts a slot freed at a withdrawal after an earlier withdrawal of the same
-bundle was kept, and the case fails when that event or the kept withdrawal
-is not seen.
+waits for a slot. The release of queue 33's bundle, the oldest in the
+slots, comes 11 cycles after the HBM model takes the last beat of queue
+37's bundle, so the scheduler model grants queue 33 12 cycles after that
+beat (``KEPT_GRANT_DELAY``), which puts the grant inside the withdrawal.
+Its bundle is kept, and its second packet leaves with no read command of
+queue 33 since the grant. The other three bundles are released in turn for
+the waiting queues, and the kept bundle, still staged with one packet, is
+released again and freed. The case waits for the read command that fetches
+it again. RELEASE_TIME then goes back to 0xFFFF, the holds are cleared, and
+each of the five queues must deliver its three packets within 8,000
+cycles. The bench's drain then checks the counters, REFUSALS against the
+grants sent, FREE_CELLS and VOQ_STATUS.
 
-On the RTL of 0202a17 with ``+slot_debug`` the engine's releases in the
-case were::
+The case is timed and judged at the pins, because sign-off builds the bench
+from design.json without the defines of ``tb/run.sh``, and the probes of the
+engine's slots are then left out. The first version of the case (281e643)
+timed its grant from the probe's report of the release, and in sign-off's
+bench it failed::
 
-    cycle 30218: slot: release of slot 0, queue 33, 337 clk_half cycles after its last read, floor 80
-    cycle 30226: slot: withdrawal of slot 0, queue 33, kept for a grant
-    cycle 30232: slot: release of slot 1, queue 34, 343 clk_half cycles after its last read, floor 80
-    cycle 30254: slot: release of slot 2, queue 35, 352 clk_half cycles after its last read, floor 80
-    cycle 30276: slot: release of slot 3, queue 36, 362 clk_half cycles after its last read, floor 80
-    cycle 30397: slot: release of slot 0, queue 33, 83 clk_half cycles after its last read, floor 80
+    ERROR cycle 49656: release after a kept bundle: no bundle was released for queue 37
+
+Where the slot probes are built, the case also requires that the first
+release is queue 33's, that the kept withdrawal is seen and that the kept
+bundle is freed at a later withdrawal. With ``tb/run.sh`` it reports::
+
+    cycle 30219: release after a kept bundle: release of queue 33 11 cycles after the write of queue 37, grant 12 cycles after it
+    cycle 32278: release after a kept bundle: 'DRAM grant met a withdrawal, bundle kept' seen 1 times
+    cycle 32278: release after a kept bundle: 'bundle kept for a grant at one withdrawal and freed at a later one' seen 1 times
+
+The delay was swept with ``+kept_grant_delay=N`` (10 to 15) on that build.
+The scheduler model sends a grant every two cycles, so the grants went out
+10, 12, 14 and 16 cycles after the beat. At 12 and 14 directed_5 passes. At
+10 the grant is kept and both events are seen, but the probe's check of the
+first release fails, because it is made before the release. At 16 the grant
+misses the withdrawal, queue 33 is fetched again at cycle 30,635 and its
+second packet is not delivered within 3,000 cycles.
 
 With the mutant, the RTL's arithmetic gives queue 33's slot a count of
 four after the kept withdrawal, three once the granted packet has left,
 where one packet is staged. The second withdrawal therefore takes the
 staged-minus-granted count from 1 to -2, and the refetched bundle brings it
 to -1, so every record of queue 33 shows zero DRAM-tier packets and its last
-packet stays. The counts themselves were not probed. The mutant was planted
-in a copy of the tree that differs from 281e643 in that line alone and built
-with the commands of ``tb/run.sh``. Its directed_5 fails::
+packet stays. The mutant was planted in a copy of the tree that differs in
+that line alone (``if (1'b0)``). The bench was built with the commands of
+``tb/run.sh`` with its defines left out, as sign-off builds it, and with them.
 
-    ERROR cycle 38509: the packets of queue 33: still waiting after 8000 cycles
-      queue 33: evicted 1 on-chip 0 DRAM 0
-    ERROR cycle 58518: release after a kept bundle: the queues did not drain within 20000 cycles
+======================================  ==========================  ==========================  ==========================
+Run                                     Bench without defines,      Bench without defines,      Bench of ``tb/run.sh``,
+                                        RTL of 0202a17              mutant of line 1148         RTL of 0202a17
+======================================  ==========================  ==========================  ==========================
+directed_5, bench of 281e643            fail at cycle 49,656 in     not run                     pass, 108,801 cycles
+                                        sign-off's bench
+directed_5, this bench                  pass, 108,801 cycles        fail at cycle 38,739,       pass, both events seen
+                                                                    queue 33's last packet      once
+                                                                    never granted
+======================================  ==========================  ==========================  ==========================
 
-======================================  ==========================================  ==========================================
-Run                                     Mutant of line 1148 (bench of 281e643)      RTL of 0202a17 (bench of 281e643)
-======================================  ==========================================  ==========================================
-directed_5                              fail at cycle 38,509, queue 33's last       pass, 108,801 cycles, 13.7 s, both events
-                                        packet never granted, 5.4 s                 seen once
-make sim                                not run                                     12 of 12 in 56.6 s (directed_5 9.3 s):
-                                                                                    ingress 288.0, egress 287.8, HBM write
-                                                                                    and read 144.0 Gb/s, grant latency 13
-                                                                                    cycles
-======================================  ==========================================  ==========================================
+The no-define and mutant builds were made while the delay's default was
+still open, and were run with ``+kept_grant_delay=12``, the default of this
+bench. Sign-off's bench check was then run on this tree with
+``signoff run signoff/vqm.toml -j 2 --only bench``, which builds the bench
+from design.json with the default::
 
-The case runs from cycle 28,499 to 32,053 of directed_5, 3,554 of its
-108,801 cycles (3.3%), so it adds about 0.3 to 0.5 s to the run. The
-directed_5 figures come from ``tb/run.sh "+test=directed_5"`` and the
-``make sim`` figures from a later build of the same tree, run on two cores
-of a loaded machine, so the times are wall clock.
+    PASS  bench        16 of 16 items passed, 138 s
+            note: the runs took 55 s in all; over 40 s makes gatesim and mutants slow
+    run directed_5 ended at cycle 108801 with 0 errors
+
+Its coverage and mutants checks were not run.
+
+The case runs from cycle 28,499 to 32,278 of directed_5.
 
 Not checked
 ~~~~~~~~~~~
 
-* Sign-off's mutants check was not run again on 281e643, so whether its
-  draw now catches the mutant was not seen there.
-* The grant is timed from the probe's view of the release. On RTL without
-  the engine's slot signals no release is reported, and the case fails
-  with "no bundle was released for queue 37" instead of being left
-  unjudged.
+* Without the slot probes a grant sent well before the release passes
+  unnoticed, because queue 33's packets still leave with no refetch. With a
+  delay of 0, directed_5 passed on the bench without defines both on the
+  RTL of 0202a17 and on the mutant. The case therefore catches the mutant
+  in sign-off's bench only while the release follows the beat by 11 cycles,
+  and a change in the engine's timing will need a new sweep.
+* The probe's check of the first release is made as soon as the grant is
+  sent, so it holds only for a grant sent after the release.
+* The status records of queue 33 during the kept withdrawal were not
+  checked.
 * The case uses one RELEASE_TIME (64), one read latency (40 clk_quarter
   cycles) and 64-byte packets. A kept bundle released again while the lane
   holds a grant of another queue, or for a continuation, was not run.
+* ``make sim`` was not run again on this bench.

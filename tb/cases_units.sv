@@ -477,16 +477,27 @@
   endtask
 
   // A withdrawal met by a grant keeps its bundle, which must then report its
-  // packets once. The grant is sent in the cycle after the release is seen,
-  // to land inside the withdrawal. Queue 37 waits for a slot with
-  // RELEASE_TIME 64, so the queues churn through the slots until the kept
-  // bundle, still staged with one packet, is withdrawn again and freed.
+  // packets once. Queue 37 waits for a slot with RELEASE_TIME 64, so the
+  // queues churn through the slots until the kept bundle, still staged with
+  // one packet, is withdrawn again and freed.
+  // The release of queue 33's bundle comes 11 cycles after the HBM model
+  // takes the last beat of queue 37's bundle, and a grant sent 10 to 14
+  // cycles after that beat meets the withdrawal (16 misses it). The grant is
+  // timed from the pins because sign-off builds the bench without the slot
+  // probes, which only add checks here.
+  localparam int KEPT_GRANT_DELAY = 12;
+
   task automatic release_after_kept();
     int staged[$] = '{33, 34, 35, 36};
     int waiting[$] = '{37};
     int lengths[$] = '{64, 64, 64};
-    int kept = -1;
+    int kept = 33;
+    int delay = KEPT_GRANT_DELAY;
+    longint written = -1;
+    longint granted = -1;
+    longint second = -1;
     note("case bundle kept for a grant at its withdrawal, then withdrawn again and freed");
+    void'($value$plusargs("kept_grant_delay=%d", delay));
     event_reset();
     wait_quiet("release after a kept bundle");
     set_mark();
@@ -503,27 +514,43 @@
     // first withdrawal, met by a grant
     reg_write(R_RELEASE_TIME, 64);
     released_queue = -1;
+    released_cycle = -1;
     freed_after_kept_queue = -1;
     fork
       evict_queues(waiting, lengths);
       begin
-        for (int t = 0; t < 20000 && released_queue < 0; t++)
+        for (int t = 0; t < 20000 && bundles_since_mark[37] == 0; t++)
           @(posedge clk_core);
-        kept = released_queue;
-        if (kept >= 0)
-          grant_once(kept, 1);
+        if (bundles_since_mark[37] != 0) begin
+          written = cycle;
+          grant_once(kept, 1, 1'b0, written + delay);
+          granted = cycle;
+        end
       end
     join
-    if (kept < 0) begin
-      fail("release after a kept bundle: no bundle was released for queue 37");
+    if (written < 0) begin
+      fail("release after a kept bundle: the bundle of queue 37 was not written");
     end else begin
+      if (slot_query_rtl)
+        note($sformatf("release after a kept bundle: release of queue %0d %0d cycles after the write of queue 37, grant %0d cycles after it",
+                       released_queue, released_cycle - written, granted - written));
+      if (slot_query_rtl && released_queue != kept)
+        fail($sformatf("release after a kept bundle: first release for queue %0d, expected queue %0d", released_queue, kept));
       wait_for($sformatf("the second packet of queue %0d", kept), 3000, 3, kept, 2);
+      second = cycle;
 
-      // second withdrawal of the same bundle, freed
-      for (int t = 0; t < 20000 && freed_after_kept_queue != kept; t += 4)
+      // the kept bundle was not fetched again for its second packet
+      if (read_command_at[kept] >= granted)
+        fail($sformatf("release after a kept bundle: queue %0d was fetched again at cycle %0d, after its grant at %0d",
+                       kept, read_command_at[kept], granted));
+
+      // second withdrawal of the same bundle, freed and fetched again
+      for (int t = 0; t < 20000 && read_command_at[kept] < second; t += 4)
         wait_cycles(4);
-      if (freed_after_kept_queue != kept)
-        fail($sformatf("release after a kept bundle: the kept bundle of queue %0d was not freed within 20000 cycles", kept));
+      if (read_command_at[kept] < second)
+        fail($sformatf("release after a kept bundle: the kept bundle of queue %0d was not fetched again within 20000 cycles", kept));
+      if (slot_query_rtl && freed_after_kept_queue != kept)
+        fail($sformatf("release after a kept bundle: the kept bundle of queue %0d was not freed at a withdrawal", kept));
     end
     reg_write(R_RELEASE_TIME, 32'hFFFF);
 

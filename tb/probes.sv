@@ -56,8 +56,9 @@
   longint last_read_cycle[MAX_VOQ];
   int probe_errors = 0;
 
-  // queue of the latest release and of the latest bundle freed after it was kept once
+  // queue and cycle of the latest release, and queue of the latest bundle freed after it was kept once
   int released_queue = -1;
+  longint released_cycle = -1;
   int freed_after_kept_queue = -1;
 
   function automatic void event_reset();
@@ -338,6 +339,7 @@
         longint floor;
         queue = int'(dut.u_dram_read.slot_queue[dut.u_dram_read.release_slot]);
         released_queue = queue;
+        released_cycle = cycle;
         floor = 16 + (dut.u_dram_read.release_for_pick ? longint'(dut.u_dram_read.release_time) : 0);
         if (dut.u_dram_read.continue_ready && dut.u_dram_read.free_count == 3'd0)
           event_count[E_CONTINUE_RELEASE]++;
