@@ -533,7 +533,9 @@ from design.json with the default::
             note: the runs took 55 s in all; over 40 s makes gatesim and mutants slow
     run directed_5 ended at cycle 108801 with 0 errors
 
-Its coverage and mutants checks were not run.
+Its coverage and mutants checks were not run. The mutant's bench without
+defines was built again from 3af0ecd, with the default, and its directed_5
+fails at cycle 38,739 as before.
 
 The case runs from cycle 28,499 to 32,278 of directed_5.
 
