@@ -72,9 +72,19 @@ little setup slack (it runs with -allow_setup_violations)::
 
 The 403.3 ps stage on the bank's write data was not traced to its route.
 The incremental route after the hold repair took about two hours at 4
-threads, most of the stage. The next change to the stage is to let hold
-repair keep setup (no -allow_setup_violations) and to repair setup by
-threshold swaps again after it, since those need no route.
+threads, most of the stage. A second threshold-swap repair on the stage's database, in a session of
+its own at the slow corner (/var/cache/vqm-ab/vt_after_hold.tcl, not
+committed), swapped 9 cells, sized up 4 and swapped the pins of one::
+
+    worst slack max -117.1      tns max -476.8    (database read again)
+    worst slack max -22.8       tns max -83.1     (after the repair)
+    clk_core  u_dequeue/u_onchip.owned_idle       -22.82
+    clk_half  u_descriptor/head_other_cell[0]      +0.20
+
+Hold at the fast corner after that repair was not measured, and the four
+sized cells were not legalized. The next change to the stage is to repair
+setup by threshold swaps again after the hold step, and to weigh hold
+repair without -allow_setup_violations.
 
 Placement and tree of the three netlists
 ----------------------------------------
