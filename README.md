@@ -78,7 +78,7 @@ Open (each miss of a sign-off check stands in signoff/pending with its figure an
 - **Egress** misses 288 Gb/s. The bench's sustained workload reads 287.8 on 58a9c1c (287.9 before the outgoing staging ring): it loses 5 cells in the window to the headers of 58- and 60-cell bundles, and the status records lag the queue events, so the scheduler model is allowed no grant in some clk_half cycles (signoff/pending, runs/dram_lane.rst, runs/egress_short_table.rst). The line_rate run of `make sim-more` (31 in 64 packets to four DRAM queues chosen at random, the rest to 32 on-chip queues at random, DRAM grants first) reads 281.67 Gb/s with the 64-entry short bundle table, against 261.4 with 8 entries, when 353 of 2,027 read beats were empty reads of short bundles. It still loses 180 cycles of its window. In 81 clk_quarter cycles of that window no read beat returned, 75 of them with all four returning slots busy, since bundles closed short bring few beats per slot (a probe in an RTL copy); a queue switch on the on-chip lane and the DRAM lane's phase-2 read gap each also cost a cycle (runs/egress_short_table.rst, runs/dequeue_repairs.rst). Ingress reads 288.0 in both, with no stall since link_full stops only the cell's own macro (runs/port_a_room.rst).
 - **Directed cases of the four unit changes** run in `make sim-more` (runs/directed_cases.rst). On 3c2bb75 every case of the four lists is written and 9 of the 11 runs pass. A follow read dropped as stale is reached in core_reset, from retained cells' words left from before a core reset, and dram_cases reaches the release for a continuation with no free slot. chase_cases misses six targets: three (the lane holding or starting from an unlinked word) cannot be reached within the specification, link_replay reaches neither its replay nor, since the link read change, its hold hit, and the replay before a last cell is not reached. The DRAM tier drains at every RELEASE_TIME since the release rule keeps a staged bundle while a grant of its queue is checked, queued, held or in service and until 16 clk_half cycles after a record has reported its packets (runs/release_rule.rst): release_time_zero and release_time_low at RELEASE_TIME 0, 1, 2, 94 and 1024 pass, each bundle fetched once. dram_cases now reaches the grant that meets a withdrawal, in place of the grant at a release, which the rule rules out.
 - **Review of the repairs** (doc/design_review.rst rows RR-1 to RR-4, runs/repair_review.rst, worked by hand). All four are fixed: RR-1 in the interface, RR-2 and RR-3 in the documents, and RR-4 in the RTL (a4f06e3), where the release floor is now cleared in the cycle that restarts a slot's answer count. grant_after_last_read in `make sim-more` fails on b5b806c (39 of 68 rounds refused) and passes since; its continuation rounds cannot reach the fault, and grants reach 13 of the 16 clk_half cycles of the window.
-- **Mutants.** On the current RTL (58a9c1c) sign-off's mutants check passes at 29 of 30 and 18 of 20. The half reset's port close and desc_retry survive as before, and a new draw leaves alive the DRAM read engine's clear of a withdrawn slot's count (vqm_dram_read.sv, `flushed && flushing[s]` stuck at 0). A case in directed_5 that releases a kept bundle again kills it when the bench is built with the unit probes, but it found the release through a probe that sign-off's bench build does not have, so it failed there and was withdrawn (35a2d14); the mutant is open. On f26b3a1 the check passed at 29 of 30 and 18 of 20 with step_empty as the third survivor. Sign-off's mutants check passes on 38eb2a2 with three survivors (runs/bench_limits.rst). No test within the specification can catch the two of the frozen RTL. The third, in the link store's write queue, only adds a replay of an unchanged word, which a test could see only in the lane's egress timing to the cycle; none is written. The pending list's nearly_full is now caught by directed_4. On 975c4d0 two more survive in the link store: one on the retry term's desc_retry, which no input can reach, and one in a write queue's bypass compare that only adds a slot whose word its macro already holds (runs/link_loop.rst).
+- **Mutants.** On the current RTL (58a9c1c) sign-off's mutants check passes at 29 of 30 and 18 of 20. The half reset's port close and desc_retry survive as before, and a new draw leaves alive the DRAM read engine's clear of a withdrawn slot's count (vqm_dram_read.sv, `flushed && flushing[s]` stuck at 0). directed_5 now releases a kept bundle again (release_after_kept, timed at the pins, runs/repair_tests.rst) and fails on that mutant planted in the source, in the bench built as sign-off builds it, but sign-off's own mutants check on 42a7de9 still reports it alive (29 of 30, 18 of 20); why its mutant of the Yosys-read RTL survives was not traced, so the mutant is open. The case's grant is timed 12 cycles after queue 37's last write beat and catches the fault only while the release keeps that timing. On f26b3a1 the check passed at 29 of 30 and 18 of 20 with step_empty as the third survivor. Sign-off's mutants check passes on 38eb2a2 with three survivors (runs/bench_limits.rst). No test within the specification can catch the two of the frozen RTL. The third, in the link store's write queue, only adds a replay of an unchanged word, which a test could see only in the lane's egress timing to the cycle; none is written. The pending list's nearly_full is now caught by directed_4. On 975c4d0 two more survive in the link store: one on the retry term's desc_retry, which no input can reach, and one in a write queue's bypass compare that only adds a slot whose word its macro already holds (runs/link_loop.rst).
 - **Bench run time.** Sign-off's bench check read 78 s of runs on 58a9c1c, `make sim` took 82.2 s on b5b806c and sign-off's bench check 85 s on f26b3a1, both at a load average of 12 to 16 beside flow runs; not measured on a quiet machine since. It was over 40 s at a load average of 16 to 18 (49807d2). Sign-off's bench check in the CI run of dd5f1b2, beside a placement, read 40 s, at the limit.
 - **CI time.** `.ci/run` on a clean clone of 75cf5e0 passed in 25 min 1 s beside a global route and smaller jobs, 5 minutes over the 20-minute aim, with sign-off's mutants check at 1,136 s of it (28 min 30 s on dd5f1b2 at low priority). On dd89d7f it took 52 minutes on this machine beside two flow runs, with sign-off's mutants check alone at 2,201 s, against the 20-minute aim (21 min 18 s on 011bbb5 beside two flow runs). CI on 5c5859f passed in 2,610 s.
 - **Starting utilization** is 58.8% against 56 +/- 1 on the current netlist (58a9c1c, p64-22) in the outline fixed at the freeze, since later RTL added about 17,900 cells, 5,211 of them the short bundle table (58.0% on b5b806c). The miss stands in signoff/pending as floorplan_utilization, which scripts/check_floorplan.tcl reads: a higher figure fails CI.
