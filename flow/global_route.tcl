@@ -63,11 +63,15 @@ unset_case_analysis [get_ports scan_en]
 # hold
 # The platform bars the HB delay cells with every xp cell. They are freed
 # for hold repair in front of the macro inputs, whose hold times are long.
+# Hold repair may not take a path's setup slack below zero: on p64-18's
+# tree with -allow_setup_violations, its delay cells on setup-tight paths
+# and their routing took the worst setup slack from +0.1 to -117.1 ps
+# (runs/p64_22.rst). Hold that this leaves is repaired by the ECO.
 estimate_parasitics -global_routing
 report_repair "after setup repair"
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 10 -verbose
+repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -verbose
 set_dont_use $delay_cells
 global_route -start_incremental
 detailed_placement -max_displacement {1000 400}
@@ -76,6 +80,17 @@ global_route -end_incremental -allow_congestion -resistance_aware \
 
 estimate_parasitics -global_routing
 report_repair "after hold repair"
+
+# setup on the route of the hold buffers
+# Threshold swaps again, on the parasitics of the incremental route. The
+# last gasp pass, which sizes cells up, is skipped, since no legalization
+# or route follows. On p64-18's tree this repair took -117.1 ps to -26.9 ps
+# before the last gasp (runs/p64_22.rst).
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -sequence vt_swap -skip_last_gasp -repair_tns 100 -verbose
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -global_routing
+report_repair "after the second setup repair"
 write_db $build/5_grt.odb
 
 report_checks -path_delay max -group_path_count 1 -format end -scenes slow
