@@ -59,7 +59,6 @@ module vqm #(
   logic quarter_tick;
   logic core_reset;
   logic core_ports_open;
-  logic core_reset_seen;
   logic half_reset;
   logic half_ports_open;
   logic quarter_reset;
@@ -344,7 +343,6 @@ module vqm #(
     .quarter_tick       (quarter_tick),
     .core_reset         (core_reset),
     .core_ports_open    (core_ports_open),
-    .core_reset_seen    (core_reset_seen),
     .half_reset         (half_reset),
     .half_ports_open    (half_ports_open),
     .quarter_reset      (quarter_reset),
@@ -606,7 +604,6 @@ module vqm #(
   vqm_dequeue u_dequeue (
     .clk                      (clk_core),
     .reset                    (core_reset),
-    .reset_seen               (core_reset_seen),
     .ports_open               (core_ports_open),
     .half_tick                (half_tick),
     .quarter_tick             (quarter_tick),
@@ -696,7 +693,6 @@ module vqm #(
   ) u_evict (
     .clk                       (clk_core),
     .reset                     (core_reset),
-    .reset_seen                (core_reset_seen),
     .half_tick                 (half_tick),
     .quarter_tick              (quarter_tick),
     .scan_enable               (scan_en),
@@ -761,7 +757,6 @@ module vqm #(
   ) u_dram_read (
     .clk                       (clk_core),
     .reset                     (core_reset),
-    .reset_seen                (core_reset_seen),
     .half_tick                 (half_tick),
     .quarter_tick              (quarter_tick),
     .scan_enable               (scan_en),

@@ -1,7 +1,6 @@
 module vqm_dequeue (
   input  logic         clk,
   input  logic         reset,
-  input  logic         reset_seen,
   input  logic         ports_open,
   input  logic         half_tick,
   input  logic         quarter_tick,
@@ -110,7 +109,6 @@ module vqm_dequeue (
   vqm_dequeue_onchip u_onchip (
     .clk                      (clk),
     .reset                    (reset),
-    .reset_seen               (reset_seen),
     .half_tick                (half_tick),
     .half_first               (half_first),
     .onchip_grant_valid       (onchip_grant_valid),
@@ -157,7 +155,6 @@ module vqm_dequeue (
   vqm_dequeue_dram u_dram (
     .clk                    (clk),
     .reset                  (reset),
-    .reset_seen             (reset_seen),
     .half_tick              (half_tick),
     .half_first             (half_first),
     .quarter_first          (quarter_first),

@@ -3,7 +3,6 @@ module vqm_dequeue_dram #(
 ) (
   input  logic        clk,
   input  logic        reset,
-  input  logic        reset_seen,
   input  logic        half_tick,
   input  logic        half_first,
   input  logic        quarter_first,
@@ -336,41 +335,34 @@ module vqm_dequeue_dram #(
   assign side = side_stage[3];
 
   // records to the clk_half side
-  logic       depart_pending;
-  logic [6:0] depart_queue;
-  logic [13:0] depart_bytes;
-
+  // Departures wait in a queue, because a period that div_sync stretches can
+  // hold the last reads of the packet in progress and of the held grant.
   always_ff @(posedge clk) begin
     if (reset) begin
       pop_pending <= 1'b0;
-      depart_pending <= 1'b0;
       dram_pop_valid <= 1'b0;
-      depart_dram_valid <= 1'b0;
     end else begin
       if (take) begin
         pop_pending <= 1'b1;
       end else if (half_tick) begin
         pop_pending <= 1'b0;
       end
-      if (read_last) begin
-        depart_pending <= 1'b1;
-      end else if (half_tick) begin
-        depart_pending <= 1'b0;
-      end
       if (half_tick) begin
         dram_pop_valid <= pop_pending;
-        depart_dram_valid <= depart_pending;
       end
     end
-    if (read_last) begin
-      depart_queue <= queue;
-      depart_bytes <= length;
-    end
-    if (half_tick) begin
-      depart_dram_queue <= depart_queue;
-      depart_dram_bytes <= depart_bytes;
-    end
   end
+
+  vqm_record_queue #(.WIDTH(21), .DEPTH(3)) u_depart_records (
+    .clk       (clk),
+    .reset     (reset),
+    .tick      (half_tick),
+    .push      (read_last),
+    .push_data ({queue, length}),
+    .out_valid (depart_dram_valid),
+    .out_data  ({depart_dram_queue, depart_dram_bytes}),
+    .backlog   ()
+  );
 
   // checks
   always_ff @(posedge clk) begin
@@ -378,8 +370,6 @@ module vqm_dequeue_dram #(
       cell_misaligned: assert (slot_cell_valid == side_stage_valid[3]);
       forward_off_slot: assert (!(forward && !(slot_query_staged && slot_query_slot == slot)));
       continuation_not_at_start: assert (!(resume && slot_query_start_cell != 6'd0));
-      // only a clk_half period that div_sync stretches during reset holds two events
-      depart_record_lost: assert (!(read_last && depart_pending && !half_tick) || reset_seen);
     end
   end
 

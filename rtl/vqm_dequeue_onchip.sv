@@ -3,7 +3,6 @@ module vqm_dequeue_onchip #(
 ) (
   input  logic        clk,
   input  logic        reset,
-  input  logic        reset_seen,
   input  logic        half_tick,
   input  logic        half_first,
 
@@ -332,6 +331,7 @@ module vqm_dequeue_onchip #(
   end
 
   // local grant queue
+  logic            wb_backlog;
   logic            response_later;
   logic [1:0]      request_want;
   logic            request_now;
@@ -353,7 +353,9 @@ module vqm_dequeue_onchip #(
     end
   end
 
-  assign request_now = half_tick && !start_grant && request_want != 2'd0;
+  // A head request may not pass a write-back still queued behind the one
+  // that leaves with it, which could be of the queue it asks for.
+  assign request_now = half_tick && !start_grant && request_want != 2'd0 && !wb_backlog;
   assign request_second = !request_want[0];
 
   always_comb begin
@@ -483,71 +485,56 @@ module vqm_dequeue_onchip #(
   end
 
   // records to the clk_half side
-  logic       pop_pending;
-  logic       depart_pending;
-  logic [6:0] depart_queue;
-  logic [13:0] depart_bytes;
-  logic       depart_time_valid;
-  logic [13:0] depart_time;
-  logic       wb_pending;
-  logic [6:0] wb_queue;
-  logic [10:0] wb_cell;
-  logic       wb_now;
+  // Takes come one per clk_half period, on half_first. Departures and head
+  // write-backs wait in queues, because a period that div_sync stretches
+  // can hold the last cells of the packet in progress and of both held grants.
+  logic pop_pending;
+  logic wb_now;
 
   assign wb_now = (switch_owner && own_valid) || empty_writeback;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       pop_pending <= 1'b0;
-      depart_pending <= 1'b0;
-      wb_pending <= 1'b0;
       onchip_pop_valid <= 1'b0;
       head_req_valid <= 1'b0;
-      head_wb_valid <= 1'b0;
-      depart_onchip_valid <= 1'b0;
     end else begin
       if (take) begin
         pop_pending <= 1'b1;
       end else if (half_tick) begin
         pop_pending <= 1'b0;
       end
-      if (cell_last) begin
-        depart_pending <= 1'b1;
-      end else if (half_tick) begin
-        depart_pending <= 1'b0;
-      end
-      if (wb_now) begin
-        wb_pending <= 1'b1;
-      end else if (half_tick) begin
-        wb_pending <= 1'b0;
-      end
       if (half_tick) begin
         onchip_pop_valid <= pop_pending;
         head_req_valid <= request_now;
-        head_wb_valid <= wb_pending;
-        depart_onchip_valid <= depart_pending;
       end
-    end
-    if (cell_last) begin
-      depart_queue <= own_queue;
-      depart_bytes <= packet_length;
-      depart_time_valid <= word_linked;
-      depart_time <= word_top;
-    end
-    if (wb_now) begin
-      wb_queue <= own_queue;
-      wb_cell <= cell_last ? link_cell : retained;
     end
     if (half_tick) begin
       head_req_queue <= grant_queue[request_second];
-      head_wb_queue <= wb_queue;
-      head_wb_cell <= wb_cell;
-      depart_onchip_queue <= depart_queue;
-      depart_onchip_bytes <= depart_bytes;
-      depart_onchip_time_valid <= depart_time_valid;
-      depart_onchip_time <= depart_time;
     end
   end
+
+  vqm_record_queue #(.WIDTH(36), .DEPTH(4)) u_depart_records (
+    .clk       (clk),
+    .reset     (reset),
+    .tick      (half_tick),
+    .push      (cell_last),
+    .push_data ({own_queue, packet_length, word_linked, word_top}),
+    .out_valid (depart_onchip_valid),
+    .out_data  ({depart_onchip_queue, depart_onchip_bytes, depart_onchip_time_valid, depart_onchip_time}),
+    .backlog   ()
+  );
+
+  vqm_record_queue #(.WIDTH(18), .DEPTH(3)) u_writeback_records (
+    .clk       (clk),
+    .reset     (reset),
+    .tick      (half_tick),
+    .push      (wb_now),
+    .push_data ({own_queue, cell_last ? link_cell : retained}),
+    .out_valid (head_wb_valid),
+    .out_data  ({head_wb_queue, head_wb_cell}),
+    .backlog   (wb_backlog)
+  );
 
   // sideband, three cycles behind the word, which is delivered two cycles
   // after the bank read; a bank read made with a dropped follow read returns
@@ -591,8 +578,6 @@ module vqm_dequeue_onchip #(
                            && credits_one == (credits == CREDIT_BITS'(1)));
       last_mark_mismatch: assert (!word_cell || lane_link_word[12] == cell_last);
       follow_after_other_queue: assert (!(take && effective_follow && last_taken != effective_queue));
-      // only a clk_half period that div_sync stretches during reset holds two events
-      record_lost: assert (!((cell_last && depart_pending && !half_tick) || (wb_now && wb_pending && !half_tick)) || reset_seen);
       credit_overflow: assert (credits <= CREDIT_BITS'(CREDITS));
     end
   end

@@ -3,7 +3,6 @@ module vqm_dram_read #(
 ) (
   input  logic               clk,
   input  logic               reset,
-  input  logic               reset_seen,
   input  logic               half_tick,
   input  logic               quarter_tick,
   input  logic               scan_enable,
@@ -1252,35 +1251,39 @@ module vqm_dram_read #(
   end
 
   // region steps, a write when a bundle opens and a read when one has left
-  logic            step_write_pending;
-  logic [6:0]      step_write_queue;
   logic [3:0][6:0] read_steps;
   logic [1:0]      read_steps_head;
   logic [1:0]      read_steps_tail;
   logic [2:0]      read_steps_count;
   logic            read_step_send;
 
+  // Write steps wait in a queue, because a clk_half period that div_sync
+  // stretches can hold the opens of both outgoing bundles.
+  vqm_record_queue #(.WIDTH(7), .DEPTH(3)) u_write_steps (
+    .clk       (clk),
+    .reset     (reset),
+    .tick      (half_tick),
+    .push      (bundle_open_valid),
+    .push_data (bundle_open_queue),
+    .out_valid (region_step_write),
+    .out_data  (region_step_write_queue),
+    .backlog   ()
+  );
+
   // Slots can empty in consecutive cycles, so read steps wait in a queue and
   // leave one per record. No read is sent in the record after a write,
   // because the descriptor applies a write first and holds the read of the
   // same record for a cycle.
   assign read_step_send = half_tick && read_steps_count != 3'd0 && !region_step_write;
+  assign region_step_valid = region_step_write || region_step_read;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      step_write_pending <= 1'b0;
       read_steps_head <= 2'd0;
       read_steps_tail <= 2'd0;
       read_steps_count <= 3'd0;
-      region_step_valid <= 1'b0;
-      region_step_write <= 1'b0;
       region_step_read <= 1'b0;
     end else begin
-      if (bundle_open_valid) begin
-        step_write_pending <= 1'b1;
-      end else if (half_tick) begin
-        step_write_pending <= 1'b0;
-      end
       if (step_empty) begin
         read_steps_tail <= read_steps_tail + 2'd1;
       end
@@ -1289,19 +1292,13 @@ module vqm_dram_read #(
       end
       read_steps_count <= read_steps_count + 3'(step_empty) - 3'(read_step_send);
       if (half_tick) begin
-        region_step_valid <= step_write_pending || read_step_send;
-        region_step_write <= step_write_pending;
         region_step_read <= read_step_send;
       end
-    end
-    if (bundle_open_valid) begin
-      step_write_queue <= bundle_open_queue;
     end
     if (step_empty) begin
       read_steps[read_steps_tail] <= step_empty_queue;
     end
     if (half_tick) begin
-      region_step_write_queue <= step_write_queue;
       region_step_read_queue <= read_steps[read_steps_head];
     end
   end
@@ -1382,9 +1379,7 @@ module vqm_dram_read #(
         grant_hold_stale: assert (!(slot_hold_grant_valid && grant_held[s] != (slot_queue[s] == slot_hold_grant_queue)));
         packet_hold_stale: assert (!(slot_hold_packet_valid && packet_held[s] != (slot_queue[s] == slot_hold_packet_queue)));
       end
-      // only a clk_half period that div_sync stretches during reset holds two events
-      region_step_lost: assert (!((bundle_open_valid && step_write_pending && !half_tick)
-                                  || (step_empty && read_steps_count == 3'd4 && !read_step_send)) || reset_seen);
+      read_step_lost: assert (!(step_empty && read_steps_count == 3'd4 && !read_step_send));
     end
   end
 

@@ -3,7 +3,6 @@ module vqm_evict #(
 ) (
   input  logic               clk,
   input  logic               reset,
-  input  logic               reset_seen,
   input  logic               half_tick,
   input  logic               quarter_tick,
   input  logic               scan_enable,
@@ -208,14 +207,23 @@ module vqm_evict #(
   logic src_done;
   logic room_ok;
 
-  assign is_retained = src_valid && src_kind == RETAINED;
+  // A take waits for its record in one register. In a clk_half period that
+  // div_sync stretches, the next packet's last cell, or the second read of a
+  // last word, waits for the record to leave.
+  logic take_pending;
+  logic take_due;
+  logic take_hold;
+
+  assign take_hold = take_pending && !half_tick;
+  assign is_retained = src_valid && src_kind == RETAINED && !(take_hold && take_due);
   assign is_decide = src_valid && src_kind == CELL && src_first && !head_committed;
   assign is_cell = src_valid && src_kind == CELL && (!src_first || head_committed);
   assign take_any = ready_queue && capacity >= 11'd288;
   assign commit_now = is_decide && (head_waited || take_any) && decide_take && !retained_free;
   assign decline = is_decide && (head_waited || take_any) && !decide_take;
   assign cell_ready = is_cell || commit_now;
-  assign push_ok = open_valid && open_cells != 6'd62 && (open_cells[0] || token_ok) && bank_count != 2'd2 && room_ok;
+  assign push_ok = open_valid && open_cells != 6'd62 && (open_cells[0] || token_ok) && bank_count != 2'd2 && room_ok
+                && !(take_hold && !src_first && packet_covered >= packet_length);
   assign push_now = cell_ready && push_ok;
   assign push_last = push_now && !commit_now && !src_first && packet_covered >= packet_length;
   // A packet's last word may have been read ahead, before the next packet was
@@ -800,9 +808,7 @@ module vqm_evict #(
   // A take whose last word was read before its link waits for the word's
   // second read and reports the arrival time from it, so that the time is
   // not older than the look-ahead.
-  logic        take_due;
   logic        take_now;
-  logic        take_pending;
   logic [6:0]  take_queue;
   logic [13:0] take_bytes;
   logic        take_time_valid;
@@ -850,8 +856,7 @@ module vqm_evict #(
   always_ff @(posedge clk) begin
     if (!reset) begin
       cell_write_misaligned: assert (evict_cell_valid == write_valid[4]);
-      // only a clk_half period that div_sync stretches during reset holds two events
-      take_record_lost: assert (!(take_now && take_pending && !half_tick) || reset_seen);
+      take_record_lost: assert (!(take_now && take_hold));
       take_overtaken: assert (!(push_last && take_due));
       word_queue_overflow: assert (!(word_push && !src_done && word_count == 3'(WORD_DEPTH)));
       kept_cell_twice: assert (!(bank_count == 2'd2 && !bank_free[0] && !bank_free[1]));

@@ -6,8 +6,7 @@ module vqm_reset_sync (
   input  logic reset_release,
   output logic close,
   output logic reset,
-  output logic busy,
-  output logic seen
+  output logic busy
 );
 
   logic u_meta;
@@ -44,9 +43,5 @@ module vqm_reset_sync (
 
   // the reset has been seen and not yet released; the first flop is left out, as it may be metastable
   assign busy = (u_sync | close_stage) & ~test_mode;
-
-  // The first flop is included here, because only checks read this: a record lost in a divided period that
-  // div_sync stretches is cleared by the reset that the first flop has already sampled.
-  assign seen = (u_meta | u_sync | close_stage | reset_stage) & ~test_mode;
 
 endmodule

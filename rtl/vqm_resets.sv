@@ -10,7 +10,6 @@ module vqm_resets (
   input  logic quarter_tick,
   output logic core_reset,
   output logic core_ports_open,
-  output logic core_reset_seen,
   output logic half_reset,
   output logic half_ports_open,
   output logic quarter_reset,
@@ -46,8 +45,7 @@ module vqm_resets (
     .reset_release (1'b1),
     .close         (quarter_close),
     .reset         (quarter_reset),
-    .busy          (quarter_busy),
-    .seen          ()
+    .busy          (quarter_busy)
   );
 
   vqm_reset_sync u_half_sync (
@@ -58,8 +56,7 @@ module vqm_resets (
     .reset_release (quarter_tick),
     .close         (half_close),
     .reset         (half_reset),
-    .busy          (half_busy),
-    .seen          ()
+    .busy          (half_busy)
   );
 
   always_ff @(posedge clk_core) begin
@@ -74,8 +71,7 @@ module vqm_resets (
     .reset_release (quarter_tick),
     .close         (core_close),
     .reset         (core_reset),
-    .busy          (core_busy),
-    .seen          (core_reset_seen)
+    .busy          (core_busy)
   );
 
   vqm_reset_sync u_ring_sync (
@@ -86,8 +82,7 @@ module vqm_resets (
     .reset_release (1'b1),
     .close         (ring_close),
     .reset         (ring_reset),
-    .busy          (ring_busy),
-    .seen          ()
+    .busy          (ring_busy)
   );
 
   // ports
