@@ -14,33 +14,50 @@ module vqm_record_queue #(
 
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
+  // The event is registered as it comes, so that its source drives one
+  // flop. It leaves from this register at a tick that finds the queue empty.
+  logic             staged;
+  logic [WIDTH-1:0] staged_data;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      staged <= 1'b0;
+    end else begin
+      staged <= push;
+    end
+    staged_data <= push_data;
+  end
+
   logic [DEPTH-1:0][WIDTH-1:0] entry;
   logic [COUNT_BITS-1:0]       count;
+  logic                        queued;
   logic                        pop;
+  logic                        enqueue;
   logic [COUNT_BITS-1:0]       write_index;
 
-  // an event in a tick cycle waits for the next tick, as the oldest record leaves
-  assign pop = tick && count != '0;
+  assign queued = count != '0;
+  assign pop = tick && queued;
+  assign enqueue = staged && !(tick && !queued);
   assign write_index = count - COUNT_BITS'(pop);
-  assign backlog = count > COUNT_BITS'(1);
+  assign backlog = count > COUNT_BITS'(1) || (queued && staged);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       count <= '0;
       out_valid <= 1'b0;
     end else begin
-      count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+      count <= count + COUNT_BITS'(enqueue) - COUNT_BITS'(pop);
       if (tick) begin
-        out_valid <= count != '0;
+        out_valid <= queued || staged;
       end
     end
     if (tick) begin
-      out_data <= entry[0];
+      out_data <= queued ? entry[0] : staged_data;
     end
     for (int k = 0; k < DEPTH; k++) begin
-      if (push && write_index == COUNT_BITS'(k)) begin
-        entry[k] <= push_data;
-      end else if (pop && k + 1 < DEPTH) begin
+      if (enqueue && write_index == COUNT_BITS'(k)) begin
+        entry[k] <= staged_data;
+      end else if (pop) begin
         entry[k] <= entry[(k + 1) % DEPTH];
       end
     end
@@ -49,7 +66,7 @@ module vqm_record_queue #(
   // checks
   always_ff @(posedge clk) begin
     if (!reset) begin
-      record_lost: assert (!(push && count == COUNT_BITS'(DEPTH) && !pop));
+      record_lost: assert (!(enqueue && count == COUNT_BITS'(DEPTH) && !pop));
     end
   end
 
