@@ -1,11 +1,12 @@
 Repair tests
 ============
 
-Five bench tests check the DRAM tier's progress at short RELEASE_TIME
+Six bench tests check the DRAM tier's progress at short RELEASE_TIME
 values, the HBM write rate with several evicted queues, the ingress and
 egress rates of a sustained line-rate workload, a core reset that meets
-two departures of the on-chip lane, and the time a staged bundle is kept
-after the DRAM lane's last read of its queue. They run in ``make sim-more`` as the
+two departures of the on-chip lane, the time a staged bundle is kept
+after the DRAM lane's last read of its queue, and the lanes' departures
+under a div_sync pulse outside reset. They run in ``make sim-more`` as the
 runs in the table below, outside design.json, whose twelve runs are
 unchanged. Every run uses the bench's NUM_VOQ of 64, HBM reads that return
 40 clk_quarter cycles after their command, hbm_cmd_ready and hbm_wr_ready
@@ -32,6 +33,11 @@ reset_at_departure                         rst_n falls as the on-chip lane ends 
 grant_after_last_read                      a five-cell DRAM packet read behind a 9,216-byte  the grant of the queue's next packet, 1 to 13
                                            on-chip packet, with every slot held and another  clk_half cycles after the lane's last read, is
                                            queue needing one, 68 rounds                      not refused and its bundle not fetched again
+div_sync_departure                         a 56-cell packet and two 64-byte packets of       no assertion fails, every cell leaves with its
+                                           other queues granted on one lane in successive    own packet's data and out_side, and each
+                                           clk_half cycles, div_sync high for 1 to 3 cycles  queue's VOQ_STATUS reads 0 once it has emptied
+                                           from each of the long packet's last 8 cells, 24
+                                           rounds on each lane
 =========================================  ================================================  ===============================================
 
 DRAM tier drain
@@ -556,3 +562,83 @@ Not checked
   cycles) and 64-byte packets. A kept bundle released again while the lane
   holds a grant of another queue, or for a continuation, was not run.
 * ``make sim`` was not run again on this bench.
+
+div_sync at a lane departure
+----------------------------
+
+The interface lets the chip pulse div_sync outside reset while the north and
+south ports are idle (Pottery-VQM interface, "Where requests meet"), and sets
+no limit on the west and east ports then. Every packet must still leave whole
+with its own data and sideband, and VOQ_STATUS bits 11:1 must count the
+queue's on-chip complete packets.
+
+div_sync_departure clears CONTROL bit 0 and sends back to back a packet of
+1,792 bytes (56 cells) to one queue and a 64-byte packet to each of two
+others, first queues 24, 44 and 50. Once their status records have gone out,
+the three are granted on the on-chip lane in successive clk_half cycles, and
+after the records that return the credits sch_req_valid stays low. div_sync
+rises in the cycle whose closing edge takes a given cell of the long packet
+at the east port, found from out_data, and stays high for 1 to 3 cycles. The
+cell is one of the last 8, so 24 rounds run, the first with a one-cycle pulse
+at the last cell. A round fails if sch_req_valid, sch_gnt_valid,
+hbm_cmd_valid, hbm_wr_valid or hbm_rd_valid is high in a cycle of the pulse.
+Once the three packets have left and their records have settled, VOQ_STATUS
+of each queue is read through the ring and must be 0. The egress checker
+compares every cell's data and out_side, queue included, with the packet
+sent. A queue whose status stays nonzero is not used again, and the run then
+ends without the drain, which could not empty it.
+
+A second set of 24 rounds does the same on the DRAM lane with CONTROL bit 0
+set. The three queues are evicted at EVICT_PKTS 1 with RELEASE_TIME 0xFFFF,
+and the grants are sent once all three bundles are staged and the HBM port
+has been idle for 64 cycles. ``+departure_lane=0`` or ``1`` runs one set
+alone. The assertions of the RTL are built into the bench, and a failed one
+ends the run.
+
+On the RTL of 4c7bfa4 the run fails in its first round. With the assertions
+off (``+verilator+noassert``), 9 of the 24 on-chip rounds leave a queue's
+VOQ_STATUS at 0x00000002, one on-chip packet, after the queue has emptied.
+With pulses from cells 53 to 55 the stale count is the first short packet's,
+and with pulses from cells 50 and 51 the long packet's. The DRAM rounds pass
+every check of the bench with the assertions off, and fail only through the
+RTL's own assertion.
+
+=========================================  ==========================================================  ========  ======
+Run (RTL of 4c7bfa4)                       Figures                                                     Time (s)  Result
+=========================================  ==========================================================  ========  ======
+div_sync_departure                         record_lost fails at 761 ns in the first round (queues      0.1       fail
+                                           24, 44 and 50, one-cycle pulse at cell 55)
+div_sync_departure +verilator+noassert     9 of 24 on-chip rounds fail (pulses of 1 to 3 cycles from   4.7       fail
+                                           cell 55, 2 and 3 from 54, 3 from 53, 2 and 3 from 51, 3
+                                           from 50), 0 of 24 DRAM rounds, 45,355 cycles
+div_sync_departure +departure_lane=1       depart_record_lost fails at 5,946 ns in the fifth DRAM      0.9       fail
+                                           round (queues 9, 10 and 11, two-cycle pulse from cell 54)
+div_sync_departure +departure_lane=1       24 of 24 DRAM rounds pass, drain passes, 39,544 cycles      5.2       pass
++verilator+noassert
+=========================================  ==========================================================  ========  ======
+
+The failing lines::
+
+    div_sync_departure
+    [761000] %Error: vqm_dequeue_onchip.sv:595: Assertion failed in vqm_tb.dut.u_dequeue.u_onchip.record_lost: 'assert' failed.
+    div_sync_departure +verilator+noassert
+    ERROR cycle 1139: on-chip lane, queues 24, 44 and 50, 1-cycle div_sync pulse from cell 55: VOQ_STATUS of queue 44 reads 00000002 once the queue has emptied, 0 expected
+    div_sync_departure +departure_lane=1
+    [5946000] %Error: vqm_dequeue_dram.sv:382: Assertion failed in vqm_tb.dut.u_dequeue.u_dram.depart_record_lost: 'assert' failed.
+
+The runs used ``tb/run.sh`` and the binary it built, on up to four cores of
+a loaded machine, so the times are wall clock.
+
+Not checked
+~~~~~~~~~~~
+
+* The run was not made on a mended RTL, so its pass there is not shown.
+* On the current RTL the first assertion ends the run, and the later rounds
+  and the DRAM set are judged only with the options above.
+* A lost DRAM departure is seen only by the RTL's assertion. With the
+  assertions off the status records and VOQ_STATUS came right in every
+  DRAM round.
+* The eviction engine's take and the DRAM read engine's region step keep
+  events in the same way, but no pulse of this run meets them, since the
+  HBM port is idle during every pulse.
+* NUM_VOQ 128, out_ready low and other packet lengths were not run.

@@ -372,3 +372,169 @@
     ingress_resume = 1'b1;
     drain("reset at a departure");
   endtask
+
+  // div_sync high for a number of cycles from the one whose closing edge takes
+  // the given cell of a packet. The pulse is timed from out_data a quarter
+  // period into each cycle, and the ports are judged after the falling edge,
+  // where the bench has driven what the next edge samples.
+  task automatic pulse_at_cell(string what, int key, int index, int length);
+    int queue;
+    int seq;
+    int cell_index;
+    bit reached = 1'b0;
+    longint start = cycle;
+    while (!reached && cycle - start < 5000) begin
+      @(posedge clk_core);
+      #(period_ns / 4.0);
+      reached = out_valid === 1'b1 && cell_name(out_data, queue, seq, cell_index) &&
+                queue * KEY_QUEUE + seq == key && cell_index == index;
+    end
+    if (!reached) begin
+      fail($sformatf("%s: cell %0d of %s never showed on out_data", what, index, key_text(key)));
+      return;
+    end
+
+    div_sync_request = 1'b1;
+    for (int i = 0; i < length; i++) begin
+      #(period_ns / 2.0);
+      if (sch_req_valid !== 1'b0 || sch_gnt_valid !== 1'b0 || hbm_cmd_valid !== 1'b0 || hbm_wr_valid !== 1'b0 ||
+          hbm_rd_valid !== 1'b0)
+        fail($sformatf("%s: the north or south port is busy in cycle %0d of the pulse, sch_req_valid %b sch_gnt_valid %b hbm_cmd_valid %b hbm_wr_valid %b hbm_rd_valid %b",
+                       what, i + 1, sch_req_valid, sch_gnt_valid, hbm_cmd_valid, hbm_wr_valid, hbm_rd_valid));
+      @(posedge clk_core);
+      #(period_ns / 4.0);
+    end
+    div_sync_request = 1'b0;
+  endtask
+
+  // quiet() without its count of busy queues, which a lost departure leaves high
+  task automatic wait_settled(string what);
+    longint start = cycle;
+    while (!(ingress_idle() && credits[0] == 8 && credits[1] == 8 && !egress_open && !force_pending && !probe_pending &&
+             hbm_idle() && cycle - last_egress_cycle >= 64 && cycle - last_record_cycle >= 64 &&
+             cycle - hbm_last_activity >= 64)) begin
+      if (cycle - start > 5000) begin
+        fail($sformatf("%s: the block did not settle in 5000 cycles", what));
+        report_stuck();
+        return;
+      end
+      @(posedge clk_core);
+    end
+  endtask
+
+  // A 56-cell packet and two 64-byte packets of other queues are granted on
+  // one lane in successive clk_half cycles, with the north and south ports
+  // idle behind the grants' credit records. div_sync pulses for 1 to 3
+  // cycles from each of the long packet's last 8 cells. Every packet must
+  // leave whole and every queue's VOQ_STATUS read 0 once it has emptied.
+  // The first round is the on-chip input with queues 24, 44 and 50 and a
+  // one-cycle pulse at the last cell. A queue left with a count is not used
+  // again.
+  task automatic div_sync_departure();
+    int pool[$] = '{24, 44, 50};
+    int stale[$];
+    int failed_rounds[2] = '{0, 0};
+    int rounds[2] = '{0, 0};
+    int long_length = 1792;
+    int lane_first = 0;
+    int lane_last = 1;
+    int lane_only;
+    watchdog_cycles = 1000000;
+    if ($value$plusargs("departure_lane=%d", lane_only)) begin
+      lane_first = lane_only;
+      lane_last = lane_only;
+    end
+    for (int q = 0; q < num_voq; q++)
+      if (!(q inside {24, 44, 50}))
+        pool.push_back(q);
+    note("case div_sync pulses at the last cells of a long packet with two short packets granted behind it");
+    reg_write(R_EVICT_PKTS, 0);
+    reg_write(R_EVICT_BYTES, 0);
+    reg_write(R_EVICT_AGE, 0);
+    reg_write(R_RELEASE_TIME, 32'hFFFF);
+
+    for (int lane = lane_first; lane <= lane_last; lane++) begin
+      reg_write(R_CONTROL, lane);
+      for (int index = cells_of(long_length) - 1; index >= cells_of(long_length) - 8; index--)
+        for (int length = 1; length <= 3; length++) begin
+          string what;
+          int queues[3];
+          int keys[3];
+          int errors_before = errors;
+          longint start;
+          logic [31:0] status;
+
+          foreach (queues[i])
+            queues[i] = pool.pop_front();
+          what = $sformatf("%s lane, queues %0d, %0d and %0d, %0d-cycle div_sync pulse from cell %0d",
+                           lane == 0 ? "on-chip" : "DRAM", queues[0], queues[1], queues[2], length, index);
+          wait_settled(what);
+          set_mark();
+          foreach (queues[i]) begin
+            hold_onchip[queues[i]] = 1'b1;
+            hold_dram[queues[i]] = 1'b1;
+            keys[i] = send_packet(queues[i], i == 0 ? long_length : 64, 0, O_DELIVER);
+          end
+          wait_ingress_done();
+          foreach (queues[i])
+            wait_for($sformatf("%s: queue %0d on-chip", what, queues[i]), 3000, 1, queues[i], 1);
+
+          // DRAM rounds stage all three bundles before the grants
+          if (lane == 1) begin
+            reg_write(R_EVICT_PKTS, 1);
+            foreach (queues[i])
+              wait_for($sformatf("%s: queue %0d evicted", what, queues[i]), 5000, 2, queues[i], 1);
+            reg_write(R_EVICT_PKTS, 0);
+            foreach (queues[i])
+              wait_for($sformatf("%s: queue %0d staged", what, queues[i]), 5000, 5, queues[i], 0);
+            wait_settled(what);
+          end
+
+          // three grants in successive clk_half cycles
+          foreach (queues[i])
+            grant_once(queues[i], lane);
+          wait_cycles(2);
+          for (int i = 1; i < 3; i++)
+            if (recent_grant_edge[queues[i]][lane][0] != recent_grant_edge[queues[0]][lane][0] + 2 * i)
+              fail($sformatf("%s: the grants were registered at cycles %0d, %0d and %0d, not in successive clk_half cycles",
+                             what, recent_grant_edge[queues[0]][lane][0], recent_grant_edge[queues[1]][lane][0],
+                             recent_grant_edge[queues[2]][lane][0]));
+
+          pulse_at_cell(what, keys[0], index, length);
+          foreach (queues[i])
+            wait_for($sformatf("%s: the packet of queue %0d", what, queues[i]), 3000, 3, queues[i], 1);
+
+          // the status of each queue once its records have caught up
+          start = cycle;
+          while (cycle - start < 1000 && (queue_busy(queues[0]) || queue_busy(queues[1]) || queue_busy(queues[2])))
+            @(posedge clk_core);
+          wait_settled(what);
+          foreach (queues[i]) begin
+            reg_read(R_VOQ_STATUS + 16'(4 * queues[i]), status);
+            if (status != 0) begin
+              fail($sformatf("%s: VOQ_STATUS of queue %0d reads %h once the queue has emptied, 0 expected",
+                             what, queues[i], status));
+              stale.push_back(queues[i]);
+            end else begin
+              pool.push_back(queues[i]);
+            end
+            hold_onchip[queues[i]] = 1'b0;
+            hold_dram[queues[i]] = 1'b0;
+          end
+          rounds[lane]++;
+          if (errors != errors_before)
+            failed_rounds[lane]++;
+        end
+    end
+
+    note($sformatf("div_sync at a departure: %0d of %0d on-chip rounds and %0d of %0d DRAM rounds failed, %0d queues left with a status",
+                   failed_rounds[0], rounds[0], failed_rounds[1], rounds[1], stale.size()));
+    $display("FIGURE failed_rounds onchip %0d dram %0d", failed_rounds[0], failed_rounds[1]);
+    reg_write(R_CONTROL, 1);
+    eviction_defaults();
+
+    // the drain cannot empty a queue whose status keeps a packet
+    if (stale.size() > 0)
+      finish_run();
+    drain("div_sync at a departure");
+  endtask

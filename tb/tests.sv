@@ -314,6 +314,7 @@
       "hbm_write_rate": hbm_write_rate();
       "line_rate": line_rate();
       "reset_at_departure": reset_at_departure();
+      "div_sync_departure": div_sync_departure();
       "byte_count_limit": onchip_bytes_peak();
       "staged_count_limit": staged_packets_peak();
       default: fail($sformatf("no test named %s", name));
