@@ -627,7 +627,10 @@ The failing lines::
     [5946000] %Error: vqm_dequeue_dram.sv:382: Assertion failed in vqm_tb.dut.u_dequeue.u_dram.depart_record_lost: 'assert' failed.
 
 The runs used ``tb/run.sh`` and the binary it built, on up to four cores of
-a loaded machine, so the times are wall clock.
+a loaded machine, so the times are wall clock. On this bench ``make sim``
+passes 12 of 12 in 58.3 s, and ``make sim-more`` passes 18 of 21 in 126.6 s,
+its misses chase_cases, line_rate (egress 281.67 Gb/s) and
+div_sync_departure.
 
 Not checked
 ~~~~~~~~~~~
