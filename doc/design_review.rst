@@ -353,13 +353,19 @@ row.
 =====  =============================================  ========  ==============================================  ==========================================
 Item   Failing case                                   Severity  Fix                                             Covered by
 =====  =============================================  ========  ==============================================  ==========================================
-BF-1   rst_n falls in mid-traffic and div_sync is     minor     The checks on the one-entry records to          test=reset_at_departure in make
-       high for two cycles one cycle later: two                 clk_half (record_lost, depart_record_lost,      sim-more (16 offsets of rst_n around the
-       on-chip departures meet in one stretched                 take_record_lost, region_step_lost) allow a     last cell of a long on-chip packet)
-       clk_half period and record_lost fails before             lost event once the core reset synchronizer's
-       the core domain is in reset                              first flop has sampled rst_n low, as the
-                                                                plan's "Crossings between clk_core and
-                                                                clk_half" states
+BF-1   rst_n falls in mid-traffic and div_sync is     minor     Departures and head write-backs wait in record  test=reset_at_departure in make
+       high for two cycles one cycle later: two                 queues, and their checks hold in reset too      sim-more (16 offsets of rst_n around the
+       on-chip departures meet in one stretched                 (BF-2)                                          last cell of a long on-chip packet)
+       clk_half period and record_lost fails before
+       the core domain is in reset
+BF-2   div_sync pulses for 1 to 3 cycles outside      serious   Departures, head write-backs and write steps    test=div_sync_departure in make sim-more
+       reset at one of the last 8 cells of a long               wait in record queues that send one record per  (pulses of 1 to 3 cycles at each of the
+       on-chip packet with grants of two 64-byte                half_tick. A head request waits while a         long packet's last 8 cells); record_lost
+       packets held: a departure and a head                     write-back is queued behind the one leaving,    in each record queue, take_record_lost and
+       write-back are overwritten, VOQ_STATUS keeps             and the eviction engine holds a packet's last   read_step_lost in every bench run
+       a packet for good, and a later packet leaves             cell while its previous take waits in a
+       with another queue's sideband                            stretched period (plan, "Crossings between
+                                                                clk_core and clk_half")
 =====  =============================================  ========  ==============================================  ==========================================
 
 Review of the repairs

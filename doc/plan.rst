@@ -1360,17 +1360,23 @@ enables of the dividing gates. The first core cycle after a divided-clock edge
 it, loaded from the tick, so that no one register reaches every unit.
 
 A core unit's event for a clk_half record (an on-chip or DRAM departure, a
-head write-back, an eviction take, a bundle's region step) waits in one
-pending register until the next half_tick. Packets of two or more cells keep
-these events at least two core cycles apart, so a clk_half period of normal
-length holds at most one of each kind. A period that div_sync stretches can
-hold two, and the second then overwrites the first. The chip pulses div_sync
-during every reset, also in mid-traffic, and the reset then clears every count
-that the lost event would have changed. The checks on these registers allow
-the loss only once the core reset synchronizer's first flop has sampled rst_n
-low, which it has done by the first cycle that a div_sync pulse in reset can
-stretch. Outside reset a stretch is allowed only while the north and south
-ports are idle, and a lost event then fails the checks.
+head write-back, an eviction take, a bundle's region step) waits in a core
+register until the next half_tick. Packets of two or more cells keep these
+events at least two core cycles apart, so a clk_half period of normal length
+holds at most one of each kind. A period that div_sync stretches, which the
+chip may do during traffic, holds more, so no event may wait in a single
+register. Departures, head write-backs and write steps wait in queues
+(vqm_record_queue) that send one record per half_tick. A lane takes a grant
+only in half_first, so a stretched period ends at most the packet in progress
+and those of the held grants: three on the on-chip lane and two on the DRAM
+lane. The eviction engine opens at most the two outgoing bundles, since
+neither is written without a clk_quarter edge. The queues hold four on-chip
+departures, three on-chip head write-backs, three DRAM departures and three
+write steps. A head request is not sent while a write-back waits behind the
+one that leaves with it, so that it cannot pass a write-back of its own
+queue. The eviction engine's takes are bounded by no grant, so in a stretched
+period it holds a packet's last cell until the previous take's record has
+left. Every queue's check for a lost record holds in and out of reset.
 
 clk_ring crossings use vqm_sync two-flop synchronizers and a four-phase
 request and acknowledge handshake, with set_max_delay bounds.

@@ -632,12 +632,17 @@ passes 12 of 12 in 58.3 s, and ``make sim-more`` passes 18 of 21 in 126.6 s,
 its misses chase_cases, line_rate (egress 281.67 Gb/s) and
 div_sync_departure.
 
+On the RTL of ac63877, whose departures and head write-backs wait in record
+queues (runs/div_sync_records.rst), the run passes with and without the
+assertions, 24 of 24 rounds on each lane (6.5 s each), and ``make sim-more``
+passes 19 of 21 in 169.3 s, its misses chase_cases and line_rate (egress
+281.67 Gb/s) as before.
+
 Not checked
 ~~~~~~~~~~~
 
-* The run was not made on a mended RTL, so its pass there is not shown.
-* On the current RTL the first assertion ends the run, and the later rounds
-  and the DRAM set are judged only with the options above.
+* On the RTL of 4c7bfa4 the first assertion ends the run, and the later
+  rounds and the DRAM set are judged only with the options above.
 * A lost DRAM departure is seen only by the RTL's assertion. With the
   assertions off the status records and VOQ_STATUS came right in every
   DRAM round.
