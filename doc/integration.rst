@@ -474,8 +474,8 @@ otherwise.
      - p64-6 sign-off
    * - Ingress and egress
      - 288 Gb/s each
-     - 288.0 and 287.8 Gb/s
-     - bench, 98e73c6 and f8d57eb
+     - as the README's row "Ingress, egress" gives
+     - bench
    * - HBM write and read
      - 144 Gb/s each
      - 144.0 and 144.0 Gb/s
@@ -539,5 +539,6 @@ Each open miss has this cause:
        and passes the check on its floorplan database, but no run has taken
        it to a final database.
    * - Egress
-     - The status records lag the queue events, so 5 of 8,192 cycles of the
-       workload find no on-chip grant and are never made up.
+     - Bundles of 58 and 60 cells spend HBM read beats on headers that
+       full bundles would give to cells, and the sustained workload needs
+       the whole read rate (plan, "Throughput and latency budgets").

@@ -1491,12 +1491,11 @@ Registers   DRAM_BASE 0x2A800000, EVICT_PKTS 8, EVICT_BYTES 0 and EVICT_AGE 0. T
 Scheduler   One grant in every clk_half cycle in which the rule of doc/interface.rst, "Scheduler port", allows one to a lane that holds a credit. The lane not granted last is tried first, and within a lane the queues are taken round robin from the one after the lane's last grant. An on-chip grant to queue 0, 8, 16 or 24 is sent only when no other grant is allowed, so those queues reach EVICT_PKTS and stay in DRAM.
 Egress      out_ready high in every cycle.
 HBM         hbm_cmd_ready and hbm_wr_ready high in every cycle. Reads are returned one at a time in command order, the first beat at the 40th clk_quarter edge after the edge that takes the command and the others back to back.
-Window      8,192 clk_core cycles, taken once the ingress, egress, HBM write and HBM read rates of two successive spans of 4,096 cycles agree within 2%.
+Window      8,192 clk_core cycles, taken once the ingress, egress, HBM write and HBM read rates of two successive spans of 4,096 cycles agree within 2%. A cell lost is 0.035 Gb/s, and where the window starts moves the egress by up to 0.11 Gb/s, so its figure is given with that spread.
 ==========  ==================================================================
 
-In ``make sim`` on commit 6b6e8a4 the sustained workload reads 288.0 Gb/s at
-the ingress and 287.9 Gb/s at the egress, with 144.0 Gb/s each of HBM writes
-and reads.
+The workload's figures are given once, in the README's table of targets and
+results (row "Ingress, egress").
 
 Three limits have been measured on the RTL. 64-byte packets that alternate
 between queues run at 2/3 of the line rate on one lane, because every queue
@@ -1505,26 +1504,31 @@ of the egress rate in the table above for that traffic. Jumbo packets from
 DRAM drain at about 59% of the HBM read rate, because the DRAM lane holds the
 east port while the packet's next bundle is fetched.
 
-The status records set the third limit, which the sustained workload shows.
-The scheduler may grant only what the last record of a queue reported, and the
-port sends one record per clk_half cycle, round robin over the marked queues,
-of which the workload keeps 13 to 31 marked. A DRAM queue therefore gets a
-record every 34 clk_half cycles (the median). Its bundle is staged one packet
-per beat, so a record reports fewer packets (a median of 6 to 8) than the DRAM
-lane takes before the next one (about 17, one grant in two). When the reported
-DRAM packets and the on-chip packets run out in the same clk_half cycle, the
-scheduler sends no grant, and because ingress and grants run at the line rate,
-the egress loses that packet. In its window the workload loses two clk_half
-cycles of grants and two cells, which is its egress shortfall (commit
-6b6e8a4). The medians above and the DRAM lane's counts below were traced on
+The status records set the third limit. The scheduler may grant only what the
+last record of a queue reported, and the port sends one record per clk_half
+cycle, round robin over the marked queues, of which the sustained workload
+keeps 13 to 31 marked. A DRAM queue therefore gets a record every 34 clk_half
+cycles (the median). Its bundle is staged one packet per beat, so a record
+reports fewer packets (a median of 6 to 8) than the DRAM lane takes before the
+next one (about 17, one grant in two). When the reported DRAM packets and the
+on-chip packets run out in the same clk_half cycle, the scheduler sends no
+grant, and because ingress and grants run at the line rate, the egress loses
+that packet. The medians above and the DRAM lane's counts below were traced on
 commit 0c81a1f (runs/dram_lane.rst).
 
 The DRAM lane itself adds no cycle after a packet. In the window it started
 1,735 of its 1,983 packets in the cycle after the last read of the previous
 one, and each later start followed the take of its grant in the same or the
-previous cycle. Both cells of the window are lost at the end of ten cycles in
-which the DRAM lane held no grant, before the cell of its next grant reached
-the merge.
+previous cycle.
+
+The sustained workload's shortfall at the egress has another cause, and
+every clk_half cycle of its window carries a grant. Its four DRAM queues need
+the whole HBM read rate when every bundle holds 62 cells. The eviction engine
+takes a queue's backlog in one ownership, so in the window some bundles close
+with 58 or 60 cells, and the beats that carry their headers would carry cells
+in full bundles (runs/egress_short_table.rst). The loss is not steady. Later
+windows lose fewer cells, and from the fourth window after it none
+(runs/workload_window.rst).
 
 Four returning slots sustain the full read rate while the HBM read latency
 plus the grant round trip stays within 80 clk_quarter cycles.
