@@ -27,14 +27,14 @@ estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, func, SS | met | -1,133.4 ps at sign-off. Current RTL (58a9c1c): +2.6 ps placed, -17.2 ps and TNS -0.35 ns after its tree's repair (p64-22). Gate 1 netlist's tree again with setup repaired on the route by threshold swaps only: +0.1 ps and TNS 0 on the route, then -117.1 ps and TNS -0.51 ns once the hold buffers were legalized and routed (runs/p64_22.rst). Repaired netlist before its gate 1 fix: -15.5 ps and TNS -0.80 ns placed (p64-19). Gate 1 netlist: -33.6 ps and TNS -1.6 ns on its global route, +0.1 ps and TNS 0 after the stage's setup repair, and -237.0 ps and TNS -9.7 ns once the changed nets were legalized and routed again (p64-18). Gate 1 netlist: -5.1 ps placed (in_ready output, every register path met), -14.4 ps and TNS -0.34 ns after its tree's repair (p64-18). Link read change alone: -8.4 ps after the tree with the scan ports on clk_ring, -254.9 ps on its global route before repair (p64-17). Placed with the link read change: clk_core -4.2 ps, clk_half +16.7 ps, TNS -14.4 ps (p64-16), and -32.8 ps after its tree's repair; p64-15's tree -93.8 ps on a global route with no overflow, before the stage's repairs. Earlier, placed: clk_core -63.6 ps, clk_half +11.8 ps, TNS -2.2 ns on the merged pipeline changes (p64-15); after its tree's repair clk_core -98.5 ps, clk_half -82.2 ps, TNS -8.6 ns; p64-12's tree -533.1 ps on a 10-iteration global route, -440.8 ps with the route settings now in the flow (runs/grt_gap.rst) | p64-6; p64-22; p64-18; p64-17; p64-16; p64-15; grt-gap |
-| Setup without wire, quarter-period margin (`make timing-gate`) | every path | none on the current RTL, worst +240.1 ps at u_dram_read/expired[2] (58a9c1c, p64-22's synthesis); none on the repaired RTL, worst +233.5 ps at u_dram_read/slot_query_count[5] (p64-20's synthesis, runs/release_rule.rst); 15 in u_dram_read's new release logic, worst +185.8 ps, before that engine's fix (f26b3a1, p64-19); 1,406 endpoints below margin on the frozen RTL (worst -133.6 ps); 165, all in the link store's loop, worst +96.7 ps, with the four unit changes (runs/timing_gate.rst); 2, worst +221.9 ps against +222.2, in u_dram_read, with the link read change; none, worst +223.6 ps at the link macros' addr_in, with the gate fixes TG-1 to TG-3 (runs/link_loop.rst) | 58a9c1c; b5b806c; f26b3a1; e4b056b; 24c7170; cad9f43; 975c4d0 |
+| Setup, func, SS | met | -1,133.4 ps at sign-off. RTL of 58a9c1c: +2.6 ps placed, -17.2 ps and TNS -0.35 ns after its tree's repair (p64-22). Gate 1 netlist's tree again with setup repaired on the route by threshold swaps only: +0.1 ps and TNS 0 on the route, then -117.1 ps and TNS -0.51 ns once the hold buffers were legalized and routed (runs/p64_22.rst). Repaired netlist before its gate 1 fix: -15.5 ps and TNS -0.80 ns placed (p64-19). Gate 1 netlist: -33.6 ps and TNS -1.6 ns on its global route, +0.1 ps and TNS 0 after the stage's setup repair, and -237.0 ps and TNS -9.7 ns once the changed nets were legalized and routed again (p64-18). Gate 1 netlist: -5.1 ps placed (in_ready output, every register path met), -14.4 ps and TNS -0.34 ns after its tree's repair (p64-18). Link read change alone: -8.4 ps after the tree with the scan ports on clk_ring, -254.9 ps on its global route before repair (p64-17). Placed with the link read change: clk_core -4.2 ps, clk_half +16.7 ps, TNS -14.4 ps (p64-16), and -32.8 ps after its tree's repair; p64-15's tree -93.8 ps on a global route with no overflow, before the stage's repairs. Earlier, placed: clk_core -63.6 ps, clk_half +11.8 ps, TNS -2.2 ns on the merged pipeline changes (p64-15); after its tree's repair clk_core -98.5 ps, clk_half -82.2 ps, TNS -8.6 ns; p64-12's tree -533.1 ps on a 10-iteration global route, -440.8 ps with the route settings now in the flow (runs/grt_gap.rst) | p64-6; p64-22; p64-18; p64-17; p64-16; p64-15; grt-gap |
+| Setup without wire, quarter-period margin (`make timing-gate`) | every path | 90 endpoints below their margin on the current RTL, worst +182.4 ps at u_link_store/macros[*].queue.nearly_full, then u_dram_read/expired (+182.7) and the link macros' addr_in (+193.1), a miss (e20c8dc, p64-23's synthesis, runs/div_sync_records.rst); 80 with the record queues loaded straight from the lane (6861483); none on 58a9c1c, worst +240.1 ps at u_dram_read/expired[2] (p64-22's synthesis); none on the repaired RTL, worst +233.5 ps at u_dram_read/slot_query_count[5] (p64-20's synthesis, runs/release_rule.rst); 15 in u_dram_read's new release logic, worst +185.8 ps, before that engine's fix (f26b3a1, p64-19); 1,406 endpoints below margin on the frozen RTL (worst -133.6 ps); 165, all in the link store's loop, worst +96.7 ps, with the four unit changes (runs/timing_gate.rst); 2, worst +221.9 ps against +222.2, in u_dram_read, with the link read change; none, worst +223.6 ps at the link macros' addr_in, with the gate fixes TG-1 to TG-3 (runs/link_loop.rst) | 58a9c1c; b5b806c; f26b3a1; e4b056b; 24c7170; cad9f43; 975c4d0 |
 | Hold, func and test modes, SS and FF | met | func +2.7 ps at FF after the ECO; shift and capture -121.6 ps at SS and -114.5 ps at FF on the ring-to-register crossings; ring_out -30.6 ps in shift | p64-6 |
 | Clock pulse width | met | -131.8 ps at u_descriptor/link_write_desc_cell[2] (604.7 ps of clock slew) | p64-6 |
 | Skew within each domain | 80 ps | clk_core 120.9, clk_half 327.4, clk_quarter 153.0, clk_ring 11.2 ps extracted; 69.7, 45.3, 104.8, 25.2 ps on p64-22's tree (current RTL) with placement parasitics; 61.2, 58.7, 76.4, 24.2 ps on p64-18's tree with placement parasitics (60.2, 58.1, 80.9 ps on p64-16's) | p64-6; p64-22, p64-18, scripts/clock_report.tcl |
 | Insertion delay | 350 ps clk_core, 420 ps divided | 458.6, 662.9, 476.6 ps extracted; 418.7, 394.0, 425.0 ps on p64-22's tree and 409.1, 408.6, 410.7 ps on p64-18's, with placement parasitics | p64-6; p64-22; p64-18 |
 | Arrival difference at cross-ratio pairs | 80 ps | 2,598 of 28,537 pairs over, worst 303.4 ps, extracted; 10 of 29,394 over on p64-22's tree, worst 94.9 ps (u_dram_read/fetch_addr to u_hbm_port/fetch_entry), and none of 25,967 over on p64-18's tree (worst 73.8 ps), at SS with placement parasitics | p64-6; p64-22; p64-18 |
-| Starting utilization | 56% | 56.1% at the freeze, which fixed the outline; 58.8% on the current netlist (58a9c1c, p64-22), a listed miss; 58.0% on the repaired netlist of b5b806c (p64-20); 57.9% on f26b3a1 (p64-19); 57.3% on the gate 1 netlist in the same outline, a listed miss (scripts/check_floorplan.tcl on p64-18's global placement); 57.0% on dd89d7f | p64-12; p64-22; p64-20; p64-19; p64-18; dd89d7f |
+| Starting utilization | 56% | 56.1% at the freeze, which fixed the outline; 59.0% on the current netlist (e20c8dc, p64-23), a listed miss; 58.8% on 58a9c1c (p64-22); 58.0% on the repaired netlist of b5b806c (p64-20); 57.9% on f26b3a1 (p64-19); 57.3% on the gate 1 netlist in the same outline, a listed miss (scripts/check_floorplan.tcl on p64-18's global placement); 57.0% on dd89d7f | p64-12; p64-22; p64-20; p64-19; p64-18; dd89d7f |
 | Outline and die area goal | 2:1, HBM port north; 105,835 um2 | core 453.6 x 226.8 um, die 457.92 x 231.12 um (105,834 um2), fixed in flow/floorplan.tcl | every run since p64-5 |
 | Routing layers | M1 to M7 | M2 to M7 | p64-6 |
 | Global route | no overflow | none after 30 extra iterations on p64-18's tree with the trunk rule now in the flow, repeated exactly by a second route of that tree; p64-20's tree still had overflow after 30 extra iterations, when the router dropped a clock net's non-default rule and began 30 more (stopped with the session); 8 on M6 after 30 extra iterations on p64-17's tree; none after 18 extra iterations on p64-15's tree with the settings now in the flow (M3 47.5% of its tracks); p64-12's tree: 182 (M6 177) in p64-13; none after 30 iterations in a later route with the same settings, at -596.0 ps; 125 (M6 124) after 10 iterations with the route settings now in the flow | p64-18; p64-20; p64-17; p64-16; p64-13; grt-gap |
@@ -42,11 +42,11 @@ estimate.
 | Static IR drop | 3% per rail in all; block share 1.5% (doc/integration.rst) | 1.22% VDD, 1.12% VSS | p64-6 |
 | Power | reported | 206.3 mW at TT on the sustained workload | p64-6 |
 | SLVT share | 28% of cells | 0.8% placed on the current netlist (1,544 of 182,295 cells, p64-22); 1.3% placed on the repaired netlist (2,260 of 176,496 cells, p64-19); 0.7% placed on the gate 1 netlist (1,201 of 172,253 cells); 0.8% with the link read change; 4.2% (7,141 of 170,286 cells) on p64-15; 2.3% at sign-off | p64-22; p64-18; p64-16; p64-15; p64-6 |
-| Cells | about 150,000 planned, ceiling 300,000 | 181,472 synthesized and 182,295 placed on the current RTL (58a9c1c, p64-22), 5,211 of them the DRAM read engine's 64-entry short bundle table; 176,129 synthesized on the repaired RTL (b5b806c, p64-20); 175,360 synthesized and 176,496 placed before the DRAM read engine's gate 1 fix (p64-19); 163,611 synthesized on the frozen RTL; 171,359 with the pipeline and link read changes; 172,596 placed on 3b293a2; 171,528 synthesized and 172,253 placed with the gate fixes | p64-22; fb79c2b; cad9f43; p64-16; p64-18 |
-| Ingress, egress | 288 Gb/s | 288.0, 287.8 Gb/s in the bench's sustained workload (`make sim`, and sign-off's bench check); 288.0, 281.67 Gb/s in the line_rate run of `make sim-more` (random on-chip queues, DRAM grants first), a listed miss, 261.4 before the 64-entry short bundle table; 288.0, 287.9 before the HBM write repair | 58a9c1c; b5b806c; 3b293a2 |
-| HBM write, read | 144 Gb/s | 144.0, 144.0 Gb/s; write 144.0 with 4 and with 8 evicted queues (hbm_write_rate, 141.0 and 137.9 before the repair) | 58a9c1c |
-| Grant to first cell | 16 clk_core cycles | 13 | 58a9c1c |
-| Bench runs | all pass | 12 of 12 in sign-off's bench check; `make sim-more` 18 of 20, its misses chase_cases and line_rate listed below | 58a9c1c; 96e9924 |
+| Cells | about 150,000 planned, ceiling 300,000 | 183,005 synthesized on the current RTL (e20c8dc, p64-23); 181,472 synthesized and 182,295 placed on 58a9c1c (p64-22), 5,211 of them the DRAM read engine's 64-entry short bundle table; 176,129 synthesized on the repaired RTL (b5b806c, p64-20); 175,360 synthesized and 176,496 placed before the DRAM read engine's gate 1 fix (p64-19); 163,611 synthesized on the frozen RTL; 171,359 with the pipeline and link read changes; 172,596 placed on 3b293a2; 171,528 synthesized and 172,253 placed with the gate fixes | p64-22; fb79c2b; cad9f43; p64-16; p64-18 |
+| Ingress, egress | 288 Gb/s | 288.0, 287.8 Gb/s in the window of the bench's sustained workload (`make sim`, and sign-off's bench check), 5 cells lost; a window started up to 6,144 cycles later reads an egress of 287.82 to 287.93, and from the fourth window after it none is lost (runs/workload_window.rst); 288.0, 281.67 Gb/s in the line_rate run of `make sim-more` (random on-chip queues, DRAM grants first), a listed miss, 261.4 before the 64-entry short bundle table; 288.0, 287.9 before the HBM write repair | ac63877; e20c8dc; b5b806c; 3b293a2 |
+| HBM write, read | 144 Gb/s | 144.0, 144.0 Gb/s; write 144.0 with 4 and with 8 evicted queues (hbm_write_rate, 141.0 and 137.9 before the repair) | e20c8dc; ac63877 |
+| Grant to first cell | 16 clk_core cycles | 13 | e20c8dc |
+| Bench runs | all pass | 12 of 12 in `make sim`; `make sim-more` 19 of 21, its misses chase_cases and line_rate listed below | e20c8dc; ac63877 |
 | Bench run time | 40 s for the twelve runs | 24.7 s in sign-off's bench check on a quiet machine; 59 s at a load average of 16 to 18; 40 s in the CI run beside a placement; `make sim` 27.2 s at a load average of about 4, 37.5 s at 11 to 14 | p64-6; 49807d2; dd5f1b2; 3c2bb75 |
 | Coverage | 90% of lines and branches | 99.1% lines, 98.7% branches (sign-off's coverage check, -j 4) | 58a9c1c |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 on the current RTL (survivors: the half reset's port close, desc_retry, and the DRAM read engine's clear of a withdrawn slot's count); 29 of 30, 18 of 20 on f26b3a1 (survivors: the half reset's port close, desc_retry and step_empty, as before); 28 of 30 (one proved equivalent), 18 of 20 on the gate 1 RTL and the current bench; survivors in the link queue's first index, the half reset's port close, the retry term's desc_retry and the DRAM step's empty flag (19 of 20 before the gate fixes) | 58a9c1c; 75cf5e0, CI; 38eb2a2 |
@@ -61,7 +61,7 @@ Closed:
 - The project's own checks (scan shift, four-state simulation, SLVT share, clock skew, insertion and cross-ratio arrival), each seen to fail on a planted fault, and `make timing-gate`, which fails on the frozen RTL. The four-state simulation passes on the merged RTL (`make four-state-sim` at ad07c56 and again at c6e4aed: no control output unknown in the 120 clk_core cycles after release).
 - scripts/check_floorplan.tcl, which holds utilization to 56 +/- 1 and to the global placer's density of 60% in the fixed outline. tests/check_floorplan_faults.sh sees it fail on a netlist grown by three bank macros (65.4%) and on a pending row with nothing failing under it.
 - scan_en is timed in capture mode, which leaves it without case analysis, against the 3 ns scan port budget: +5,701.1 ps setup at SS and +49.6 ps hold at FF on p64-18's tree with placement parasitics (runs/scan_en_capture.rst).
-- The reset-time record checks of the dequeue lanes, the eviction engine and the DRAM read engine hold through a reset whose div_sync pulse stretches a clk_half period (reset_at_departure in `make sim-more`, runs/dequeue_repairs.rst).
+- Every core event for a clk_half record survives a clk_half period that div_sync stretches, in reset or during traffic: departures, head write-backs and region write steps wait in record queues, and the eviction engine holds a packet's last cell while its previous take waits (doc/design_review.rst row BF-2, runs/div_sync_records.rst). div_sync_departure in `make sim-more` (div_sync pulses of 1 to 3 cycles at each of a long packet's last 8 cells, on both lanes) fails on 4c7bfa4 and passes on ac63877; reset_at_departure passes as before. No bench run yet stretches a period while the eviction engine takes or opens a bundle.
 - One pass through every stage to GDS and a whole sign-off (run p64-6).
 - Hand-off view scripts (`make views`, `make views-read`), exercised on p64-12's tree (runs/views.rst).
 - The static IR-drop share between block and chip (1.5% each per rail, doc/integration.rst).
@@ -75,14 +75,14 @@ Open (each miss of a sign-off check stands in signoff/pending with its figure an
 - **Clock trees.** On p64-16's tree with placement parasitics, clk_core and clk_half skew (60.2, 58.1 ps) and cross-ratio arrival (worst 75.4 ps) meet their limits, clk_quarter skew misses by 0.9 ps (80.9) and clk_core insertion by 59.1 ps (409.1 against 350). On p64-15's tree 124 clock pins exceed 60 ps of slew at TT on an ad hoc count. Seven trials, hand-built trees among them, did not beat the tool's own tree. Of ten more on p64-17's placement, trial 17 (divided and ring trees in a session of their own with 40 um leaf clusters, the root buffer merged) beat it on every clock target there, but on p64-18's placement it read skew 87.7 and 135.1 ps on clk_core and clk_quarter and 621 cross-ratio pairs over 80 ps, so the flow keeps the stock tree (runs/clock_tree.rst, runs/clock_two_sessions.patch). p64-6's extraction, the last one, misses every clock item. The planted late-macro-clock fault cannot be judged until the clean design passes.
 - **Detailed route, ECO, drc, lvs and electrical** are open on p64-6 (runs/p64_6.rst, runs/p64_7.rst). The detailed route needs more passes than a working session allows, so `make route` stores its database every three passes and a later `make route` goes on from the last stored chunk.
 - **Bank band.** Cells stay out of the band between the banks. Fences per pair channel were ignored by the placer or made it diverge (GPL-0304), and the crossbar's first stage held at the bank pins did not improve the placement after repair_design (runs/p64_14.rst, runs/bank_channel_first_stage.patch).
-- **Egress** misses 288 Gb/s. The bench's sustained workload reads 287.8 on 58a9c1c (287.9 before the outgoing staging ring): it loses 5 cells in the window to the headers of 58- and 60-cell bundles, and the status records lag the queue events, so the scheduler model is allowed no grant in some clk_half cycles (signoff/pending, runs/dram_lane.rst, runs/egress_short_table.rst). The line_rate run of `make sim-more` (31 in 64 packets to four DRAM queues chosen at random, the rest to 32 on-chip queues at random, DRAM grants first) reads 281.67 Gb/s with the 64-entry short bundle table, against 261.4 with 8 entries, when 353 of 2,027 read beats were empty reads of short bundles. It still loses 180 cycles of its window. In 81 clk_quarter cycles of that window no read beat returned, 75 of them with all four returning slots busy, since bundles closed short bring few beats per slot (a probe in an RTL copy); a queue switch on the on-chip lane and the DRAM lane's phase-2 read gap each also cost a cycle (runs/egress_short_table.rst, runs/dequeue_repairs.rst). Ingress reads 288.0 in both, with no stall since link_full stops only the cell's own macro (runs/port_a_room.rst).
+- **Egress** misses 288 Gb/s (figures in the table above). The window of the bench's sustained workload loses 5 cells, which on 58a9c1c were the headers of 58- and 60-cell bundles with every read beat used; every clk_half cycle of the window has a grant. The loss is not steady: later windows lose fewer cells and from the fourth after the bench's none, so the figure's last digit depends on where the window starts (signoff/pending, runs/egress_short_table.rst, runs/workload_window.rst). The line_rate run of `make sim-more` (31 in 64 packets to four DRAM queues chosen at random, the rest to 32 on-chip queues at random, DRAM grants first) reads 281.67 Gb/s with the 64-entry short bundle table, against 261.4 with 8 entries, when 353 of 2,027 read beats were empty reads of short bundles. It still loses 180 cycles of its window. In 81 clk_quarter cycles of that window no read beat returned, 75 of them with all four returning slots busy, since bundles closed short bring few beats per slot (a probe in an RTL copy); a queue switch on the on-chip lane and the DRAM lane's phase-2 read gap each also cost a cycle (runs/egress_short_table.rst, runs/dequeue_repairs.rst). Ingress reads 288.0 in both, with no stall since link_full stops only the cell's own macro (runs/port_a_room.rst).
 - **Directed cases of the four unit changes** run in `make sim-more` (runs/directed_cases.rst). On 3c2bb75 every case of the four lists is written and 9 of the 11 runs pass. A follow read dropped as stale is reached in core_reset, from retained cells' words left from before a core reset, and dram_cases reaches the release for a continuation with no free slot. chase_cases misses six targets: three (the lane holding or starting from an unlinked word) cannot be reached within the specification, link_replay reaches neither its replay nor, since the link read change, its hold hit, and the replay before a last cell is not reached. The DRAM tier drains at every RELEASE_TIME since the release rule keeps a staged bundle while a grant of its queue is checked, queued, held or in service and until 16 clk_half cycles after a record has reported its packets (runs/release_rule.rst): release_time_zero and release_time_low at RELEASE_TIME 0, 1, 2, 94 and 1024 pass, each bundle fetched once. dram_cases now reaches the grant that meets a withdrawal, in place of the grant at a release, which the rule rules out.
 - **Review of the repairs** (doc/design_review.rst rows RR-1 to RR-4, runs/repair_review.rst, worked by hand). All four are fixed: RR-1 in the interface, RR-2 and RR-3 in the documents, and RR-4 in the RTL (a4f06e3), where the release floor is now cleared in the cycle that restarts a slot's answer count. grant_after_last_read in `make sim-more` fails on b5b806c (39 of 68 rounds refused) and passes since; its continuation rounds cannot reach the fault, and grants reach 13 of the 16 clk_half cycles of the window.
 - **Mutants.** On the current RTL (58a9c1c) sign-off's mutants check passes at 29 of 30 and 18 of 20. The half reset's port close and desc_retry survive as before, and a new draw leaves alive the DRAM read engine's clear of a withdrawn slot's count (vqm_dram_read.sv, `flushed && flushing[s]` stuck at 0). directed_5 now releases a kept bundle again (release_after_kept, timed at the pins, runs/repair_tests.rst) and fails on that mutant planted in the source, in the bench built as sign-off builds it, but sign-off's own mutants check on 42a7de9 still reports it alive (29 of 30, 18 of 20); why its mutant of the Yosys-read RTL survives was not traced, so the mutant is open. The case's grant is timed 12 cycles after queue 37's last write beat and catches the fault only while the release keeps that timing. On f26b3a1 the check passed at 29 of 30 and 18 of 20 with step_empty as the third survivor. Sign-off's mutants check passes on 38eb2a2 with three survivors (runs/bench_limits.rst). No test within the specification can catch the two of the frozen RTL. The third, in the link store's write queue, only adds a replay of an unchanged word, which a test could see only in the lane's egress timing to the cycle; none is written. The pending list's nearly_full is now caught by directed_4. On 975c4d0 two more survive in the link store: one on the retry term's desc_retry, which no input can reach, and one in a write queue's bypass compare that only adds a slot whose word its macro already holds (runs/link_loop.rst).
 - **Bench run time.** Sign-off's bench check read 78 s of runs on 58a9c1c, `make sim` took 82.2 s on b5b806c and sign-off's bench check 85 s on f26b3a1, both at a load average of 12 to 16 beside flow runs; not measured on a quiet machine since. It was over 40 s at a load average of 16 to 18 (49807d2). Sign-off's bench check in the CI run of dd5f1b2, beside a placement, read 40 s, at the limit.
 - **CI time.** `.ci/run` on a clean clone of 75cf5e0 passed in 25 min 1 s beside a global route and smaller jobs, 5 minutes over the 20-minute aim, with sign-off's mutants check at 1,136 s of it (28 min 30 s on dd5f1b2 at low priority). On dd89d7f it took 52 minutes on this machine beside two flow runs, with sign-off's mutants check alone at 2,201 s, against the 20-minute aim (21 min 18 s on 011bbb5 beside two flow runs). CI on 5c5859f passed in 2,610 s.
-- **Starting utilization** is 58.8% against 56 +/- 1 on the current netlist (58a9c1c, p64-22) in the outline fixed at the freeze, since later RTL added about 17,900 cells, 5,211 of them the short bundle table (58.0% on b5b806c). The miss stands in signoff/pending as floorplan_utilization, which scripts/check_floorplan.tcl reads: a higher figure fails CI.
-- **Size:** 181,472 cells synthesized on the current RTL (58a9c1c; 163,611 on the frozen RTL), against the corrected plan of about 150,000 and the ceiling of 300,000.
+- **Starting utilization** is 59.0% against 56 +/- 1 on the current netlist (e20c8dc, p64-23) in the outline fixed at the freeze, since later RTL added about 19,400 cells, 5,211 of them the short bundle table (58.8% on 58a9c1c, 58.0% on b5b806c). The miss stands in signoff/pending as floorplan_utilization, which scripts/check_floorplan.tcl reads: a higher figure fails CI.
+- **Size:** 183,005 cells synthesized on the current RTL (e20c8dc; 181,472 on 58a9c1c, 163,611 on the frozen RTL), against the corrected plan of about 150,000 and the ceiling of 300,000.
 - **Hand-off views** have not been built from a final database, and the Liberty model overstates output hold slack (runs/views.rst).
 
 Where the signoff command cannot serve, the pending row's reason starts with 'tool:'. There is no such row now. The figures above come from the runs and commits named in each row.
