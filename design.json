@@ -21,6 +21,7 @@
     "rtl/vqm_read_xbar.sv",
     "rtl/vqm_descriptor.sv",
     "rtl/vqm_sched_port.sv",
+    "rtl/vqm_record_queue.sv",
     "rtl/vqm_dequeue_fifo.sv",
     "rtl/vqm_dequeue_onchip.sv",
     "rtl/vqm_dequeue_dram.sv",
