@@ -479,87 +479,119 @@
   // A withdrawal met by a grant keeps its bundle, which must then report its
   // packets once. Queue 37 waits for a slot with RELEASE_TIME 64, so the
   // queues churn through the slots until the kept bundle, still staged with
-  // one packet, is withdrawn again and freed.
+  // one packet, is withdrawn again and freed. The refetched bundle must then
+  // report that packet, since a second withdrawal that takes more packets than
+  // the slot reported leaves the queue's count below zero.
   // The release of queue 33's bundle comes 11 cycles after the HBM model
   // takes the last beat of queue 37's bundle, and a grant sent 10 to 14
   // cycles after that beat meets the withdrawal (16 misses it). The grant is
   // timed from the pins because sign-off builds the bench without the slot
   // probes, which only add checks here.
+  // Each slot keeps its own count and the lowest releasable slot goes first,
+  // so the case runs with queue 33 in slot 0 and then in slot 1 (the tag of
+  // its read command). For the second round queue 34 is fetched first, after
+  // a refused DRAM grant that keeps its bundle in slot 0 for 4096 clk_half
+  // cycles.
   localparam int KEPT_GRANT_DELAY = 12;
 
   task automatic release_after_kept();
-    int staged[$] = '{33, 34, 35, 36};
     int waiting[$] = '{37};
     int lengths[$] = '{64, 64, 64};
     int kept = 33;
     int delay = KEPT_GRANT_DELAY;
-    longint written = -1;
-    longint granted = -1;
-    longint second = -1;
     note("case bundle kept for a grant at its withdrawal, then withdrawn again and freed");
     void'($value$plusargs("kept_grant_delay=%d", delay));
     event_reset();
-    wait_quiet("release after a kept bundle");
-    set_mark();
-    reg_write(R_RELEASE_TIME, 32'hFFFF);
-    evict_queues(staged, lengths);
-    foreach (staged[k])
-      wait_for($sformatf("a DRAM-tier packet of queue %0d", staged[k]), 20000, 5, staged[k], 0);
-    wait_cycles(100);
-    foreach (staged[k])
-      grant_once(staged[k], 1);
-    foreach (staged[k])
-      wait_for($sformatf("the first packet of queue %0d", staged[k]), 3000, 3, staged[k], 1);
+    for (int round = 0; round < 2; round++) begin
+      int staged[$] = '{33, 34, 35, 36};
+      int blocker[$] = '{34};
+      longint written = -1;
+      longint granted = -1;
+      longint second = -1;
+      string what = $sformatf("release after a kept bundle, slot %0d", round);
+      wait_quiet(what);
+      set_mark();
+      reg_write(R_RELEASE_TIME, 32'hFFFF);
 
-    // first withdrawal, met by a grant
-    reg_write(R_RELEASE_TIME, 64);
-    released_queue = -1;
-    released_cycle = -1;
-    freed_after_kept_queue = -1;
-    fork
-      evict_queues(waiting, lengths);
-      begin
-        for (int t = 0; t < 20000 && bundles_since_mark[37] == 0; t++)
-          @(posedge clk_core);
-        if (bundles_since_mark[37] != 0) begin
-          written = cycle;
-          grant_once(kept, 1, 1'b0, written + delay);
-          granted = cycle;
-        end
+      // queue 34 staged first and held in slot 0
+      if (round == 1) begin
+        grant_once(blocker[0], 1);
+        wait_cycles(100);
+        evict_queues(blocker, lengths);
+        wait_for("a DRAM-tier packet of queue 34", 20000, 5, blocker[0], 0);
+        staged = '{33, 35, 36};
       end
-    join
-    if (written < 0) begin
-      fail("release after a kept bundle: the bundle of queue 37 was not written");
-    end else begin
-      if (slot_query_rtl)
-        note($sformatf("release after a kept bundle: release of queue %0d %0d cycles after the write of queue 37, grant %0d cycles after it",
-                       released_queue, released_cycle - written, granted - written));
-      if (slot_query_rtl && released_queue != kept)
-        fail($sformatf("release after a kept bundle: first release for queue %0d, expected queue %0d", released_queue, kept));
-      wait_for($sformatf("the second packet of queue %0d", kept), 3000, 3, kept, 2);
-      second = cycle;
+      evict_queues(staged, lengths);
+      if (round == 1)
+        staged.push_front(blocker[0]);
+      foreach (staged[k])
+        wait_for($sformatf("a DRAM-tier packet of queue %0d", staged[k]), 20000, 5, staged[k], 0);
+      wait_cycles(100);
+      foreach (staged[k])
+        grant_once(staged[k], 1);
+      foreach (staged[k])
+        wait_for($sformatf("the first packet of queue %0d", staged[k]), 3000, 3, staged[k], 1);
+      if (read_command_tag[kept] != round)
+        fail($sformatf("%s: queue %0d was fetched with tag %0d, so the round misses its slot",
+                       what, kept, read_command_tag[kept]));
 
-      // the kept bundle was not fetched again for its second packet
-      if (read_command_at[kept] >= granted)
-        fail($sformatf("release after a kept bundle: queue %0d was fetched again at cycle %0d, after its grant at %0d",
-                       kept, read_command_at[kept], granted));
+      // first withdrawal, met by a grant
+      reg_write(R_RELEASE_TIME, 64);
+      released_queue = -1;
+      released_cycle = -1;
+      freed_after_kept_queue = -1;
+      fork
+        evict_queues(waiting, lengths);
+        begin
+          for (int t = 0; t < 20000 && bundles_since_mark[37] == 0; t++)
+            @(posedge clk_core);
+          if (bundles_since_mark[37] != 0) begin
+            written = cycle;
+            grant_once(kept, 1, 1'b0, written + delay);
+            granted = cycle;
+          end
+        end
+      join
+      if (written < 0) begin
+        fail($sformatf("%s: the bundle of queue 37 was not written", what));
+      end else begin
+        if (slot_query_rtl)
+          note($sformatf("%s: release of queue %0d %0d cycles after the write of queue 37, grant %0d cycles after it",
+                         what, released_queue, released_cycle - written, granted - written));
+        if (slot_query_rtl && released_queue != kept)
+          fail($sformatf("%s: first release for queue %0d, expected queue %0d", what, released_queue, kept));
+        wait_for($sformatf("the second packet of queue %0d", kept), 3000, 3, kept, 2);
+        second = cycle;
 
-      // second withdrawal of the same bundle, freed and fetched again
-      for (int t = 0; t < 20000 && read_command_at[kept] < second; t += 4)
-        wait_cycles(4);
-      if (read_command_at[kept] < second)
-        fail($sformatf("release after a kept bundle: the kept bundle of queue %0d was not fetched again within 20000 cycles", kept));
-      if (slot_query_rtl && freed_after_kept_queue != kept)
-        fail($sformatf("release after a kept bundle: the kept bundle of queue %0d was not freed at a withdrawal", kept));
+        // the kept bundle was not fetched again for its second packet
+        if (read_command_at[kept] >= granted)
+          fail($sformatf("%s: queue %0d was fetched again at cycle %0d, after its grant at %0d",
+                         what, kept, read_command_at[kept], granted));
+
+        // second withdrawal of the same bundle, freed and fetched again
+        for (int t = 0; t < 20000 && read_command_at[kept] < second; t += 4)
+          wait_cycles(4);
+        if (read_command_at[kept] < second)
+          fail($sformatf("%s: the kept bundle of queue %0d was not fetched again within 20000 cycles", what, kept));
+        if (slot_query_rtl && freed_after_kept_queue != kept)
+          fail($sformatf("%s: the kept bundle of queue %0d was not freed at a withdrawal", what, kept));
+
+        // the refetch reports the last packet, still held from the scheduler
+        for (int t = 0; t < 2000 && record_dram[kept] == 0; t += 4)
+          wait_cycles(4);
+        if (record_dram[kept] != lengths.size() - 2)
+          fail($sformatf("%s: queue %0d reports %0d DRAM-tier packets after its refetch, %0d left",
+                         what, kept, record_dram[kept], lengths.size() - 2));
+      end
+      reg_write(R_RELEASE_TIME, 32'hFFFF);
+
+      // every packet leaves on its own grants, the kept queue's last one after a refetch
+      clear_holds();
+      foreach (staged[k])
+        wait_for($sformatf("the packets of queue %0d", staged[k]), 8000, 3, staged[k], lengths.size());
+      wait_for("the packets of queue 37", 8000, 3, 37, lengths.size());
+      drain(what);
     end
-    reg_write(R_RELEASE_TIME, 32'hFFFF);
-
-    // every packet leaves on its own grants, the kept queue's last one after a refetch
-    clear_holds();
-    foreach (staged[k])
-      wait_for($sformatf("the packets of queue %0d", staged[k]), 8000, 3, staged[k], lengths.size());
-    wait_for("the packets of queue 37", 8000, 3, 37, lengths.size());
-    drain("release after a kept bundle");
     expect_event(E_GRANT_AT_WITHDRAWAL, "release after a kept bundle");
     expect_event(E_FREED_AFTER_KEPT, "release after a kept bundle");
     eviction_defaults();

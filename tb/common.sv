@@ -198,6 +198,7 @@
       refetches_since_mark[q] = 0;
       read_command_at[q] = -1;
       read_command_index[q] = -1;
+      read_command_tag[q] = -1;
       last_read_cycle[q] = -1;
       touched[q] = 1'b0;
       started_packets[q] = 0;

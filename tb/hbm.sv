@@ -58,6 +58,7 @@
   int refetches_since_mark[MAX_VOQ];
   longint read_command_at[MAX_VOQ];
   int read_command_index[MAX_VOQ];
+  int read_command_tag[MAX_VOQ];
 
   // fetches of each bundle while a test counts them, and its cells that left
   // since its last fetch
@@ -328,6 +329,7 @@
         fetch_queues.push_back(q);
       read_command_at[q] = cycle;
       read_command_index[q] = index;
+      read_command_tag[q] = int'(tag);
       if (fetch_count_on) begin
         if (fetch_count.exists(bundle)) begin
           if (cells_since_fetch[bundle] == 0)
