@@ -556,3 +556,63 @@ Not checked
   cycles) and 64-byte packets. A kept bundle released again while the lane
   holds a grant of another queue, or for a continuation, was not run.
 * ``make sim`` was not run again on this bench.
+
+A kept withdrawal in slot 1
+---------------------------
+
+Sign-off's mutants check on 42a7de9 still reported the mutant of line
+1148 alive, and its run of directed_5 drained release_after_kept at cycle
+32,278, as the RTL does. The slot update is a loop over the four returning
+slots, which Yosys unrolls, so each slot has its own condition, and mutant
+106 holds only slot 1's at 0 (in sign-off's mutated netlist it gates the
+AND of the clk_half tick, the flush pick and bit 1 of flushing). The engine
+releases the lowest releasable slot first, and queue 33's bundle was
+fetched into slot 0 (read tag 0), so the kept withdrawal never reached
+slot 1. No RTL assertion was involved. A copy with all four slots planted
+failed the earlier bench at the ports (cycle 38,739, queue 33's last packet
+never granted) with no assertion message.
+
+Since 258be37 the case runs a second round. Queue 34, still empty, gets a
+DRAM grant, which is refused, and is then staged first, so its bundle sits
+in slot 0 and may not be released for 4096 clk_half cycles. Queues 33, 35
+and 36 follow into slots 1 to 3, and the bench fails the round unless
+queue 33's read command has tag 1. In both rounds, once the kept bundle has
+been fetched again, a record of queue 33 must report its one remaining
+DRAM-tier packet (staged minus granted) within 2,000 cycles, while the
+scheduler model still holds the queue. With the mutant the second
+withdrawal takes three packets where one is staged, and every later record
+reports zero.
+
+Each copy of the tree differs from this branch in line 1148 alone
+(``s != 1 &&`` added for slot 1, ``1'b0`` for all four slots). The bench
+was built with the commands of ``tb/run.sh`` with its defines left out, and
+run with ``+verilator+rand+reset+1`` added, as sign-off runs it.
+
+=============================  ====================================  ============================
+Build                          directed_5                            Ends at
+=============================  ====================================  ============================
+no defines, RTL of 66f26df     pass                                  cycle 113,441
+no defines, slot 1 planted     fail at cycle 37,402: "release after  cycle 65,530 (drain timeout)
+                               a kept bundle, slot 1: queue 33
+                               reports 0 DRAM-tier packets after
+                               its refetch, 1 left"
+no defines, all slots planted  fail at cycle 32,638, the same        cycle 60,748 (drain timeout)
+                               message for slot 0
+``make sim``, RTL of 66f26df   pass, both slot events seen           cycle 113,441
+                               twice, 12 of 12 runs in 76.8 s
+=============================  ====================================  ============================
+
+directed_5 grows from 108,801 to 113,441 cycles, and release_after_kept
+now runs from cycle 28,499 to 37,233. The probes report the release of
+queue 33 11 cycles after the write of queue 37 and the grant 12 cycles
+after it in both rounds.
+
+Not checked
+~~~~~~~~~~~
+
+* Sign-off's mutants check was not run on 258be37, and sign-off's own
+  mutant binary was built with the earlier bench, so it could not be used.
+* A kept withdrawal in slots 2 and 3 is not reached.
+* ``make sim`` ran at a load average of 8 to 12 on two cores, where
+  directed_5 took 15.2 s. Alone it took 9.8 to 10.9 s at a load of 8 to 9,
+  against 9.5 s before at a load of 5.
