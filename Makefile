@@ -294,8 +294,9 @@ sim:
 # sign-off's design check allows twelve runs in design.json, so these run
 # here only. The seeds once failed the staged-bundle check of the random
 # run, and the two counter cases also run inside directed_3 and directed_5.
-# chase_cases (six targets), line_rate (egress below 288 Gb/s) and
-# div_sync_departure (a departure lost in a stretched clk_half period) are
+# chase_cases (six targets), line_rate (egress below 288 Gb/s),
+# div_sync_departure (a departure lost in a stretched clk_half period) and
+# div_sync_eviction (write_in_beat_cycle after a stretched period) are
 # listed misses (runs/directed_cases.rst, runs/repair_tests.rst).
 MORE_RUNS = "+test=random +seed=7" "+test=random +seed=12" "+test=random +seed=36" "+test=random +seed=52" \
   "+test=byte_count_limit" "+test=staged_count_limit" \
@@ -304,7 +305,7 @@ MORE_RUNS = "+test=random +seed=7" "+test=random +seed=12" "+test=random +seed=3
   "+test=release_time_low +release_time=0" "+test=release_time_low +release_time=1" \
   "+test=release_time_low +release_time=2" "+test=release_time_low +release_time=94" \
   "+test=release_time_low +release_time=1024" "+test=hbm_write_rate" "+test=line_rate" "+test=reset_at_departure" \
-  "+test=grant_after_last_read" "+test=div_sync_departure"
+  "+test=grant_after_last_read" "+test=div_sync_departure" "+test=div_sync_eviction"
 
 sim-more:
 	bash tb/run.sh $(MORE_RUNS)

@@ -394,6 +394,12 @@
       return;
     end
 
+    pulse_div_sync(what, length);
+  endtask
+
+  // div_sync high for a number of cycles from the current one, entered a
+  // quarter period after its opening edge
+  task automatic pulse_div_sync(string what, int length);
     div_sync_request = 1'b1;
     for (int i = 0; i < length; i++) begin
       #(period_ns / 2.0);
@@ -537,4 +543,270 @@
     if (stale.size() > 0)
       finish_run();
     drain("div_sync at a departure");
+  endtask
+
+  // takes and bundle opens of the eviction engine in each clk_half period
+  // A take or an open in a half_tick cycle waits for the next edge, so it
+  // counts in the period after that cycle.
+  int evict_period_takes = 0;
+  int evict_period_opens = 0;
+  bit evict_stretched = 1'b0;
+  longint evict_double_takes = 0;
+  longint evict_double_opens = 0;
+  longint evict_stretched_opens = 0;
+  longint evict_held_cells = 0;
+  longint evict_open_cycles[$];
+  longint evict_write_cycles[$];
+  longint evict_request_cycle = -1;
+  int evict_request_queue = -1;
+  bit evict_request_before = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (rst_n === 1'b1 && dut.u_evict.reset === 1'b0) begin
+      if (dut.u_evict.half_tick === 1'b1) begin
+        evict_period_takes = 0;
+        evict_period_opens = 0;
+        evict_stretched = 1'b0;
+      end
+      if (div_sync === 1'b1)
+        evict_stretched = 1'b1;
+      if (dut.u_evict.take_now === 1'b1) begin
+        evict_period_takes++;
+        if (evict_period_takes == 2)
+          evict_double_takes++;
+      end
+      if (dut.u_evict.bundle_open_valid === 1'b1) begin
+        evict_open_cycles.push_back(cycle);
+        evict_period_opens++;
+        if (evict_stretched)
+          evict_stretched_opens++;
+        if (evict_period_opens == 2)
+          evict_double_opens++;
+      end
+      if (dut.u_evict.head_req_evict_valid === 1'b1 && !evict_request_before) begin
+        evict_request_cycle = cycle;
+        evict_request_queue = int'(dut.u_evict.head_req_evict_queue);
+      end
+      evict_request_before = dut.u_evict.head_req_evict_valid === 1'b1;
+      if (dut.u_evict.write_bundle_valid === 1'b1 && dut.u_evict.quarter_tick === 1'b1)
+        evict_write_cycles.push_back(cycle);
+`ifdef VQM_TAKE_HOLD
+      // a last cell, or the second read of a last word, held for the take before it
+      if (dut.u_evict.take_hold &&
+          ((dut.u_evict.cell_ready && !dut.u_evict.src_first && dut.u_evict.packet_covered >= dut.u_evict.packet_length) ||
+           (dut.u_evict.take_due && dut.u_evict.src_valid && dut.u_evict.src_kind == 1'b0)))
+        evict_held_cells++;
+`endif
+    end
+  end
+
+  // One queue's packets wait on-chip with no grant, and EVICT_PKTS 1 then
+  // moves them into DRAM. The engine reads their cells from the banks into
+  // the outgoing bundle while the north and south ports are idle, and
+  // div_sync pulses at a time given from the engine's head request. Once the
+  // bundles are staged the queue is granted, every packet must leave whole,
+  // and VOQ_STATUS must read 0. A queue left with a status is not used again.
+  bit trace_eviction = 1'b0;
+  int evict_pool[$];
+  int evict_stale[$];
+  longint evict_round_request;
+  longint evict_round_opens[2];
+
+  task automatic eviction_round(string what, int queue, int packets, int bytes, bit from_open, int pulse_from,
+                                int pulse_length);
+    int keys[$];
+    longint start;
+    longint base;
+    longint pulse_start = -1;
+    int opens_before;
+    int writes_before;
+    logic [31:0] status;
+
+    wait_settled(what);
+    set_mark();
+    hold_onchip[queue] = 1'b1;
+    hold_dram[queue] = 1'b1;
+    for (int i = 0; i < packets; i++)
+      keys.push_back(send_packet(queue, bytes, 0, O_DELIVER));
+    wait_ingress_done();
+    wait_for($sformatf("%s: queue %0d on-chip", what, queue), 3000, 1, queue, packets);
+    wait_settled(what);
+
+    // The head request times the round. The write is left to finish on its
+    // own, since the engine can ask for the head before the ring returns.
+    opens_before = evict_open_cycles.size();
+    writes_before = evict_write_cycles.size();
+    start = cycle;
+    fork
+      reg_write(R_EVICT_PKTS, 1);
+    join_none
+    while (!(evict_request_cycle >= start && evict_request_queue == queue) && cycle - start < 3000)
+      @(posedge clk_core);
+    if (cycle - start >= 3000) begin
+      fail($sformatf("%s: the eviction engine never asked for the head", what));
+      finish_run();
+    end
+    evict_round_request = evict_request_cycle;
+    base = evict_round_request;
+    if (from_open) begin
+      while (evict_open_cycles.size() <= opens_before && cycle - start < 3000)
+        @(posedge clk_core);
+      base = evict_open_cycles.size() > opens_before ? evict_open_cycles[opens_before] : cycle;
+    end
+    if (pulse_length > 0) begin
+      while (cycle < base + pulse_from)
+        @(posedge clk_core);
+      pulse_start = cycle;
+      #(period_ns / 4.0);
+      pulse_div_sync(what, pulse_length);
+    end
+
+    // staged, then granted
+    wait_for($sformatf("%s: queue %0d staged", what, queue), 5000, 5, queue, 0);
+    evict_round_opens = '{-1, -1};
+    for (int i = 0; i < 2; i++)
+      if (evict_open_cycles.size() > opens_before + i)
+        evict_round_opens[i] = evict_open_cycles[opens_before + i] - evict_round_request;
+    if (trace_eviction)
+      note($sformatf("%s: head request at cycle %0d, pulse from %0d, openings at %0d and %0d, first write handed over at %0d, cycles from the request",
+                     what, evict_round_request, pulse_start < 0 ? -1 : pulse_start - evict_round_request,
+                     evict_round_opens[0], evict_round_opens[1],
+                     evict_write_cycles.size() > writes_before ? evict_write_cycles[writes_before] - evict_round_request : -1));
+    foreach (keys[i])
+      if (!cell_bundle.exists(longint'(keys[i]) * 512))
+        fail($sformatf("%s: %s was not written to DRAM", what, key_text(keys[i])));
+    reg_write(R_EVICT_PKTS, 0);
+    hold_onchip[queue] = 1'b0;
+    hold_dram[queue] = 1'b0;
+    wait_for($sformatf("%s: the packets of queue %0d", what, queue), 5000, 3, queue, packets);
+
+    // the status once the queue's records have caught up
+    start = cycle;
+    while (cycle - start < 1000 && queue_busy(queue))
+      @(posedge clk_core);
+    wait_settled(what);
+    reg_read(R_VOQ_STATUS + 16'(4 * queue), status);
+    if (status != 0) begin
+      fail($sformatf("%s: VOQ_STATUS of queue %0d reads %h once the queue has emptied, 0 expected", what, queue, status));
+      evict_stale.push_back(queue);
+    end else begin
+      evict_pool.push_back(queue);
+    end
+  endtask
+
+  // Eight 64-byte packets go into one bundle, and a pulse of 1 to 3
+  // cycles comes at an offset from the bundle's opening, found in a first
+  // round without a pulse. A 2,048-byte packet fills one bundle and opens a
+  // second, and with EVICT_BURST 63 a pulse that spans both openings keeps
+  // them in one clk_half period. Its length is found in the same way.
+  localparam int EVICT_ROUND_PACKETS = 8;
+
+  task automatic div_sync_eviction();
+    int failed_rounds = 0;
+    int rounds = 0;
+    int first_offset = -4;
+    int last_offset = 6;
+    int first_length = 1;
+    int last_length = 3;
+    int open_delay;
+    int long_open;
+    int long_gap;
+    int double_rounds = 0;
+    int held_rounds = 0;
+    int open_rounds = 0;
+    int from[$];
+    int lengths[$];
+    int long_round[$];
+    watchdog_cycles = 1000000;
+    void'($value$plusargs("evict_offset_first=%d", first_offset));
+    void'($value$plusargs("evict_offset_last=%d", last_offset));
+    if ($value$plusargs("evict_length=%d", first_length))
+      last_length = first_length;
+    trace_eviction = $test$plusargs("trace_eviction");
+    evict_pool.delete();
+    evict_stale.delete();
+    for (int q = 0; q < num_voq; q++)
+      evict_pool.push_back(q);
+    note("case div_sync pulses while the eviction engine packs a queue's packets into bundles");
+    reg_write(R_CONTROL, 1);
+    reg_write(R_EVICT_PKTS, 0);
+    reg_write(R_EVICT_BYTES, 0);
+    reg_write(R_EVICT_AGE, 0);
+    reg_write(R_RELEASE_TIME, 32'hFFFF);
+
+    // openings without a pulse
+    eviction_round($sformatf("eviction of %0d packets, no pulse", EVICT_ROUND_PACKETS), evict_pool.pop_front(),
+                   EVICT_ROUND_PACKETS, 64, 1'b0, 0, 0);
+    open_delay = int'(evict_round_opens[0]);
+    reg_write(R_EVICT_BURST, 32'h3F);
+    wait_cycles(256);
+    eviction_round("eviction of a 2048-byte packet, no pulse", evict_pool.pop_front(), 1, 2048, 1'b0, 0, 0);
+    long_open = int'(evict_round_opens[0]);
+    long_gap = int'(evict_round_opens[1] - evict_round_opens[0]);
+    note($sformatf("without a pulse the bundle of %0d packets opens %0d cycles after the head request, and the two bundles of the long packet %0d and %0d cycles after it",
+                   EVICT_ROUND_PACKETS, open_delay, long_open, long_open + long_gap));
+    if (open_delay <= 0 || long_open <= 0 || long_gap <= 0) begin
+      fail("the openings of the rounds without a pulse were not seen");
+      finish_run();
+    end
+    reg_write(R_EVICT_BURST, 32'h20);
+
+    for (int offset = first_offset; offset <= last_offset; offset++)
+      for (int length = first_length; length <= last_length; length++) begin
+        from.push_back(open_delay + offset);
+        lengths.push_back(length);
+        long_round.push_back(0);
+      end
+    // long pulses, the first timed from the head request and the second
+    // from the first opening
+    from.push_back(long_open - 2);
+    lengths.push_back(long_gap + 6);
+    long_round.push_back(1);
+    from.push_back(long_gap / 2);
+    lengths.push_back(long_gap);
+    long_round.push_back(2);
+
+    foreach (from[r]) begin
+      string what;
+      int queue = evict_pool.pop_front();
+      int errors_before = errors;
+      longint doubles_before = evict_double_takes;
+      longint held_before = evict_held_cells;
+      longint opens_before = evict_stretched_opens;
+      longint double_opens_before = evict_double_opens;
+
+      if (long_round[r] != 0) begin
+        what = $sformatf("eviction of a 2048-byte packet to queue %0d, %0d-cycle div_sync pulse from %0d cycles after the first opening",
+                         queue, lengths[r], long_round[r] == 1 ? from[r] - long_open : from[r]);
+        reg_write(R_EVICT_BURST, 32'h3F);
+        wait_cycles(256);
+        eviction_round(what, queue, 1, 2048, long_round[r] == 2, from[r], lengths[r]);
+        reg_write(R_EVICT_BURST, 32'h20);
+        if (evict_double_opens == double_opens_before)
+          note($sformatf("%s: the two openings fell in different clk_half periods", what));
+      end else begin
+        what = $sformatf("eviction of %0d packets to queue %0d, %0d-cycle div_sync pulse %0d cycles from the bundle's opening",
+                         EVICT_ROUND_PACKETS, queue, lengths[r], from[r] - open_delay);
+        eviction_round(what, queue, EVICT_ROUND_PACKETS, 64, 1'b0, from[r], lengths[r]);
+      end
+      rounds++;
+      if (errors != errors_before)
+        failed_rounds++;
+      if (evict_double_takes != doubles_before)
+        double_rounds++;
+      if (evict_held_cells != held_before)
+        held_rounds++;
+      if (evict_stretched_opens != opens_before)
+        open_rounds++;
+    end
+
+    note($sformatf("div_sync during eviction: %0d of %0d rounds failed, %0d queues left with a status; rounds with two takes in a clk_half period %0d, with a cell held for a take %0d, with an opening in a stretched period %0d; periods with two openings %0d",
+                   failed_rounds, rounds, evict_stale.size(), double_rounds, held_rounds, open_rounds, evict_double_opens));
+    $display("FIGURE failed_rounds eviction %0d", failed_rounds);
+    eviction_defaults();
+
+    // the drain cannot empty a queue whose status keeps a packet
+    if (evict_stale.size() > 0)
+      finish_run();
+    drain("div_sync during eviction");
   endtask
