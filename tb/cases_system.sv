@@ -561,6 +561,13 @@
   int evict_request_queue = -1;
   bit evict_request_before = 1'b0;
 
+  // The pulses are timed from the engine's head request and bundle opens,
+  // which only tb/run.sh's build can see. Sign-off's bench has no probes.
+  bit evict_probe_rtl = 1'b0;
+
+`ifdef VQM_EVICT_PROBE
+  initial evict_probe_rtl = 1'b1;
+
   always @(posedge clk_core) begin
     if (rst_n === 1'b1 && dut.u_evict.reset === 1'b0) begin
       if (dut.u_evict.half_tick === 1'b1) begin
@@ -599,6 +606,7 @@
 `endif
     end
   end
+`endif
 
   // One queue's packets wait on-chip with no grant, and EVICT_PKTS 1 then
   // moves them into DRAM. The engine reads their cells from the banks into
@@ -728,6 +736,10 @@
     for (int q = 0; q < num_voq; q++)
       evict_pool.push_back(q);
     note("case div_sync pulses while the eviction engine packs a queue's packets into bundles");
+    if (!evict_probe_rtl) begin
+      fail("div_sync during eviction: this bench was built without the eviction probes of tb/run.sh, so its pulses cannot be timed");
+      return;
+    end
     reg_write(R_CONTROL, 1);
     reg_write(R_EVICT_PKTS, 0);
     reg_write(R_EVICT_BYTES, 0);

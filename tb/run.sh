@@ -20,6 +20,7 @@ grep -q 'start_bank' rtl/vqm_enqueue.sv && defines+=(+define+VQM_BANK_WRITE)
 grep -q 'grant_dram_row' rtl/vqm_descriptor.sv && defines+=(+define+VQM_GRANT_ROWS)
 grep -q 'slot_hold_grant_valid' rtl/vqm_dram_read.sv && defines+=(+define+VQM_SLOT_QUERY)
 grep -q 'take_hold' rtl/vqm_evict.sv && defines+=(+define+VQM_TAKE_HOLD)
+grep -q 'bundle_open_valid' rtl/vqm_evict.sv && defines+=(+define+VQM_EVICT_PROBE)
 
 verilator --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique -j 4 --threads 1 \
   -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-UNOPTFLAT \
