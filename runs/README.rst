@@ -406,12 +406,12 @@ here is the detailed router's count of markers.
      - 175,880 cells synthesized, 176,995 placed, 61.7%, SLVT 0.9%
      - `p64_22.rst`_
    * - p64-22
-     - NUM_VOQ 64, release floor fix and 64-entry short bundle table, synthesis of 58a9c1c (gate 1 met, worst +240.1 ps), the current RTL
-     - placement and clock tree stage
-     - +2.6 placed; -17.2 after the tree's repair
-     - 0 placed; -0.35 after the tree
-     - +1.2 after the tree
-     - not run
+     - NUM_VOQ 64, release floor fix and 64-entry short bundle table, synthesis of 58a9c1c (gate 1 met, worst +240.1 ps)
+     - global route and its threshold-swap setup repair; stopped before the hold step
+     - +2.6 placed; -17.2 after the tree's repair; -270.2 on the global route, -90.9 after threshold swaps
+     - 0 placed; -0.35 after the tree; -58.1 on the route, -1.45 after threshold swaps
+     - +1.2 after the tree; -31.7 on the route
+     - 64 on M6 after 60 extra iterations
      - not run
      - 181,472 cells synthesized, 182,295 placed, 62.6%, SLVT 0.8%; 58.8% at global placement
      - `p64_22.rst`_

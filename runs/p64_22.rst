@@ -151,9 +151,34 @@ extra iterations without removing the overflow, then dropped the
 non-default rule of clknet_3_6_1_clk_core_tree (GRT-0273) and began 30
 more. It was stopped with the session, so its overflow was not reported.
 
+p64-22's global route
+---------------------
+
+p64-22's tree was routed with the stage of 4c7bfa4 (threshold-swap setup
+repair, hold repair that may not take setup below zero, and a second
+threshold-swap repair after the hold buffers' route), at 8 threads. Like
+p64-20's, its route kept overflow after 30 extra iterations, dropped the
+non-default rule of clknet_2_2_0_clk_quarter and ran 30 more. It ended
+congested after 2 h 16 min (GRT-0115)::
+
+    M6             2548168        806053           31.63%             1 /  0 / 64
+    Total         14541502       4905936           33.74%             1 /  0 / 64
+
+On the route's parasitics the block read -270.2 ps (TNS -58.1 ns, 1,447
+endpoints, worst u_dram_read/count_groups[2]) and hold -31.7 ps, against
+-17.2 ps and TNS -0.35 ns after the tree with placement parasitics, and
+2,818 pins were over the slew limit. The threshold-swap repair took it to
+-90.9 ps and TNS -1.45 ns at 49 endpoints (1,059 threshold swaps, 57 cells
+sized up), worst u_dram_read/next_length[15]. Half-way through the repair
+the worst endpoint was the clk_quarter gate's enable
+(u_clocks/u_quarter_gate.u_icg/ENA, -172.7 ps). The run was stopped before
+the hold step, since its netlist had been replaced (run p64-23) and the
+route was congested, so the stage's hold step and second repair were not
+measured. Gate 2's global-route part is missed on p64-22.
+
 Not run
 -------
 
-No global route of p64-21 or p64-22, and no detailed route, ECO or
-sign-off of any of the three. p64-21's netlist was replaced by p64-22's
+No global route of p64-21, no hold repair on p64-22's route, and no
+detailed route, ECO or sign-off of any of the three. p64-21's netlist was replaced by p64-22's
 before its tree was done, and its utilization was not measured.

@@ -37,7 +37,7 @@ estimate.
 | Starting utilization | 56% | 56.1% at the freeze, which fixed the outline; 59.0% on the current netlist (e20c8dc, p64-23), a listed miss; 58.8% on 58a9c1c (p64-22); 58.0% on the repaired netlist of b5b806c (p64-20); 57.9% on f26b3a1 (p64-19); 57.3% on the gate 1 netlist in the same outline, a listed miss (scripts/check_floorplan.tcl on p64-18's global placement); 57.0% on dd89d7f | p64-12; p64-22; p64-20; p64-19; p64-18; dd89d7f |
 | Outline and die area goal | 2:1, HBM port north; 105,835 um2 | core 453.6 x 226.8 um, die 457.92 x 231.12 um (105,834 um2), fixed in flow/floorplan.tcl | every run since p64-5 |
 | Routing layers | M1 to M7 | M2 to M7 | p64-6 |
-| Global route | no overflow | none after 30 extra iterations on p64-18's tree with the trunk rule now in the flow, repeated exactly by a second route of that tree; p64-20's tree still had overflow after 30 extra iterations, when the router dropped a clock net's non-default rule and began 30 more (stopped with the session); 8 on M6 after 30 extra iterations on p64-17's tree; none after 18 extra iterations on p64-15's tree with the settings now in the flow (M3 47.5% of its tracks); p64-12's tree: 182 (M6 177) in p64-13; none after 30 iterations in a later route with the same settings, at -596.0 ps; 125 (M6 124) after 10 iterations with the route settings now in the flow | p64-18; p64-20; p64-17; p64-16; p64-13; grt-gap |
+| Global route | no overflow | 64 on M6 after 60 extra iterations on p64-22's tree (58a9c1c), with the stage of 4c7bfa4; none after 30 extra iterations on p64-18's tree with the trunk rule now in the flow, repeated exactly by a second route of that tree; p64-20's tree still had overflow after 30 extra iterations, when the router dropped a clock net's non-default rule and began 30 more (stopped with the session); 8 on M6 after 30 extra iterations on p64-17's tree; none after 18 extra iterations on p64-15's tree with the settings now in the flow (M3 47.5% of its tracks); p64-12's tree: 182 (M6 177) in p64-13; none after 30 iterations in a later route with the same settings, at -596.0 ps; 125 (M6 124) after 10 iterations with the route settings now in the flow | p64-22; p64-18; p64-20; p64-17; p64-16; p64-13; grt-gap |
 | Detailed route, DRC, LVS | clean | 82,013 router markers after two passes; 29,223 shorts, drc 18 of 21 items, lvs 2,219 shorts at sign-off | p64-6 |
 | Static IR drop | 3% per rail in all; block share 1.5% (doc/integration.rst) | 1.22% VDD, 1.12% VSS | p64-6 |
 | Power | reported | 206.3 mW at TT on the sustained workload | p64-6 |
@@ -71,7 +71,7 @@ Open (each miss of a sign-off check stands in signoff/pending with its figure an
 - **Not signed off.** No database of the current netlist has been routed; the last final database (p64-6) fails setup, hold, clocks, routing, drc, lvs and electrical.
 - **Long loops.** The frozen RTL keeps less than a quarter period without wire at 1,406 endpoints. Five unit changes, each written into the specification and reviewed before its RTL (doc/design_review.rst, rows LL-1 to LL-11), take every loop to its margin but one: on cad9f43 two endpoints in the DRAM read engine (u_dram_read/step_release_group) keep +221.9 ps against +222.2. Three further changes (doc/design_review.rst, rows TG-1 to TG-3) move the engine's release choice onto registers and take the write queues' count and port b's room out of link_full. On the synthesis of 975c4d0 no endpoint is below its margin, and the worst, the lane's claim to the link macros' addr_in, keeps +223.6 ps, 1.4 ps over it (runs/link_loop.rst). That family moved by 22 ps between syntheses without a change to its RTL, so gate 1 must be measured again on every netlist. The netlist with the gate fixes was placed in run p64-18 (below). The DRAM tier's new release rule first failed the gate at 15 endpoints (worst +185.8 ps, f26b3a1); with its flush choice, RELEASE_TIME compare and continuation lookup moved onto registers no endpoint is below its margin (worst +233.5 ps at u_dram_read/slot_query_count[5], 11.3 ps over it; runs/release_rule.rst).
 - **Placed timing** is within 5% of the period. The gate 1 netlist placed at -5.1 ps, at the in_ready output, with every register path met, and read -14.4 ps (clk_core -13.5 ps at scan_out[14], clk_half -14.4 ps), TNS -0.34 ns and hold +5.1 ps after its tree's repair (runs/p64_18.rst). The netlist with the link read change alone read -4.2 ps placed and -8.4 ps after the tree, once the ring chain's scan ports were budgeted on clk_ring (runs/p64_17.rst). The netlist of the repairs below, before the DRAM read engine's gate 1 fix, placed at -15.5 ps (u_enqueue/free_list.map[844]) and TNS -0.80 ns (runs/p64_19.rst). The netlist of b5b806c placed at +1.4 ps and read -7.2 ps after its tree's repair (p64-20), and the current netlist (58a9c1c, with the RR-4 fix and the 64-entry short bundle table) placed at +2.6 ps with TNS 0 and read -17.2 ps (u_evict/ready_queue), TNS -0.35 ns and hold +1.2 ps after its tree's repair (p64-22, runs/p64_22.rst).
-- **Global route.** Gate 2 is missed on the gate 1 netlist, and no global route of the current RTL exists. p64-18's tree routed with no overflow after 30 extra iterations and read -33.6 ps and TNS -1.6 ns before repair. The stage's setup repair then sized and buffered to +0.1 ps, but the legalization and incremental route that those changes need ended with congestion, and the worst path's net (fanout_net_1537, 18 loads 85 um from its driver) was routed down to the die's south edge and back, which left -237.0 ps and TNS -9.7 ns. The stage now repairs setup on the route by threshold swaps only, which move no cell and route no net again. On the same tree, routed again with an identical result, that repair reached +0.1 ps and TNS 0. The hold step that follows still loses it: its delay cells land on paths with little setup slack, and after its legalization and incremental route the block read -117.1 ps and TNS -0.51 ns with hold at 0.0 ps. A second threshold-swap repair on that database, outside the flow, took it to -22.8 ps and TNS -83 ps (u_dequeue/u_onchip.owned_idle), with hold after it not measured, so the stage's next change is that repair after the hold step (runs/p64_22.rst). p64-20's tree (b5b806c) kept overflow after 30 extra iterations, and its route was stopped with the session in a second round of 30. The stage leaves design rules to the ECO, since repair_design on global-route parasitics could not end within a session on p64-17 (runs/p64_17.rst).
+- **Global route.** Gate 2 is missed on the gate 1 netlist and on p64-22's, and no global route of the current RTL exists. p64-18's tree routed with no overflow after 30 extra iterations and read -33.6 ps and TNS -1.6 ns before repair. The stage's setup repair then sized and buffered to +0.1 ps, but the legalization and incremental route that those changes need ended with congestion, and the worst path's net (fanout_net_1537, 18 loads 85 um from its driver) was routed down to the die's south edge and back, which left -237.0 ps and TNS -9.7 ns. The stage now repairs setup on the route by threshold swaps only, which move no cell and route no net again. On the same tree, routed again with an identical result, that repair reached +0.1 ps and TNS 0. The hold step that follows still loses it: its delay cells land on paths with little setup slack, and after its legalization and incremental route the block read -117.1 ps and TNS -0.51 ns with hold at 0.0 ps. A second threshold-swap repair on that database, outside the flow, took it to -22.8 ps and TNS -83 ps (u_dequeue/u_onchip.owned_idle), with hold after it not measured, so the stage now repeats that repair after the hold step, and its hold repair may no longer take setup below zero (4c7bfa4). That stage has not run to its end: on p64-22's tree (58a9c1c) the route kept 64 overflows on M6 after 60 extra iterations and read -270.2 ps and TNS -58.1 ns, and its threshold-swap repair reached -90.9 ps and TNS -1.45 ns before the run was stopped ahead of the hold step (runs/p64_22.rst). The trees of the last three netlists (58.0 to 59.0% utilization) have not routed without overflow, where p64-18's (57.3%) did. p64-20's tree (b5b806c) kept overflow after 30 extra iterations, and its route was stopped with the session in a second round of 30. The stage leaves design rules to the ECO, since repair_design on global-route parasitics could not end within a session on p64-17 (runs/p64_17.rst).
 - **Clock trees.** On p64-16's tree with placement parasitics, clk_core and clk_half skew (60.2, 58.1 ps) and cross-ratio arrival (worst 75.4 ps) meet their limits, clk_quarter skew misses by 0.9 ps (80.9) and clk_core insertion by 59.1 ps (409.1 against 350). On p64-15's tree 124 clock pins exceed 60 ps of slew at TT on an ad hoc count. Seven trials, hand-built trees among them, did not beat the tool's own tree. Of ten more on p64-17's placement, trial 17 (divided and ring trees in a session of their own with 40 um leaf clusters, the root buffer merged) beat it on every clock target there, but on p64-18's placement it read skew 87.7 and 135.1 ps on clk_core and clk_quarter and 621 cross-ratio pairs over 80 ps, so the flow keeps the stock tree (runs/clock_tree.rst, runs/clock_two_sessions.patch). p64-6's extraction, the last one, misses every clock item. The planted late-macro-clock fault cannot be judged until the clean design passes.
 - **Detailed route, ECO, drc, lvs and electrical** are open on p64-6 (runs/p64_6.rst, runs/p64_7.rst). The detailed route needs more passes than a working session allows, so `make route` stores its database every three passes and a later `make route` goes on from the last stored chunk.
 - **Bank band.** Cells stay out of the band between the banks. Fences per pair channel were ignored by the placer or made it diverge (GPL-0304), and the crossbar's first stage held at the bank pins did not improve the placement after repair_design (runs/p64_14.rst, runs/bank_channel_first_stage.patch).
