@@ -88,3 +88,19 @@ Not checked
 * NUM_VOQ 128 was not simulated.
 * The queue depths are derived above from the lanes' grant rules and were
   not proved, and the depth each queue reached in the bench was not measured.
+
+Sign-off's checks on a3eb953
+----------------------------
+
+lock, design, bench, coverage and mutants pass (coverage 99.3% of lines,
+99.0% of branches; mutants 29 of 30 and 18 of 20). One survivor is new: the
+descriptor's select of a write step's queue inverted (vqm_descriptor.sv,
+``region_step_valid && region_step_write ? region_step_write_queue :
+write_step_queue``). The write-step queue loads its event register with
+the eviction engine's open queue in every cycle and sends it at every tick,
+so region_step_write_queue already holds a step's queue one clk_half period
+before the step. The inverted select then differs only when two write
+steps of different queues leave in successive records. A queued open and a
+later one of another queue would need a new ownership within one stretched
+period, which takes two clk_half edges, so the case is taken as
+unreachable. This is an argument; no proof was run and no test is written.

@@ -46,10 +46,10 @@ estimate.
 | Ingress, egress | 288 Gb/s | 288.0, 287.8 Gb/s in the window of the bench's sustained workload (`make sim`, and sign-off's bench check), 5 cells lost; a window started up to 6,144 cycles later reads an egress of 287.82 to 287.93, and from the fourth window after it none is lost (runs/workload_window.rst); 288.0, 281.67 Gb/s in the line_rate run of `make sim-more` (random on-chip queues, DRAM grants first), a listed miss, 261.4 before the 64-entry short bundle table; 288.0, 287.9 before the HBM write repair | ac63877; e20c8dc; b5b806c; 3b293a2 |
 | HBM write, read | 144 Gb/s | 144.0, 144.0 Gb/s; write 144.0 with 4 and with 8 evicted queues (hbm_write_rate, 141.0 and 137.9 before the repair) | e20c8dc; ac63877 |
 | Grant to first cell | 16 clk_core cycles | 13 | e20c8dc |
-| Bench runs | all pass | 12 of 12 in `make sim`; `make sim-more` 19 of 21, its misses chase_cases and line_rate listed below | e20c8dc; ac63877 |
+| Bench runs | all pass | 12 of 12 in `make sim` and in sign-off's bench check; `make sim-more` 19 of 22, its misses chase_cases, line_rate and div_sync_eviction listed below | a3eb953 |
 | Bench run time | 40 s for the twelve runs | 24.7 s in sign-off's bench check on a quiet machine; 59 s at a load average of 16 to 18; 40 s in the CI run beside a placement; `make sim` 27.2 s at a load average of about 4, 37.5 s at 11 to 14 | p64-6; 49807d2; dd5f1b2; 3c2bb75 |
-| Coverage | 90% of lines and branches | 99.1% lines, 98.7% branches (sign-off's coverage check, -j 4) | 58a9c1c |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 on the current RTL (survivors: the half reset's port close, desc_retry, and the DRAM read engine's clear of a withdrawn slot's count); 29 of 30, 18 of 20 on f26b3a1 (survivors: the half reset's port close, desc_retry and step_empty, as before); 28 of 30 (one proved equivalent), 18 of 20 on the gate 1 RTL and the current bench; survivors in the link queue's first index, the half reset's port close, the retry term's desc_retry and the DRAM step's empty flag (19 of 20 before the gate fixes) | 58a9c1c; 75cf5e0, CI; 38eb2a2 |
+| Coverage | 90% of lines and branches | 99.3% lines, 99.0% branches (sign-off's coverage check, -j 6) | a3eb953 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 on the current RTL and bench (survivors: the half reset's port close, desc_retry, and the descriptor's select of a write step's queue, which the record queue now shows ahead of its step); the DRAM read engine's clear of a withdrawn slot's count is caught since release_after_kept keeps a bundle in slot 1; 29 of 30, 18 of 20 on 58a9c1c and on f26b3a1 | a3eb953; 58a9c1c; f26b3a1 |
 
 ## Status
 
@@ -61,7 +61,7 @@ Closed:
 - The project's own checks (scan shift, four-state simulation, SLVT share, clock skew, insertion and cross-ratio arrival), each seen to fail on a planted fault, and `make timing-gate`, which fails on the frozen RTL. The four-state simulation passes on the merged RTL (`make four-state-sim` at ad07c56 and again at c6e4aed: no control output unknown in the 120 clk_core cycles after release).
 - scripts/check_floorplan.tcl, which holds utilization to 56 +/- 1 and to the global placer's density of 60% in the fixed outline. tests/check_floorplan_faults.sh sees it fail on a netlist grown by three bank macros (65.4%) and on a pending row with nothing failing under it.
 - scan_en is timed in capture mode, which leaves it without case analysis, against the 3 ns scan port budget: +5,701.1 ps setup at SS and +49.6 ps hold at FF on p64-18's tree with placement parasitics (runs/scan_en_capture.rst).
-- Every core event for a clk_half record survives a clk_half period that div_sync stretches, in reset or during traffic: departures, head write-backs and region write steps wait in record queues, and the eviction engine holds a packet's last cell while its previous take waits (doc/design_review.rst row BF-2, runs/div_sync_records.rst). div_sync_departure in `make sim-more` (div_sync pulses of 1 to 3 cycles at each of a long packet's last 8 cells, on both lanes) fails on 4c7bfa4 and passes on ac63877; reset_at_departure passes as before. No bench run yet stretches a period while the eviction engine takes or opens a bundle.
+- Every core event for a clk_half record survives a clk_half period that div_sync stretches, in reset or during traffic: departures, head write-backs and region write steps wait in record queues, and the eviction engine holds a packet's last cell while its previous take waits (doc/design_review.rst row BF-2, runs/div_sync_records.rst). div_sync_departure in `make sim-more` (div_sync pulses of 1 to 3 cycles at each of a long packet's last 8 cells, on both lanes) fails on 4c7bfa4 and passes on ac63877; reset_at_departure passes as before. div_sync_eviction (35 rounds of pulses as the eviction engine takes packets and opens bundles) fails on 4c7bfa4 through take_record_lost and region_step_lost, and loses no record here (below).
 - One pass through every stage to GDS and a whole sign-off (run p64-6).
 - Hand-off view scripts (`make views`, `make views-read`), exercised on p64-12's tree (runs/views.rst).
 - The static IR-drop share between block and chip (1.5% each per rail, doc/integration.rst).
@@ -76,10 +76,11 @@ Open (each miss of a sign-off check stands in signoff/pending with its figure an
 - **Detailed route, ECO, drc, lvs and electrical** are open on p64-6 (runs/p64_6.rst, runs/p64_7.rst). The detailed route needs more passes than a working session allows, so `make route` stores its database every three passes and a later `make route` goes on from the last stored chunk.
 - **Bank band.** Cells stay out of the band between the banks. Fences per pair channel were ignored by the placer or made it diverge (GPL-0304), and the crossbar's first stage held at the bank pins did not improve the placement after repair_design (runs/p64_14.rst, runs/bank_channel_first_stage.patch).
 - **Egress** misses 288 Gb/s (figures in the table above). The window of the bench's sustained workload loses 5 cells, which on 58a9c1c were the headers of 58- and 60-cell bundles with every read beat used; every clk_half cycle of the window has a grant. The loss is not steady: later windows lose fewer cells and from the fourth after the bench's none, so the figure's last digit depends on where the window starts (signoff/pending, runs/egress_short_table.rst, runs/workload_window.rst). The line_rate run of `make sim-more` (31 in 64 packets to four DRAM queues chosen at random, the rest to 32 on-chip queues at random, DRAM grants first) reads 281.67 Gb/s with the 64-entry short bundle table, against 261.4 with 8 entries, when 353 of 2,027 read beats were empty reads of short bundles. It still loses 180 cycles of its window. In 81 clk_quarter cycles of that window no read beat returned, 75 of them with all four returning slots busy, since bundles closed short bring few beats per slot (a probe in an RTL copy); a queue switch on the on-chip lane and the DRAM lane's phase-2 read gap each also cost a cycle (runs/egress_short_table.rst, runs/dequeue_repairs.rst). Ingress reads 288.0 in both, with no stall since link_full stops only the cell's own macro (runs/port_a_room.rst).
+- **div_sync during eviction.** div_sync_eviction in `make sim-more` fails on the current RTL through write_in_beat_cycle (vqm_evict.sv): the eviction engine skips bank reads whose cell write would land in the clk_quarter beat cycle four cycles later, and a div_sync pulse between read and write moves the phase, so a cell is written to the outgoing macros in the beat cycle. With the assertions off every round passes and no cell is corrupted. A write in that cycle corrupts a beat only if the HBM port reads one then, which after a pulse made with the north port idle needs a bundle handed over and its first beat read within four cycles of the pulse; that was argued, not traced or proved, and the assertion and the RTL are unchanged (runs/repair_tests.rst). A listed miss.
 - **Directed cases of the four unit changes** run in `make sim-more` (runs/directed_cases.rst). On 3c2bb75 every case of the four lists is written and 9 of the 11 runs pass. A follow read dropped as stale is reached in core_reset, from retained cells' words left from before a core reset, and dram_cases reaches the release for a continuation with no free slot. chase_cases misses six targets: three (the lane holding or starting from an unlinked word) cannot be reached within the specification, link_replay reaches neither its replay nor, since the link read change, its hold hit, and the replay before a last cell is not reached. The DRAM tier drains at every RELEASE_TIME since the release rule keeps a staged bundle while a grant of its queue is checked, queued, held or in service and until 16 clk_half cycles after a record has reported its packets (runs/release_rule.rst): release_time_zero and release_time_low at RELEASE_TIME 0, 1, 2, 94 and 1024 pass, each bundle fetched once. dram_cases now reaches the grant that meets a withdrawal, in place of the grant at a release, which the rule rules out.
 - **Review of the repairs** (doc/design_review.rst rows RR-1 to RR-4, runs/repair_review.rst, worked by hand). All four are fixed: RR-1 in the interface, RR-2 and RR-3 in the documents, and RR-4 in the RTL (a4f06e3), where the release floor is now cleared in the cycle that restarts a slot's answer count. grant_after_last_read in `make sim-more` fails on b5b806c (39 of 68 rounds refused) and passes since; its continuation rounds cannot reach the fault, and grants reach 13 of the 16 clk_half cycles of the window.
-- **Mutants.** On the current RTL (58a9c1c) sign-off's mutants check passes at 29 of 30 and 18 of 20. The half reset's port close and desc_retry survive as before, and a new draw leaves alive the DRAM read engine's clear of a withdrawn slot's count (vqm_dram_read.sv, `flushed && flushing[s]` stuck at 0). directed_5 now releases a kept bundle again (release_after_kept, timed at the pins, runs/repair_tests.rst) and fails on that mutant planted in the source, in the bench built as sign-off builds it, but sign-off's own mutants check on 42a7de9 still reports it alive (29 of 30, 18 of 20); why its mutant of the Yosys-read RTL survives was not traced, so the mutant is open. The case's grant is timed 12 cycles after queue 37's last write beat and catches the fault only while the release keeps that timing. On f26b3a1 the check passed at 29 of 30 and 18 of 20 with step_empty as the third survivor. Sign-off's mutants check passes on 38eb2a2 with three survivors (runs/bench_limits.rst). No test within the specification can catch the two of the frozen RTL. The third, in the link store's write queue, only adds a replay of an unchanged word, which a test could see only in the lane's egress timing to the cycle; none is written. The pending list's nearly_full is now caught by directed_4. On 975c4d0 two more survive in the link store: one on the retry term's desc_retry, which no input can reach, and one in a write queue's bypass compare that only adds a slot whose word its macro already holds (runs/link_loop.rst).
-- **Bench run time.** Sign-off's bench check read 78 s of runs on 58a9c1c, `make sim` took 82.2 s on b5b806c and sign-off's bench check 85 s on f26b3a1, both at a load average of 12 to 16 beside flow runs; not measured on a quiet machine since. It was over 40 s at a load average of 16 to 18 (49807d2). Sign-off's bench check in the CI run of dd5f1b2, beside a placement, read 40 s, at the limit.
+- **Mutants.** On the current RTL and bench (a3eb953) sign-off's mutants check passes at 29 of 30 and 18 of 20. The half reset's port close and desc_retry survive as before (no test within the specification can catch them, runs/bench_limits.rst, runs/link_loop.rst). A third survivor is new: the descriptor's select of a write step's queue inverted (vqm_descriptor.sv:348). The write-step record queue loads its register with the open queue in every cycle, so the queue is shown before its step, and the inverted select differs only when two write steps of different queues leave in successive clk_half records. One eviction ownership at a time, which needs two clk_half edges to begin, makes that unreachable by the argument in runs/div_sync_records.rst; no proof was run and no test is written. The DRAM read engine's clear of a withdrawn slot's count, which survived on 58a9c1c because the draw mutates slot 1 and the case kept its bundle in slot 0, is now caught by directed_5: release_after_kept runs a second round with the kept bundle in slot 1 and checks the refetched bundle's status record (runs/repair_tests.rst).
+- **Bench run time.** Sign-off's bench check read 81 s of runs on a3eb953 and 78 s on 58a9c1c, at load averages above 10, `make sim` took 82.2 s on b5b806c and sign-off's bench check 85 s on f26b3a1, both at a load average of 12 to 16 beside flow runs; not measured on a quiet machine since. It was over 40 s at a load average of 16 to 18 (49807d2). Sign-off's bench check in the CI run of dd5f1b2, beside a placement, read 40 s, at the limit.
 - **CI time.** `.ci/run` on a clean clone of 75cf5e0 passed in 25 min 1 s beside a global route and smaller jobs, 5 minutes over the 20-minute aim, with sign-off's mutants check at 1,136 s of it (28 min 30 s on dd5f1b2 at low priority). On dd89d7f it took 52 minutes on this machine beside two flow runs, with sign-off's mutants check alone at 2,201 s, against the 20-minute aim (21 min 18 s on 011bbb5 beside two flow runs). CI on 5c5859f passed in 2,610 s.
 - **Starting utilization** is 59.0% against 56 +/- 1 on the current netlist (e20c8dc, p64-23) in the outline fixed at the freeze, since later RTL added about 19,400 cells, 5,211 of them the short bundle table (58.8% on 58a9c1c, 58.0% on b5b806c). The miss stands in signoff/pending as floorplan_utilization, which scripts/check_floorplan.tcl reads: a higher figure fails CI.
 - **Size:** 183,005 cells synthesized on the current RTL (e20c8dc; 181,472 on 58a9c1c, 163,611 on the frozen RTL), against the corrected plan of about 150,000 and the ceiling of 300,000.
