@@ -176,6 +176,13 @@ the hold step, since its netlist had been replaced (run p64-23) and the
 route was congested, so the stage's hold step and second repair were not
 measured. Gate 2's global-route part is missed on p64-22.
 
+The route's congestion report lists two gcells. One, at (345.4, 110.6) um
+beside the clk_core leaf buffer clkbuf_leaf_612 (BUFx16f, 4 um north of
+bank 6), has a horizontal capacity of 21 and a usage of 200 for the leaf
+net clknet_6_34__leaf_clk_core_tree, which carries no non-default rule; the
+other, in the descriptor, is over by one. Why one leaf net reaches that
+usage in one gcell was not traced.
+
 Not run
 -------
 
