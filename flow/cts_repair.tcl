@@ -19,7 +19,9 @@ report_worst_slack -min -digits 1
 # under it, and in run p64-15 u_ring_node/in_byte[5]/SI still took this
 # repair's iterations (-188.7 ps after it).
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -repair_tns 0 -max_iterations 200 -verbose
+# The last gasp pass is skipped: after the iteration cap it aborted on an
+# empty ECO journal (odb::dbDatabase::commitEco) on run p64-23's tree.
+repair_timing -setup -repair_tns 0 -max_iterations 200 -skip_last_gasp -verbose
 unset_case_analysis [get_ports scan_en]
 detailed_placement -max_displacement {1000 400}
 
