@@ -415,6 +415,16 @@ here is the detailed router's count of markers.
      - not run
      - 181,472 cells synthesized, 182,295 placed, 62.6%, SLVT 0.8%; 58.8% at global placement
      - `p64_22.rst`_
+   * - p64-23
+     - NUM_VOQ 64, record queues to clk_half, synthesis of e20c8dc (gate 1 missed at 90 endpoints, worst +182.4 ps), the current RTL
+     - placement and clock tree stage
+     - -39.6 placed; -35.6 after the tree's repair
+     - -6.15 placed; -16.5 after the tree
+     - +5.0 after the tree
+     - not run
+     - not run
+     - 183,005 cells synthesized, 183,706 placed, 62.8%, SLVT 4.7%; 59.0% at global placement
+     - `p64_23.rst`_
 
 .. _synth_size.rst: synth_size.rst
 .. _p64.rst: p64.rst
@@ -437,6 +447,7 @@ here is the detailed router's count of markers.
 .. _p64_18.rst: p64_18.rst
 .. _p64_19.rst: p64_19.rst
 .. _p64_22.rst: p64_22.rst
+.. _p64_23.rst: p64_23.rst
 .. _grt_gap.rst: grt_gap.rst
 .. _chase_loop.rst: chase_loop.rst
 .. _descriptor_flags.rst: descriptor_flags.rst
