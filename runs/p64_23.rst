@@ -70,6 +70,22 @@ The worst endpoints are u_link_store/lane_link_word[31] (clk_core,
 -35.6 ps) and u_sched_port/dram_credits[3] (clk_half, -23.8 ps). p64-22's
 tree read -17.2 ps and TNS -0.35 ns. The stage took 1,678 s.
 
+scripts/clock_report.tcl on the tree with placement parasitics
+(``make clock-report FINAL_DB=build/flow/4_cts.odb``)::
+
+    PASS skew clk_core: 65.7 ps ... (at most 80)
+    FAIL insertion clk_core: 414.8 ps at u_dram_read/dram_idle_mask[18]$_DFF_P_/CLK (at most 350)
+    PASS skew clk_half: 36.8 ps ... (at most 80)
+    PASS insertion clk_half: 405.4 ps at u_descriptor/departed[14][3]$_DFF_P_/CLK (at most 420)
+    FAIL skew clk_quarter: 109.6 ps over 1267 register and 0 macro clock pins (at most 80)
+    FAIL insertion clk_quarter: 427.7 ps at u_hbm_port/ret_beat_valid$_SDFF_PP0_/CLK (at most 420)
+    PASS skew clk_ring: 13.1 ps ... (at most 80)
+    FAIL cross_ratio_skew: 29212 pairs, 65 over 80 ps, worst 86.1 ps
+
+Against p64-22's tree (69.7, 45.3, 104.8 ps of skew, 10 cross-ratio pairs
+over 80 ps) clk_quarter's skew and the pairs between the HBM port and the
+DRAM read engine are worse again.
+
 Not run
 -------
 

@@ -31,9 +31,9 @@ estimate.
 | Setup without wire, quarter-period margin (`make timing-gate`) | every path | 90 endpoints below their margin on the current RTL, worst +182.4 ps at u_link_store/macros[*].queue.nearly_full, then u_dram_read/expired (+182.7) and the link macros' addr_in (+193.1), a miss (e20c8dc, p64-23's synthesis, runs/div_sync_records.rst); 80 with the record queues loaded straight from the lane (6861483); none on 58a9c1c, worst +240.1 ps at u_dram_read/expired[2] (p64-22's synthesis); none on the repaired RTL, worst +233.5 ps at u_dram_read/slot_query_count[5] (p64-20's synthesis, runs/release_rule.rst); 15 in u_dram_read's new release logic, worst +185.8 ps, before that engine's fix (f26b3a1, p64-19); 1,406 endpoints below margin on the frozen RTL (worst -133.6 ps); 165, all in the link store's loop, worst +96.7 ps, with the four unit changes (runs/timing_gate.rst); 2, worst +221.9 ps against +222.2, in u_dram_read, with the link read change; none, worst +223.6 ps at the link macros' addr_in, with the gate fixes TG-1 to TG-3 (runs/link_loop.rst) | 58a9c1c; b5b806c; f26b3a1; e4b056b; 24c7170; cad9f43; 975c4d0 |
 | Hold, func and test modes, SS and FF | met | func +2.7 ps at FF after the ECO; shift and capture -121.6 ps at SS and -114.5 ps at FF on the ring-to-register crossings; ring_out -30.6 ps in shift | p64-6 |
 | Clock pulse width | met | -131.8 ps at u_descriptor/link_write_desc_cell[2] (604.7 ps of clock slew) | p64-6 |
-| Skew within each domain | 80 ps | clk_core 120.9, clk_half 327.4, clk_quarter 153.0, clk_ring 11.2 ps extracted; 69.7, 45.3, 104.8, 25.2 ps on p64-22's tree (current RTL) with placement parasitics; 61.2, 58.7, 76.4, 24.2 ps on p64-18's tree with placement parasitics (60.2, 58.1, 80.9 ps on p64-16's) | p64-6; p64-22, p64-18, scripts/clock_report.tcl |
-| Insertion delay | 350 ps clk_core, 420 ps divided | 458.6, 662.9, 476.6 ps extracted; 418.7, 394.0, 425.0 ps on p64-22's tree and 409.1, 408.6, 410.7 ps on p64-18's, with placement parasitics | p64-6; p64-22; p64-18 |
-| Arrival difference at cross-ratio pairs | 80 ps | 2,598 of 28,537 pairs over, worst 303.4 ps, extracted; 10 of 29,394 over on p64-22's tree, worst 94.9 ps (u_dram_read/fetch_addr to u_hbm_port/fetch_entry), and none of 25,967 over on p64-18's tree (worst 73.8 ps), at SS with placement parasitics | p64-6; p64-22; p64-18 |
+| Skew within each domain | 80 ps | clk_core 120.9, clk_half 327.4, clk_quarter 153.0, clk_ring 11.2 ps extracted; 65.7, 36.8, 109.6, 13.1 ps on p64-23's tree (current RTL) with placement parasitics; 69.7, 45.3, 104.8, 25.2 ps on p64-22's; 61.2, 58.7, 76.4, 24.2 ps on p64-18's tree with placement parasitics (60.2, 58.1, 80.9 ps on p64-16's) | p64-6; p64-23, p64-22, p64-18, scripts/clock_report.tcl |
+| Insertion delay | 350 ps clk_core, 420 ps divided | 458.6, 662.9, 476.6 ps extracted; 414.8, 405.4, 427.7 ps on p64-23's tree; 418.7, 394.0, 425.0 ps on p64-22's tree and 409.1, 408.6, 410.7 ps on p64-18's, with placement parasitics | p64-6; p64-23; p64-22; p64-18 |
+| Arrival difference at cross-ratio pairs | 80 ps | 2,598 of 28,537 pairs over, worst 303.4 ps, extracted; 65 of 29,212 over on p64-23's tree, worst 86.1 ps (u_hbm_port/ret_beat_data to u_dram_read/first_mask); 10 of 29,394 over on p64-22's tree, worst 94.9 ps (u_dram_read/fetch_addr to u_hbm_port/fetch_entry), and none of 25,967 over on p64-18's tree (worst 73.8 ps), at SS with placement parasitics | p64-6; p64-23; p64-22; p64-18 |
 | Starting utilization | 56% | 56.1% at the freeze, which fixed the outline; 59.0% on the current netlist (e20c8dc, p64-23), a listed miss; 58.8% on 58a9c1c (p64-22); 58.0% on the repaired netlist of b5b806c (p64-20); 57.9% on f26b3a1 (p64-19); 57.3% on the gate 1 netlist in the same outline, a listed miss (scripts/check_floorplan.tcl on p64-18's global placement); 57.0% on dd89d7f | p64-12; p64-22; p64-20; p64-19; p64-18; dd89d7f |
 | Outline and die area goal | 2:1, HBM port north; 105,835 um2 | core 453.6 x 226.8 um, die 457.92 x 231.12 um (105,834 um2), fixed in flow/floorplan.tcl | every run since p64-5 |
 | Routing layers | M1 to M7 | M2 to M7 | p64-6 |
@@ -72,7 +72,7 @@ Open (each miss of a sign-off check stands in signoff/pending with its figure an
 - **Long loops.** The frozen RTL keeps less than a quarter period without wire at 1,406 endpoints. Five unit changes, each written into the specification and reviewed before its RTL (doc/design_review.rst, rows LL-1 to LL-11), take every loop to its margin but one: on cad9f43 two endpoints in the DRAM read engine (u_dram_read/step_release_group) keep +221.9 ps against +222.2. Three further changes (doc/design_review.rst, rows TG-1 to TG-3) move the engine's release choice onto registers and take the write queues' count and port b's room out of link_full. On the synthesis of 975c4d0 no endpoint is below its margin, and the worst, the lane's claim to the link macros' addr_in, keeps +223.6 ps, 1.4 ps over it (runs/link_loop.rst). That family moved by 22 ps between syntheses without a change to its RTL, so gate 1 must be measured again on every netlist. The netlist with the gate fixes was placed in run p64-18 (below). The DRAM tier's new release rule first failed the gate at 15 endpoints (worst +185.8 ps, f26b3a1); with its flush choice, RELEASE_TIME compare and continuation lookup moved onto registers no endpoint is below its margin (worst +233.5 ps at u_dram_read/slot_query_count[5], 11.3 ps over it; runs/release_rule.rst).
 - **Placed timing** is within 5% of the period. The gate 1 netlist placed at -5.1 ps, at the in_ready output, with every register path met, and read -14.4 ps (clk_core -13.5 ps at scan_out[14], clk_half -14.4 ps), TNS -0.34 ns and hold +5.1 ps after its tree's repair (runs/p64_18.rst). The netlist with the link read change alone read -4.2 ps placed and -8.4 ps after the tree, once the ring chain's scan ports were budgeted on clk_ring (runs/p64_17.rst). The netlist of the repairs below, before the DRAM read engine's gate 1 fix, placed at -15.5 ps (u_enqueue/free_list.map[844]) and TNS -0.80 ns (runs/p64_19.rst). The netlist of b5b806c placed at +1.4 ps and read -7.2 ps after its tree's repair (p64-20), and the netlist of 58a9c1c (with the RR-4 fix and the 64-entry short bundle table) placed at +2.6 ps with TNS 0 and read -17.2 ps (u_evict/ready_queue), TNS -0.35 ns and hold +1.2 ps after its tree's repair (p64-22, runs/p64_22.rst). The current netlist (e20c8dc, with the record queues), which misses gate 1, placed at -39.6 ps and TNS -6.15 ns with 4.7% SLVT, at u_link_store/lane_link_word_short in the family that gate 1 flagged, and read -35.6 ps, TNS -16.5 ns and hold +5.0 ps after its tree's repair (p64-23, runs/p64_23.rst).
 - **Global route.** Gate 2 is missed on the gate 1 netlist and on p64-22's, and no global route of the current RTL exists. p64-18's tree routed with no overflow after 30 extra iterations and read -33.6 ps and TNS -1.6 ns before repair. The stage's setup repair then sized and buffered to +0.1 ps, but the legalization and incremental route that those changes need ended with congestion, and the worst path's net (fanout_net_1537, 18 loads 85 um from its driver) was routed down to the die's south edge and back, which left -237.0 ps and TNS -9.7 ns. The stage now repairs setup on the route by threshold swaps only, which move no cell and route no net again. On the same tree, routed again with an identical result, that repair reached +0.1 ps and TNS 0. The hold step that follows still loses it: its delay cells land on paths with little setup slack, and after its legalization and incremental route the block read -117.1 ps and TNS -0.51 ns with hold at 0.0 ps. A second threshold-swap repair on that database, outside the flow, took it to -22.8 ps and TNS -83 ps (u_dequeue/u_onchip.owned_idle), with hold after it not measured, so the stage now repeats that repair after the hold step, and its hold repair may no longer take setup below zero (4c7bfa4). That stage has not run to its end: on p64-22's tree (58a9c1c) the route kept 64 overflows on M6 after 60 extra iterations and read -270.2 ps and TNS -58.1 ns, and its threshold-swap repair reached -90.9 ps and TNS -1.45 ns before the run was stopped ahead of the hold step (runs/p64_22.rst). The trees of the last three netlists (58.0 to 59.0% utilization) have not routed without overflow, where p64-18's (57.3%) did. p64-20's tree (b5b806c) kept overflow after 30 extra iterations, and its route was stopped with the session in a second round of 30. The stage leaves design rules to the ECO, since repair_design on global-route parasitics could not end within a session on p64-17 (runs/p64_17.rst).
-- **Clock trees.** On p64-16's tree with placement parasitics, clk_core and clk_half skew (60.2, 58.1 ps) and cross-ratio arrival (worst 75.4 ps) meet their limits, clk_quarter skew misses by 0.9 ps (80.9) and clk_core insertion by 59.1 ps (409.1 against 350). On p64-15's tree 124 clock pins exceed 60 ps of slew at TT on an ad hoc count. Seven trials, hand-built trees among them, did not beat the tool's own tree. Of ten more on p64-17's placement, trial 17 (divided and ring trees in a session of their own with 40 um leaf clusters, the root buffer merged) beat it on every clock target there, but on p64-18's placement it read skew 87.7 and 135.1 ps on clk_core and clk_quarter and 621 cross-ratio pairs over 80 ps, so the flow keeps the stock tree (runs/clock_tree.rst, runs/clock_two_sessions.patch). p64-6's extraction, the last one, misses every clock item. The planted late-macro-clock fault cannot be judged until the clean design passes.
+- **Clock trees.** On p64-23's tree (current RTL) with placement parasitics, clk_core and clk_half skew (65.7, 36.8 ps) and clk_half insertion meet their limits; clk_quarter skew (109.6 ps), clk_core insertion (414.8 ps), clk_quarter insertion (427.7 ps) and 65 cross-ratio pairs (worst 86.1 ps) miss (runs/p64_23.rst). On p64-16's tree with placement parasitics, clk_core and clk_half skew (60.2, 58.1 ps) and cross-ratio arrival (worst 75.4 ps) meet their limits, clk_quarter skew misses by 0.9 ps (80.9) and clk_core insertion by 59.1 ps (409.1 against 350). On p64-15's tree 124 clock pins exceed 60 ps of slew at TT on an ad hoc count. Seven trials, hand-built trees among them, did not beat the tool's own tree. Of ten more on p64-17's placement, trial 17 (divided and ring trees in a session of their own with 40 um leaf clusters, the root buffer merged) beat it on every clock target there, but on p64-18's placement it read skew 87.7 and 135.1 ps on clk_core and clk_quarter and 621 cross-ratio pairs over 80 ps, so the flow keeps the stock tree (runs/clock_tree.rst, runs/clock_two_sessions.patch). p64-6's extraction, the last one, misses every clock item. The planted late-macro-clock fault cannot be judged until the clean design passes.
 - **Detailed route, ECO, drc, lvs and electrical** are open on p64-6 (runs/p64_6.rst, runs/p64_7.rst). The detailed route needs more passes than a working session allows, so `make route` stores its database every three passes and a later `make route` goes on from the last stored chunk.
 - **Bank band.** Cells stay out of the band between the banks. Fences per pair channel were ignored by the placer or made it diverge (GPL-0304), and the crossbar's first stage held at the bank pins did not improve the placement after repair_design (runs/p64_14.rst, runs/bank_channel_first_stage.patch).
 - **Egress** misses 288 Gb/s (figures in the table above). The window of the bench's sustained workload loses 5 cells, which on 58a9c1c were the headers of 58- and 60-cell bundles with every read beat used; every clk_half cycle of the window has a grant. The loss is not steady: later windows lose fewer cells and from the fourth after the bench's none, so the figure's last digit depends on where the window starts (signoff/pending, runs/egress_short_table.rst, runs/workload_window.rst). The line_rate run of `make sim-more` (31 in 64 packets to four DRAM queues chosen at random, the rest to 32 on-chip queues at random, DRAM grants first) reads 281.67 Gb/s with the 64-entry short bundle table, against 261.4 with 8 entries, when 353 of 2,027 read beats were empty reads of short bundles. It still loses 180 cycles of its window. In 81 clk_quarter cycles of that window no read beat returned, 75 of them with all four returning slots busy, since bundles closed short bring few beats per slot (a probe in an RTL copy); a queue switch on the on-chip lane and the DRAM lane's phase-2 read gap each also cost a cycle (runs/egress_short_table.rst, runs/dequeue_repairs.rst). Ingress reads 288.0 in both, with no stall since link_full stops only the cell's own macro (runs/port_a_room.rst).
