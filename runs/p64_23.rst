@@ -41,6 +41,12 @@ placement. Gate 2's placed part (clk_core at -44 ps or better) is met.
 The stage took 7,120 s, against about an hour on p64-22, at load averages
 of 10 to 13.
 
+The worst placed path lies inside the link store. u_link_store/lookup_index[0]
+reaches its 14 compare loads through three buffers (245.5 ps at the
+fanout buffer), an XOR, OR4 and OR5 compare drives 17 loads (469.2 ps), and
+a select chain ends at lane_link_word_short (876.4 ps against 836.8 ps
+required). Why the register sits that far from its compare was not traced.
+
 Tree
 ----
 
