@@ -43,7 +43,7 @@ if {$resume} {
 set passes [expr {min($::env(ROUTE_CHUNK), $::env(ROUTE_PASSES) - $passes_done)}]
 set end_iter [expr {$resume ? $passes + 2 : $passes - 1}]
 
-set_routing_layers -signal M2-M7 -clock M5-M7
+set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
   -output_drc $build/reports/route_drc.rpt \
   -drc_report_iter_step 5 \

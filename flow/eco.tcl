@@ -29,7 +29,7 @@ source [file join [file dirname [info script]] setup.tcl]
 open_database $::env(ECO_IN)
 set ::clock_tree_built 1
 set warnings [read_constraints]
-set_routing_layers -signal M2-M7 -clock M5-M7
+set_routing_layers -signal M2-M7 -clock M4-M7
 read_spef $build/5_route.spef
 
 proc report_state {report title} {

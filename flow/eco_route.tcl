@@ -16,7 +16,7 @@
 # again.
 source [file join [file dirname [info script]] setup.tcl]
 open_database $::env(ECO_IN)
-set_routing_layers -signal M2-M7 -clock M5-M7
+set_routing_layers -signal M2-M7 -clock M4-M7
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]

@@ -4,7 +4,15 @@ open_database 4_cts
 set ::clock_tree_built 1
 read_constraints
 
-set_routing_layers -signal M2-M7 -clock M5-M7
+# Clock nets start at M4 here. The router holds to the clock layers only
+# the trunk nets, which reach no register, and over the rows where the
+# VSS and VDD straps on M6 lie side by side (0.67 um together, more than a
+# 0.57 um gcell) M6 has no track left, so a trunk net with M5 to M7 had no
+# horizontal layer in that row. On p64-20's and p64-22's trees a trunk
+# net that met a buffer's pin in such a row kept its overflow through 60
+# extra iterations, since the 2D route counts every layer's capacity there
+# (runs/p64_22.rst). M4 gives it a horizontal layer in every row.
+set_routing_layers -signal M2-M7 -clock M4-M7
 source [file join [file dirname [info script]] clock_route.tcl]
 set_global_routing_layer_adjustment M2-M7 $::env(GRT_ADJUSTMENT)
 

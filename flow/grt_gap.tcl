@@ -25,7 +25,7 @@ set reports $build/reports
 open_database $database
 set ::clock_tree_built 1
 read_constraints
-set_routing_layers -signal M2-M7 -clock M5-M7
+set_routing_layers -signal M2-M7 -clock M4-M7
 foreach {layer share} [env_or GRT_ADJUST {M2-M7 0.10}] {
   set_global_routing_layer_adjustment $layer $share
 }

@@ -20,7 +20,7 @@ if {[info exists ::env(GRT_DB)]} {
 open_database $database
 set ::clock_tree_built 1
 read_constraints
-set_routing_layers -signal M2-M7 -clock M5-M7
+set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 $::env(GRT_ADJUSTMENT)
 set_global_routing_layer_adjustment M6 0
 

@@ -22,7 +22,7 @@ open_database $database
 # and keeps their trunks on M5 to M7 as in flow/global_route.tcl.
 set ::clock_tree_built 1
 read_constraints
-set_routing_layers -signal M2-M7 -clock M5-M7
+set_routing_layers -signal M2-M7 -clock M4-M7
 foreach {layer share} $::env(GRT_ADJUST) {
   set_global_routing_layer_adjustment $layer $share
 }

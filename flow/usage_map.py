@@ -31,7 +31,7 @@ dbu = block.getDbUnitsPerMicron()
 
 # layer shares, as routed and as rated
 routed_with = " ".join(f"{layer} {db_tech.findLayer(layer).getLayerAdjustment():.2f}" for layer in layers)
-design.evalTclString("set_routing_layers -signal M2-M7 -clock M5-M7")
+design.evalTclString("set_routing_layers -signal M2-M7 -clock M4-M7")
 for layer, share in zip(shares[::2], shares[1::2]):
     design.evalTclString(f"set_global_routing_layer_adjustment {layer} {share}")
 rated_with = " ".join(f"{layer} {db_tech.findLayer(layer).getLayerAdjustment():.2f}" for layer in layers)
