@@ -106,8 +106,10 @@ route: grt-repair
 
 # ECO on the routed database: its wires are extracted in a stage of their
 # own, and on that SPEF the design rules are repaired at the slow
-# corner and hold at the fast one in func, shift and capture mode, a
-# session each. The changed nets are then routed among the stored wires.
+# corner, hold at the fast one in func, shift and capture mode, and setup
+# at the slow corner by threshold swaps alone, a session each. The changed
+# nets are then routed among the stored wires; a swapped cell keeps its
+# wires.
 # The test modes read the platform through flow/icg_liberty.sh, whose clock
 # gates pass the clock while test_mode holds their test enable high.
 ECO_BUFFER_PERCENT ?= 3
@@ -123,7 +125,8 @@ eco_run = rm -f $(BUILD)/eco_changed.txt && \
 	ECO_MODE=func ECO_IN=5_eco_design ECO_OUT=5_eco_func $(OPENROAD) flow/eco.tcl && \
 	ECO_MODE=shift $(test_mode_env) ECO_IN=5_eco_func ECO_OUT=5_eco_shift $(OPENROAD) flow/eco.tcl && \
 	ECO_MODE=capture SCAN_ENABLE=free $(test_mode_env) ECO_IN=5_eco_shift ECO_OUT=5_eco_hold $(OPENROAD) flow/eco.tcl && \
-	ECO_IN=5_eco_hold openroad -no_init -exit -threads $(ECO_ROUTE_CORES) flow/eco_route.tcl
+	ECO_MODE=setup ECO_IN=5_eco_hold ECO_OUT=5_eco_setup $(OPENROAD) flow/eco.tcl && \
+	ECO_IN=5_eco_setup openroad -no_init -exit -threads $(ECO_ROUTE_CORES) flow/eco_route.tcl
 
 eco: route
 	$(call stage,5_extract,$(BUILD)/5_route.stamp flow/setup.tcl flow/extract.tcl,EXTRACT_DB=5_route $(OPENROAD) flow/extract.tcl)

@@ -5,6 +5,14 @@
 #   func      hold at the fast corner
 #   shift     hold at the fast corner in shift mode
 #   capture   hold at the fast corner in capture mode
+#   setup     setup at the slow corner (func mode), by threshold swaps
+#
+# The setup step swaps cells between the LVT and SLVT libraries alone.
+# Their abstracts differ only in the threshold implant (the LVTN and LVTP
+# against the SLVTN and SLVTP obstructions), so a swapped cell keeps its
+# outline, pins and wires and is neither legalized nor routed again. It
+# runs after the hold steps, on the parasitics of the route before the
+# ECO; the hold cells' new nets have none there until they are routed.
 #
 # In the two test modes (constraints/vqm_shift.sdc) the ring and core
 # registers share the test clock, so their crossings are timed for hold
@@ -24,7 +32,7 @@
 # ECO_IN and ECO_OUT name the databases, and ECO_BUFFER_PERCENT caps the
 # hold cells as a share of the block's.
 set mode $::env(ECO_MODE)
-set corners [expr {$mode eq "design" ? "slow" : "fast"}]
+set corners [expr {$mode in {design setup} ? "slow" : "fast"}]
 source [file join [file dirname [info script]] setup.tcl]
 open_database $::env(ECO_IN)
 set ::clock_tree_built 1
@@ -40,6 +48,11 @@ proc report_state {report title} {
     set counts [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
     tee -quiet -append -file $report [list puts "pins over the slew and capacitance limits: $counts"]
     return [tcl::mathop::+ {*}$counts]
+  }
+  if {$::mode eq "setup"} {
+    tee -quiet -append -file $report {report_worst_slack -max -digits 1}
+    tee -quiet -append -file $report {report_tns -max -digits 1}
+    return [expr {[sta::worst_slack -max] < 0.0}]
   }
   tee -quiet -append -file $report {report_worst_slack -min -digits 1}
   tee -quiet -append -file $report {report_tns -min -digits 1}
@@ -59,8 +72,18 @@ if {$needed} {
     dict set was [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
 
-  remove_fillers
-  if {$mode eq "design"} {
+  if {$mode ne "setup"} {
+    remove_fillers
+  }
+  if {$mode eq "setup"} {
+    # scan_en is held low, as in func sign-off
+    set_case_analysis 0 [get_ports scan_en]
+    # ECO_SETUP_SEQUENCE is vt_swap; another sequence is stopped by the
+    # check below
+    set sequence [expr {[info exists ::env(ECO_SETUP_SEQUENCE)] ? $::env(ECO_SETUP_SEQUENCE) : "vt_swap"}]
+    repair_timing -setup -sequence $sequence -skip_last_gasp -repair_tns 100 -verbose
+    unset_case_analysis [get_ports scan_en]
+  } elseif {$mode eq "design"} {
     # test_mode is held by case analysis in every mode, and repair leaves
     # such nets alone, so the port gets a strong driver of its own
     set port [$block findBTerm test_mode]
@@ -76,6 +99,30 @@ if {$needed} {
     repair_timing -hold -hold_margin 5 -allow_setup_violations \
       -max_buffer_percent $::env(ECO_BUFFER_PERCENT) -verbose
     set_dont_use $delay_cells
+  }
+
+  # A threshold swap keeps the cell's footprint. Anything else that the
+  # setup step changed would need legalizing and routing, so it stops.
+  if {$mode eq "setup"} {
+    set swaps 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $was $name]} {
+        error "eco: the setup step added $name"
+      }
+      set before [lindex [dict get $was $name] 1]
+      set after [[$inst getMaster] getName]
+      if {$before eq $after} continue
+      if {[regsub {_ASAP7_75t_S?L$} $before {}] ne [regsub {_ASAP7_75t_S?L$} $after {}]} {
+        error "eco: the setup step changed $name from $before to $after, not a threshold swap"
+      }
+      incr swaps
+    }
+    set line "eco: $swaps threshold swaps"
+    puts $line
+    report_state $report $line
+    write_db $build/$::env(ECO_OUT).odb
+    exit
   }
 
   # Only new and resized cells may move while they are legalized.
