@@ -81,7 +81,7 @@ GRT_ADJUSTMENT ?= 0.10
 export GRT_ADJUSTMENT
 
 global-route: cts
-	$(call stage,5_grt,$(BUILD)/4_cts.stamp $(SDC) flow/setup.tcl flow/global_route.tcl,rm -f $(BUILD)/reports/congestion*.rpt && $(OPENROAD) flow/global_route.tcl,adjustment $(GRT_ADJUSTMENT))
+	$(call stage,5_grt,$(BUILD)/4_cts.stamp $(SDC) flow/setup.tcl flow/global_route.tcl,rm -f $(BUILD)/reports/congestion*.rpt $(BUILD)/reports/grt_overflow.txt && $(OPENROAD) flow/global_route.tcl,adjustment $(GRT_ADJUSTMENT))
 
 # Detailed routing is most of the run and has the machine to itself. Its
 # first passes over the whole block take most of an hour each, so it runs

@@ -28,15 +28,11 @@ if {$resume} {
   open_database 5_repair
 
   # no detailed routing on a global route with overflow
-  # The incremental routes write their report over the first route's file,
-  # whatever name they are given, and each report covers the whole grid, so
-  # that file holds the overflow of the last route. The other names are
-  # read too in case a route does write them.
-  foreach step {congestion congestion_setup congestion_hold} {
-    set report $build/reports/$step.rpt
-    if {[file exists $report] && [file size $report] > 0} {
-      error "global route left overflow, see $report"
-    }
+  set file [open $build/reports/grt_overflow.txt]
+  set overflow [string trim [read $file]]
+  close $file
+  if {![string is integer -strict $overflow] || $overflow != 0} {
+    error "global route left overflow ($overflow), see $build/reports/congestion.rpt"
   }
 }
 
