@@ -425,6 +425,26 @@ here is the detailed router's count of markers.
      - not run
      - 183,005 cells synthesized, 183,706 placed, 62.8%, SLVT 4.7%; 59.0% at global placement
      - `p64_23.rst`_
+   * - p64-23, route
+     - p64-23's tree, global-route stage of 2578385 (clock nets on M5 to M7)
+     - global route, stopped
+     - not measured
+     - not measured
+     - not measured
+     - overflow kept after 30 extra iterations; 30 more begun, stopped after 2 h 6 min
+     - not run
+     - as p64-23
+     - `p64_23.rst`_
+   * - p64-24
+     - p64-23's tree, global-route stage of 61840a3 (clock nets on M4 to M7)
+     - global route, threshold-swap setup repair and hold repair; incremental route still running at 12:30
+     - -66.7 on the route, -4.6 after threshold swaps (22 sized up)
+     - -5.15 on the route, -0.045 after the repair
+     - -9.1 on the route (76 endpoints), +5.1 after 77 hold buffers
+     - 0 after 18 extra iterations (57 min 20 s), 3,214,657 um
+     - not run
+     - as p64-23
+     - `p64_24.rst`_
 
 .. _synth_size.rst: synth_size.rst
 .. _p64.rst: p64.rst
@@ -448,6 +468,7 @@ here is the detailed router's count of markers.
 .. _p64_19.rst: p64_19.rst
 .. _p64_22.rst: p64_22.rst
 .. _p64_23.rst: p64_23.rst
+.. _p64_24.rst: p64_24.rst
 .. _grt_gap.rst: grt_gap.rst
 .. _chase_loop.rst: chase_loop.rst
 .. _descriptor_flags.rst: descriptor_flags.rst

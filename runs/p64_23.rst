@@ -92,7 +92,18 @@ Against p64-22's tree (69.7, 45.3, 104.8 ps of skew, 10 cross-ratio pairs
 over 80 ps) clk_quarter's skew and the pairs between the HBM port and the
 DRAM read engine are worse again.
 
+Global route
+------------
+
+The tree was routed with the stage of 2578385 (clock nets on M5 to M7)
+beside p64-24, which differs in the clock layers alone. After 30 extra
+iterations the route still had overflow, the router dropped the
+non-default rule of clknet_2_2_0_clk_quarter (GRT-0273) and began 30
+more, as on p64-20's and p64-22's trees. It was stopped 2 h 6 min after
+it started (runs/p64_24.rst).
+
 Not run
 -------
 
-Global route, detailed route, ECO and sign-off of p64-23.
+Repairs on the global route, detailed route, ECO and sign-off of p64-23's
+route. The tree goes on as p64-24 and p64-25.
