@@ -25,12 +25,12 @@ pin_access
 # The database is written even with overflow left, so that the congestion
 # map can be read. Detailed routing starts only once it has none.
 # Resistance-aware layer assignment puts the long critical nets on M6 and
-# M7, which placement parasitics assume for no net.
-tee -file $build/reports/grt_route.txt {
-  global_route -congestion_iterations 30 -allow_congestion -resistance_aware \
-    -congestion_report_file $build/reports/congestion.rpt \
-    -verbose
-}
+# M7, which placement parasitics assume for no net. tee takes the command
+# as a list, since a braced body reaches the router unsubstituted.
+tee -file $build/reports/grt_route.txt [list global_route -congestion_iterations 30 \
+  -allow_congestion -resistance_aware \
+  -congestion_report_file $build/reports/congestion.rpt -verbose]
+write_db $build/5_grt_route.odb
 
 # overflow of the route
 # The router writes its congestion report during the congestion
@@ -52,7 +52,6 @@ set file [open $build/reports/grt_overflow.txt w]
 puts $file $overflow
 close $file
 puts "global route overflow: $overflow"
-write_db $build/5_grt_route.odb
 
 proc report_repair {title} {
   set report $::build/reports/global_route.txt
