@@ -89,8 +89,12 @@ table (reports/grt_overflow.txt, which the route stage reads), and
 repairs setup by threshold swaps alone, without the last gasp pass, so
 that nothing is legalized or routed again. Hold is left to the ECO's
 three hold steps on the extracted route. p64-25 is that stage on the
-same tree. With 64 written as the overflow, the route stage stopped as it
-should::
+same tree. Its first run routed to the end of the congestion iterations
+(1 h 30 min) and then stopped, since the stage handed the route to tee as a
+braced body and the router got the report's path with $build
+unsubstituted (ODB-0269). Since 7046088 the command is given as a list
+and the route is stored before its overflow is read. With 64 written as
+the overflow, the route stage stopped as it should::
 
     Error: detail_route.tcl, 37 global route left overflow (64), see .../reports/congestion.rpt
 
