@@ -1602,7 +1602,7 @@ the utilization that a netlist reaches in them.
 Macro pins are on the west edge of each macro on M4, so a facing pair is a
 macro and its mirror (MY) with their pins toward the common channel. M5 to M7
 run over the macros. The power grid uses M1 rails and M5, M6 and M7 straps,
-with the supply pins on M7. Signals route on M1 to M7. The clock tree's trunk
+with the supply pins on M7. Signals route on M2 to M7. The clock tree's trunk
 nets route on M4 to M7, because where a VSS and VDD strap pair on M6 falls in
 one gcell row it leaves no M6 track there, and M4 is then the trunk's only
 horizontal layer.
