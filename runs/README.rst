@@ -437,11 +437,21 @@ here is the detailed router's count of markers.
      - `p64_23.rst`_
    * - p64-24
      - p64-23's tree, global-route stage of 61840a3 (clock nets on M4 to M7)
-     - global route, threshold-swap setup repair and hold repair; incremental route still running at 12:30
+     - global route, threshold-swap setup repair and hold repair; incremental route stopped unfinished after more than three hours
      - -66.7 on the route, -4.6 after threshold swaps (22 sized up)
      - -5.15 on the route, -0.045 after the repair
      - -9.1 on the route (76 endpoints), +5.1 after 77 hold buffers
      - 0 after 18 extra iterations (57 min 20 s), 3,214,657 um
+     - not run
+     - as p64-23
+     - `p64_24.rst`_
+   * - p64-25
+     - p64-23's tree, global-route stage of 7046088 (route stored, threshold swaps alone, hold left to the ECO)
+     - global route and threshold-swap setup repair (5_grt)
+     - -66.7 on the route, -18.6 after 134 threshold swaps
+     - -5.15 on the route, -0.84 after the repair (156 endpoints)
+     - -9.1 on the route, left to the ECO
+     - 0 after 18 extra iterations (1 h 2 min), the same route as p64-24's
      - not run
      - as p64-23
      - `p64_24.rst`_

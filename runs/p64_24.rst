@@ -121,3 +121,32 @@ also drives the core's logic and is placed among its loads; the quarter
 gate's keeps +174.7 ps. A register that feeds the gate alone, clocked
 from the root, would give the path back its period. That is an RTL and
 tree change for a later netlist; nothing was changed here.
+
+p64-25
+------
+
+The stage of 7046088 on the same tree, at 8 threads, repeated p64-24's
+route exactly (18 extra iterations, 1 h 2 min 29 s of routing, no
+overflow, -66.7 ps and TNS -5.15 ns on its parasitics). The threshold-swap
+repair without the last gasp pass then left::
+
+    after setup repair
+    worst slack max -18.6
+    tns max -844.7
+    worst slack min -9.1
+    tns min -36.1
+    pins over the slew and capacitance limits: 2378 7
+
+134 threshold swaps and no other change; 156 endpoints still fail, the
+worst u_link_store/macros[7].queue.entry_word[137]. p64-24's repair with
+the last gasp pass reached -4.6 ps and TNS -45 ps with 22 cells sized up,
+which needed the legalization and incremental route that p64-25 avoids.
+The setup and hold that remain are left to the ECO on the extracted
+route, whose last step swaps thresholds again.
+
+Not run
+-------
+
+Fill, detailed route, ECO and sign-off of p64-25's route. p64-24's
+incremental route was stopped unfinished after more than three hours, so
+its hold step and second repair were not measured.
