@@ -474,6 +474,7 @@ module vqm_evict #(
   // The read request is a register, because the enqueue reads it in the
   // same cycle to keep its write off the banks being read.
   logic [1:0] bank_count_next;
+  logic       read_pause;
 
   assign bank_count_next = bank_count + 2'(push_now) - 2'(bank_pop);
 
@@ -483,7 +484,7 @@ module vqm_evict #(
       evict_bank_read_valid <= 1'b0;
     end else begin
       bank_count <= bank_count_next;
-      evict_bank_read_valid <= bank_count_next != 2'd0 && !phase_two_next;
+      evict_bank_read_valid <= bank_count_next != 2'd0 && !phase_two_next && !read_pause;
     end
     for (int k = 0; k < 2; k++) begin
       logic [1:0] place;
@@ -539,11 +540,44 @@ module vqm_evict #(
     write_odd <= {write_odd[3:1], bank_odd[0]};
   end
 
+  // held cell write
+  // A div_sync pulse between a read and its write can restart the phase and
+  // move the write onto a phase 2 cycle. That cell is held and written in the
+  // next cycle that is neither phase 2 nor taken by an arriving cell. Reads
+  // pause while a cell is held, and for one cycle after two cycles without
+  // half_tick, which only a restart gives. Without that pause, pulses three
+  // cycles apart can bring a second cell onto phase 2 while one is held.
+  logic         cell_arrive;
+  logic         hold_load;
+  logic         held_valid;
+  logic [6:0]   held_addr;
+  logic         held_odd;
+  logic [255:0] held_data;
+
+  assign cell_arrive = write_valid[4] && evict_cell_valid;
+  assign hold_load = cell_arrive && phase_two;
+  assign read_pause = held_valid || (!half_tick && !half_first);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      held_valid <= 1'b0;
+    end else if (hold_load) begin
+      held_valid <= 1'b1;
+    end else if (!phase_two && !cell_arrive) begin
+      held_valid <= 1'b0;
+    end
+    if (hold_load) begin
+      held_addr <= write_addr[4];
+      held_odd <= write_odd[4];
+      held_data <= evict_cell_data;
+    end
+  end
+
   // the header is written once every cell of its bundle is in the macros
   logic       header_write;
   logic [1:0] settle;
 
-  assign header_write = header_pending && bank_count == 2'd0 && write_valid == 4'd0 && !phase_two;
+  assign header_write = header_pending && bank_count == 2'd0 && write_valid == 4'd0 && !held_valid && !phase_two;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -708,13 +742,16 @@ module vqm_evict #(
   logic [1:0][5:0] macro_addr;
   logic [1:0][255:0] macro_wdata;
   logic [1:0][255:0] macro_rdata;
+  logic [6:0]      store_addr;
+
+  assign store_addr = cell_arrive ? write_addr[4] : held_addr;
 
   // beats are read in phase 2 and held through phase 3 for the clk_quarter edge
   assign beat_read = phase_two && out_beat_read_valid;
 
   always_comb begin
     for (int m = 0; m < 2; m++) begin
-      cell_write[m] = write_valid[4] && evict_cell_valid && write_odd[4] == 1'(m);
+      cell_write[m] = !phase_two && (cell_arrive ? write_odd[4] == 1'(m) : held_valid && held_odd == 1'(m));
       macro_ce[m] = beat_read || header_write || cell_write[m];
       macro_we[m] = header_write || cell_write[m];
       if (beat_read) begin
@@ -722,9 +759,15 @@ module vqm_evict #(
       end else if (header_write) begin
         macro_addr[m] = header_base[5:0];
       end else begin
-        macro_addr[m] = write_addr[4][5:0];
+        macro_addr[m] = store_addr[5:0];
       end
-      macro_wdata[m] = header_write ? header_beat[m * 256 +: 256] : evict_cell_data;
+      if (header_write) begin
+        macro_wdata[m] = header_beat[m * 256 +: 256];
+      end else if (cell_arrive) begin
+        macro_wdata[m] = evict_cell_data;
+      end else begin
+        macro_wdata[m] = held_data;
+      end
     end
   end
 
@@ -862,7 +905,8 @@ module vqm_evict #(
       kept_cell_twice: assert (!(bank_count == 2'd2 && !bank_free[0] && !bank_free[1]));
       open_beyond_region: assert (!(do_open && own_free == 6'd0));
       write_in_beat_cycle: assert (!(phase_two && (header_write || cell_write != 2'd0)));
-      beat_overwritten: assert (!(cell_write != 2'd0 && 7'(write_addr[4] - out_beat_read_addr) >= 7'd64));
+      held_write_overflow: assert (!(hold_load && held_valid));
+      beat_overwritten: assert (!(cell_write != 2'd0 && 7'(store_addr - out_beat_read_addr) >= 7'd64));
       header_overwritten: assert (!(header_write && 7'(header_base - out_beat_read_addr) >= 7'd64));
       done_without_bundle: assert (!(quarter_first && write_done_valid && !done_due[write_done_slot]));
       finish_before_done: assert (!(slot_finish != 2'd0 && (slot_finish & done_due) != 2'd0));
