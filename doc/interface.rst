@@ -389,7 +389,8 @@ one link macro in one cycle                     again in a later cycle, and the 
                                                 queue in hold order once a retire has left room, and a port a
                                                 write takes one of the two entries that only port a uses.
 HBM beat and cell access of one staging macro   An outgoing beat uses the phase 2 cycle and a returning beat the
-                                                phase 3 cycle. Cell accesses use the other three cycles.
+                                                phase 3 cycle. Cell accesses use the other three cycles, also
+                                                when div_sync restarts the phase.
 Two admissions or completions in one clk_half   The second waits for the next record and the ingress stalls
 cycle (one-cell packets with a bad length)      meanwhile, so in_ready can fall.
 Register write and an admission or threshold    The new value is used from the clk_half cycle after the write, and
