@@ -1318,7 +1318,8 @@ three cycles apart would otherwise bring a second cell onto a phase 2 cycle
 while the first is held. The SymbiYosys check formal/evict_hold.sby proves
 with the engine and vqm_clocks, for any div_sync, grants, beat reads and
 resets, that no cell or header write of the outgoing macros falls in a phase 2
-cycle and that no arriving cell finds the register full. Returning beats are taken in the quarter_first cycle and
+cycle, that no arriving cell finds the register full and that a held cell is
+written within five cycles. Returning beats are taken in the quarter_first cycle and
 written in the phase 3 cycle, and the lane's cell reads of the returning
 macros use phases 0, 1 and 2. The header beat of a returning bundle is decoded
 into registers and not written.

@@ -62,7 +62,7 @@ bank_read          xbar        bank[b]     CORE  valid[7:0], index[7:0][7:0]; co
 bank_read_data     bank[b]     xbar        CORE  [7:0][255:0], no valid; macro output, two cycles after bank_read
 bank_busy          xbar        enqueue     CORE  mask[7:0] (bank_busy_mask), no valid; decoded from the registers of the lane's read and of the eviction engine's request, without the grant, which gives bank_read_valid because a refused request names the lane's bank, so it names the banks read in the cycle the enqueue's registered write is applied
 lane_bank_read     link store  xbar        CORE  cell; registered in the link store with the lane's link read of a packet cell (the specification, "Link reads"); the dequeue counts its egress credits from lane_bank_read_valid; data returns on lane_cell exactly 4 cycles later
-evict_bank_read    evict       xbar        CORE  valid and cell are registers in the eviction engine; granted (evict_bank_read_grant, combinational) unless the lane reads the same bank; data returns on evict_cell exactly 4 cycles after a granted read; no read is made in a cycle that is phase 2, holds a cell (a write moved onto phase 2 by a div_sync restart) or follows two cycles without half_tick
+evict_bank_read    evict       xbar        CORE  valid and cell are registers in the eviction engine; granted (evict_bank_read_grant, combinational) unless the lane reads the same bank; data returns on evict_cell exactly 4 cycles after a granted read; no read is made in a phase 2 cycle, after a cycle in which a cell is held (its write moved onto phase 2 by a div_sync restart), or after two cycles without half_tick
 lane_cell          xbar        dequeue     CORE  data[255:0]
 evict_cell         xbar        evict       CORE  data[255:0]
 link_write_enq_a   enqueue     link store  CORE  cell, word[31:0]; the previous cell's word, combinational from the allocation of the next cell of the packet; registered in the link store, so it enters its macro's queue one cycle later; never valid with port b, and never while link_full stops it

@@ -79,6 +79,23 @@ module evict_hold_env (
     end
   end
 
+  // a held cell is written within five cycles
+  logic [2:0] held_age;
+
+  always_ff @(posedge clk) begin
+    if (reset || !u_evict.held_valid) begin
+      held_age <= 3'd0;
+    end else if (held_age != 3'd7) begin
+      held_age <= held_age + 3'd1;
+    end
+  end
+
+  always_comb begin
+    if (!reset) begin
+      held_too_long: assert (held_age < 3'd5);
+    end
+  end
+
   vqm_evict #(.NUM_VOQ(64)) u_evict (
     .clk                       (clk),
     .reset                     (reset),
