@@ -1307,22 +1307,24 @@ macros then hold their output through phase 3, so it is registered straight
 into hbm_wr_data at the clk_quarter edge without a 512-bit holding register.
 A beat that finds hbm_wr_data still waiting for hbm_wr_ready is read again in
 the next clk_quarter cycle. Cell and header writes of the outgoing macros use
-phases 3, 0 and 1. The eviction engine makes a bank read only in a cycle that
-is not phase 2, and its cell arrives four cycles later, in the same phase
-unless div_sync restarts the phase in between. A cell that arrives in a phase
-2 cycle is held in one 256-bit register and written in the next cycle that is
-neither phase 2 nor taken by an arriving cell, and the bundle's header is
-written only after it. Bank reads pause while a cell is held, and for one
-cycle after two cycles without half_tick, which only a restart gives. Pulses
-three cycles apart would otherwise bring a second cell onto a phase 2 cycle
-while the first is held. The SymbiYosys check formal/evict_hold.sby proves
-with the engine and vqm_clocks, for any div_sync, grants, beat reads and
-resets, that no cell or header write of the outgoing macros falls in a phase 2
-cycle, that no arriving cell finds the register full and that a held cell is
-written within five cycles. Returning beats are taken in the quarter_first cycle and
+phases 3, 0 and 1. Returning beats are taken in the quarter_first cycle and
 written in the phase 3 cycle, and the lane's cell reads of the returning
 macros use phases 0, 1 and 2. The header beat of a returning bundle is decoded
 into registers and not written.
+
+The eviction engine makes a bank read only in a cycle that is not phase 2, and
+its cell arrives four cycles later, in the same phase unless div_sync restarts
+the phase in between. A cell that arrives in a phase 2 cycle is held in one
+256-bit register and written in the next cycle that is neither phase 2 nor
+taken by an arriving cell, and the bundle's header is written only after it.
+Bank reads pause while a cell is held, and for one cycle after two cycles
+without half_tick, which only a restart gives. Pulses three cycles apart would
+otherwise bring a second cell onto a phase 2 cycle while the first is held.
+The SymbiYosys check formal/evict_hold.sby proves with the engine and
+vqm_clocks, for any div_sync, grants, beat reads and resets, that no cell or
+header write of the outgoing macros falls in a phase 2 cycle, that no arriving
+cell finds the register full and that a held cell is written within five
+cycles. Without a restart the register stays empty and no read is paused.
 
 Clocking
 --------
