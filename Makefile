@@ -299,7 +299,10 @@ sim:
 # run, and the two counter cases also run inside directed_3 and directed_5.
 # chase_cases (six targets), line_rate (egress below 288 Gb/s) and
 # div_sync_eviction (write_in_beat_cycle after a stretched period) are
-# listed misses (runs/directed_cases.rst, runs/repair_tests.rst).
+# listed misses (runs/directed_cases.rst, runs/repair_tests.rst), and so is
+# div_sync_bundle_write: write_in_beat_cycle fails, and with
+# +verilator+noassert a pulse in the cycle before the first write command
+# leaves a cell of the second bundle written with an older cell's data.
 MORE_RUNS = "+test=random +seed=7" "+test=random +seed=12" "+test=random +seed=36" "+test=random +seed=52" \
   "+test=byte_count_limit" "+test=staged_count_limit" \
   "+test=chase_cases" "+test=dram_cases" "+test=enqueue_cases" "+test=descriptor_cases" \
@@ -307,7 +310,8 @@ MORE_RUNS = "+test=random +seed=7" "+test=random +seed=12" "+test=random +seed=3
   "+test=release_time_low +release_time=0" "+test=release_time_low +release_time=1" \
   "+test=release_time_low +release_time=2" "+test=release_time_low +release_time=94" \
   "+test=release_time_low +release_time=1024" "+test=hbm_write_rate" "+test=line_rate" "+test=reset_at_departure" \
-  "+test=grant_after_last_read" "+test=div_sync_departure" "+test=div_sync_eviction"
+  "+test=grant_after_last_read" "+test=div_sync_departure" "+test=div_sync_eviction" \
+  "+test=div_sync_bundle_write"
 
 sim-more:
 	bash tb/run.sh $(MORE_RUNS)

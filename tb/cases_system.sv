@@ -822,3 +822,291 @@
       finish_run();
     drain("div_sync during eviction");
   endtask
+
+  // One 6,400-byte packet goes to a queue that EVICT_PKTS 1 evicts, and
+  // div_sync pulses with the north and south ports idle, either just before
+  // the first bundle's write command or while the engine packs that bundle.
+  // The command's delay from the packet's last cell is taken from a first
+  // round without a pulse. Every cell written to DRAM is compared with the
+  // cell sent, and the packet must then leave whole through the DRAM lane.
+  // Each round uses a queue of its own.
+  localparam int BUNDLE_WRITE_BYTES = 6400;
+
+  int bundle_write_queue = -1;
+  longint bundle_write_first = -1;
+  longint bundle_write_last = -1;
+  longint bundle_write_command = -1;
+  int bundle_pulse_cycles = 0;
+  longint bundle_pulse_at = -1;
+  logic [1:0] bundle_pulse_phase = '0;
+
+  // cycles of the packet's first and last cell and of its first write command
+  always @(posedge clk_core) begin
+    if (in_valid === 1'b1 && in_ready === 1'b1 && bundle_write_queue >= 0 && int'(in_side[6:0]) == bundle_write_queue) begin
+      if (in_side[7] === 1'b1)
+        bundle_write_first = cycle;
+      if (in_side[8] === 1'b1)
+        bundle_write_last = cycle;
+    end
+    if (hbm_cmd_valid === 1'b1 && hbm_cmd_write === 1'b1 && bundle_write_last >= 0 && bundle_write_command < 0)
+      bundle_write_command = cycle;
+  end
+
+  function automatic bit bundle_ports_idle();
+    return sch_req_valid === 1'b0 && sch_gnt_valid === 1'b0 && hbm_cmd_valid === 1'b0 && hbm_wr_valid === 1'b0 &&
+           hbm_rd_valid === 1'b0 && !read_active && read_commands.size() == 0 && !force_pending;
+  endfunction
+
+  function automatic string bundle_ports_text();
+    return $sformatf("sch_req_valid %b sch_gnt_valid %b hbm_cmd_valid %b hbm_wr_valid %b hbm_rd_valid %b, %0d reads outstanding",
+                     sch_req_valid, sch_gnt_valid, hbm_cmd_valid, hbm_wr_valid, hbm_rd_valid,
+                     read_commands.size() + read_active);
+  endfunction
+
+  // div_sync for up to length cycles from the current one, entered a quarter
+  // period into it. A cycle whose ports are busy is not pulsed: the pulse
+  // waits up to slack cycles for its first idle cycle and ends early at a
+  // busy one.
+  task automatic bundle_pulse(string what, int length, int slack);
+    bundle_pulse_cycles = 0;
+    bundle_pulse_at = -1;
+    for (int i = 0; i < slack && !bundle_ports_idle(); i++) begin
+      @(posedge clk_core);
+      #(period_ns / 4.0);
+    end
+    if (!bundle_ports_idle()) begin
+      note($sformatf("%s: no pulse, the ports are busy in cycle %0d: %s", what, cycle, bundle_ports_text()));
+      return;
+    end
+    bundle_pulse_at = cycle;
+    bundle_pulse_phase = div_phase;
+    while (bundle_pulse_cycles < length && bundle_ports_idle()) begin
+      div_sync_request = 1'b1;
+      bundle_pulse_cycles++;
+      #(period_ns / 2.0);
+      if (sch_gnt_valid !== 1'b0 || hbm_rd_valid !== 1'b0)
+        fail($sformatf("%s: the bench drove a grant or a read beat in cycle %0d of the pulse", what, bundle_pulse_cycles));
+      @(posedge clk_core);
+      #(period_ns / 4.0);
+    end
+    div_sync_request = 1'b0;
+    if (bundle_pulse_cycles < length)
+      note($sformatf("%s: pulse ended after %0d of %0d cycles, the ports are busy in cycle %0d: %s", what,
+                     bundle_pulse_cycles, length, cycle, bundle_ports_text()));
+  endtask
+
+  // The queue's bundles, from index 0, hold the packet's cells in order.
+  function automatic int bundle_compare(string what, int queue, int key);
+    int cells = cells_of(packet_length[key]);
+    int index = 0;
+    int wrong = 0;
+    for (int b = 0; b < 32 && index < cells; b++) begin
+      logic [31:0] bundle = dram_base + (32'(queue) << 16) + (32'(b) << 11);
+      int count;
+      if (!dram.exists(bundle)) begin
+        fail($sformatf("%s: queue %0d wrote %0d of the packet's %0d cells to DRAM and has no bundle %0d", what, queue,
+                       index, cells, b));
+        return wrong + 1;
+      end
+      count = int'(dram[bundle][69:64]);
+      if (count < 1 || count > 62 || index + count > cells) begin
+        fail($sformatf("%s: queue %0d bundle %0d counts %0d cells, %0d of the packet's %0d cells are in the bundles before it",
+                       what, queue, b, count, index, cells));
+        return wrong + 1;
+      end
+      for (int c = 0; c < count; c++) begin
+        logic [31:0] beat = bundle + 32'((1 + c / 2) * 64);
+        logic [255:0] data = dram.exists(beat) ? dram[beat][256 * (c % 2) +: 256] : 'x;
+        if (data !== cell_data(queue, seq_of(key), index)) begin
+          wrong++;
+          fail($sformatf("%s: queue %0d bundle %0d cell %0d, the packet's cell %0d, was written with other data: %s",
+                         what, queue, b, c, index, cell_story(data)));
+        end
+        index++;
+      end
+    end
+    return wrong;
+  endfunction
+
+  // kind 0 has no pulse, kind 1 pulses offset cycles before the write
+  // command that delay gives, kind 2 offset cycles after the edge that takes
+  // the last cell
+  task automatic bundle_write_round(string what, int queue, int kind, int offset, int length, int delay,
+                                    output int wrong, output bit stale);
+    int key;
+    longint start;
+    longint target;
+    string pulse = "no pulse";
+    int cells = cells_of(BUNDLE_WRITE_BYTES);
+
+    // quiet for a full token bucket, one beat a clk_quarter cycle
+    wait_settled(what);
+    wait_cycles(256);
+
+    // The dividers restart in an idle cycle at one allocation bank, so that
+    // every round's packet starts at one divider phase and bank and the
+    // calibrated delay holds.
+    do begin
+      @(posedge clk_core);
+      #(period_ns / 4.0);
+    end while (!(bank_phase_offset >= 0 && (cycle + bank_phase_offset) % 8 == 0 && bundle_ports_idle()));
+    bundle_pulse({what, ", alignment"}, 1, 0);
+    repeat (16) @(posedge clk_core);
+    #(period_ns / 4.0);
+
+    set_mark();
+    hold_onchip[queue] = 1'b1;
+    hold_dram[queue] = 1'b1;
+    bundle_write_first = -1;
+    bundle_write_last = -1;
+    bundle_write_command = -1;
+    bundle_write_queue = queue;
+    key = send_packet(queue, BUNDLE_WRITE_BYTES, 0, O_DELIVER);
+    start = cycle;
+    while (bundle_write_last < 0 && cycle - start < 2000)
+      @(posedge clk_core);
+    if (bundle_write_last < 0)
+      fail($sformatf("%s: the west port did not take the packet in 2000 cycles", what));
+    if (bundle_write_last - bundle_write_first != cells - 1)
+      note($sformatf("%s: the west port took the packet's %0d cells in %0d cycles", what, cells,
+                     bundle_write_last - bundle_write_first + 1));
+
+    bundle_pulse_cycles = 0;
+    bundle_pulse_at = -1;
+    if (kind != 0 && bundle_write_last >= 0) begin
+      target = kind == 1 ? bundle_write_last + delay - offset : bundle_write_last + 1 + offset;
+      @(posedge clk_core);
+      #(period_ns / 4.0);
+      while (cycle < target) begin
+        @(posedge clk_core);
+        #(period_ns / 4.0);
+      end
+      if (cycle > target)
+        note($sformatf("%s: the pulse was due in cycle %0d and came in cycle %0d", what, target, cycle));
+      bundle_pulse(what, length, kind == 2 ? 3 : 0);
+      if (bundle_pulse_cycles > 0)
+        pulse = $sformatf("%0d-cycle pulse from %0d cycles after the last cell, div_phase %0d", bundle_pulse_cycles,
+                          bundle_pulse_at - bundle_write_last, bundle_pulse_phase);
+    end
+
+    // the whole packet in DRAM
+    wait_for($sformatf("%s: bundles of queue %0d", what, queue), 5000, 0, queue, (cells + 61) / 62);
+    wait_write_idle();
+    wrong = bundle_compare(what, queue, key);
+    note($sformatf("%s: %s, first write command %0d cycles after the last cell, %0d bundles, %0d cells written wrong",
+                   what, pulse, bundle_write_command < 0 ? -1 : bundle_write_command - bundle_write_last,
+                   bundles_since_mark[queue], wrong));
+
+    // granted through the DRAM lane
+    bundle_write_queue = -1;
+    hold_onchip[queue] = 1'b0;
+    hold_dram[queue] = 1'b0;
+    wait_for($sformatf("%s: the packet of queue %0d", what, queue), 5000, 3, queue, 1);
+    if (cells_since_mark[queue] != cells)
+      fail($sformatf("%s: %0d cells of queue %0d left on out_data, the packet has %0d", what, cells_since_mark[queue],
+                     queue, cells));
+    start = cycle;
+    while (cycle - start < 1000 && queue_busy(queue))
+      @(posedge clk_core);
+    stale = queue_busy(queue);
+    if (stale)
+      fail($sformatf("%s: queue %0d still has a status 1000 cycles after the packet left", what, queue));
+  endtask
+
+  task automatic div_sync_bundle_write();
+    int pool[$];
+    int lead = 8;
+    int step = 10;
+    int first_round = 0;
+    int last_round = 1000;
+    int delay;
+    int wrong;
+    bit stale;
+    int stale_count = 0;
+    int kinds[$];
+    int offsets[$];
+    int lengths[$];
+    string names[$];
+    int rounds[2] = '{0, 0};
+    int failed[2] = '{0, 0};
+    int corrupted[2] = '{0, 0};
+    string failed_names[2] = '{"", ""};
+    watchdog_cycles = 2000000;
+    void'($value$plusargs("bundle_before=%d", lead));
+    void'($value$plusargs("bundle_step=%d", step));
+    void'($value$plusargs("bundle_round_first=%d", first_round));
+    void'($value$plusargs("bundle_round_last=%d", last_round));
+    for (int q = 0; q < num_voq; q++)
+      pool.push_back(q);
+    note($sformatf("case div_sync pulses around the first bundle of a %0d-byte packet moved to DRAM", BUNDLE_WRITE_BYTES));
+    reg_write(R_EVICT_PKTS, 1);
+    reg_write(R_EVICT_BYTES, 0);
+    reg_write(R_EVICT_AGE, 0);
+
+    bundle_write_round("round 0, no pulse", pool.pop_front(), 0, 0, 0, 0, wrong, stale);
+    delay = int'(bundle_write_command - bundle_write_last);
+    note($sformatf("without a pulse the first write command comes %0d cycles after the last cell", delay));
+    if (bundle_write_command < 0 || delay <= lead) begin
+      fail($sformatf("the write command of the round without a pulse came %0d cycles after the last cell, so no pulse can go %0d cycles ahead of it",
+                     delay, lead));
+      finish_run();
+    end
+
+    // set A before the command, set B while the first bundle is packed
+    for (int k = 1; k <= lead; k++) begin
+      kinds.push_back(1);
+      offsets.push_back(k);
+      lengths.push_back(1);
+      names.push_back($sformatf("A%0d", k));
+    end
+    for (int i = 0; i * step <= 130; i++)
+      for (int length = 1; length <= 3; length++) begin
+        int offset = i * step + length - 1;
+        kinds.push_back(2);
+        offsets.push_back(offset > 130 ? 130 : offset);
+        lengths.push_back(length);
+        names.push_back($sformatf("B%0d", names.size() - lead + 1));
+      end
+
+    foreach (kinds[r]) begin
+      string what;
+      int queue;
+      int group = kinds[r] - 1;
+      int errors_before = errors;
+      if (r + 1 < first_round || r + 1 > last_round)
+        continue;
+      if (pool.size() == 0) begin
+        fail($sformatf("no queue left for round %s and the rounds after it", names[r]));
+        break;
+      end
+      queue = pool.pop_front();
+      if (kinds[r] == 1)
+        what = $sformatf("round %s, queue %0d, 1-cycle pulse %0d cycles before the write command", names[r], queue,
+                         offsets[r]);
+      else
+        what = $sformatf("round %s, queue %0d, %0d-cycle pulse %0d cycles after the last cell", names[r], queue,
+                         lengths[r], offsets[r]);
+      note($sformatf("%s begins", what));
+      bundle_write_round(what, queue, kinds[r], offsets[r], lengths[r], delay, wrong, stale);
+      rounds[group]++;
+      if (wrong > 0)
+        corrupted[group]++;
+      if (stale)
+        stale_count++;
+      if (errors != errors_before) begin
+        failed[group]++;
+        failed_names[group] = {failed_names[group], " ", names[r]};
+      end
+    end
+
+    note($sformatf("div_sync at the first bundle: set A %0d of %0d rounds failed (%0d with cells written wrong)%s, set B %0d of %0d (%0d)%s, %0d queues left with a status",
+                   failed[0], rounds[0], corrupted[0], failed_names[0], failed[1], rounds[1], corrupted[1], failed_names[1],
+                   stale_count));
+    $display("FIGURE failed_rounds bundle_write_a %0d bundle_write_b %0d", failed[0], failed[1]);
+    eviction_defaults();
+
+    // the drain cannot empty a queue whose status keeps a packet
+    if (stale_count > 0)
+      finish_run();
+    drain("div_sync at the first bundle");
+  endtask

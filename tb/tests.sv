@@ -316,6 +316,7 @@
       "reset_at_departure": reset_at_departure();
       "div_sync_departure": div_sync_departure();
       "div_sync_eviction": div_sync_eviction();
+      "div_sync_bundle_write": div_sync_bundle_write();
       "byte_count_limit": onchip_bytes_peak();
       "staged_count_limit": staged_packets_peak();
       default: fail($sformatf("no test named %s", name));
