@@ -963,18 +963,15 @@
     bundle_write_queue = queue;
     key = send_packet(queue, BUNDLE_WRITE_BYTES, 0, O_DELIVER);
     start = cycle;
-    while (bundle_write_last < 0 && cycle - start < 2000)
+    while (bundle_write_first < 0 && cycle - start < 2000)
       @(posedge clk_core);
-    if (bundle_write_last < 0)
-      fail($sformatf("%s: the west port did not take the packet in 2000 cycles", what));
-    if (bundle_write_last - bundle_write_first != cells - 1)
-      note($sformatf("%s: the west port took the packet's %0d cells in %0d cycles", what, cells,
-                     bundle_write_last - bundle_write_first + 1));
 
+    // the pulse is timed from the last cell that the first one gives, so
+    // that it can come in the last cell's own cycle
     bundle_pulse_cycles = 0;
     bundle_pulse_at = -1;
-    if (kind != 0 && bundle_write_last >= 0) begin
-      target = kind == 1 ? bundle_write_last + delay - offset : bundle_write_last + 1 + offset;
+    if (kind != 0 && bundle_write_first >= 0) begin
+      target = bundle_write_first + cells - 1 + (kind == 1 ? delay - offset : offset);
       @(posedge clk_core);
       #(period_ns / 4.0);
       while (cycle < target) begin
@@ -984,10 +981,17 @@
       if (cycle > target)
         note($sformatf("%s: the pulse was due in cycle %0d and came in cycle %0d", what, target, cycle));
       bundle_pulse(what, length, kind == 2 ? 3 : 0);
-      if (bundle_pulse_cycles > 0)
-        pulse = $sformatf("%0d-cycle pulse from %0d cycles after the last cell, div_phase %0d", bundle_pulse_cycles,
-                          bundle_pulse_at - bundle_write_last, bundle_pulse_phase);
     end
+    while (bundle_write_last < 0 && cycle - start < 2000)
+      @(posedge clk_core);
+    if (bundle_write_last < 0)
+      fail($sformatf("%s: the west port did not take the packet in 2000 cycles", what));
+    else if (bundle_write_last - bundle_write_first != cells - 1)
+      fail($sformatf("%s: the west port took the packet's %0d cells in %0d cycles, not back to back", what,
+                     cells, bundle_write_last - bundle_write_first + 1));
+    if (bundle_pulse_cycles > 0)
+      pulse = $sformatf("%0d-cycle pulse in cycle %0d, %0d cycles after the last cell, div_phase %0d", bundle_pulse_cycles,
+                        bundle_pulse_at, bundle_pulse_at - bundle_write_last, bundle_pulse_phase);
 
     // the whole packet in DRAM
     wait_for($sformatf("%s: bundles of queue %0d", what, queue), 5000, 0, queue, (cells + 61) / 62);
