@@ -297,12 +297,8 @@ sim:
 # sign-off's design check allows twelve runs in design.json, so these run
 # here only. The seeds once failed the staged-bundle check of the random
 # run, and the two counter cases also run inside directed_3 and directed_5.
-# chase_cases (six targets), line_rate (egress below 288 Gb/s) and
-# div_sync_eviction (write_in_beat_cycle after a stretched period) are
-# listed misses (runs/directed_cases.rst, runs/repair_tests.rst), and so is
-# div_sync_bundle_write: write_in_beat_cycle fails, and with
-# +verilator+noassert a pulse in the cycle before the first write command
-# leaves a cell of the second bundle written with an older cell's data.
+# chase_cases (six targets) and line_rate (egress below 288 Gb/s) are
+# listed misses (runs/directed_cases.rst, runs/egress_short_table.rst).
 MORE_RUNS = "+test=random +seed=7" "+test=random +seed=12" "+test=random +seed=36" "+test=random +seed=52" \
   "+test=byte_count_limit" "+test=staged_count_limit" \
   "+test=chase_cases" "+test=dram_cases" "+test=enqueue_cases" "+test=descriptor_cases" \
@@ -315,6 +311,14 @@ MORE_RUNS = "+test=random +seed=7" "+test=random +seed=12" "+test=random +seed=3
 
 sim-more:
 	bash tb/run.sh $(MORE_RUNS)
+
+# proofs
+# the eviction engine's held cell write, unbounded, with div_sync free
+.PHONY: formal
+
+formal:
+	mkdir -p build/formal
+	cd formal && sby -f --prefix $(CURDIR)/build/formal/evict_hold evict_hold.sby
 
 # models
 model:
@@ -344,7 +348,7 @@ check-floorplan-faults:
 
 # The sign-off checks and the layout half run side by side, and the
 # layout half runs its steps in order.
-ci: ci-signoff ci-layout
+ci: ci-signoff ci-layout formal
 
 ci-layout: ci-place
 	$(MAKE) --no-print-directory ci-early

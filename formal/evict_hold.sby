@@ -13,7 +13,6 @@ prove: abc pdr
 cover: smtbmc yices
 
 [script]
-plugin -i slang
 read_slang --top evict_hold_env stubs.sv vqm_clocks.sv vqm_evict_pick.sv vqm_evict.sv evict_hold_env.sv
 prep -top evict_hold_env
 flatten
