@@ -144,9 +144,32 @@ which needed the legalization and incremental route that p64-25 avoids.
 The setup and hold that remain are left to the ECO on the extracted
 route, whose last step swaps thresholds again.
 
+Detailed route of p64-25
+------------------------
+
+``make route ROUTE_CORES=10`` on p64-25's route (fill 163 s, then the
+router) was stopped by the kernel's out-of-memory kill 38 minutes into the
+first pass, with the process at 34.5 GB of the machine's 47 GB, while a
+bench build and two syntheses ran beside it::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 20% with 46032 violations.
+        elapsed time = 00:18:18, memory = 28636.35 (MB).
+        Completing 30% with 61559 violations.
+        elapsed time = 00:25:29, memory = 28623.82 (MB).
+        Completing 40% with 61559 violations.
+        elapsed time = 00:37:50, memory = 32492.96 (MB).
+    Out of memory: Killed process 29489 (openroad.bin) ... anon-rss:34508016kB
+
+p64-5 and p64-6 peaked at 47.3 and 47.7 GB in their first passes at 14
+and 8 threads, so the router needs the whole machine's memory, whatever
+else is idle. The stamp key of this attempt (10 threads) is not the
+flow's (14), so nothing of it is reused.
+
 Not run
 -------
 
-Fill, detailed route, ECO and sign-off of p64-25's route. p64-24's
-incremental route was stopped unfinished after more than three hours, so
-its hold step and second repair were not measured.
+ECO and sign-off of p64-25's route; its detailed route did not pass its
+first pass (above). p64-24's incremental route was stopped unfinished
+after more than three hours, so its hold step and second repair were not
+measured.
