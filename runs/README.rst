@@ -416,7 +416,7 @@ here is the detailed router's count of markers.
      - 181,472 cells synthesized, 182,295 placed, 62.6%, SLVT 0.8%; 58.8% at global placement
      - `p64_22.rst`_
    * - p64-23
-     - NUM_VOQ 64, record queues to clk_half, synthesis of e20c8dc (gate 1 missed at 90 endpoints, worst +182.4 ps), the current RTL
+     - NUM_VOQ 64, record queues to clk_half, synthesis of e20c8dc (gate 1 missed at 90 endpoints, worst +182.4 ps)
      - placement and clock tree stage
      - -39.6 placed; -35.6 after the tree's repair
      - -6.15 placed; -16.5 after the tree
@@ -455,6 +455,26 @@ here is the detailed router's count of markers.
      - not run
      - as p64-23
      - `p64_24.rst`_
+   * - p64-25, route
+     - p64-25's global route, detailed-route stage of d5fc5ba at 10 threads
+     - detailed route, stopped by the out-of-memory kill at 34.5 GB, 38 minutes into the first pass
+     - not measured
+     - not measured
+     - not measured
+     - as p64-25
+     - 61,559 violations at 40% of the first pass
+     - as p64-23
+     - `p64_24.rst`_
+   * - p64-26
+     - NUM_VOQ 64, held cell write in the eviction engine, synthesis of 9019f51 (gate 1 missed at 92 endpoints, worst +158.1 ps), the current RTL
+     - placement and clock tree stage
+     - -184.4 placed; -86.5 after the tree's repair
+     - -91.1 placed; -64.6 after the tree
+     - +3.9 after the tree (3,449 hold buffers)
+     - not run
+     - not run
+     - 184,280 cells synthesized, 185,025 placed, 63.0%, SLVT 5.6%; 59.2% at global placement
+     - `p64_26.rst`_
 
 .. _synth_size.rst: synth_size.rst
 .. _p64.rst: p64.rst
@@ -479,6 +499,7 @@ here is the detailed router's count of markers.
 .. _p64_22.rst: p64_22.rst
 .. _p64_23.rst: p64_23.rst
 .. _p64_24.rst: p64_24.rst
+.. _p64_26.rst: p64_26.rst
 .. _grt_gap.rst: grt_gap.rst
 .. _chase_loop.rst: chase_loop.rst
 .. _descriptor_flags.rst: descriptor_flags.rst
