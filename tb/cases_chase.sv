@@ -216,6 +216,119 @@
     expect_event(E_DROP, "stale retained cell");
   endtask
 
+  // A core reset empties every queue (the specification, "Resets"), the link
+  // store's hold among them. The hold is filled as in the case above: after
+  // a reset the retained cell of every queue q is cell q in link macro 0, a
+  // long packet of queue 0 in bank 0 keeps the lane's claims on macro 0
+  // while it is read, and the inter-packet links of the first packets of
+  // sixteen other queues wait in macro 0's write queue and then in the hold,
+  // which stops port a for every macro, so in_ready stays low while cells
+  // of queue 0 leave. rst_n falls in that state, and the packets not yet
+  // taken are withdrawn. After the release the write queues and the hold are
+  // empty and no bank is read, so a 64-cell packet offered from the first
+  // open cycle meets none of the allocation stage's stall conditions before
+  // the pending list, which holds 16 entries, can fill: its first 16 cells
+  // are taken in 16 consecutive cycles. A write kept in the hold through the
+  // reset stops port a after the release and holds a cell.
+  task automatic hold_at_reset();
+    int low = 0;
+    int waited = 0;
+    int taken = 0;
+    int stalled = 0;
+    int key = -1;
+    longint open_at;
+    logic [31:0] value;
+    int fill_queues[$] = '{1, 2, 3, 4, 5, 6, 7, 32, 33, 34, 35, 36, 37, 38, 39, 40};
+    note("case core reset while the link store's hold keeps link writes");
+    wait_quiet("hold at reset");
+    core_reset(0.0);
+    wait_sweep();
+    clear_holds();
+    reg_write(R_CONTROL, 0);
+
+    // banks 1 to 7 filled as in the case above
+    pause_mask = 16'hFFFE;
+    wait_cycles(8);
+    for (int i = 0; i < 256; i++)
+      void'(send_packet(24 + i % 8, 96, 0, O_DELIVER, 0, -1, 5));
+    for (int i = 0; i < 256; i++)
+      void'(send_packet(8 + i % 8, 64, 0, O_DELIVER, 0, -1, 1));
+    for (int i = 0; i < 256; i++)
+      void'(send_packet(16 + i % 8, 64, 0, O_DELIVER, 0, -1, 3));
+    wait_ingress_done();
+    wait_cycles(100);
+    reg_read(R_FREE_CELLS, value);
+    if (value != 192)
+      fail($sformatf("hold at reset: FREE_CELLS %0d after the fill (banks with free cells %b), 192 expected",
+                     value, banks_with_free()));
+
+    // queue 0's packet in bank 0, then banks 1 and 2 freed
+    hold_onchip[0] = 1'b1;
+    void'(send_packet(0, 5120, 0, O_ANY));
+    wait_ingress_done();
+    wait_for("queue 0 on-chip", 3000, 1, 0, 1);
+    set_mark();
+    pause_mask = 16'hFFFC;
+    for (int q = 8; q < 16; q++)
+      wait_for($sformatf("the packets of queue %0d", q), 20000, 3, q, 32);
+    wait_cycles(200);
+
+    // first packets of queues whose retained cells sit in macro 0, sent as
+    // queue 0's packet is read
+    pause_mask = 16'hFFFE;
+    set_mark();
+    hold_onchip[0] = 1'b0;
+    wait_for("a cell of queue 0", 3000, 6, 0, 0);
+    foreach (fill_queues[i]) begin
+      hold_onchip[fill_queues[i]] = 1'b1;
+      void'(send_packet(fill_queues[i], 64, 0, O_ANY));
+    end
+    while (low < 24 && waited < 400) begin
+      @(negedge clk_core);
+      waited++;
+      low = in_valid === 1'b1 && in_ready === 1'b0 ? low + 1 : 0;
+    end
+    if (low < 24)
+      fail("hold at reset: in_ready did not stay low for 24 cycles while queue 0's packet was read");
+
+    // the reset, with the untaken packets withdrawn and one of 64 cells
+    // waiting for the first open cycle
+    ingress_queue.delete();
+    if (ingress_active && ingress_cell == 0)
+      ingress_active = 1'b0;
+    ingress_resume = 1'b0;
+    fork
+      core_reset(0.1, RESET_HOLD_MIN);
+      begin
+        wait (rst_n === 1'b0);
+        wait_cycles(2);
+        key = send_packet(41, 2048, 0, O_DELIVER);
+      end
+    join
+    while (!ports_open)
+      @(negedge clk_core);
+    open_at = cycle;
+    while (taken < 16 && cycle - open_at < 100) begin
+      if (!ingress_active || ingress_packet.key != key)
+        stalled++;
+      else if (in_valid === 1'b1 && in_ready === 1'b1)
+        taken++;
+      else
+        stalled++;
+      @(negedge clk_core);
+    end
+    if (taken < 16 || stalled > 0)
+      fail($sformatf("hold at reset: %0d of the first 16 cells offered from the first open cycle were taken, with %0d cycles lost",
+                     taken, stalled));
+    else
+      note("hold at reset: the first 16 cells after the release were taken in 16 consecutive cycles");
+    ingress_resume = 1'b1;
+    clear_holds();
+    pause_mask = '0;
+    drain("hold at reset");
+    reg_write(R_CONTROL, 1);
+  endtask
+
   // a write queued for a macro that the lane claims without reading it
   // stays queued in that cycle. The macro takes the lane's address, so a
   // retire there would write the queue's head word into the cell that the

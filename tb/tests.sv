@@ -265,6 +265,7 @@
       "core_reset": begin
         test_core_reset();
         stale_retained_after_reset();
+        hold_at_reset();
       end
       "ring_reset": test_ring_reset();
       "registers": test_registers();
