@@ -264,6 +264,17 @@ here is the detailed router's count of markers.
      - 8 of 11 runs pass; the directed cases' misses are listed
      - `directed_cases.rst`_
 
+   * - reset-hold
+     - NUM_VOQ 64, RTL of 1a9ff3c, bench of 7ab8b3e
+     - bench only, core_reset run and sign-off's function checks
+     -
+     -
+     -
+     -
+     -
+     - hold_at_reset passes, and fails with the hold's reset clear removed
+     - `reset_hold.rst`_
+
    * - gate-1
      - NUM_VOQ 64, the four unit changes merged (24c7170)
      - scan database, timing gate without wire
@@ -521,3 +532,4 @@ here is the detailed router's count of markers.
 .. _clock_tree.rst: clock_tree.rst
 .. _link_loop.rst: link_loop.rst
 .. _gate1_review.rst: gate1_review.rst
+.. _reset_hold.rst: reset_hold.rst

@@ -46,10 +46,10 @@ estimate.
 | Ingress, egress | 288 Gb/s | 288.0, 288.0 Gb/s in the window of the bench's sustained workload on the current RTL (1a9ff3c), 8,191 of 8,192 cells out (287.96 Gb/s, printed to one decimal); 288.0, 283.01 Gb/s in the line_rate run of `make sim-more`, a listed miss, since the merge's eight egress credits; before them 288.0, 287.8 Gb/s in the window of the bench's sustained workload (`make sim`, and sign-off's bench check), 5 cells lost; a window started up to 6,144 cycles later reads an egress of 287.82 to 287.93, and from the fourth window after it none is lost (runs/workload_window.rst); 288.0, 281.67 Gb/s in the line_rate run of `make sim-more` (random on-chip queues, DRAM grants first), a listed miss, 261.4 before the 64-entry short bundle table; 288.0, 287.9 before the HBM write repair | 1a9ff3c; ac63877; e20c8dc; b5b806c; 3b293a2 |
 | HBM write, read | 144 Gb/s | 143.9, 144.0 Gb/s in the workload window on the current RTL (2,046 and 2,048 beats of 2,048); 144.0, 144.0 on e20c8dc; write 144.0 with 4 and with 8 evicted queues (hbm_write_rate, 141.0 and 137.9 before the repair) | 1a9ff3c; e20c8dc; ac63877 |
 | Grant to first cell | 16 clk_core cycles | 13 | 1a9ff3c |
-| Bench runs | all pass | 12 of 12 in `make sim` and in sign-off's bench check; `make sim-more` 21 of 23, its misses chase_cases and line_rate listed below; div_sync_eviction and div_sync_bundle_write pass since the held cell write (runs/bundle_write_hold.rst) | 1a9ff3c; 090f9bd |
-| Bench run time | 40 s for the twelve runs | 24.7 s in sign-off's bench check on a quiet machine; 59 s at a load average of 16 to 18; 40 s in the CI run beside a placement; `make sim` 27.2 s at a load average of about 4, 37.5 s at 11 to 14 | p64-6; 49807d2; dd5f1b2; 3c2bb75 |
-| Coverage | 90% of lines and branches | 99.1% lines, 98.9% branches (sign-off's coverage check, -j 4); 99.3% and 99.0% on a3eb953 (-j 6) | 1a9ff3c; a3eb953 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 on the current RTL and bench (1a9ff3c, 090f9bd, and a3eb953 before the held cell write; survivors: the half reset's port close, desc_retry, and the descriptor's select of a write step's queue, which the record queue now shows ahead of its step); the DRAM read engine's clear of a withdrawn slot's count is caught since release_after_kept keeps a bundle in slot 1; 29 of 30, 18 of 20 on 58a9c1c and on f26b3a1 | 1a9ff3c; 090f9bd; a3eb953; 58a9c1c; f26b3a1 |
+| Bench runs | all pass | 12 of 12 in `make sim` and in sign-off's bench check, on 7ab8b3e with hold_at_reset in the core_reset run (a core reset while the link store's hold keeps link writes; it fails on the RTL with the hold's reset clear removed, runs/reset_hold.rst); `make sim-more` 21 of 23, its misses chase_cases and line_rate listed below; div_sync_eviction and div_sync_bundle_write pass since the held cell write (runs/bundle_write_hold.rst) | 7ab8b3e; 1a9ff3c; 090f9bd |
+| Bench run time | 40 s for the twelve runs | 45 s in sign-off's bench check on 7ab8b3e at a load average of 0.0 before it, a miss, and 49 s on 7008a01 the same way in the same session, so the runs were over 40 s on this machine before hold_at_reset, which adds about 9,300 cycles to core_reset (3.5 s against 2.9 s); earlier, 24.7 s in sign-off's bench check on a quiet machine; 59 s at a load average of 16 to 18; 40 s in the CI run beside a placement; `make sim` 27.2 s at a load average of about 4, 37.5 s at 11 to 14 | p64-6; 49807d2; dd5f1b2; 3c2bb75 |
+| Coverage | 90% of lines and branches | 99.1% lines, 98.9% branches (sign-off's coverage check, -j 8, on 7ab8b3e and on 1a9ff3c with -j 4); 99.3% and 99.0% on a3eb953 (-j 6) | 7ab8b3e; 1a9ff3c; a3eb953 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 on the current RTL and bench (7ab8b3e, 1a9ff3c, 090f9bd, and a3eb953 before the held cell write; survivors: the half reset's port close, desc_retry, and the descriptor's select of a write step's queue, which the record queue now shows ahead of its step); the DRAM read engine's clear of a withdrawn slot's count is caught since release_after_kept keeps a bundle in slot 1; 29 of 30, 18 of 20 on 58a9c1c and on f26b3a1 | 7ab8b3e; 1a9ff3c; 090f9bd; a3eb953; 58a9c1c; f26b3a1 |
 
 ## Status
 
@@ -63,6 +63,7 @@ Closed:
 - scan_en is timed in capture mode, which leaves it without case analysis, against the 3 ns scan port budget: +5,701.1 ps setup at SS and +49.6 ps hold at FF on p64-18's tree with placement parasitics (runs/scan_en_capture.rst).
 - Every core event for a clk_half record survives a clk_half period that div_sync stretches, in reset or during traffic: departures, head write-backs and region write steps wait in record queues, and the eviction engine holds a packet's last cell while its previous take waits (doc/design_review.rst row BF-2, runs/div_sync_records.rst). div_sync_departure in `make sim-more` (div_sync pulses of 1 to 3 cycles at each of a long packet's last 8 cells, on both lanes) fails on 4c7bfa4 and passes on ac63877; reset_at_departure passes as before. div_sync_eviction (35 rounds of pulses as the eviction engine takes packets and opens bundles) fails on 4c7bfa4 through take_record_lost and region_step_lost, and loses no record here (below).
 - No cell or header write of the outgoing staging falls in a beat cycle, whatever div_sync does: a cell whose write a restart of the divider moves onto phase 2 is held in one register and written in the next free cycle, and bank reads pause while it is held. `make formal` (in CI) proves it with the eviction engine and the divider for any div_sync, grants and beat reads. div_sync_bundle_write in `make sim-more` (a 6,400-byte evicted packet, div_sync pulses in the 8 cycles before the first bundle's write command and while it is packed, every written cell compared) fails on d5fc5ba, where a pulse in the cycle before the command writes a cell of the second bundle with an older cell's data, and passes on 9019f51 with the assertions on, as does div_sync_eviction (runs/bundle_write_hold.rst).
+- A core reset empties the link store's hold: hold_at_reset in the core_reset run resets the block while the hold keeps link writes and checks at the pins that a 64-cell packet offered from the first open cycle has its first 16 cells taken in 16 consecutive cycles. It fails, in tb/run.sh and in sign-off's bench check, on an RTL copy whose hold keeps its valid bits through the reset, and passes on 7ab8b3e, where sign-off's lock, design, bench, coverage and mutants checks pass (runs/reset_hold.rst). A hold that keeps three writes or fewer through a reset would, by the timing of that run, go unseen (reasoned, not run).
 - One pass through every stage to GDS and a whole sign-off (run p64-6).
 - Hand-off view scripts (`make views`, `make views-read`), exercised on p64-12's tree (runs/views.rst).
 - The static IR-drop share between block and chip (1.5% each per rail, doc/integration.rst).
