@@ -81,8 +81,8 @@ Open (each miss of a sign-off check stands in signoff/pending with its figure an
 - **Directed cases of the four unit changes** run in `make sim-more` (runs/directed_cases.rst). On 3c2bb75 every case of the four lists is written and 9 of the 11 runs pass. A follow read dropped as stale is reached in core_reset, from retained cells' words left from before a core reset, and dram_cases reaches the release for a continuation with no free slot. chase_cases misses six targets: three (the lane holding or starting from an unlinked word) cannot be reached within the specification, link_replay reaches neither its replay nor, since the link read change, its hold hit, and the replay before a last cell is not reached. The DRAM tier drains at every RELEASE_TIME since the release rule keeps a staged bundle while a grant of its queue is checked, queued, held or in service and until 16 clk_half cycles after a record has reported its packets (runs/release_rule.rst): release_time_zero and release_time_low at RELEASE_TIME 0, 1, 2, 94 and 1024 pass, each bundle fetched once. dram_cases now reaches the grant that meets a withdrawal, in place of the grant at a release, which the rule rules out.
 - **Review of the repairs** (doc/design_review.rst rows RR-1 to RR-4, runs/repair_review.rst, worked by hand). All four are fixed: RR-1 in the interface, RR-2 and RR-3 in the documents, and RR-4 in the RTL (a4f06e3), where the release floor is now cleared in the cycle that restarts a slot's answer count. grant_after_last_read in `make sim-more` fails on b5b806c (39 of 68 rounds refused) and passes since; its continuation rounds cannot reach the fault, and grants reach 13 of the 16 clk_half cycles of the window.
 - **Mutants.** On the current RTL and bench (1a9ff3c, as on 090f9bd and a3eb953) sign-off's mutants check passes at 29 of 30 and 18 of 20. The half reset's port close and desc_retry survive as before (no test within the specification can catch them, runs/bench_limits.rst, runs/link_loop.rst). A third survivor is new: the descriptor's select of a write step's queue inverted (vqm_descriptor.sv:348). The write-step record queue loads its register with the open queue in every cycle, so the queue is shown before its step, and the inverted select differs only when two write steps of different queues leave in successive clk_half records. One eviction ownership at a time, which needs two clk_half edges to begin, makes that unreachable by the argument in runs/div_sync_records.rst; no proof was run and no test is written. The DRAM read engine's clear of a withdrawn slot's count, which survived on 58a9c1c because the draw mutates slot 1 and the case kept its bundle in slot 0, is now caught by directed_5: release_after_kept runs a second round with the kept bundle in slot 1 and checks the refetched bundle's status record (runs/repair_tests.rst).
-- **Bench run time.** Sign-off's bench check read 81 s of runs on a3eb953 and 78 s on 58a9c1c, at load averages above 10, `make sim` took 82.2 s on b5b806c and sign-off's bench check 85 s on f26b3a1, both at a load average of 12 to 16 beside flow runs; not measured on a quiet machine since. It was over 40 s at a load average of 16 to 18 (49807d2). Sign-off's bench check in the CI run of dd5f1b2, beside a placement, read 40 s, at the limit.
-- **CI time.** `.ci/run` on a clean clone of cd38747 passed in 25 min 20 s beside a placement, with sign-off's mutants check at 1,111 s of it. On a clean clone of 75cf5e0 it passed in 25 min 1 s beside a global route and smaller jobs, 5 minutes over the 20-minute aim, with sign-off's mutants check at 1,136 s of it (28 min 30 s on dd5f1b2 at low priority). On dd89d7f it took 52 minutes on this machine beside two flow runs, with sign-off's mutants check alone at 2,201 s, against the 20-minute aim (21 min 18 s on 011bbb5 beside two flow runs). CI on 5c5859f passed in 2,610 s, and `.ci/run` on a clean clone of f6e1e5e in 43 min 24 s, with sign-off's mutants check at 1,956 s of it.
+- **Bench run time.** Sign-off's bench check read 81 s of runs on a3eb953 and 78 s on 58a9c1c, at load averages above 10, `make sim` took 82.2 s on b5b806c and sign-off's bench check 85 s on f26b3a1, both at a load average of 12 to 16 beside flow runs. On a quiet machine (load average 0.0) it read 45 s on 7ab8b3e and 49 s on 7008a01 in one session, against 24.7 s on p64-6's bench in an earlier one, so the twelve runs are over 40 s on this machine without load (runs/reset_hold.rst). It was over 40 s at a load average of 16 to 18 (49807d2). Sign-off's bench check in the CI run of dd5f1b2, beside a placement, read 40 s, at the limit.
+- **CI time.** `.ci/run` on a clean clone of d149203 passed in 32 min 53 s beside `make sim-more` (21 of 23, its listed misses chase_cases and line_rate), over the 20-minute aim. On a clean clone of cd38747 it passed in 25 min 20 s beside a placement, with sign-off's mutants check at 1,111 s of it. On a clean clone of 75cf5e0 it passed in 25 min 1 s beside a global route and smaller jobs, 5 minutes over the 20-minute aim, with sign-off's mutants check at 1,136 s of it (28 min 30 s on dd5f1b2 at low priority). On dd89d7f it took 52 minutes on this machine beside two flow runs, with sign-off's mutants check alone at 2,201 s, against the 20-minute aim (21 min 18 s on 011bbb5 beside two flow runs). CI on 5c5859f passed in 2,610 s, and `.ci/run` on a clean clone of f6e1e5e in 43 min 24 s, with sign-off's mutants check at 1,956 s of it.
 - **Starting utilization** is 59.6% against 56 +/- 1 on the current netlist (1a9ff3c, p64-27) in the outline fixed at the freeze, since later RTL added about 24,600 cells, 5,211 of them the short bundle table and 3,955 the merge's eight-entry buffer (59.2% on 9019f51, 59.0% on e20c8dc, 58.8% on 58a9c1c, 58.0% on b5b806c). The miss stands in signoff/pending as floorplan_utilization, which scripts/check_floorplan.tcl reads: a higher figure fails CI.
 - **Size:** 188,235 cells synthesized on the current RTL (1a9ff3c, p64-27; 184,280 on 9019f51, 183,005 on e20c8dc, 181,472 on 58a9c1c, 163,611 on the frozen RTL), against the corrected plan of about 150,000 and the ceiling of 300,000.
 - **Hand-off views** have not been built from a final database, and the Liberty model overstates output hold slack (runs/views.rst).
