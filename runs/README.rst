@@ -275,6 +275,17 @@ here is the detailed router's count of markers.
      - hold_at_reset passes, and fails with the hold's reset clear removed
      - `reset_hold.rst`_
 
+   * - record-order
+     - NUM_VOQ 64, RTL of f2d2858 with runs/record_order.patch
+     - bench only, line_rate seeds 1 to 3, the 12 runs and the workload
+     -
+     -
+     -
+     -
+     -
+     - line_rate 285.89 against 283.01, workload egress 287.6 against 288.0, so kept as a patch
+     - `record_order.rst`_
+
    * - gate-1
      - NUM_VOQ 64, the four unit changes merged (24c7170)
      - scan database, timing gate without wire
@@ -533,3 +544,4 @@ here is the detailed router's count of markers.
 .. _link_loop.rst: link_loop.rst
 .. _gate1_review.rst: gate1_review.rst
 .. _reset_hold.rst: reset_hold.rst
+.. _record_order.rst: record_order.rst

@@ -77,7 +77,7 @@ Open (each miss of a sign-off check stands in signoff/pending with its figure an
 - **Clock trees.** On p64-23's tree (RTL of e20c8dc) with placement parasitics, clk_core and clk_half skew (65.7, 36.8 ps) and clk_half insertion meet their limits; clk_quarter skew (109.6 ps), clk_core insertion (414.8 ps), clk_quarter insertion (427.7 ps) and 65 cross-ratio pairs (worst 86.1 ps) miss (runs/p64_23.rst). On p64-16's tree with placement parasitics, clk_core and clk_half skew (60.2, 58.1 ps) and cross-ratio arrival (worst 75.4 ps) meet their limits, clk_quarter skew misses by 0.9 ps (80.9) and clk_core insertion by 59.1 ps (409.1 against 350). On p64-15's tree 124 clock pins exceed 60 ps of slew at TT on an ad hoc count. Seven trials, hand-built trees among them, did not beat the tool's own tree. Of ten more on p64-17's placement, trial 17 (divided and ring trees in a session of their own with 40 um leaf clusters, the root buffer merged) beat it on every clock target there, but on p64-18's placement it read skew 87.7 and 135.1 ps on clk_core and clk_quarter and 621 cross-ratio pairs over 80 ps, so the flow keeps the stock tree (runs/clock_tree.rst, runs/clock_two_sessions.patch). p64-6's extraction, the last one, misses every clock item. The planted late-macro-clock fault cannot be judged until the clean design passes.
 - **Detailed route, ECO, drc, lvs and electrical** are open on p64-6 (runs/p64_6.rst, runs/p64_7.rst). The detailed route needs more passes than a working session allows, so `make route` stores its database every three passes and a later `make route` goes on from the last stored chunk.
 - **Bank band.** Cells stay out of the band between the banks. Fences per pair channel were ignored by the placer or made it diverge (GPL-0304), and the crossbar's first stage held at the bank pins did not improve the placement after repair_design (runs/p64_14.rst, runs/bank_channel_first_stage.patch).
-- **Egress** misses 288 Gb/s (figures in the table above). The window of the bench's sustained workload loses 1 cell of 8,192 on 1a9ff3c (5 on e20c8dc, which on 58a9c1c were the headers of 58- and 60-cell bundles with every read beat used); every clk_half cycle of the window has a grant. The loss is not steady: later windows lose fewer cells and from the fourth after the bench's none, so the figure's last digit depends on where the window starts (signoff/pending, runs/egress_short_table.rst, runs/workload_window.rst). The line_rate run of `make sim-more` (31 in 64 packets to four DRAM queues chosen at random, the rest to 32 on-chip queues at random, DRAM grants first) reads 283.01 Gb/s on 1a9ff3c and loses 142 cycles of its window. The merge's eight egress credits took it from 281.67, and a combinational credit return with seven read 283.46 in an RTL copy, so part of the loss is the on-chip lane waiting for credits (runs/p64_27.rst). With 8 entries in the short bundle table it read 261.4, when 353 of 2,027 read beats were empty reads of short bundles. On 58a9c1c's RTL, in 81 clk_quarter cycles of its window no read beat returned, 75 of them with all four returning slots busy, since bundles closed short bring few beats per slot (a probe in an RTL copy); a queue switch on the on-chip lane and the DRAM lane's phase-2 read gap each also cost a cycle (runs/egress_short_table.rst, runs/dequeue_repairs.rst). Ingress reads 288.0 in both, with no stall since link_full stops only the cell's own macro (runs/port_a_room.rst).
+- **Egress** misses 288 Gb/s (figures in the table above). The window of the bench's sustained workload loses 1 cell of 8,192 on 1a9ff3c (5 on e20c8dc, which on 58a9c1c were the headers of 58- and 60-cell bundles with every read beat used); every clk_half cycle of the window has a grant. The loss is not steady: later windows lose fewer cells and from the fourth after the bench's none, so the figure's last digit depends on where the window starts (signoff/pending, runs/egress_short_table.rst, runs/workload_window.rst). The line_rate run of `make sim-more` (31 in 64 packets to four DRAM queues chosen at random, the rest to 32 on-chip queues at random, DRAM grants first) reads 283.01 Gb/s on 1a9ff3c and loses 142 cycles of its window. The merge's eight egress credits took it from 281.67, and a combinational credit return with seven read 283.46 in an RTL copy, so part of the loss is the on-chip lane waiting for credits (runs/p64_27.rst). With 8 entries in the short bundle table it read 261.4, when 353 of 2,027 read beats were empty reads of short bundles. On 58a9c1c's RTL, in 81 clk_quarter cycles of its window no read beat returned, 75 of them with all four returning slots busy, since bundles closed short bring few beats per slot (a probe in an RTL copy); a queue switch on the on-chip lane and the DRAM lane's phase-2 read gap each also cost a cycle (runs/egress_short_table.rst, runs/dequeue_repairs.rst). A monitor in a copy of the bench classed the 142 lost cycles of line_rate on f2d2858: in 82 the DRAM lane held no grant, in 77 of them with staged DRAM packets that no status record had yet reported, since a DRAM queue's record waited in the scheduler port's round robin behind the marked on-chip queues, and 60 came with the DRAM lane's phase-2 read gap. Serving a queue marked by its DRAM eligibility ahead of the round robin took line_rate to 285.89 Gb/s but the sustained workload to 287.6 (12 cells lost) and HBM read to 143.8, below sign-off's goals, so it is kept out of the RTL as runs/record_order.patch against f2d2858 (runs/record_order.rst). Ingress reads 288.0 in both, with no stall since link_full stops only the cell's own macro (runs/port_a_room.rst).
 - **Directed cases of the four unit changes** run in `make sim-more` (runs/directed_cases.rst). On 3c2bb75 every case of the four lists is written and 9 of the 11 runs pass. A follow read dropped as stale is reached in core_reset, from retained cells' words left from before a core reset, and dram_cases reaches the release for a continuation with no free slot. chase_cases misses six targets: three (the lane holding or starting from an unlinked word) cannot be reached within the specification, link_replay reaches neither its replay nor, since the link read change, its hold hit, and the replay before a last cell is not reached. The DRAM tier drains at every RELEASE_TIME since the release rule keeps a staged bundle while a grant of its queue is checked, queued, held or in service and until 16 clk_half cycles after a record has reported its packets (runs/release_rule.rst): release_time_zero and release_time_low at RELEASE_TIME 0, 1, 2, 94 and 1024 pass, each bundle fetched once. dram_cases now reaches the grant that meets a withdrawal, in place of the grant at a release, which the rule rules out.
 - **Review of the repairs** (doc/design_review.rst rows RR-1 to RR-4, runs/repair_review.rst, worked by hand). All four are fixed: RR-1 in the interface, RR-2 and RR-3 in the documents, and RR-4 in the RTL (a4f06e3), where the release floor is now cleared in the cycle that restarts a slot's answer count. grant_after_last_read in `make sim-more` fails on b5b806c (39 of 68 rounds refused) and passes since; its continuation rounds cannot reach the fault, and grants reach 13 of the 16 clk_half cycles of the window.
 - **Mutants.** On the current RTL and bench (1a9ff3c, as on 090f9bd and a3eb953) sign-off's mutants check passes at 29 of 30 and 18 of 20. The half reset's port close and desc_retry survive as before (no test within the specification can catch them, runs/bench_limits.rst, runs/link_loop.rst). A third survivor is new: the descriptor's select of a write step's queue inverted (vqm_descriptor.sv:348). The write-step record queue loads its register with the open queue in every cycle, so the queue is shown before its step, and the inverted select differs only when two write steps of different queues leave in successive clk_half records. One eviction ownership at a time, which needs two clk_half edges to begin, makes that unreachable by the argument in runs/div_sync_records.rst; no proof was run and no test is written. The DRAM read engine's clear of a withdrawn slot's count, which survived on 58a9c1c because the draw mutates slot 1 and the case kept its bundle in slot 0, is now caught by directed_5: release_after_kept runs a second round with the kept bundle in slot 1 and checks the refetched bundle's status record (runs/repair_tests.rst).
