@@ -88,8 +88,11 @@ global-route: cts
 # in chunks of ROUTE_CHUNK passes, each stored with the stage's key: a
 # route stopped with its session goes on from its last chunk at the next
 # `make route`. It ends with no marker left or after ROUTE_PASSES passes.
+# Two passes a chunk, since pin access and the first two passes alone
+# take about an hour and three quarters (p64-6), and a session's first
+# chunk starts behind two hours of earlier stages.
 ROUTE_CORES ?= 14
-ROUTE_CHUNK ?= 3
+ROUTE_CHUNK ?= 2
 ROUTE_PASSES ?= 64
 export ROUTE_CHUNK ROUTE_PASSES
 route_run = while :; do \
