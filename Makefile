@@ -88,9 +88,9 @@ global-route: cts
 # in chunks of ROUTE_CHUNK passes, each stored with the stage's key: a
 # route stopped with its session goes on from its last chunk at the next
 # `make route`. It ends with no marker left or after ROUTE_PASSES passes.
-# Two passes a chunk, since pin access and the first two passes alone
-# take about an hour and three quarters (p64-6), and a session's first
-# chunk starts behind two hours of earlier stages.
+# Two passes a chunk: pin access and the first pass took 93 minutes in
+# p64-28 and the second was on course for about 90, behind three hours of
+# earlier stages in the same session.
 ROUTE_CORES ?= 14
 ROUTE_CHUNK ?= 2
 ROUTE_PASSES ?= 64

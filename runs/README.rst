@@ -508,6 +508,17 @@ here is the detailed router's count of markers.
      - 188,235 cells synthesized, 188,938 placed, 63.5%, SLVT 1.1%; 59.6% at global placement
      - `p64_27.rst`_
 
+   * - p64-28
+     - NUM_VOQ 64, synthesis of 1a9ff3c, the same netlist as p64-27
+     - p64-27's stages again, with the same figures, then the detailed route, stopped at 60% of its second pass
+     - -20.6 after the global route's threshold swaps
+     - -0.05
+     - -5.2 on the global route, left to the ECO
+     - 0 after 24 extra iterations
+     - 244,220 markers after the first pass, 196,430 at 60% of the second
+     - 188,235 cells synthesized, 188,938 placed, 63.5%
+     - `p64_28.rst`_
+
 .. _synth_size.rst: synth_size.rst
 .. _p64.rst: p64.rst
 .. _p64_2.rst: p64_2.rst
@@ -545,3 +556,4 @@ here is the detailed router's count of markers.
 .. _gate1_review.rst: gate1_review.rst
 .. _reset_hold.rst: reset_hold.rst
 .. _record_order.rst: record_order.rst
+.. _p64_28.rst: p64_28.rst

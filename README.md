@@ -38,7 +38,7 @@ estimate.
 | Outline and die area goal | 2:1, HBM port north; 105,835 um2 | core 453.6 x 226.8 um, die 457.92 x 231.12 um (105,834 um2), fixed in flow/floorplan.tcl | every run since p64-5 |
 | Routing layers | M1 to M7 | M2 to M7 | p64-6 |
 | Global route | no overflow | none after 24 extra iterations on p64-27's tree (current RTL, 1a9ff3c, with the stage's buffer-string removal; 3,751 s for the stage, 3,279,514 um, M3 the fullest layer at 48.8%), and none after 23 before that removal; none after 18 extra iterations on p64-23's tree (RTL of e20c8dc) with the clock trunks given M4 (p64-24, 13d77eb; 57 min 20 s, 3,214,657 um); the same tree with trunks on M5 to M7 kept overflow after 30 (p64-23's route, stopped), as the trunk nets meet pins in rows where the M6 straps leave no track (runs/p64_24.rst); 64 on M6 after 60 extra iterations on p64-22's tree (58a9c1c), with the stage of 4c7bfa4; none after 30 extra iterations on p64-18's tree with the trunk rule now in the flow, repeated exactly by a second route of that tree; p64-20's tree still had overflow after 30 extra iterations, when the router dropped a clock net's non-default rule and began 30 more (stopped with the session); 8 on M6 after 30 extra iterations on p64-17's tree; none after 18 extra iterations on p64-15's tree with the settings now in the flow (M3 47.5% of its tracks); p64-12's tree: 182 (M6 177) in p64-13; none after 30 iterations in a later route with the same settings, at -596.0 ps; 125 (M6 124) after 10 iterations with the route settings now in the flow | p64-27; p64-24; p64-23; p64-22; p64-18; p64-20; p64-17; p64-16; p64-13; grt-gap |
-| Detailed route, DRC, LVS | clean | 82,013 router markers after two passes; 29,223 shorts, drc 18 of 21 items, lvs 2,219 shorts at sign-off | p64-6 |
+| Detailed route, DRC, LVS | clean | current RTL (1a9ff3c): 244,220 router markers after the first pass and 196,430 at 60% of the second, where the route was stopped (p64-28, runs/p64_28.rst); RTL of 1446f61: 82,013 router markers after two passes, 29,223 shorts, drc 18 of 21 items, lvs 2,219 shorts at sign-off | p64-28; p64-6 |
 | Static IR drop | 3% per rail in all; block share 1.5% (doc/integration.rst) | 1.22% VDD, 1.12% VSS | p64-6 |
 | Power | reported | 206.3 mW at TT on the sustained workload | p64-6 |
 | SLVT share | 28% of cells | 1.1% placed on the current netlist (1,987 of 188,938 cells, p64-27); 5.6% placed on 9019f51 (p64-26); 0.8% placed on 58a9c1c (1,544 of 182,295 cells, p64-22); 1.3% placed on the repaired netlist (2,260 of 176,496 cells, p64-19); 0.7% placed on the gate 1 netlist (1,201 of 172,253 cells); 0.8% with the link read change; 4.2% (7,141 of 170,286 cells) on p64-15; 2.3% at sign-off | p64-27; p64-26; p64-22; p64-18; p64-16; p64-15; p64-6 |
@@ -70,12 +70,12 @@ Closed:
 
 Open (each miss of a sign-off check stands in signoff/pending with its figure and cause):
 
-- **Not signed off.** No database of the current netlist (1a9ff3c) has a detailed route: run p64-27 has placed it, built its tree, routed it globally with no overflow and filled it, so the detailed route can start from build/flow/5_repair.odb (runs/p64_27.rst). The netlist of e20c8dc has a global route with no overflow and setup repaired by threshold swaps (p64-25), and its detailed route at 10 threads was stopped by the kernel's out-of-memory kill at 34.5 GB, 38 minutes into its first pass, while a bench build and a synthesis ran beside it (runs/p64_24.rst). The last final database (p64-6) fails setup, hold, clocks, routing, drc, lvs and electrical.
+- **Not signed off.** The last layout that went through detailed route, ECO, GDS and a whole sign-off is run p64-6, of the RTL of 1446f61, which holds none of the later repairs. The current netlist (1a9ff3c, unchanged at this commit) was placed, given its tree, routed globally with no overflow and filled in p64-27 and again, with the same figures, in p64-28, whose detailed route was stopped at 60% of its second pass with nothing stored (runs/p64_28.rst). It has no ECO, GDS, views or sign-off. The first pass left 244,220 router markers, more than p64-6's 178,468 on the frozen netlist of 1446f61 (24,624 fewer cells), most of them on M2 to M4, and 196,430 at 60% of the second, so the route does not converge in the present floorplan; p64-6's route kept 82,013 after two passes. The netlist of e20c8dc reached a detailed route at 10 threads that the kernel's out-of-memory kill stopped at 34.5 GB while other jobs ran beside it (runs/p64_24.rst).
 - **Long loops.** The frozen RTL keeps less than a quarter period without wire at 1,406 endpoints. Five unit changes, each written into the specification and reviewed before its RTL (doc/design_review.rst, rows LL-1 to LL-11), take every loop to its margin but one: on cad9f43 two endpoints in the DRAM read engine (u_dram_read/step_release_group) keep +221.9 ps against +222.2. Three further changes (doc/design_review.rst, rows TG-1 to TG-3) move the engine's release choice onto registers and take the write queues' count and port b's room out of link_full. On the synthesis of 975c4d0 no endpoint is below its margin, and the worst, the lane's claim to the link macros' addr_in, keeps +223.6 ps, 1.4 ps over it (runs/link_loop.rst). That family moved by 22 ps between syntheses without a change to its RTL, so gate 1 must be measured again on every netlist. The netlist with the gate fixes was placed in run p64-18 (below). The DRAM tier's new release rule first failed the gate at 15 endpoints (worst +185.8 ps, f26b3a1); with its flush choice, RELEASE_TIME compare and continuation lookup moved onto registers no endpoint is below its margin (worst +233.5 ps at u_dram_read/slot_query_count[5], 11.3 ps over it; runs/release_rule.rst).
 - **Placed timing** is met on the current netlist and missed after its tree: p64-27 placed 1a9ff3c at +1.3 ps and TNS 0, and after its tree's repair it reads -16.8 ps, TNS -0.16 ns and hold -4.7 ps at one endpoint (runs/p64_27.rst). p64-26 had placed 9019f51 at -184.4 ps and TNS -91.1 ns, worst in the merge's on-chip buffer, whose push logic shared an inverter with the combinational credit return to the on-chip lane 300 um west, where the placer put it; 1a9ff3c returns that credit from a register (runs/p64_26.rst). The gate 1 netlist placed at -5.1 ps, at the in_ready output, with every register path met, and read -14.4 ps (clk_core -13.5 ps at scan_out[14], clk_half -14.4 ps), TNS -0.34 ns and hold +5.1 ps after its tree's repair (runs/p64_18.rst). The netlist with the link read change alone read -4.2 ps placed and -8.4 ps after the tree, once the ring chain's scan ports were budgeted on clk_ring (runs/p64_17.rst). The netlist of the repairs below, before the DRAM read engine's gate 1 fix, placed at -15.5 ps (u_enqueue/free_list.map[844]) and TNS -0.80 ns (runs/p64_19.rst). The netlist of b5b806c placed at +1.4 ps and read -7.2 ps after its tree's repair (p64-20), and the netlist of 58a9c1c (with the RR-4 fix and the 64-entry short bundle table) placed at +2.6 ps with TNS 0 and read -17.2 ps (u_evict/ready_queue), TNS -0.35 ns and hold +1.2 ps after its tree's repair (p64-22, runs/p64_22.rst). The current netlist (e20c8dc, with the record queues), which misses gate 1, placed at -39.6 ps and TNS -6.15 ns with 4.7% SLVT, at u_link_store/lane_link_word_short in the family that gate 1 flagged, and read -35.6 ps, TNS -16.5 ns and hold +5.0 ps after its tree's repair (p64-23, runs/p64_23.rst).
 - **Global route.** p64-27's tree (current RTL, 1a9ff3c) routes with no overflow after 24 extra iterations, and reads -20.6 ps and TNS -45.7 ps after the stage's threshold swaps (runs/p64_27.rst). p64-23's tree (RTL of e20c8dc) routes with no overflow after 18 extra iterations once the clock trunks may use M4 (p64-24, 13d77eb). With trunks on M5 to M7 the same tree kept overflow after 30, as p64-20's and p64-22's did: the router holds only the trunk nets to the clock layers, and where the M6 VSS and VDD straps fall in one gcell row they leave M6, the one horizontal layer from M5 to M7, without a track, so a trunk that meets a pin there from the side cannot be routed, while the 2D route sees room (runs/p64_24.rst). On p64-24's route the block read -66.7 ps and TNS -5.15 ns, and threshold swaps with 22 cells sized up took it to -4.6 ps and TNS -45 ps; the hold buffers' incremental route then ran its 3D maze passes for over an hour. Sizing and hold buffers at this stage need a legalization and an incremental route, which also took back most of p64-18's repair (-237.0 ps after it, runs/p64_22.rst), so since 9dbf599 the stage stores the route before repair, repairs setup by threshold swaps alone and leaves hold to the ECO (on the same route: -18.6 ps and TNS -0.84 ns, hold -9.1 ps, p64-25), and the route stage takes the overflow from the router's own table, since the router's congestion report can outlive a route that ends clean. The stage leaves design rules to the ECO, since repair_design on global-route parasitics could not end within a session on p64-17 (runs/p64_17.rst).
 - **Clock trees.** On p64-23's tree (RTL of e20c8dc) with placement parasitics, clk_core and clk_half skew (65.7, 36.8 ps) and clk_half insertion meet their limits; clk_quarter skew (109.6 ps), clk_core insertion (414.8 ps), clk_quarter insertion (427.7 ps) and 65 cross-ratio pairs (worst 86.1 ps) miss (runs/p64_23.rst). On p64-16's tree with placement parasitics, clk_core and clk_half skew (60.2, 58.1 ps) and cross-ratio arrival (worst 75.4 ps) meet their limits, clk_quarter skew misses by 0.9 ps (80.9) and clk_core insertion by 59.1 ps (409.1 against 350). On p64-15's tree 124 clock pins exceed 60 ps of slew at TT on an ad hoc count. Seven trials, hand-built trees among them, did not beat the tool's own tree. Of ten more on p64-17's placement, trial 17 (divided and ring trees in a session of their own with 40 um leaf clusters, the root buffer merged) beat it on every clock target there, but on p64-18's placement it read skew 87.7 and 135.1 ps on clk_core and clk_quarter and 621 cross-ratio pairs over 80 ps, so the flow keeps the stock tree (runs/clock_tree.rst, runs/clock_two_sessions.patch). p64-6's extraction, the last one, misses every clock item. The planted late-macro-clock fault cannot be judged until the clean design passes.
-- **Detailed route, ECO, drc, lvs and electrical** are open on p64-6 (runs/p64_6.rst, runs/p64_7.rst). The detailed route needs more passes than a working session allows, so `make route` stores its database every three passes and a later `make route` goes on from the last stored chunk.
+- **Detailed route, ECO, drc, lvs and electrical** are open on p64-6 (runs/p64_6.rst, runs/p64_7.rst). The detailed route needs more passes than a working session allows, so `make route` stores its database every two passes and a later `make route` goes on from the last stored chunk.
 - **Bank band.** Cells stay out of the band between the banks. Fences per pair channel were ignored by the placer or made it diverge (GPL-0304), and the crossbar's first stage held at the bank pins did not improve the placement after repair_design (runs/p64_14.rst, runs/bank_channel_first_stage.patch).
 - **Egress** misses 288 Gb/s (figures in the table above). The window of the bench's sustained workload loses 1 cell of 8,192 on 1a9ff3c (5 on e20c8dc, which on 58a9c1c were the headers of 58- and 60-cell bundles with every read beat used); every clk_half cycle of the window has a grant. The loss is not steady: later windows lose fewer cells and from the fourth after the bench's none, so the figure's last digit depends on where the window starts (signoff/pending, runs/egress_short_table.rst, runs/workload_window.rst). The line_rate run of `make sim-more` (31 in 64 packets to four DRAM queues chosen at random, the rest to 32 on-chip queues at random, DRAM grants first) reads 283.01 Gb/s on 1a9ff3c and loses 142 cycles of its window. The merge's eight egress credits took it from 281.67, and a combinational credit return with seven read 283.46 in an RTL copy, so part of the loss is the on-chip lane waiting for credits (runs/p64_27.rst). With 8 entries in the short bundle table it read 261.4, when 353 of 2,027 read beats were empty reads of short bundles. On 58a9c1c's RTL, in 81 clk_quarter cycles of its window no read beat returned, 75 of them with all four returning slots busy, since bundles closed short bring few beats per slot (a probe in an RTL copy); a queue switch on the on-chip lane and the DRAM lane's phase-2 read gap each also cost a cycle (runs/egress_short_table.rst, runs/dequeue_repairs.rst). A monitor in a copy of the bench classed the 142 lost cycles of line_rate on f2d2858: in 82 the DRAM lane held no grant, in 77 of them with staged DRAM packets that no status record had yet reported, since a DRAM queue's record waited in the scheduler port's round robin behind the marked on-chip queues, and 60 came with the DRAM lane's phase-2 read gap. Serving a queue marked by its DRAM eligibility ahead of the round robin took line_rate to 285.89 Gb/s but the sustained workload to 287.6 (12 cells lost) and HBM read to 143.8, below sign-off's goals, so it is kept out of the RTL as runs/record_order.patch against f2d2858 (runs/record_order.rst). Ingress reads 288.0 in both, with no stall since link_full stops only the cell's own macro (runs/port_a_room.rst).
 - **Directed cases of the four unit changes** run in `make sim-more` (runs/directed_cases.rst). On 3c2bb75 every case of the four lists is written and 9 of the 11 runs pass. A follow read dropped as stale is reached in core_reset, from retained cells' words left from before a core reset, and dram_cases reaches the release for a continuation with no free slot. chase_cases misses six targets: three (the lane holding or starting from an unlinked word) cannot be reached within the specification, link_replay reaches neither its replay nor, since the link read change, its hold hit, and the replay before a last cell is not reached. The DRAM tier drains at every RELEASE_TIME since the release rule keeps a staged bundle while a grant of its queue is checked, queued, held or in service and until 16 clk_half cycles after a record has reported its packets (runs/release_rule.rst): release_time_zero and release_time_low at RELEASE_TIME 0, 1, 2, 94 and 1024 pass, each bundle fetched once. dram_cases now reaches the grant that meets a withdrawal, in place of the grant at a release, which the rule rules out.
